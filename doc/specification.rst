@@ -1,0 +1,539 @@
+TXL specification
+=================
+
+TXL is the transmit link layer of one coherent-link port. It takes headers of three classes and line data from the caching agent, packs them into flits of three 64-bit slots, numbers each flit and protects it with a 16-bit CRC, keeps a SEC-DED protected copy for replay, and sends one 208-bit flit per cycle to the PHY adapter. Software sets it up over APB. The block is hardened once as a single flat level of about 50,000 cells and six SRAM macros, on ASAP7 with the metal stack trimmed to M1 to M7, and the socket places it four times. The core clock runs at 1.06 GHz.
+
+The ports, flit format, format-selection rules and registers are defined in TXL interface and are not repeated here.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Unit
+     - Contents
+   * - ``txl_ingress``
+     - Ingress registers for the three header channels and the data channel, class and data-flag bits, ``ready`` from queue space
+   * - ``txl_hdr_queue`` (3)
+     - Sixteen 64-bit header entries in flops, one clock gate per entry, and the three refill words for the packer window, chosen from registered pointers
+   * - ``txl_line_buffer`` (2)
+     - The 64-line buffer of one class on two line macros, write holding registers, the 512-bit staging register with its bypass, and the agent data credits
+   * - ``txl_packer``
+     - Format selection, the lookahead windows (``LOOKAHEAD`` entries a class), link credit counters, header slot mux and data slot mux
+   * - ``txl_crc``
+     - Sequence number and CRC-16
+   * - ``txl_retry``
+     - Retry-buffer writes with SEC-DED encoding, ack and nack tracking, replay, time-out, retry limit, SEC-DED decoding
+   * - ``txl_egress``
+     - Egress register, two-entry skid, replay mux
+   * - ``txl_regs``
+     - APB slave, configuration, error counters and every clock-domain crossing
+   * - ``txl_ram_retry``
+     - Wrapper of ``fakeram_256x128``
+   * - ``txl_ram_line``
+     - Wrapper of ``fakeram7_64x256``
+   * - ``txl_clock_gate``
+     - Wrapper of the kit's integrated clock gate, with ``scan_en`` on its test enable
+   * - ``txl_sync``
+     - Two-flop synchronizer
+   * - ``txl_reset_sync``
+     - Two-flop reset synchronizer, the only load of a raw reset input
+
+Names
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Name
+   * - Level, top module and sign-off name
+     - ``txl``
+   * - Core clock
+     - Port and SDC clock ``clk``
+   * - APB clock
+     - Port and SDC clock ``pclk``
+   * - Resets
+     - ``rst_n`` (core) and ``presetn`` (APB), both active low and asynchronous
+   * - Modes
+     - ``func`` (``scan_en`` and ``scan_mode`` held low) and ``shift`` (both held high)
+   * - Port prefixes
+     - ``agt_`` agent ingress, ``phy_`` egress to the PHY adapter, ``rxs_`` receive side, ``apb_`` APB, ``scan_`` test
+   * - Size parameter
+     - ``LOOKAHEAD`` on ``txl``, 4 in this build, legal from 2 to 6
+
+Pipeline and latency
+--------------------
+
+A header passes five registers from acceptance to transfer. Edge ``E`` is the rising edge on which the header is accepted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Register loaded
+   * - ``E``
+     - Ingress register
+   * - ``E + 1``
+     - Header queue entry, and the packer window when it has room
+   * - ``E + 2``
+     - Payload register, after format selection, credit and pointer update and the slot mux
+   * - ``E + 3``
+     - CRC register, with the sequence number and CRC
+   * - ``E + 4``
+     - Egress register, after the replay mux. The retry-buffer write is prepared here.
+   * - ``E + 5``
+     - The flit is transferred to the PHY adapter
+
+The uncontended latency is therefore 5 cycles against the specification's limit of 7. The two spare cycles are kept in reserve and must not be spent on staging the slot mux or the replay mux. A later fix that needs a register in the path can use them without breaking the limit.
+
+Format selection closes one loop in a single cycle, from the window and credit flags through the chosen format to the pop counts and the pointer, window and credit updates. A second stage would cost one flit per decision, so every flag that the loop reads (entry valid, carries data, line staged, credits of at least 1, 2 and 3) must come straight from a register. The window is refilled from the queue storage by a read that depends only on registered pointers.
+
+``phy_stall`` reaches only the egress register and its skid. Every earlier stage sees a registered copy, which is why the skid holds two entries.
+
+For a data-carrying header the latency counts from the later of the header's acceptance and the acceptance of beat 0 of its line. The staging bypass (see Memories) keeps such a header at 5 cycles when its beats arrive with it.
+
+Format selection
+----------------
+
+The rules are given in TXL interface, Format selection. This section gives the reasoning behind them.
+
+A line needs nine slots, one for its header and eight for its data. Because a data-carrying header is the last header of its flit and its data follows at once, a write-back header in slot 0 fills exactly three flits: the header with words 0 and 1, then words 2 to 4, then words 5 to 7. A sustained write-back stream therefore takes three flits a line with no empty slot. Allowing only one line in flight keeps the data slot mux to one line's 512 bits and keeps the receiver's framing simple.
+
+``LOOKAHEAD`` sets how many queued headers of each class the packer can see. It matters mainly for responses. A response with data is held back until its line is staged, and a response without data may pass it only from within the window. A deeper window fills more slots under mixed traffic, while a shallower one reduces the window flops and the number of candidates each slot mux must choose from. The window holds ``3 x LOOKAHEAD x 64`` flops, which is 384 at 2, 768 at 4 and 1,152 at 6. The window is refilled with at most three headers a class per cycle at any depth. If you change ``LOOKAHEAD`` within its legal range, the window size and the slot fill change, but the wiring between the queues and the packer does not.
+
+Link protocol
+-------------
+
+The rules at the ports are given in TXL interface, Sequence numbers and the link protocol. The points below explain the limits that the partner and the testbench rely on.
+
+Sequence numbers
+~~~~~~~~~~~~~~~~
+
+Numbers are 8 bits, but at most 255 may be outstanding. One number always stays free, so the outstanding range from the oldest to the newest number is never ambiguous after a wrap, and the newest number plus one never names a live flit. The sequence number is not sent. It is folded into the CRC, so a receiver that expects another number sees a CRC error and drops every flit after a lost one until the replay arrives.
+
+Round trip
+~~~~~~~~~~
+
+To send a new flit every cycle, each of the 255 numbers must be free again 255 cycles after it was taken. With a round trip of ``L`` cycles, from the edge on which a flit is transferred to the edge on which its ack is sampled, a number is held for:
+
+- 3 cycles from format selection (edge ``E + 2``) to transfer (edge ``E + 5``),
+- ``L`` cycles of round trip,
+- 2 cycles to be reusable, one into the receive-side input register and one for the format selection to see the number free.
+
+Full rate needs ``3 + L + 2 <= 255``, so ``L <= 250``. The flag that tells the format selection a number is free must be computed from the ack input register directly. One more register stage would raise the hold time to 256 cycles and lose one flit in 256 at the limit.
+
+Replay and time-out
+~~~~~~~~~~~~~~~~~~~
+
+On a nack or a time-out the packer stops at a flit boundary. A replay reads the retry buffer only after every numbered flit in the pipeline has been written to it, and numbered flits not yet sent are dropped from the egress register and skid, because the replay sends them from the buffer. Replayed flits take no link credit.
+
+The time-out counter runs only while the oldest outstanding flit has been sent and ``phy_stall`` is low. A flit stalled at the egress is therefore never timed out, however long the stall lasts. The default ``ACK_TIMEOUT`` of 1,024 cycles is about four times the longest round trip allowed.
+
+A replay counts against ``RETRY_LIMIT`` only once its first flit has been sent, and the count clears when the oldest outstanding number moves. The link fails when a replay is called for and the count is already at the limit. An uncorrectable SEC-DED error on a replay read also fails the link, because the stored flit cannot be rebuilt.
+
+Receive-side rules
+~~~~~~~~~~~~~~~~~~
+
+Two rules apply to the partner, and without them a single bit error can fail the link.
+
+- The receive side must nack an expected number once, and not again until it has accepted a good flit. A receiver that nacked every bad flit would send one nack for each flit already in flight behind the damaged one, and each would count as a replay long before the first replay could be acked. A lost nack or a damaged replay is recovered by the time-out.
+- A nack may name the newest number plus one. This frees every outstanding number and replays nothing. It covers the case where the last acks of a burst are lost, the time-out replays flits that the receiver already holds, and the receiver nacks the number it expects next.
+
+Link credits
+~~~~~~~~~~~~
+
+The link credit counters are loaded from ``CREDIT_SNP``, ``CREDIT_RSP`` and ``CREDIT_WB`` only on the first rise of ``LINK_EN`` after a core reset. A later rise, for example after an APB reset alone, keeps the live counters. Reloading them would grant credits for partner buffers that are still full, and the excess flits would be acked and lost.
+
+Data faults
+~~~~~~~~~~~
+
+Lines are matched to their headers only by order within a class. A lost or extra beat therefore shifts every later line onto the wrong header, and every flit still carries a good CRC, so the receiver cannot detect it. For this reason a data fault is fatal for line data. TXL places no new data-carrying header after a fault, but still sends the data slots of a line whose header has already been placed, so that the receiver's slot framing stays intact. Only a core reset, which also resets the agent, aligns the two sides again.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 36 20
+
+   * - Instances
+     - Macro
+     - Use
+     - Size (um)
+   * - ``u_retry_lo``, ``u_retry_hi``
+     - ``fakeram_256x128``
+     - Retry buffer, flit bits 103:0 and 207:104, addressed by sequence number
+     - 16.72 x 84
+   * - ``u_wb_beat0``, ``u_wb_beat1``
+     - ``fakeram7_64x256``
+     - Write-back lines, beat 0 and beat 1
+     - 33.25 x 46.8
+   * - ``u_rsp_beat0``, ``u_rsp_beat1``
+     - ``fakeram7_64x256``
+     - Snoop-response lines, beat 0 and beat 1
+     - 33.25 x 46.8
+
+The total macro area is 2 x 1,404.48 + 4 x 1,556.1 = 9,033.4 um2.
+
+Each half of a flit is stored as a (112,104) SEC-DED codeword, 104 data bits and 8 check bits. Seven Hamming check bits cover 104 data bits (2^7 = 128 >= 104 + 7 + 1), and an overall parity bit adds double-error detection. The upper 16 bits of each 128-bit word are written as zeros. ``ERR_INJECT`` lets the testbench exercise the code from the ports.
+
+All six macros are single-port. The retry macros never see a conflict, because they are written by new flits and read only during a replay, when no new flit is numbered, and a replay reads only after every numbered flit has been written. A line macro is written once and read once for each line. When a write meets the staging read on the same macro, the read goes first and the write waits one cycle in a holding register. Writes to one macro are at least two cycles apart, because the two beats of a line go to different macros. A class reads at most one line in three cycles, because its staging register holds each line until the eight data slots (three flits) have been sent. One holding register per macro is therefore enough. A line counts as staged only after both of its writes have landed. Its buffer, and one agent credit, is returned once the line is in the staging register.
+
+A line that arrives while its class's staging register is free and no older line of that class is buffered bypasses the macros and goes straight into staging. It counts as staged once beat 0 is there. Beat 1 follows in the next cycle, and the header's own flit carries at most words 0 and 1, which are both in beat 0. Without the bypass, a write-back header whose beats arrive with it would wait for the write, the read and the staging flag and leave after 8 cycles.
+
+The kit's model of ``fakeram_256x128`` ORs writes into the stored word, and ``fakeram7_64x256`` ships no model. The project therefore supplies its own simulation model of each.
+
+Clocks, resets and crossings
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 20 45
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Notes
+   * - ``clk``
+     - 943 ps
+     - 10 ns
+     - Core. Enters at the northwest corner.
+   * - ``pclk``
+     - 10 ns
+     - 10 ns
+     - APB. Asynchronous to ``clk`` in ``func``.
+
+In ``shift`` both clocks come from one tester clock at 100 MHz. The shift constraints define them with one waveform and no clock group, so that the lockup latches where a chain crosses from one domain to the other are timed. Only ``func`` declares the two clocks asynchronous.
+
+Every flop has a synchronous reset or none, because the ASAP7 scan flops have no asynchronous reset. Each reset input drives only its own ``txl_reset_sync``, and the other domain sees it as a synchronized status.
+
+Reset lengths
+~~~~~~~~~~~~~
+
+A reset must last long enough to pass its own synchronizer, clear every register that it resets, and be seen by the other domain. The other domain samples the status with a two-flop synchronizer, so the status must stay high for at least one full period of the sampling clock plus setup and hold margin. Only then is one edge guaranteed to sample it cleanly even if the edge before it went metastable.
+
+For ``rst_n`` the core needs 2 ``clk`` edges for its reset synchronizer and 2 more to open the clock gates and clear the pipeline, the skid, the queue and retry pointers and its half of any counter handshake. The APB side needs up to 1 ``pclk`` period for a clean sample, 1 more for the second synchronizer stage, and 1 to clear ``LINK_EN``, set ``CORE_RESET_SEEN`` and abandon a counter access. The core must then see ``LINK_EN`` low through its own synchronizer (2 ``clk`` cycles, 1.9 ns) before it leaves reset, to avoid taking a stale ``LINK_EN`` as a new rise. That gives 3 ``pclk`` cycles plus 1.9 ns, rounded up to 4 ``pclk`` cycles (40 ns). Counted in ``clk`` cycles, the core's own 4 edges and one full ``pclk`` period for the clean sample (10.6 cycles) come to 14.6, rounded up to 16. This term binds only when ``clk`` runs below 400 MHz, as it does in ``shift``.
+
+For ``presetn`` the APB side needs 2 ``pclk`` edges for its synchronizer and 1 to clear its registers, ``LINK_EN`` and its half of a counter handshake, with 1 cycle of margin. The core sees the APB reset through its own two-flop synchronizer, abandons a counter access and drops its acknowledge within 3 ``clk`` cycles, well before the APB side's acknowledge synchronizer leaves reset. The same 16 ``clk`` term applies for a slow ``clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset
+     - Minimum length
+   * - ``rst_n``
+     - 16 ``clk`` cycles or 4 ``pclk`` cycles, whichever is longer (40 ns at the nominal clocks)
+   * - ``presetn``
+     - 4 ``pclk`` cycles or 16 ``clk`` cycles, whichever is longer (40 ns at the nominal clocks)
+
+Crossings
+~~~~~~~~~
+
+Every path between ``clk`` and ``pclk`` is one of the following. There is no other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Signal
+     - Direction
+     - Scheme
+   * - ``LINK_EN``
+     - ``pclk`` to ``clk``
+     - Level through ``txl_sync``
+   * - Configuration (``CREDIT_*``, ``RETRY_LIMIT``, ``ACK_TIMEOUT``, ``ERR_INJECT``)
+     - ``pclk`` to ``clk``
+     - Held data. It is written only while ``LINK_EN`` is low and copied into core registers on the rise of the synchronized ``LINK_EN``. The core reads only its copies.
+   * - Counter read and clear request, with the clear mask
+     - ``pclk`` to ``clk``
+     - Four-phase request through ``txl_sync``, the mask held with it
+   * - Counter acknowledge, with the counter value
+     - ``clk`` to ``pclk``
+     - Four-phase acknowledge through ``txl_sync``, the value held until the request falls
+   * - Core reset status
+     - ``clk`` to ``pclk``
+     - Level through ``txl_sync``
+   * - APB reset status
+     - ``pclk`` to ``clk``
+     - Level through ``txl_sync``
+   * - ``LINK_ACTIVE``, ``LINK_FAILED``, ``DATA_FAULT``
+     - ``clk`` to ``pclk``
+     - Independent levels, each through ``txl_sync``
+
+Each side clears its own half of the counter handshake in its own reset and sees the other side's reset as a status, so a reset of one side alone never leaves the handshake waiting.
+
+Test
+~~~~
+
+Scan replaces every flop with an ``SDFH`` cell after synthesis and stitches eight chains by location, balanced to within 10%. A chain changes clock domain only through a lockup latch and never ends on the first stage of a synchronizer. Every register group with an enable (queue entries, windows, line staging, payload and CRC stages, retry read data, configuration) is clock-gated through ``txl_clock_gate``, whose test enable is ``scan_en``.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The core is a rectangle of aspect 1.6:1 with its long side east-west. Its area is the cell and macro area over the starting utilization of 52%. The plan's estimate is 7,400 um2 of cells and 9,033.4 um2 of macros:
+
+- core area (7,400 + 9,033.4) / 0.52 = 31,603 um2,
+- height sqrt(31,603 / 1.6) = 140.54 um, which is 520.5 rows of 0.27 um,
+- rounded up to 521 rows, 140.67 um, so the utilization does not exceed 52%,
+- width 1.6 x 140.67 = 225.07 um, which is 4,168 sites of 0.054 um, 225.072 um.
+
+The estimated core is therefore 225.072 x 140.67 um (31,661 um2) at 51.9% utilization. The outline is recomputed in the same way from the first synthesis and fixed at RTL freeze. The first synthesis gives ... um2 of cells (... cells), which sets the frozen outline (see runs/).
+
+The coordinates below are for the estimated core. They scale with it, but the macro stacking and the channel order do not change.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+Data flows from west to east. The fakeram pins lie on the macro's west side at R0, so the orientation decides which band each macro faces. Macro origins are on the site and row grid. Where a pair stands back to back, the second origin is rounded up to the next site, which leaves a gap of less than one site.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 24 24 24
+
+   * - Instance
+     - Orient
+     - x (um)
+     - y (um)
+     - Faces
+   * - ``u_wb_beat0``
+     - R0
+     - 61.992 to 95.242
+     - 93.69 to 140.49
+     - West, ingress
+   * - ``u_wb_beat1``
+     - MY
+     - 95.256 to 128.506
+     - 93.69 to 140.49
+     - East, packer
+   * - ``u_rsp_beat0``
+     - R0
+     - 61.992 to 95.242
+     - 0 to 46.8
+     - West, ingress
+   * - ``u_rsp_beat1``
+     - MY
+     - 95.256 to 128.506
+     - 0 to 46.8
+     - East, packer
+   * - ``u_retry_lo``
+     - R0
+     - 171.990 to 188.710
+     - 28.35 to 112.35
+     - West, CRC stage
+   * - ``u_retry_hi``
+     - MY
+     - 188.730 to 205.450
+     - 28.35 to 112.35
+     - East, egress
+
+The write-back pair sits flush with the north edge and the response pair flush with the south edge. The write-back origin is on row 347, and the 0.18 um left above it is less than a row, so no cell row is cut short there. Beat 0 faces the ingress, which writes it, and beat 1 faces the packer. The retry pair faces the CRC stage on its west side and the egress band on its east side, and is centred on the core height to the nearest row.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 44 14 28
+
+   * - Edge
+     - Ports
+     - Pins
+     - Placement
+   * - North
+     - ``clk``, ``rst_n``
+     - 2
+     - Northwest corner, west of the write-back pair
+   * - West
+     - ``agt_*``
+     - 460
+     - Spread along the edge
+   * - East
+     - ``phy_*``, ``rxs_*``
+     - 234
+     - Spread along the edge
+   * - South
+     - ``pclk``, ``presetn``, ``apb_*``, ``scan_*``
+     - 101
+     - East of the response pair, scan pins in the east part
+
+Channels
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Band
+     - Width (um)
+     - Contents
+   * - West band
+     - 61.99 (x 0 to 61.99)
+     - Ingress registers, header queues, refill selection
+   * - Line staging band
+     - 46.89 (y 46.8 to 93.69)
+     - Write holding registers, staging, east-west crossing
+   * - Packer band
+     - 43.48 (x 128.51 to 171.99)
+     - Windows, format selection, slot muxes, CRC
+   * - North and south of the retry pair
+     - 28.32 and 28.35
+     - Retry control, SEC-DED, APB logic in the south
+   * - East band
+     - 19.62 (x 205.45 to 225.07)
+     - Egress register, skid, replay mux
+
+Every pin edge keeps a channel of at least 8 um between the pins and the nearest macro, and pins are placed only outside the spans of the flush macros. These widths are before macro halos.
+
+East-west crossing
+~~~~~~~~~~~~~~~~~~
+
+The tightest cut is the north-south line through the line-macro span (x 62 to 128.5), which every signal from the west band to the packer must cross.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Signals
+     - Wires
+   * - Refill words, 3 classes x 3 words x 64 bits
+     - 576
+   * - Beat 0 read data, 2 classes x 256 bits
+     - 512
+   * - Beat 1 write data, address and enables
+     - 264
+   * - Control, about
+     - 100
+   * - Total
+     - 1,452
+
+The macros block M1 to M4, so over them only M6 runs east-west. In the line staging band M4 joins it. Over the full core height of 140.67 um, M6 at a 64 nm pitch has 2,198 tracks, of which the straps take 22.2% (see Power grid), leaving 1,709. M4 at a 48 nm pitch adds 976 tracks in the 46.89 um band and carries no straps. The cut therefore has about 2,685 tracks and the crossing uses 54% of them, before the global router's derating. M2 in the band adds about 1,130 tracks after rails but is kept for cell access. Because the refill words are chosen in the west, the count does not change with ``LOOKAHEAD``. Global routing at the chosen ``LOOKAHEAD`` must confirm the margin before RTL freeze.
+
+Clock tree
+----------
+
+The clock enters at the northwest corner, and the farthest sinks, in the retry and egress bands, lie up to 225 um east and 140 um south of it. The first tree is the tool's own, built from the pin with clock wires estimated on M5, BUFx12-class buffers, and double width and spacing on its upper levels. The SRAM clock pins are taken off the separate macro tree and joined to the register tree, so that each macro is balanced against the registers that drive and capture it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure at each corner
+     - Planned
+     - Limit
+     - Checked by
+   * - Insertion delay
+     - 320 ps
+     - 350 ps
+     - Project script
+   * - Skew
+     - 60 ps
+     - 80 ps
+     - Project script
+   * - Port registers from the mean arrival
+     - 47 ps
+     - 47 ps (5% of the period)
+     - signoff ``clocks``
+
+Port budgets count from the mean clock arrival at the registers, so a port register that arrives early or late loses that time from its port path.
+
+A hand-built trunk is not the first choice. Built under ``clock_tree_synthesis -clk_nets``, it leaves the branches behind the block's 60 or so clock gates unbalanced. A trunk is added only if the insertion delay misses its limit, and then every gated branch is balanced by inserted buffers before timing repair. A trial tree on the placed design measures these figures before the routing stages are run.
+
+Power grid
+----------
+
+The grid uses M1 and M2 rails along the rows, M5 straps, and M6 and M7 straps. The trimmed technology has no layer above M7, so the power grid shares M6 and M7 with the signals. The platform is derived from the installed kit at build time by a script that only removes M8, M9, their vias and every rule or setting that names them, so the kit's rule decks still apply.
+
+A strap of width ``w`` with spacing ``s`` to the nearest signal track blocks about ``(w + s) / pitch`` tracks. The share of a layer taken by a VDD and VSS pair at pair pitch ``P`` is ``2 (w + s) / P``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 12 12 14 18 22
+
+   * - Layer
+     - Direction
+     - ``w`` (um)
+     - ``s`` (um)
+     - Pitch (um)
+     - Pair pitch ``P`` (um)
+     - Track share
+   * - M5
+     - Vertical
+     - 0.120
+     - 0.072
+     - 0.048
+     - 5.400
+     - 8 of 112.5, 7.1%
+   * - M6
+     - Horizontal
+     - 0.288
+     - 0.096
+     - 0.064
+     - 3.456
+     - 12 of 54, 22.2%
+   * - M7
+     - Vertical
+     - 0.288
+     - 0.096
+     - 0.064
+     - 3.456
+     - 12 of 54, 22.2%
+
+Each M6 or M7 strap blocks (0.288 + 0.096) / 0.064 = 6 tracks, so a pair blocks 12. A pair pitch of 3.456 um (54 tracks) gives 22.2%, which leaves margin under the limit of 30%. The M5 straps also meet the macros' M4 supply pins.
+
+The power pins are the M7 straps. For sign-off, each rail is fed at points on its M7 straps on a 50 um grid, which stands for the bump pitch, not along whole straps. The limit is a static drop of 2.5% on each rail, 17.5 mV at the 0.7 V typical supply. Each SRAM is assumed to draw 3 mW, 18 mW for the six, so every IR figure of this block is an estimate.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 43 35
+
+   * - Figure
+     - Budget
+     - Measured by
+   * - Period
+     - 0.943 ns (1.06 GHz) at SS 0.63 V 100 C, hold also at FF
+     - signoff ``slack``
+   * - Uncertainty and derate
+     - 30 ps setup, 8 ps hold, 5% OCV
+     - signoff ``sdc``
+   * - Size
+     - 50,000 cells at ``LOOKAHEAD`` 4. The limits set 100,000 cells, and signoff fails above 1.5 times that.
+     - First synthesis, signoff ``size``
+   * - Latency
+     - 5 cycles planned, 7 allowed
+     - Testbench figure ``header_latency``, signoff ``goals``
+   * - Throughput
+     - One flit per cycle, at least 2.7 filled slots a flit
+     - Testbench figures ``flit_rate`` and ``slot_fill``, signoff ``goals``
+   * - Insertion delay and skew
+     - 350 ps and 80 ps at each corner
+     - Project script
+   * - Port registers
+     - Within 47 ps of the mean clock arrival
+     - signoff ``clocks``
+   * - SLVT share
+     - At most 25% of cells
+     - Project script
+   * - IR drop
+     - 2.5% on VDD and on VSS, 3 mW for each SRAM
+     - signoff ``ir``
+   * - M6 and M7 straps
+     - At most 30% of the tracks of each layer
+     - Project script
+   * - Layers above M7
+     - No shape in the GDS
+     - Project script
+   * - Macro area
+     - Six macros at full size, 9,033 um2
+     - signoff ``goals``

@@ -15,7 +15,7 @@ Link partner
 ------------
 
 - For full rate, the receive side must return each flit's ack on ``rxs_ack_seq`` within 250 cycles of the edge on which the flit was transferred. A longer round trip is still correct but lowers the flit rate.
-- The receive side must nack an expected number once, and not again until it has accepted a good flit. It may nack the newest number plus one. Set ``ACK_TIMEOUT`` well above the round trip (the default of 1,024 cycles covers 250).
+- The receive side must nack an expected number once, and not again until it has accepted a good flit. It may nack the newest number plus one. It answers a replay of the newest flit it accepted with an ack of that number again, sends acks and nacks in the order it decides them, and is reset only with TXL's core. Set ``ACK_TIMEOUT`` to at least 510 cycles, the round trip plus a full replay (the default of 1,024 covers it).
 - Write ``CREDIT_SNP``, ``CREDIT_RSP`` and ``CREDIT_WB`` with the partner's buffer count of each class before the link is first enabled. TXL loads them only on the first rise of ``LINK_EN`` after a core reset.
 - After a core reset, TXL clears ``LINK_EN``, sets ``STATUS.CORE_RESET_SEEN`` and refuses writes to ``CTRL`` while ``STATUS.CORE_IN_RESET`` is set. Software must then reset the link partner, write the configuration and set ``LINK_EN`` again. Numbering restarts at 0.
 - An APB reset alone keeps the link state (sequence numbers, retry buffer, link credits and counters), and the partner must not be reset. The packer stops at a flit boundary while replays and acks go on. The configuration registers return to their reset values, so software must write ``RETRY_LIMIT``, ``ACK_TIMEOUT`` and ``ERR_INJECT`` again before it sets ``LINK_EN``, because the core copies them on that rise.

@@ -236,7 +236,14 @@ Ack and nack
 
 ``rxs_nack_valid`` with ``rxs_nack_seq = N`` frees every outstanding number before ``N``, and then replays from ``N``. ``N`` must lie in the outstanding range or be the newest number plus one. A nack of the newest number plus one frees every outstanding number and replays nothing. Any other nack is counted as a protocol error and ignored. An ack and a nack in the same cycle are taken ack first, and the nack's range is judged after the ack.
 
-The receive side must nack an expected number once, and not again until it has accepted a good flit. A damaged replay or a lost nack is recovered by the time-out.
+The receive side must keep to these rules, which the link protocol model showed to be needed:
+
+- It nacks an expected number once, and not again until it has accepted a good flit.
+- It answers a flit whose CRC checks against the expected number minus one (a replay of the newest flit it accepted) with an ack of that number again, so a lost ack or a lost nack on an idle link is recovered by the next time-out.
+- It sends its acks and nacks in the order it decides them. A nack held back behind a later ack can, once the numbers wrap, name the newest number plus one and free flits that never arrived.
+- It is reset only together with TXL's core, and the link is enabled again only after both directions have drained.
+
+``ACK_TIMEOUT`` must exceed the round trip plus the time to replay every outstanding flit (255 + 250 + 5 cycles, so at least 510). A shorter one can fire again before the partner has seen the replayed flit it would ack.
 
 Replay
 ~~~~~~
@@ -395,6 +402,8 @@ Where requests meet
      - Numbers are freed. The replay runs on to the newest number.
    * - Time-out and nack in one cycle
      - The nack is taken and the time-out is not counted.
+   * - Time-out and ack in one cycle
+     - The ack is taken. If it moves the oldest number, the count restarts and no time-out is counted.
    * - Link credit return and header placement on one class in one cycle
      - Both apply. The return is judged against the limit after the placement.
    * - Write of a new line and read for staging on one line macro

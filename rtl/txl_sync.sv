@@ -1,0 +1,19 @@
+// TXL two-flop synchronizer
+
+module txl_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] async_in,
+  output logic [WIDTH-1:0] sync_out
+);
+
+  logic [WIDTH-1:0] stage1;
+
+  // The chain has no reset, so a reset never gates the first stage.
+  always_ff @(posedge clk) begin
+    stage1   <= async_in;
+    sync_out <= stage1;
+  end
+
+endmodule

@@ -248,7 +248,7 @@ The receive side must keep to these rules, which the link protocol model showed 
 Replay
 ~~~~~~
 
-On a replay the packer stops at a flit boundary and numbers no new flit. Flits already numbered are written to the retry buffer, and those not yet sent are dropped from the egress. TXL then sends the stored flits from the replay number to the newest, one a cycle while ``phy_stall`` is low, and then goes on with new flits. A replayed flit is bit for bit the flit that was first sent. A nack during a replay restarts it from the new number. Replayed flits take no link credit. Acks go on being taken during a replay.
+On a replay the packer stops at a flit boundary and numbers no new flit. Flits already numbered are written to the retry buffer, and those not yet presented on ``phy_flit`` are dropped from the egress. A flit already presented under ``phy_stall`` is never withdrawn: it is transferred when the stall ends, ahead of the replay, and the receiver discards it because its CRC does not check against the expected number. TXL then sends the stored flits from the replay number to the newest, one a cycle while ``phy_stall`` is low, and then goes on with new flits. A replayed flit is bit for bit the flit that was first sent. A nack during a replay restarts it from the new number. Replayed flits take no link credit. Acks go on being taken during a replay.
 
 Time-out
 ~~~~~~~~

@@ -183,7 +183,7 @@ A data fault is fatal for line data, because lines are matched to headers only b
 Flits
 -----
 
-A flit is three 64-bit slots (``slot0`` is bits 63:0 of ``phy_flit``) and a CRC in bits 207:192. A slot holds a header, eight bytes of line data, or zeros (empty). A flit with no header and no data is not sent. A flit is transferred on a rising edge where ``phy_flit_valid`` is high and ``phy_stall`` is low. While ``phy_stall`` is high, ``phy_flit_valid`` and ``phy_flit`` hold.
+A flit is three 64-bit slots (``slot0`` is bits 63:0 of ``phy_flit``) and a CRC in bits 207:192. A slot holds a header, eight bytes of line data, or zeros (empty). A flit with no header and no data is not sent. A flit is transferred on a rising edge where ``phy_flit_valid`` is high and ``phy_stall`` is low. A flit once presented (``phy_flit_valid`` high) holds, with ``phy_flit`` unchanged, until it is transferred. ``phy_flit_valid`` may rise while ``phy_stall`` is high, and never falls before its flit is transferred, except in a core reset or when the link fails.
 
 Data slots
 ~~~~~~~~~~

@@ -1,0 +1,148 @@
+# TXL build
+
+SHELL := /bin/bash
+NUM_CORES ?= 4
+PYTHON ?= python3
+OPENROAD ?= openroad
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+.PHONY: all
+all: cts
+
+.PHONY: help
+help:
+	@echo "make platform     derive the ASAP7 platform without M8 and M9"
+	@echo "make synth        synthesize through ORFS"
+	@echo "make floorplan    scan swap, floorplan and power grid"
+	@echo "make place        global placement, scan stitching, repair and detailed placement"
+	@echo "make cts          trial clock tree"
+	@echo "make check-floorplan   hold the placed design to the floorplan and scan targets"
+	@echo "make ci-flow      the flow through global placement with its checks, for CI"
+	@echo "NUM_CORES=$(NUM_CORES) threads for each tool run"
+
+# Build areas
+BUILD := build/txl
+PLATFORM_DIR := $(abspath build/platform/asap7_m7)
+STAMPS := $(BUILD)/stamps
+LOGS := $(BUILD)/logs
+REPORTS := $(BUILD)/reports
+STAMP = $(PYTHON) flow/stamp.py
+
+# A stamp is rewritten only when the content of its inputs changes, so each stage
+# reruns after a real change and never after a mere touch.
+.PHONY: FORCE
+FORCE:
+
+# ------------------------------------------------------------------
+# Platform
+
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_TRIMMED := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(KIT_DIR)/openRoad/make_tracks.tcl \
+               $(KIT_DIR)/setRC.tcl $(KIT_DIR)/KLayout/asap7.lyt
+
+$(STAMPS)/platform.hash: FORCE
+	@$(STAMP) $@ flow/platform/trim_stack.py $(KIT_TRIMMED)
+
+$(PLATFORM_DIR)/TRIMMED: $(STAMPS)/platform.hash
+	$(PYTHON) flow/platform/trim_stack.py --kit $(KIT_DIR) --out $(PLATFORM_DIR)
+
+.PHONY: platform
+platform: $(PLATFORM_DIR)/TRIMMED
+
+# ------------------------------------------------------------------
+# Synthesis
+
+RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FILES := $(wildcard constraints/*.sdc)
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(BUILD)/orfs) FLOW_VARIANT=base \
+	PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)"
+ORFS_RESULTS := $(BUILD)/orfs/results/asap7/txl/base
+ORFS_REPORTS := $(BUILD)/orfs/reports/asap7/txl/base
+
+$(STAMPS)/synth.hash: $(PLATFORM_DIR)/TRIMMED FORCE
+	@$(STAMP) $@ design.json $(RTL_FILES) flow/config.mk $(PLATFORM_DIR)/TRIMMED \
+		--value "$(DONT_USE_CELLS)"
+
+$(BUILD)/synth/1_synth.v: $(STAMPS)/synth.hash
+	@mkdir -p $(dir $@) $(LOGS)
+	$(ORFS) clean_synth > /dev/null
+	@echo "stage synth"
+	@$(ORFS) synth > $(LOGS)/1_synth.log 2>&1 || { tail -30 $(LOGS)/1_synth.log; echo "synthesis FAILED"; exit 1; }
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	cp $(ORFS_REPORTS)/synth_stat.txt $(BUILD)/synth/synth_stat.txt
+	@grep -E "cells$$|Chip area" $(BUILD)/synth/synth_stat.txt
+
+.PHONY: synth
+synth: $(BUILD)/synth/1_synth.v
+
+# ------------------------------------------------------------------
+# Own stages
+
+STAGE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_RESULTS=$(BUILD) FLOW_REPORTS=$(REPORTS) \
+	FLOW_SDC=constraints/txl_func.sdc NUM_CORES=$(NUM_CORES)
+COMMON_TCL := flow/stages/setup.tcl $(SDC_FILES) /opt/signoff/sdc.tcl $(PLATFORM_DIR)/TRIMMED
+
+# Run one stage: $(1) script name, $(2) output database
+define run_stage
+	@mkdir -p $(dir $(2)) $(LOGS) $(REPORTS)
+	@echo "stage $(1)"
+	@$(STAGE_ENV) $(OPENROAD) -no_init -exit -threads $(NUM_CORES) -log $(LOGS)/$(1).log \
+		flow/stages/$(1).tcl > $(LOGS)/$(1).out 2>&1 || \
+		{ tail -20 $(LOGS)/$(1).out; echo "stage $(1) FAILED, see $(LOGS)/$(1).log"; exit 1; }
+	@grep -A4 "^stage " $(LOGS)/$(1).out || true
+endef
+
+# Declare a stage: $(1) script name, $(2) output, $(3) input
+define stage
+$(STAMPS)/$(1).hash: $(3) FORCE
+	@$$(STAMP) $$@ flow/stages/$(1).tcl $(COMMON_TCL) $(3)
+$(2): $(STAMPS)/$(1).hash
+	$$(call run_stage,$(1),$(2))
+endef
+
+$(eval $(call stage,scan_swap,$(BUILD)/floorplan/2_1_scan_swap.odb,$(BUILD)/synth/1_synth.v))
+$(eval $(call stage,floorplan,$(BUILD)/floorplan/2_2_floorplan.odb,$(BUILD)/floorplan/2_1_scan_swap.odb))
+$(eval $(call stage,pdn,$(BUILD)/floorplan/2_3_pdn.odb,$(BUILD)/floorplan/2_2_floorplan.odb))
+$(eval $(call stage,global_place,$(BUILD)/place/3_1_global_place.odb,$(BUILD)/floorplan/2_3_pdn.odb))
+$(eval $(call stage,scan_stitch,$(BUILD)/place/3_2_scan_stitch.odb,$(BUILD)/place/3_1_global_place.odb))
+$(eval $(call stage,resize,$(BUILD)/place/3_3_place.odb,$(BUILD)/place/3_2_scan_stitch.odb))
+$(eval $(call stage,cts,$(BUILD)/cts/4_cts.odb,$(BUILD)/place/3_3_place.odb))
+
+.PHONY: floorplan place cts
+floorplan: $(BUILD)/floorplan/2_3_pdn.odb
+place: $(BUILD)/place/3_3_place.odb
+cts: $(BUILD)/cts/4_cts.odb
+
+# ------------------------------------------------------------------
+# Checks
+
+.PHONY: check-floorplan
+check-floorplan: $(BUILD)/place/3_3_place.odb
+	$(OPENROAD) -no_init -exit -python scripts/check_floorplan.py \
+		--floorplan $(BUILD)/floorplan/2_2_floorplan.odb --placed $< \
+		--chains $(BUILD)/place/scan_chains.txt --config flow/config.mk
+
+# CI runs the flow through global placement and scan stitching, then holds the result
+# to its constraints and floorplan.
+.PHONY: ci-flow
+ci-flow: $(BUILD)/place/3_2_scan_stitch.odb
+	@echo "stage ci_checks"
+	@$(STAGE_ENV) $(OPENROAD) -no_init -exit -threads $(NUM_CORES) -log $(LOGS)/ci_checks.log \
+		flow/stages/ci_checks.tcl > $(LOGS)/ci_checks.out 2>&1 || \
+		{ tail -30 $(LOGS)/ci_checks.out; echo "ci checks FAILED"; exit 1; }
+	@grep "^ci:" $(LOGS)/ci_checks.out
+	$(PYTHON) flow/check_logs.py $(BUILD)/orfs/logs/asap7/txl/base/1_synth.log $(LOGS)/scan_swap.log $(LOGS)/floorplan.log $(LOGS)/pdn.log \
+		$(LOGS)/global_place.log $(LOGS)/scan_stitch.log $(LOGS)/ci_checks.log
+	$(OPENROAD) -no_init -exit -python scripts/check_floorplan.py \
+		--floorplan $(BUILD)/floorplan/2_2_floorplan.odb --placed $< \
+		--chains $(BUILD)/place/scan_chains.txt --config flow/config.mk
+
+# ------------------------------------------------------------------
+# Cleaning
+
+.PHONY: clean-flow
+clean-flow:
+	rm -rf $(BUILD)

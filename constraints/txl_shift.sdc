@@ -1,0 +1,19 @@
+# TXL scan shift mode
+
+# Clocks
+# The tester drives clk and pclk from one source in shift, so both have one waveform and no
+# clock group. Paths between them, the lockup latches among them, are timed as synchronous.
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+
+# Test inputs
+# Shift holds scan_en and scan_mode high for the whole mode.
+set_case_analysis 1 [get_ports {scan_en scan_mode}]
+
+source constraints/txl_common.sdc
+
+# Scan ports
+set_input_delay {*}$core_clock -max 4000 [get_ports scan_in*]
+set_input_delay {*}$core_clock -min 0 [get_ports scan_in*]
+set_output_delay {*}$core_clock -max 4000 [get_ports scan_out*]
+set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]

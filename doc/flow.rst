@@ -1,0 +1,297 @@
+TXL physical flow
+=================
+
+TXL is built on ASAP7 with the metal stack trimmed to M1 to M7. Synthesis runs through OpenROAD-flow-scripts (ORFS), and every later stage is a Tcl script of plain OpenROAD commands that reads the previous stage's database and writes its own. The flow currently reaches a placed design with scan chains and a trial clock tree. Routing, fill and GDS stages follow the same pattern and will be added as ``route``, ``final`` and ``gds`` targets.
+
+Running the flow
+----------------
+
+Run every command from the repository root. Each tool run uses ``NUM_CORES`` threads, 4 unless you set it on the command line (``make place NUM_CORES=8``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Command
+     - Result
+   * - ``make platform``
+     - The trimmed platform in ``build/platform/asap7_m7``
+   * - ``make synth``
+     - ``build/txl/synth/1_synth.v`` and its cell statistics
+   * - ``make floorplan``
+     - Scan flops, floorplan, macros, pins, taps and power grid
+   * - ``make place``
+     - Global placement, scan chains, timing repair and detailed placement
+   * - ``make cts``
+     - The trial clock tree and its insertion and skew report
+   * - ``make check-floorplan``
+     - The placed design held to the floorplan and scan targets
+   * - ``make ci-flow``
+     - The flow through scan stitching and its checks, as CI runs it
+   * - ``make clean-flow``
+     - Removes ``build/txl``
+
+A stage is rerun only when the content of one of its inputs changes. ``flow/stamp.py`` keeps a hash of each stage's script, the shared set-up, the constraints, the trimmed platform and the previous database in ``build/txl/stamps``, and rewrites it only when the hash differs, so touching a file does not rebuild anything. Synthesis is not rerun for a constraint change, because the netlist does not depend on the SDC.
+
+Each stage writes ``build/txl/logs/STAGE.log`` and a one-line summary of cells, area, SLVT share and slack at both corners in ``build/txl/reports``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Stage
+     - Script
+     - Database
+   * - Synthesis
+     - ``flow/config.mk`` (ORFS)
+     - ``synth/1_synth.v``
+   * - Scan swap
+     - ``flow/stages/scan_swap.tcl``
+     - ``floorplan/2_1_scan_swap.odb``
+   * - Floorplan
+     - ``flow/stages/floorplan.tcl``
+     - ``floorplan/2_2_floorplan.odb``
+   * - Power grid
+     - ``flow/stages/pdn.tcl``
+     - ``floorplan/2_3_pdn.odb``
+   * - Global placement
+     - ``flow/stages/global_place.tcl``
+     - ``place/3_1_global_place.odb``
+   * - Scan stitching
+     - ``flow/stages/scan_stitch.tcl``
+     - ``place/3_2_scan_stitch.odb``, ``place/scan_chains.txt``
+   * - Repair and detailed placement
+     - ``flow/stages/resize.tcl``
+     - ``place/3_3_place.odb``
+   * - Trial clock tree
+     - ``flow/stages/cts.tcl``
+     - ``cts/4_cts.odb``
+
+Every own stage sources ``flow/stages/setup.tcl``, which loads the slow (SS) and fast (FF) Liberty of the LVT and SLVT cells and of both SRAM macros, reads the functional SDC, the platform's layer RC values and the M5 value for clock wires, and sets the cells that the resizer must not use.
+
+Trimmed technology
+------------------
+
+``flow/platform/trim_stack.py`` derives the platform from the installed kit at build time. It links every kit file unchanged except four, from which it only removes what names M8, M9 or the layers above them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Removed
+   * - ``lef/asap7_tech_1x_201209.lef``
+     - Layers V7, M8, V8, M9, V9 and Pad, vias VIA78, VIA89 and VIA9Pad, via rules M8_M7, M9_M8 and Pad_M9
+   * - ``openRoad/make_tracks.tcl``
+     - Track set-up of M8, M9 and Pad
+   * - ``setRC.tcl``
+     - Via resistance of V7 and V8
+   * - ``KLayout/asap7.lyt``
+     - LEF/DEF layer map entries, connections and symbols of V7 to M9
+
+The script fails if any expected block or line is missing, and if any other text file of the kit names a removed layer without a rule. Three such files are linked unchanged on purpose: the layer colours (``asap7.lyp``), the kit's DRC deck, which still applies, and the LibreLane set-up, which this flow does not read. The script prints what it removed and ends by listing the routing layers of the trimmed LEF, which must end at M7. The kit's cell GDS files use no layer above M2, so they are linked as they are.
+
+Synthesis
+---------
+
+Synthesis uses the slow corner (``CORNER = WC``) with LVT first and SLVT allowed (``ASAP7_USE_VT = LVT SLVT``), so flops, ties and clock buffers are LVT. The stock full-adder map is left out (``ADDER_MAP_FILE`` empty, ``SYNTH_ARGS = -noabc``) so that ABC maps adders for delay at the 943 ps clock. ``DONT_USE_CELLS`` is given on make's command line, because the platform overwrites it, and adds ``DFFHQx4`` to the platform's list, so every flop is a ``DFFHQN`` that has an ``SDFH`` twin. ORFS names each flop after its register (for example ``u_core_reset_sync.stage1$_DFF_P_``), and the SDC relies on those names.
+
+Floorplan
+---------
+
+Core size
+~~~~~~~~~
+
+The scan swap replaces each ``DFFHQNx1..3`` with the ``SDFHx1..3`` of the same Vt before the floorplan, so the core is sized from the cells that are actually placed. The core area is the cell area plus the macro area over the starting utilization of 52%. The height is that area over the aspect ratio of 1.6, rounded up to whole rows of 0.27 um, and the width is 1.6 times the height, rounded up to whole sites of 0.054 um, so the utilization does not exceed 52%. The die adds 2.16 um (eight rows) on each side for pin escapes.
+
+For the RTL of the latest run (see Results):
+
+- cells 6,884.1 um2 after the scan swap, macros 9,033.4 um2,
+- core area (6,884.1 + 9,033.4) / 0.52 = 30,611 um2,
+- height sqrt(30,611 / 1.6) = 138.32 um, rounded up to 513 rows, 138.51 um,
+- width 1.6 x 138.51 = 221.616 um, 4,104 sites,
+- utilization 51.9%.
+
+Macros
+~~~~~~
+
+``floorplan.tcl`` finds each macro by its master and the instance path of its wrapper (``u_wb_beat0/u_macro`` and so on, with whichever separator the netlist uses) and places it as the specification's floorplan shows. The x positions keep the plan's proportions (the line pairs start at 62/225 of the core width and the retry pair at 172/225), and every origin is snapped to the site and row grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Instance
+     - Orient
+     - Position
+   * - ``u_wb_beat0``
+     - R0
+     - West macro of the pair, flush with the north edge (origin on the highest row that fits)
+   * - ``u_wb_beat1``
+     - MY
+     - Back to back with beat 0, origin rounded up to the next site
+   * - ``u_rsp_beat0``
+     - R0
+     - West macro of the pair, flush with the south edge
+   * - ``u_rsp_beat1``
+     - MY
+     - Back to back with beat 0
+   * - ``u_retry_lo``
+     - R0
+     - Centred on the core height to the nearest row, facing the CRC stage
+   * - ``u_retry_hi``
+     - MY
+     - Back to back with the low half, facing the egress band
+
+The stage stops if a macro leaves the core or overlaps another, and it marks the macros ``FIRM``.
+
+Keep-outs
+~~~~~~~~~
+
+``tapcell`` cuts the rows 2.16 um around every macro, which is the hard halo, and inserts taps every 25 um. Soft blockages, 3 um wide, cover each SRAM's pin face beyond the halo. Global placement keeps cells out of them, while detailed placement may use them, so the hold buffers that the SRAM inputs will need after the tree can be legalized next to the pins. Two more soft blockages, 4 um wide, keep the first cells back from both mouths of the line staging band, where the east-west crossing enters it. Partial blockages with a maximum density are not used, because detailed placement treats them as hard and then fails.
+
+Pins
+~~~~
+
+``clk`` and ``rst_n`` are placed by hand on the north edge at the northwest corner. The others are placed by ``place_pins`` on M4 (west and east) and M5 (north and south) within these regions:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Edge
+     - Ports
+     - Region
+   * - North
+     - ``clk``, ``rst_n``
+     - 1.5 and 3.0 um from the west core edge
+   * - West
+     - ``agt_*``
+     - Whole edge
+   * - East
+     - ``phy_*``, ``rxs_*``
+     - Whole edge
+   * - South
+     - ``pclk``, ``presetn``, ``apb_*``
+     - From 4 um east of the response pair to the east edge of the retry pair
+   * - South
+     - ``scan_*``
+     - East of the retry pair
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 14 16 44
+
+   * - Layer
+     - Width (um)
+     - Spacing (um)
+     - Pair pitch (um)
+     - Use
+   * - M1, M2
+     - 0.018
+     - 
+     - 0.54
+     - Rails along the rows
+   * - M5
+     - 0.120
+     - 0.072
+     - 5.400
+     - Straps, also over each SRAM to reach its M4 supply bars
+   * - M6
+     - 0.288
+     - 0.096
+     - 3.456
+     - Straps
+   * - M7
+     - 0.288
+     - 0.096
+     - 3.456
+     - Straps and the block's supply pins
+
+The pair pitch of 3.456 um on M6 and M7 is the plan's, which counts six blocked tracks for each strap. The floorplan check counts every track whose wire would come within the wide-metal spacing of a strap, which is seven or eight tracks for each strap, and measures 24.0% on both layers, under the limit of 30%.
+
+The M6 to M7 vias are placed at a cut pitch of 78 nm, because pdngen's default array places them 34 nm apart, which breaks the V6 spacing rule. The stage checks both nets with ``check_power_grid`` and stops on any unconnected supply pin.
+
+Scan
+----
+
+``scan_swap.tcl`` rebuilds every ``DFFHQN`` as an ``SDFH`` under its own name, with ``SE`` on ``scan_en``, because ``swapMaster`` refuses a master with more pins. It stops on any flop or latch that has no scan twin.
+
+``scan_stitch.tcl`` runs after global placement. It sorts the flops by clock domain (``all_registers -clock``), keeps each flop next to the flop that only its output feeds, so a synchronizer's first stage is always followed by its second stage and no chain ends on a first stage, and orders the rest along a serpentine of 16 horizontal stripes. The clk flops are cut into eight chains of equal length, and the pclk flops are inserted as one run in the middle of the chain that passes nearest to them, so every chain starts and ends on clk. Where a chain changes clock domain a ``DLLx1`` lockup latch, clocked like the flop before it, is inserted (``scan_lockup_N``). Each ``SDFH`` drives the next stage from ``QN``, so every stage inverts the bit. ``place/scan_chains.txt`` lists every chain in order for the scan shift simulation.
+
+Constraints
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Contents
+   * - ``constraints/txl_func.sdc``
+     - Mode ``func``: clk at 943 ps, pclk at 10 ns, ``scan_en`` and ``scan_mode`` held at 0
+   * - ``constraints/txl_shift.sdc``
+     - Mode ``shift``: both clocks at 10 ns with one waveform, both test inputs held at 1, scan ports at 40% of the period
+   * - ``constraints/txl_common.sdc``
+     - Uncertainty, derates, drivers and loads, port budgets by interface, reset inputs
+   * - ``constraints/txl_crossings.sdc``
+     - Every clk and pclk crossing in ``func``, and the lockup latches
+
+The SDC is in ps and fF. Port delays count from the mean clock arrival at the registers (``at_mean_arrival`` from ``/opt/signoff/sdc.tcl``). Every exception has its reason in a comment above it. The flow reads ``txl_func.sdc``, so shift paths get hold repair only through the ``SI`` arcs that OpenSTA also times in ``func``. After the tree is built, the flow sets ``::clock_tree_built`` to 1 and reads the SDC again, so port delays then refer to the mean arrival of the real tree.
+
+Clock tree
+----------
+
+``cts.tcl`` builds the tool's own tree from the clock pin with ``BUFx12f`` and ``BUFx12`` buffers and clock wires estimated on M5. Before the tree it disconnects the six SRAM clock pins, because the tree builder would otherwise give them a macro tree of their own, and afterwards joins each to the nearest leaf net of an ungated branch of the register tree. It also moves each clock gate to the middle of the registers it clocks before the tree is built. It reports the mean, earliest and latest register arrival and the spread of the port registers around the mean, at both corners, in ``reports/4_cts_clock.rpt``. No timing repair runs after the trial tree yet.
+
+Checks
+------
+
+``scripts/check_floorplan.py`` runs under ``openroad -python`` and holds the floorplan database, the placed database and the flow's own settings to the floorplan and scan targets: utilization and aspect at the floorplan, macro masters, orientations and positions, halos and soft blockages, pin edges, routing layers up to M7, the strap track share of M6 and M7 (at most 30%), and the eight chains traced through the netlist from ``scan_in`` to ``scan_out``, balanced within 10%. It prints each check and ends with a count of passed and failed checks. It fails on any failed check, and also when it cannot read a database or a setting.
+
+``make ci-flow`` runs the flow through scan stitching and then ``flow/stages/ci_checks.tcl`` (``check_setup`` clean, macros fixed, inside the core, on the manufacturing grid, apart and clear of rows, every supply pin on its net, both grids whole), ``flow/check_logs.py`` (no constraint that names or applies to nothing, no tool error) and the floorplan check. From synthesis it takes about 9 minutes with 4 threads.
+
+Results
+-------
+
+The figures below come from the latest run on the RTL as of this writing (``make cts NUM_CORES=4``, 11 minutes with synthesis up to date).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Measured
+     - Target
+   * - Cells after synthesis
+     - 50,360
+     - about 50,000
+   * - Cells and cell area after placement
+     - 50,068 and 6,935 um2
+     -
+   * - SLVT share after placement
+     - 4.5%
+     - at most 25%
+   * - Setup WNS at SS after placement
+     - -13.3 ps (TNS -27 ps, 3 endpoints)
+     - no worse than -47 ps
+   * - M6 and M7 strap track share
+     - 24.0% and 24.0%
+     - at most 30%
+   * - Scan chains
+     - 960 to 961 flops, 2 lockup latches
+     - eight, within 10%
+   * - Clock insertion at SS, trial tree
+     - mean 375 ps, latest 414 ps
+     - 320 ps planned, 350 ps limit
+   * - Clock skew at SS, trial tree
+     - 97 ps
+     - 60 ps planned, 80 ps limit
+   * - Port registers from the mean at SS
+     - 57 ps
+     - 47 ps
+
+Setup is measured with ideal clocks after placement and with estimated parasitics. The trial tree misses its insertion, skew and port-register budgets. Ungated registers arrive first and the registers behind clock gates last, because the tree builder hangs each gated branch below its gate on a separate tree and does not balance it against the register tree. The tree has had no timing repair yet. The SRAM views are typical only, so every path into or out of a macro is an estimate.

@@ -1,0 +1,32 @@
+# Timing repair and detailed placement
+
+source flow/stages/setup.tcl
+open_stage $results/place/3_2_scan_stitch.odb
+estimate_parasitics -placement
+
+# Buffer the ports
+# buffer_ports skips inputs under case analysis, so the scan controls get their buffers by name.
+buffer_ports -inputs -outputs
+foreach port {scan_en scan_mode} {
+    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]]} {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] -buffer_name ${port}_buffer
+    }
+}
+
+# Repair slew, capacitance and fanout
+repair_design
+detailed_placement
+estimate_parasitics -placement
+
+# Repair setup at the slow corner
+repair_timing -setup -repair_tns 100 -max_passes 10
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+report_stage 3_3_place
+report_checks -path_delay max -group_path_count 20 -corner slow -format end > $reports/3_3_place_endpoints.rpt
+report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1 > $reports/3_3_place_worst.rpt
+save_stage $results/place/3_3_place.odb

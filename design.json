@@ -57,21 +57,21 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 5,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=latency",
-      "+test=wb_stream",
-      "+test=stall",
-      "+test=credits",
-      "+test=replay",
-      "+test=timeout",
-      "+test=secded",
-      "+test=apb",
-      "+test=reset_core",
-      "+test=reset_apb",
-      "+test=mixed +seed=7"
+      "+test=workload +seed=1",
+      "+test=latency +seed=2",
+      "+test=wb_stream +seed=3",
+      "+test=stall +seed=4",
+      "+test=credits +seed=5",
+      "+test=replay +seed=6",
+      "+test=timeout +seed=7",
+      "+test=secded +seed=8",
+      "+test=apb +seed=9",
+      "+test=reset_core +seed=10",
+      "+test=reset_apb +seed=11",
+      "+test=mixed +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

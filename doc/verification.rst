@@ -1,0 +1,164 @@
+TXL verification
+================
+
+The TXL testbench (top module ``txl_tb``) is a self-checking SystemVerilog bench written from the interface specification. It places the design once as ``dut`` and surrounds it with three models: an agent that offers headers and line data, a link partner that takes flits and returns acks, nacks and link credits, and a scoreboard that watches every port. The bench drives and samples only the ports. It overrides no parameter, uses no DPI and writes no file.
+
+Running the bench
+-----------------
+
+Run ``tb/run.sh`` from the project root. It builds the bench once with Verilator (``--binary --timing``) from the file list in ``build/rtl/READY`` and the bench files, runs every entry of the table below with ``+period_ns=0.943`` added, and prints each run's verdict, time and figures. A run passes when its last line before the simulator's own report is ``BENCH PASS`` and it printed no ``BENCH FAIL``. The kit has no Verilog model of ``ICGx1_ASAP7_75t_L``, so the script writes a behavioural one into ``build/tb/``.
+
+The bench files, in compile order, are ``tb/txl_tb_pkg.sv``, ``tb/txl_tb_agent.sv``, ``tb/txl_tb_partner.sv``, ``tb/txl_tb_scoreboard.sv`` and ``tb/txl_tb.sv``.
+
+.. list-table:: Plusargs
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Plusarg
+     - Effect
+   * - ``+test=NAME``
+     - Selects the run (names in the table of runs)
+   * - ``+seed=N``
+     - Seeds the bench's own random source and sets the phase of ``pclk`` against ``clk`` to N times 7.919 ns, modulo 10 ns
+   * - ``+period_ns=T``
+     - Period of ``clk``. The high and low phases are rounded to 1 ps (0.472 and 0.471 ns at 0.943 ns)
+   * - ``+progress=N``
+     - Prints a progress line every N cycles (5000 by default)
+   * - ``+verbose``
+     - Traces acks, nacks, replay starts and header latencies
+
+Each run has a cycle budget and ends with ``BENCH FAIL`` when the budget runs out. A run also stops after 25 errors.
+
+Models
+------
+
+The agent offers headers on the three channels and holds ``valid`` until the header is accepted. Bits 19:0 of every header carry a unique tag and the other bits are random, including bits 63:61, which TXL must overwrite (bit 61 of a response is the data flag). The agent holds no data credit after its own reset and raises ``agt_dat_credit_en`` one cycle after it, or later when a test asks. It counts credit pulses only while it drives the enable high, spends one credit a line, and sends each line as two consecutive beats in the order of its class's data-carrying headers. A line can be released before, with or after its header. On request the agent commits one of four data faults: a lone beat 1, a beat 0 with no beat 1, a beat 1 of the other class, or a line sent without a credit.
+
+The partner takes a flit on each edge where ``phy_flit_valid`` is high and ``phy_stall`` is low. It accepts the flit when the CRC matches its expected sequence number, acknowledges it after the ack delay, and returns one link credit for each header it contains after the credit delay, at most three a class a cycle. On the first bad flit after a good one it nacks the expected number, and it nacks again only after it has accepted a good flit. Acks that a nack has made redundant are dropped. A test can mark chosen flits as bad, drop acks or nacks, withhold credits, stall in random bursts or for a set time, and drive acks, nacks and credit returns itself. The partner has its own reset.
+
+The scoreboard keeps the expected headers of each class and the lines of each data class as they are accepted at the ports. It numbers flits as they first leave, stores each one, and keeps a model of the outstanding range, the time-out counter and the retry count, from which it predicts every replay and every link failure.
+
+Checks in every cycle
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Rule
+   * - Headers
+     - Every accepted header leaves exactly once, with bits 63:61 as the class table gives and bits 60:0 unchanged. Snoops and write-backs leave in acceptance order. Responses with data leave in order among themselves, and so do responses without data. A response without data may pass at most ``LOOKAHEAD`` minus 1 (3) older responses with data.
+   * - Data slots
+     - The eight slots after a data-carrying header are its line's words 0 to 7, in the same and the following flits. A data-carrying header is never sent before its line has been accepted.
+   * - Slots and flits
+     - A slot that is not data and not a header is all zero. A slot with class code 00 is empty. No flit leaves without a header or data.
+   * - CRC and numbering
+     - A flit that is not a replay carries the CRC of the next sequence number. At most 255 numbers are outstanding.
+   * - Replays
+     - A replayed flit is bit for bit the flit first sent. A replay starts at the oldest outstanding number, only after a nack in range or a time-out, and runs one flit a cycle while ``phy_stall`` is low until the newest number, before any new flit.
+   * - Link credits
+     - No header leaves beyond the partner's credits of its class. Returns beyond the limit are counted and saturate the bench's own counter.
+   * - Data credits
+     - A pulse on ``agt_dat_credit_*`` is seen only when ``agt_dat_credit_en`` was high on the previous edge. The agent never holds more than 64 credits of a class, and holds exactly 64 on an idle link.
+   * - Stall
+     - While ``phy_stall`` is high, a flit on ``phy_flit`` stays unchanged and ``phy_flit_valid`` neither rises nor falls.
+   * - Core reset
+     - ``agt_*_ready``, ``agt_dat_credit_*`` and ``phy_flit_valid`` are low from the third edge of ``clk`` after ``rst_n`` falls to the second edge after it rises. After a core reset no flit is offered until the test raises ``LINK_EN`` again.
+   * - APB reset
+     - ``apb_pready`` is low from the fourth ``pclk`` edge that samples ``presetn`` low, when the APB side's synchronizer has acted, through the second edge after ``presetn`` rises.
+   * - APB responses
+     - Registers of the APB side answer in the first access cycle. ``apb_pslverr`` and ``apb_prdata`` match the register map, and a read that ends with ``apb_pslverr`` returns 0.
+
+Where the specification fixes an outcome but not its cycle, the scoreboard allows the margins below.
+
+.. list-table:: Margins
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Event
+     - Margin
+   * - Time-out replay
+     - Its first flit leaves when the bench's time-out count lies between ``ACK_TIMEOUT`` minus 4 and ``ACK_TIMEOUT`` plus 4, or within 24 cycles after that
+   * - Replay after a nack
+     - Its first flit leaves within 96 cycles. A replay may pause in the 24 cycles after a nack
+   * - Link failure
+     - No flit is offered from 6 cycles after the nack or time-out that fails the link
+   * - Data fault
+     - No data-carrying header leaves from 8 cycles after the faulty beat
+   * - ``LINK_EN`` low
+     - No new header leaves from 40 cycles after the ``CTRL`` write
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 57 25
+
+   * - Run
+     - What it checks
+     - Covers
+   * - ``+test=workload +seed=1``
+     - Mixed traffic offered at 110% of slot capacity (snoops 30%, responses 40% of which a quarter carry data, write-backs 30% of headers) for 4,000 cycles. Acks and credits return 250 cycles after each transfer, with no stall. Over 3,500 cycles after a warm-up of 500 it prints ``flit_rate`` and ``slot_fill`` and fails below 1.0 or 2.7. The counters read 0 at the end.
+     - R7, round trip, format selection
+   * - ``+test=latency +seed=2``
+     - One header at a time on an idle link: a snoop, a response without data, and responses with data and write-backs whose beats come with the header, up to 12 cycles earlier, or up to 5 cycles later. Every latency must be exactly 5 cycles. Prints the worst case as ``header_latency``.
+     - R6, latency, header and beat 0 in one cycle
+   * - ``+test=wb_stream +seed=3``
+     - 260 write-backs queued at once. Over 210 lines in steady state every write-back header follows the previous one by exactly three flits and the link never idles. Then write-backs with lines trailing their headers, mixed with response data.
+     - Three flits a line
+   * - ``+test=stall +seed=4``
+     - Random stall bursts under traffic, and a 200-cycle stall with the queues full. With ``ACK_TIMEOUT`` 40 and ``RETRY_LIMIT`` 2, stalls of 300 cycles before the flits leave, with sent flits waiting for their ack, and in the middle of a replay. No replay other than the nacked one, no time-out, no protocol error and no failed link.
+     - R4, stall during a replay
+   * - ``+test=credits +seed=5``
+     - Snoop and write-back credits withheld: exactly 8 headers leave on 8 credits and exactly 16 more are accepted. Over-returns on two classes in one cycle and on a third in another count 2 protocol errors and saturate, so exactly 8 snoops leave afterwards. Lines parked with the link disabled leave 45 credits with the agent. ``agt_dat_credit_en`` raised 300 cycles after a core reset still brings all 64 credits of each class. An APB reset with 5 of 12 credits in use, followed by a limit of 40, lets exactly 7 more snoops leave.
+     - R1 (credits after reset), credit return with placement, review case of the APB reset
+   * - ``+test=replay +seed=6``
+     - Random damage under traffic, with ``CNT_NACK`` and ``CNT_TIMEOUT`` matching the bench's count. With the time-out off: a nack in range replays 7 flits, a nack during a replay restarts it, an ack with a nack in range after it replays 2 flits, an ack with a nack that falls out of range after it replays nothing, out-of-range acks and nacks count 3 protocol errors, a nack of the newest number plus one frees all, an ack during a replay lets it run on, and 1,200 cycles with flits outstanding bring no time-out. One flit damaged four times with ``RETRY_LIMIT`` 4 does not fail the link (1 nack, 3 time-outs).
+     - Ack and nack in one cycle, nack during a replay, nack of the newest plus one, ack during a replay
+   * - ``+test=timeout +seed=7``
+     - All acks of a burst lost, six times over, with ``ACK_TIMEOUT`` 100: each burst is replayed once and the partner's nack of the newest number plus one frees it, with no failure. The last acks of a burst lost. Acks 70 cycles apart against a time-out of 100 bring no time-out. Lost acks with a time-out of 513. A flit damaged three times with ``RETRY_LIMIT`` 2 fails the link (``STATUS.LINK_FAILED``, nothing more sent), and a core reset recovers it. ``RETRY_LIMIT`` 0 fails the link on the first nack.
+     - Retry limit, time-out restart
+   * - ``+test=secded +seed=8``
+     - ``ERR_INJECT`` one-bit errors in data bits of the low half, check bits of the high half and data bits of the high half: the replay is bit-exact and ``CNT_CORRECTED`` rises by one. Two-bit errors at bit 111 of the low half (wrapping to bit 0) and at a random bit of the high half: nothing is replayed, ``CNT_UNCORRECTED`` reads 1 and the link fails.
+     - SEC-DED
+   * - ``+test=apb +seed=9``
+     - Reset values of every register, ``apb_paddr[1:0]`` ignored, writable fields and reserved bits, ``apb_pslverr`` on writes to ``ID``, counters and unused offsets and on reads of unused offsets, configuration writes refused while ``LINK_EN`` is high, counters read and cleared one at a time through the crossing, ``CNT_PROTOCOL`` saturating at 0xFFFF, accesses during a core reset, a counter read cut by a core reset, and accesses started in APB reset and in the first ``pclk`` cycle after it.
+     - Register map, access while the core is in reset, access in APB reset, write to ``CTRL`` in core reset
+   * - ``+test=reset_core +seed=10``
+     - A core reset alone in mid-traffic against a partner that keeps its state: nothing leaves for 400 cycles, ``STATUS.CORE_RESET_SEEN`` is set and ``LINK_EN`` reads 0, and after a partner reset the link restarts from number 0. Headers and lines waiting at the release, with the agent and the block leaving reset one cycle apart in both orders. A lone beat 1, a beat 0 without beat 1, a beat 1 of the other class and a line beyond the 64 buffers and staging each set ``STATUS.DATA_FAULT`` and count one protocol error, after which snoops and responses without data still leave and data-carrying headers do not. A fault in a write-back stream keeps the slots of the placed line. A core reset of minimum length.
+     - R1, R2, data faults
+   * - ``+test=reset_apb +seed=11``
+     - An APB reset alone in mid-traffic: registers return to their reset values and acks go on until nothing is outstanding. APB resets 0, 1, 3, 5, 8 and 13 cycles after a nack, each followed by lost acks: the time-out keeps the core's copy of 80 cycles. Both resets together at minimum length at random points in traffic, and at each of ten points of a counter read, after which a counter read completes normally.
+     - R3, both resets, core reset during a counter access
+   * - ``+test=mixed +seed=12``
+     - Random credit limits, ack and credit delays, stall bursts, damaged flits, gaps between headers and beats and lines up to 30 cycles late, with ``LINK_EN`` dropped and raised every second round.
+     - Everything above at random
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Figure
+     - Run
+     - Definition
+   * - ``flit_rate``
+     - ``workload``
+     - Flits transferred over cycles in the 3,500-cycle window, in which the agent always has headers waiting
+   * - ``slot_fill``
+     - ``workload``
+     - Filled slots over flits transferred in the same window
+   * - ``header_latency``
+     - ``latency``
+     - Worst case, in cycles, from the acceptance edge (for a data-carrying header the later of its acceptance and its beat 0's) to the transfer edge
+
+Open items
+----------
+
+No run fails on the current RTL. The ``stall`` and ``mixed`` runs failed on an earlier reading of the interface, which held ``phy_flit_valid`` low through a stall. The interface now lets a new flit be presented under stall and holds it until it is transferred, so the bench checks the hold and only counts new flits presented under stall.
+
+``scan_out`` is not checked. It is 0 in the RTL, but once the chains are stitched it carries the last flop of each chain, and the gate-level runs use the same bench.

@@ -8,7 +8,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 .PHONY: all
-all: cts
+all: gds
 
 .PHONY: help
 help:
@@ -16,7 +16,11 @@ help:
 	@echo "make synth        synthesize through ORFS"
 	@echo "make floorplan    scan swap, floorplan and power grid"
 	@echo "make place        global placement, scan stitching, repair and detailed placement"
-	@echo "make cts          trial clock tree"
+	@echo "make cts          clock tree"
+	@echo "make cts-repair   setup and hold repair against the built tree"
+	@echo "make route        global and detailed routing"
+	@echo "make final        fill, final database and extracted timing"
+	@echo "make gds          final GDS"
 	@echo "make check-floorplan   hold the placed design to the floorplan and scan targets"
 	@echo "make ci-flow      the flow through global placement with its checks, for CI"
 	@echo "NUM_CORES=$(NUM_CORES) threads for each tool run"
@@ -85,22 +89,22 @@ STAGE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_RESULTS=$(BUILD) FLOW_REPORTS=$(RE
 	FLOW_SDC=constraints/txl_func.sdc NUM_CORES=$(NUM_CORES)
 COMMON_TCL := flow/stages/setup.tcl $(SDC_FILES) /opt/signoff/sdc.tcl $(PLATFORM_DIR)/TRIMMED
 
-# Run one stage: $(1) script name, $(2) output database
+# Run one stage: $(1) script name, $(2) output database, $(3) threads
 define run_stage
 	@mkdir -p $(dir $(2)) $(LOGS) $(REPORTS)
 	@echo "stage $(1)"
-	@$(STAGE_ENV) $(OPENROAD) -no_init -exit -threads $(NUM_CORES) -log $(LOGS)/$(1).log \
+	@$(STAGE_ENV) NUM_CORES=$(3) $(OPENROAD) -no_init -exit -threads $(3) -log $(LOGS)/$(1).log \
 		flow/stages/$(1).tcl > $(LOGS)/$(1).out 2>&1 || \
 		{ tail -20 $(LOGS)/$(1).out; echo "stage $(1) FAILED, see $(LOGS)/$(1).log"; exit 1; }
 	@grep -A4 "^stage " $(LOGS)/$(1).out || true
 endef
 
-# Declare a stage: $(1) script name, $(2) output, $(3) input
+# Declare a stage: $(1) script name, $(2) output, $(3) input, $(4) threads if not NUM_CORES
 define stage
 $(STAMPS)/$(1).hash: $(3) FORCE
 	@$$(STAMP) $$@ flow/stages/$(1).tcl $(COMMON_TCL) $(3)
 $(2): $(STAMPS)/$(1).hash
-	$$(call run_stage,$(1),$(2))
+	$$(call run_stage,$(1),$(2),$(or $(4),$$(NUM_CORES)))
 endef
 
 $(eval $(call stage,scan_swap,$(BUILD)/floorplan/2_1_scan_swap.odb,$(BUILD)/synth/1_synth.v))
@@ -111,10 +115,49 @@ $(eval $(call stage,scan_stitch,$(BUILD)/place/3_2_scan_stitch.odb,$(BUILD)/plac
 $(eval $(call stage,resize,$(BUILD)/place/3_3_place.odb,$(BUILD)/place/3_2_scan_stitch.odb))
 $(eval $(call stage,cts,$(BUILD)/cts/4_cts.odb,$(BUILD)/place/3_3_place.odb))
 
-.PHONY: floorplan place cts
+$(eval $(call stage,cts_repair,$(BUILD)/cts/4_2_cts_repair.odb,$(BUILD)/cts/4_cts.odb))
+$(eval $(call stage,global_route,$(BUILD)/route/5_1_global_route.odb,$(BUILD)/cts/4_2_cts_repair.odb))
+# Detailed routing may take more threads than the other stages (make route ROUTE_CORES=8).
+ROUTE_CORES ?= $(NUM_CORES)
+$(eval $(call stage,detail_route,$(BUILD)/route/5_2_route.odb,$(BUILD)/route/5_1_global_route.odb,$$(ROUTE_CORES)))
+$(eval $(call stage,final,$(BUILD)/final/6_final.odb,$(BUILD)/route/5_2_route.odb))
+
+.PHONY: floorplan place cts cts-repair route final
 floorplan: $(BUILD)/floorplan/2_3_pdn.odb
 place: $(BUILD)/place/3_3_place.odb
 cts: $(BUILD)/cts/4_cts.odb
+cts-repair: $(BUILD)/cts/4_2_cts_repair.odb
+route: $(BUILD)/route/5_2_route.odb
+final: $(BUILD)/final/6_final.odb
+
+# ------------------------------------------------------------------
+# GDS
+
+# The layer map's LEF paths count from the DEF's folder, so the technology file is written there.
+# Otherwise KLayout drops every via of the DEF with only a warning.
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+$(BUILD)/final/klayout.lyt: $(PLATFORM_DIR)/TRIMMED
+	@mkdir -p $(dir $@)
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--output $@ --lef-files $(CELL_LEFS) --reference-dir $(abspath $(BUILD)/final) --use-relative-paths
+
+# The SRAMs have no layout in the kit, so their cells stay empty in the GDS.
+$(BUILD)/final/6_final.gds: $(BUILD)/final/6_final.odb $(BUILD)/final/klayout.lyt
+	@echo "stage gds"
+	@GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=txl -rd in_def=$(BUILD)/final/6_final.def \
+		-rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$@.tmp -rd tech_file=$(BUILD)/final/klayout.lyt \
+		-rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/6_gds.log 2>&1 || \
+		{ tail -20 $(LOGS)/6_gds.log; echo "stage gds FAILED, see $(LOGS)/6_gds.log"; exit 1; }
+	@if grep -q "WARN\|ERROR" $(LOGS)/6_gds.log; then grep "WARN\|ERROR" $(LOGS)/6_gds.log | head; fi
+	@mv $@.tmp $@
+	@ls -l $@
+
+.PHONY: gds
+gds: $(BUILD)/final/6_final.gds
 
 # ------------------------------------------------------------------
 # Checks
@@ -146,3 +189,37 @@ ci-flow: $(BUILD)/place/3_2_scan_stitch.odb
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(BUILD)
+
+# ------------------------------------------------------------------
+# Verification
+
+SIGNOFF_CONFIG := signoff/txl.toml
+
+# The project's test command: lock, design, bench and mutants in signoff, and the model's tests
+.PHONY: test
+test:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	$(PYTHON) -m pytest -v tests/test_model.py
+
+.PHONY: bench
+bench:
+	bash tb/run.sh
+
+# Murphi models of the link protocol and the pipeline, outside CI
+.PHONY: model
+model:
+	bash model/murphi/run.sh
+
+# Constraints and taps on the database that ci-flow placed
+.PHONY: ci-early
+ci-early: $(BUILD)/place/3_2_scan_stitch.odb
+	signoff run $(SIGNOFF_CONFIG) --early $<
+
+# Layout picture of a database: make picture PICTURE_ODB=... PICTURE_PNG=...
+PICTURE_ODB ?= $(BUILD)/place/3_3_place.odb
+PICTURE_PNG ?= doc/images/txl_placed.png
+.PHONY: picture
+picture:
+	@mkdir -p $(dir $(PICTURE_PNG)) $(BUILD)/picture
+	$(OPENROAD) -no_init -exit -python scripts/layout_boxes.py $(PICTURE_ODB) $(BUILD)/picture/boxes.json
+	$${PYTHON_EXE:-/opt/eda/bin/python3} scripts/layout_picture.py $(BUILD)/picture/boxes.json $(PICTURE_PNG)

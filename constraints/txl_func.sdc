@@ -11,10 +11,11 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 source constraints/txl_common.sdc
 
 # Scan ports
-# The chains carry no data in func, so their ports are timed against clk with no outside delay.
-set_input_delay {*}$core_clock -max 0 [get_ports scan_in*]
+# The chains carry no data in func. A nominal 100 ps outside delay keeps each port's path timed
+# against clk, so a chain end placed far from its pin still shows.
+set_input_delay {*}$core_clock -max 100 [get_ports scan_in*]
 set_input_delay {*}$core_clock -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_clock -max 0 [get_ports scan_out*]
+set_output_delay {*}$core_clock -max 100 [get_ports scan_out*]
 set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
 
 # Clock domain crossings

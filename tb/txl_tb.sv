@@ -288,8 +288,9 @@ module txl_tb;
     @(posedge pclk);
     apb_penable <= 1;
     apb_response_waits = 0;
+    // Sample the response mid-cycle, so the bench never races the edge that completes the access
     forever begin
-      @(posedge pclk);
+      @(negedge pclk);
       if (apb_pready)
         break;
       apb_response_waits++;
@@ -300,6 +301,7 @@ module txl_tb;
     end
     apb_response_data = apb_prdata;
     apb_response_error = apb_pslverr;
+    @(posedge pclk);
     apb_psel <= 0;
     apb_penable <= 0;
     apb_pwrite <= 0;
@@ -586,6 +588,7 @@ module txl_tb;
 
   // Power-up with both sides reset
   task automatic power_up();
+    logic [31:0] status;
     rst_n = 0;
     presetn = 0;
     agent_rst_n = 0;
@@ -598,6 +601,13 @@ module txl_tb;
     agent_rst_n <= 1;
     partner_rst_n <= 1;
     pstep(4);
+
+    // Wait until the APB side sees the core out of reset, which takes longer from a random start
+    for (int poll = 0; poll < 20; poll++) begin
+      apb_read(REG_STATUS, status);
+      if (status[2] == 1'b0)
+        break;
+    end
     apb_write(REG_STATUS, 32'h2);
     expect_status(0, 32'h1F, "after power-up");
   endtask

@@ -106,7 +106,7 @@ Runs
      - One header at a time on an idle link: a snoop, a response without data, and responses with data and write-backs whose beats come with the header, up to 12 cycles earlier, or up to 5 cycles later. Every latency must be exactly 5 cycles. Prints the worst case as ``header_latency``.
      - R6, latency, header and beat 0 in one cycle
    * - ``+test=wb_stream +seed=3``
-     - 260 write-backs queued at once. Over 210 lines in steady state every write-back header follows the previous one by exactly three flits and the link never idles. Then write-backs with lines trailing their headers, mixed with response data.
+     - With the link down, 20 headers of each class are offered and each queue must take exactly 16. Then 260 write-backs queued at once. Over 210 lines in steady state every write-back header follows the previous one by exactly three flits and the link never idles. Then write-backs with lines trailing their headers, mixed with response data.
      - Three flits a line
    * - ``+test=stall +seed=4``
      - Random stall bursts under traffic, and a 200-cycle stall with the queues full. With ``ACK_TIMEOUT`` 40 and ``RETRY_LIMIT`` 2, stalls of 300 cycles before the flits leave, with sent flits waiting for their ack, and in the middle of a replay. No replay other than the nacked one, no time-out, no protocol error and no failed link.
@@ -121,7 +121,7 @@ Runs
      - All acks of a burst lost, six times over, with ``ACK_TIMEOUT`` 100: each burst is replayed once and the partner's nack of the newest number plus one frees it, with no failure. The last acks of a burst lost. Acks 70 cycles apart against a time-out of 100 bring no time-out. Lost acks with a time-out of 513. A flit damaged three times with ``RETRY_LIMIT`` 2 fails the link (``STATUS.LINK_FAILED``, nothing more sent), and a core reset recovers it. ``RETRY_LIMIT`` 0 fails the link on the first nack.
      - Retry limit, time-out restart
    * - ``+test=secded +seed=8``
-     - ``ERR_INJECT`` one-bit errors in data bits of the low half, check bits of the high half and data bits of the high half: the replay is bit-exact and ``CNT_CORRECTED`` rises by one. Two-bit errors at bit 111 of the low half (wrapping to bit 0) and at a random bit of the high half: nothing is replayed, ``CNT_UNCORRECTED`` reads 1 and the link fails.
+     - ``ERR_INJECT`` one-bit errors in data bits of the low half, check bits of the high half and data bits of the high half: the replay is bit-exact and ``CNT_CORRECTED`` rises by one. Two-bit errors at bit 111 of the low half (wrapping to bit 0) and at a random bit of the high half: nothing is replayed, ``CNT_UNCORRECTED`` reads 1 and the link fails. A clear of every other counter leaves ``CNT_UNCORRECTED`` at 1.
      - SEC-DED
    * - ``+test=apb +seed=9``
      - Reset values of every register, ``apb_paddr[1:0]`` ignored, writable fields and reserved bits, ``apb_pslverr`` on writes to ``ID``, counters and unused offsets and on reads of unused offsets, configuration writes refused while ``LINK_EN`` is high, counters read and cleared one at a time through the crossing, ``CNT_PROTOCOL`` saturating at 0xFFFF, accesses during a core reset, a counter read cut by a core reset, and accesses started in APB reset and in the first ``pclk`` cycle after it.

@@ -719,17 +719,33 @@ module txl_tb;
 
   task automatic test_wb_stream();
     int wrong;
+    longint unsigned delivered_before;
     cycle_budget = 4000;
     partner.ack_delay = 120;
     partner.credit_delay = 60;
+
+    // Fill every header queue with the link down: each holds exactly sixteen
+    for (int i = 0; i < 20; i++) begin
+      agent.add(SNP, 0, 0, 0);
+      agent.add(RSP, 0, 0, 0);
+      agent.add(WB, 1, 0, 0);
+    end
+    step(80);
+    for (int kind = 0; kind < 3; kind++)
+      if (agent.headers_accepted[kind] != 16)
+        fail($sformatf("class %0d queue took %0d headers with the link down, not 16", kind, agent.headers_accepted[kind]));
+    note("each header queue took 16 headers with the link down");
     link_up(128, 128, 128);
+    wait_idle("queue fill", 2000);
+
+    delivered_before = scoreboard.headers_delivered[WB];
     for (int i = 0; i < 260; i++)
       agent.add(WB, 1, 0, 0);
     note("260 write-backs queued");
-    while (scoreboard.headers_delivered[WB] < 20)
+    while (scoreboard.headers_delivered[WB] < delivered_before + 20)
       step();
     scoreboard.window_open = 1;
-    while (scoreboard.headers_delivered[WB] < 230)
+    while (scoreboard.headers_delivered[WB] < delivered_before + 230)
       step();
     scoreboard.window_open = 0;
     wrong = 0;
@@ -1236,6 +1252,11 @@ module txl_tb;
       step(100);
       expect_counter(REG_CNT_UNCORRECTED, 1, 1, "uncorrected");
       expect_counter(REG_CNT_CORRECTED, corrected, corrected, "corrected");
+
+      // Clear every other counter: the uncorrected count must stay
+      apb_write(REG_COUNTER_CLEAR, 32'h1D, 0, 1);
+      expect_counter(REG_CNT_UNCORRECTED, 1, 1, "uncorrected after clearing the others");
+      expect_counter(REG_CNT_CORRECTED, 0, 0, "corrected after its clear");
       expect_status(32'h9, 32'h1F, "after an uncorrectable error");
       apb_write(REG_CTRL, 0);
       apb_write(REG_ERR_INJECT, 0);

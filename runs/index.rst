@@ -1,0 +1,75 @@
+Runs
+====
+
+Each row is a flow run that decided something. Figures are at SS (0.63 V, 100 C) with 30 ps setup uncertainty and 5% OCV unless marked. Cells count everything placed but the six macros. Runs B to F used ``make`` at 4 threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 12 12 10 10 10 8 8 12 12
+
+   * - Run
+     - RTL, flow
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Cell area (um2)
+   * - B
+     - RTL of 18:30, before 442e7d3
+     - placement
+     - -103.0
+     - -2,993
+     - +11.4 (ideal clocks)
+     - not run
+     - not run
+     - 52,721
+     - 7,095.5
+   * - C
+     - RTL of 18:55, before 442e7d3
+     - trial tree
+     - -8.9 placed, -224.5 after the tree
+     - -35.0 placed
+     - -121.2 after the tree, unrepaired
+     - not run
+     - not run
+     - 53,785
+     - 7,199.0
+   * - E
+     - 442e7d3, 0fb9c68
+     - trial tree
+     - -13.3 placed, -183.2 after the tree
+     - -26.7 placed
+     - -90.6 (SS), -83.4 (FF) after the tree, unrepaired
+     - not run
+     - not run
+     - 50,068
+     - 6,934.6
+   * - F
+     - 442e7d3, 0fb9c68
+     - trial tree, from an empty build
+     - as run E
+     - as run E
+     - as run E
+     - not run
+     - not run
+     - 50,068
+     - 6,934.6
+   * - LA2, LA3
+     - 442e7d3 at ``LOOKAHEAD`` 2 and 3
+     - placement
+     - -80.4, -137.4
+     - -29,615, -2,715
+     - +12.1, +11.9 (ideal clocks)
+     - not run
+     - not run
+     - 38,977, 47,614
+     - 5,809.5, 6,664.4
+
+Records:
+
+- ``runs/placement.rst``: the first placements and the SEC-DED path (runs B, C, E)
+- ``runs/trial_tree.rst``: the trial clock tree and the clock gates (runs C and E)
+- ``runs/lookahead.rst``: the cell counts that set ``LOOKAHEAD``

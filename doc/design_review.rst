@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed from the requirements and the plan alone, by working concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. Rows R1 to R10 come from the first review of the plan, rows S1 to S5 from a second one, and rows D1 to D4 from reviewing the specification while it was written. The state of each test is in the verification plan (TXL verification) and in ``tb/pending``.
+The plan was reviewed from the requirements and the plan alone, by working concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. Rows R1 to R10 come from the first review of the plan, rows S1 to S5 from a second one, and rows D1 to D4 from reviewing the specification while it was written. The state of each test is in the verification plan (TXL verification) and in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1

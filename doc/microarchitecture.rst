@@ -76,9 +76,11 @@ A header follows the stages below on an idle link. Edge E is the edge on which t
      - (port)
      - The PHY adapter takes the flit
 
-The header therefore leaves five cycles after it is accepted. A data-carrying header whose beat 0 is accepted on the same edge also leaves after five cycles, because the line bypasses the macros (see Line staging). The slot mux and the replay mux are not staged.
+The header therefore leaves five cycles after it is accepted. A data-carrying header whose beat 0 is accepted on the same edge also leaves after five cycles, because the line bypasses the macros (see Line staging). The slot mux and the replay mux are not staged. The replay mux is switched by ``replay_busy``, which comes from the replay state register, because the CRC stage never pushes during a replay.
 
-The payload and CRC stages move as a pipeline. The CRC register pushes into the egress when the egress holds fewer than three flits and no replay is in progress, and the payload register moves into the CRC register when the CRC register is empty or pushing. Every stage decides from registered state only. ``phy_stall`` reaches the egress entries, its count register and a registered copy of the stall, and nothing else.
+The payload and CRC stages move as a pipeline. The CRC register pushes into the egress when the egress holds fewer than three flits and no replay is in progress, and the payload register moves into the CRC register when the CRC register is empty or pushing. Every stage decides from registered state only. ``phy_stall`` reaches the clock gates of the egress entries, the egress count register and a registered copy of the stall, and nothing else. The entry muxes select shifted or pushed data from the count register alone, and each entry is held by its own gate.
+
+The egress gates see an offered push rather than the push itself. A push is offered by the CRC stage when it pushes, and by the retry unit when its read data register can be pushed, before the SEC-DED decode decides whether the flit is uncorrectable. An offered push that is not taken writes an entry beyond the count, which is never sent.
 
 Header queues and windows
 -------------------------
@@ -89,7 +91,7 @@ In each cycle the queue offers up to three refill words, the ring entries at the
 
 ``ready`` is registered. It is high when the class holds at most fifteen headers after the current edge, counting the ingress register, the unfetched ring entries, the window estimate and a header accepted on the current edge. A class therefore holds at most sixteen headers.
 
-A window has ``LOOKAHEAD`` physical slots of 64 bits and an order list. A header is written into a free slot when it is refilled and stays there until it is placed. The order list holds, for each window position in age order, the slot number, a valid bit and the data flag (bit 61). When headers leave, only the order list is compacted. Refill words go into the slots that are free at the start of the cycle, so the write enables of the wide slots depend on registered state only. Because the response window can lose entries other than the oldest, the window builds the next order list for each possible pop count (0 to 3) early in the cycle, from removal masks that the packer derives from registered flags. The late pop count only selects among the four results.
+A window has ``LOOKAHEAD`` physical slots of 64 bits and an order list. A header is written into a free slot when it is refilled and stays there until it is placed. The order list holds, for each window position in age order, the slot number, a valid bit and the data flag (bit 61). When headers leave, only the order list is compacted. Refill words go into the slots that are free at the start of the cycle. The window keeps the set of busy slots in its own register, next to the order list, so the wide slots load from registered state only. Every free slot is loaded while its queue has a header waiting (an unfetched entry or a valid ingress register), whether or not a refill word goes there, because the refill count is too late for a clock gate enable. A free slot is never read. Because the response window can lose entries other than the oldest, the window builds the next order list for each possible pop count (0 to 3) early in the cycle, from removal masks that the packer derives from registered flags. The late pop count only selects among the four results.
 
 Format selection
 ----------------
@@ -166,7 +168,7 @@ The table shows a sustained write-back stream, with the header of line ``n`` pla
 
 A write-back stream therefore takes exactly three flits a line. A data header placed after the last word of the previous line in the same flit uses slot 1 or 2, so its word 4 is needed two flits later, after the high half has been reloaded.
 
-When a write meets a read on the same macro, the read goes first and the write is held for one cycle in the holding register of the class. The macro write data is selected from the holding register state alone, so the late read decision drives only the address and enables. Reads of one macro are at least three cycles apart, so the holding register always drains on the next edge and a second holding register is never needed. A line is complete, and can be read, once its beat 1 write has landed.
+When a write meets a read on the same macro, the read goes first and the write is held for one cycle in the holding register of the class. The macro write data is selected from the holding register state alone, so the late read decision drives only the address and enables. Reads of one macro are at least three cycles apart, so the holding register always drains on the next edge and a second holding register is never needed. The holding register data is loaded on every beat of its class, because a held write is written to its macro on the same edge that a new beat overwrites it. The low staging half is likewise loaded by every beat 0 that finds it empty and not waiting for read data, and the beat only counts as staged when the bypass applies. Both choices keep the pointer compares and read decisions off the clock gate enables. A line is complete, and can be read, once its beat 1 write has landed.
 
 The line buffer gives a credit back once both halves of a line are in staging, counting up from 64 owed credits after a core reset. One pulse a cycle is sent while the registered ``agt_dat_credit_en`` is high.
 
@@ -208,7 +210,7 @@ Each number is therefore in use for 255 edges. With 255 numbers the packer can s
 Acks and nacks
 ~~~~~~~~~~~~~~
 
-An ack is in range when ``ack_seq - oldest`` is less than ``next_seq - oldest`` (modulo 256). The nack is judged against the range left by the ack. To keep the path short, both versions of the nack check are computed side by side and the ack result selects one. A nack is in range when ``nack_seq - oldest`` is at most ``next_seq - oldest``, which includes the newest number plus one. ``CNT_NACK`` counts every nack in range, including one of the newest number plus one.
+An ack is in range when ``ack_seq - oldest`` is less than ``next_seq - oldest`` (modulo 256). The nack is judged against the range left by the ack. To keep the path short, both versions of the nack check are computed side by side and the ack result selects one. Each check is built from magnitude compares of the numbers against ``oldest`` and ``next_seq``, split on whether the outstanding range wraps past 255, rather than from a subtraction followed by a compare. An ack in range always moves the oldest number, so only the nack needs an equality compare to decide whether the oldest number moves, and the retry limit is compared with both 0 and the retry count before the ack is judged. A nack is in range when ``nack_seq - oldest`` is at most ``next_seq - oldest``, which includes the newest number plus one. ``CNT_NACK`` counts every nack in range, including one of the newest number plus one.
 
 Replay
 ------
@@ -275,7 +277,9 @@ For ``ERR_INJECT``, a rise of ``LINK_EN`` with a nonzero kind arms the injection
 Clock gates
 -----------
 
-Every register group with a pure load enable is clocked through a ``txl_clock_gate``, which instantiates ``ICGx1_ASAP7_75t_L`` with its test enable on ``scan_en``. Registers with a reset or a hold that is not a pure enable are clocked directly. At ``LOOKAHEAD`` 4 the block has 76 gates.
+Every register group with a pure load enable is clocked through a ``txl_clock_gate``, which instantiates ``ICGx1_ASAP7_75t_L`` with its test enable on ``scan_en``. Registers with a reset or a hold that is not a pure enable are clocked directly. At ``LOOKAHEAD`` 4 the block has 78 gates.
+
+A gate sits near the root of its branch, so its clock pin is early in the tree, about 250 ps ahead of the registers that feed it at SS. Every enable must therefore come from a register or from a gate or two after one. Where the exact load condition is too late, the gate uses a wider condition that is registered, and the extra loads only write registers whose content is not used. The table gives the enable as implemented.
 
 .. list-table::
    :header-rows: 1
@@ -295,7 +299,7 @@ Every register group with a pure load enable is clocked through a ``txl_clock_ga
      - Ingress header valid and write pointer at the entry
    * - Window slots
      - 12
-     - Refill into the slot
+     - Slot free and a header waiting in the queue
    * - Payload register
      - 1
      - Flit step of the packer
@@ -303,14 +307,17 @@ Every register group with a pure load enable is clocked through a ``txl_clock_ga
      - 1
      - Payload taken
    * - Egress entries
-     - 1
-     - Push or transfer
-   * - Line staging halves
-     - 4
+     - 3
+     - Entry 0: transfer, or an offered push into an empty egress. Entry 1: transfer with two or more flits, or an offered push with one. Entry 2: an offered push with two
+   * - Line staging low halves
+     - 2
+     - Read data arriving, or a beat 0 while the half is empty
+   * - Line staging high halves
+     - 2
      - Half loaded
    * - Write holding registers
      - 2
-     - Write held
+     - Any beat of the class
    * - Retry read data
      - 1
      - Read issued on the previous edge

@@ -80,12 +80,15 @@ module txl #(
 
   // queues and windows
   logic [2:0]   snoop_refill_valid;
+  logic         snoop_refill_waiting;
   logic [2:0]   snoop_refill_flag;
   logic [191:0] snoop_refill_word;
   logic [2:0]   response_refill_valid;
+  logic         response_refill_waiting;
   logic [2:0]   response_refill_flag;
   logic [191:0] response_refill_word;
   logic [2:0]   writeback_refill_valid;
+  logic         writeback_refill_waiting;
   logic [2:0]   writeback_refill_flag;
   logic [191:0] writeback_refill_word;
   logic [1:0]   snoop_pops;
@@ -145,10 +148,12 @@ module txl #(
   logic [1:0]   egress_count;
   logic         egress_room;
   logic         replay_push;
+  logic         replay_offered;
   logic [207:0] replay_flit;
   logic [7:0]   replay_seq;
   logic         replay_first;
   logic         push;
+  logic         push_offered;
   logic [207:0] push_flit;
   logic [7:0]   push_seq;
   logic         push_first;
@@ -252,48 +257,51 @@ module txl #(
 
   // header queues
   txl_hdr_queue #(.LOOKAHEAD(LOOKAHEAD)) u_snoop_queue (
-    .clk          (clk),
-    .rst          (core_reset),
-    .scan_en      (scan_en),
-    .accept       (snoop_accept),
-    .accept_flag  (1'b0),
-    .in_valid     (snoop_valid),
-    .in_header    (snoop_header),
-    .pops         (snoop_pops),
-    .space        (snoop_space),
-    .refill_valid (snoop_refill_valid),
-    .refill_flag  (snoop_refill_flag),
-    .refill_word  (snoop_refill_word)
+    .clk            (clk),
+    .rst            (core_reset),
+    .scan_en        (scan_en),
+    .accept         (snoop_accept),
+    .accept_flag    (1'b0),
+    .in_valid       (snoop_valid),
+    .in_header      (snoop_header),
+    .pops           (snoop_pops),
+    .space          (snoop_space),
+    .refill_valid   (snoop_refill_valid),
+    .refill_waiting (snoop_refill_waiting),
+    .refill_flag    (snoop_refill_flag),
+    .refill_word    (snoop_refill_word)
   );
 
   txl_hdr_queue #(.LOOKAHEAD(LOOKAHEAD)) u_response_queue (
-    .clk          (clk),
-    .rst          (core_reset),
-    .scan_en      (scan_en),
-    .accept       (response_accept),
-    .accept_flag  (agt_rsp_hdr[61]),
-    .in_valid     (response_valid),
-    .in_header    (response_header),
-    .pops         (response_pops),
-    .space        (response_space),
-    .refill_valid (response_refill_valid),
-    .refill_flag  (response_refill_flag),
-    .refill_word  (response_refill_word)
+    .clk            (clk),
+    .rst            (core_reset),
+    .scan_en        (scan_en),
+    .accept         (response_accept),
+    .accept_flag    (agt_rsp_hdr[61]),
+    .in_valid       (response_valid),
+    .in_header      (response_header),
+    .pops           (response_pops),
+    .space          (response_space),
+    .refill_valid   (response_refill_valid),
+    .refill_waiting (response_refill_waiting),
+    .refill_flag    (response_refill_flag),
+    .refill_word    (response_refill_word)
   );
 
   txl_hdr_queue #(.LOOKAHEAD(LOOKAHEAD)) u_writeback_queue (
-    .clk          (clk),
-    .rst          (core_reset),
-    .scan_en      (scan_en),
-    .accept       (writeback_accept),
-    .accept_flag  (1'b1),
-    .in_valid     (writeback_valid),
-    .in_header    (writeback_header),
-    .pops         (writeback_pops),
-    .space        (writeback_space),
-    .refill_valid (writeback_refill_valid),
-    .refill_flag  (writeback_refill_flag),
-    .refill_word  (writeback_refill_word)
+    .clk            (clk),
+    .rst            (core_reset),
+    .scan_en        (scan_en),
+    .accept         (writeback_accept),
+    .accept_flag    (1'b1),
+    .in_valid       (writeback_valid),
+    .in_header      (writeback_header),
+    .pops           (writeback_pops),
+    .space          (writeback_space),
+    .refill_valid   (writeback_refill_valid),
+    .refill_waiting (writeback_refill_waiting),
+    .refill_flag    (writeback_refill_flag),
+    .refill_word    (writeback_refill_word)
   );
 
   // line buffers
@@ -396,43 +404,46 @@ module txl #(
 
   // packer
   txl_packer #(.LOOKAHEAD(LOOKAHEAD)) u_packer (
-    .clk                    (clk),
-    .rst                    (core_reset),
-    .scan_en                (scan_en),
-    .snoop_refill_valid     (snoop_refill_valid),
-    .snoop_refill_flag      (snoop_refill_flag),
-    .snoop_refill_word      (snoop_refill_word),
-    .response_refill_valid  (response_refill_valid),
-    .response_refill_flag   (response_refill_flag),
-    .response_refill_word   (response_refill_word),
-    .writeback_refill_valid (writeback_refill_valid),
-    .writeback_refill_flag  (writeback_refill_flag),
-    .writeback_refill_word  (writeback_refill_word),
-    .snoop_pops             (snoop_pops),
-    .response_pops          (response_pops),
-    .writeback_pops         (writeback_pops),
-    .line_staged            (line_staged),
-    .response_line          (response_line),
-    .writeback_line         (writeback_line),
-    .take_low               (take_low),
-    .take_high              (take_high),
-    .line_placed            (line_placed),
-    .rxs_credit_snp         (rxs_credit_snp),
-    .rxs_credit_rsp         (rxs_credit_rsp),
-    .rxs_credit_wb          (rxs_credit_wb),
-    .credit_load            (credit_load),
-    .credit_init_snp        (apb_credit_snp),
-    .credit_init_rsp        (apb_credit_rsp),
-    .credit_init_wb         (apb_credit_wb),
-    .credit_error           (credit_error),
-    .link_enabled           (link_enabled),
-    .link_failed            (link_failed),
-    .data_fault             (data_fault),
-    .number_available       (number_available),
-    .payload_taken          (payload_taken),
-    .flit_selected          (flit_selected),
-    .payload_valid          (payload_valid),
-    .payload                (payload)
+    .clk                      (clk),
+    .rst                      (core_reset),
+    .scan_en                  (scan_en),
+    .snoop_refill_valid       (snoop_refill_valid),
+    .snoop_refill_waiting     (snoop_refill_waiting),
+    .snoop_refill_flag        (snoop_refill_flag),
+    .snoop_refill_word        (snoop_refill_word),
+    .response_refill_valid    (response_refill_valid),
+    .response_refill_waiting  (response_refill_waiting),
+    .response_refill_flag     (response_refill_flag),
+    .response_refill_word     (response_refill_word),
+    .writeback_refill_valid   (writeback_refill_valid),
+    .writeback_refill_waiting (writeback_refill_waiting),
+    .writeback_refill_flag    (writeback_refill_flag),
+    .writeback_refill_word    (writeback_refill_word),
+    .snoop_pops               (snoop_pops),
+    .response_pops            (response_pops),
+    .writeback_pops           (writeback_pops),
+    .line_staged              (line_staged),
+    .response_line            (response_line),
+    .writeback_line           (writeback_line),
+    .take_low                 (take_low),
+    .take_high                (take_high),
+    .line_placed              (line_placed),
+    .rxs_credit_snp           (rxs_credit_snp),
+    .rxs_credit_rsp           (rxs_credit_rsp),
+    .rxs_credit_wb            (rxs_credit_wb),
+    .credit_load              (credit_load),
+    .credit_init_snp          (apb_credit_snp),
+    .credit_init_rsp          (apb_credit_rsp),
+    .credit_init_wb           (apb_credit_wb),
+    .credit_error             (credit_error),
+    .link_enabled             (link_enabled),
+    .link_failed              (link_failed),
+    .data_fault               (data_fault),
+    .number_available         (number_available),
+    .payload_taken            (payload_taken),
+    .flit_selected            (flit_selected),
+    .payload_valid            (payload_valid),
+    .payload                  (payload)
   );
 
   // sequence number and CRC
@@ -473,6 +484,7 @@ module txl #(
     .drain             (drain),
     .egress_count      (egress_count),
     .replay_push       (replay_push),
+    .replay_offered    (replay_offered),
     .replay_flit       (replay_flit),
     .replay_seq        (replay_seq),
     .replay_first      (replay_first),
@@ -521,16 +533,21 @@ module txl #(
   );
 
   // egress
-  assign push       = crc_push | replay_push;
-  assign push_flit  = crc_push ? crc_flit : replay_flit;
-  assign push_seq   = crc_push ? crc_seq : replay_seq;
-  assign push_first = replay_push & replay_first;
+  // Switch the replay mux from the replay state rather than from crc_push.
+  // The CRC stage never pushes during a replay, and the retry unit pushes
+  // only then.
+  assign push         = crc_push | replay_push;
+  assign push_offered = crc_push | replay_offered;
+  assign push_flit    = replay_busy ? replay_flit : crc_flit;
+  assign push_seq     = replay_busy ? replay_seq : crc_seq;
+  assign push_first   = replay_busy & replay_first;
 
   txl_egress u_egress (
     .clk            (clk),
     .rst            (core_reset),
     .scan_en        (scan_en),
     .push           (push),
+    .push_offered   (push_offered),
     .push_flit      (push_flit),
     .push_seq       (push_seq),
     .push_first     (push_first),

@@ -6,6 +6,7 @@ module txl_egress (
   input  logic         scan_en,
 
   input  logic         push,
+  input  logic         push_offered,
   input  logic [207:0] push_flit,
   input  logic [7:0]   push_seq,
   input  logic         push_first,
@@ -32,10 +33,10 @@ module txl_egress (
   logic [207:0] next_flit  [3];
   logic [7:0]   next_seq   [3];
   logic         next_first [3];
+  logic [2:0]   entry_load;
   logic [1:0]   next_count;
   logic         head_valid;
   logic         pop;
-  logic         entry_gated_clk;
 
   assign head_valid = count != 2'd0;
   assign pop        = head_valid & ~phy_stall;
@@ -45,17 +46,22 @@ module txl_egress (
   assign phy_flit_valid = head_valid & ~rst;
   assign phy_flit       = flit[0];
 
-  // shift out on a transfer, append a push
+  // Each entry has its own gate, which holds it while it is neither shifted
+  // nor written. The enables use push_offered, a superset of push that comes
+  // straight from registers, so the SEC-DED decode stays off the gate enables.
+  // An entry loaded on an offer that is not pushed lies beyond the count.
+  assign entry_load[0] = pop | (~head_valid & push_offered);
+  assign entry_load[1] = (pop & count[1]) | (push_offered & (count == 2'd1));
+  assign entry_load[2] = push_offered & count[1];
+
+  // Select shifted or pushed data from the count alone, to keep phy_stall off
+  // the wide muxes.
   always_comb begin
     for (int entry = 0; entry < 3; entry++) begin
-      if (pop && entry < 2 && 2'(entry + 1) < count) begin
+      if (entry < 2 && count > 2'(entry + 1)) begin
         next_flit[entry]  = flit[entry+1];
         next_seq[entry]   = seq[entry+1];
         next_first[entry] = first[entry+1];
-      end else if (!pop && 2'(entry) < count) begin
-        next_flit[entry]  = flit[entry];
-        next_seq[entry]   = seq[entry];
-        next_first[entry] = first[entry];
       end else begin
         next_flit[entry]  = push_flit;
         next_seq[entry]   = push_seq;
@@ -84,19 +90,29 @@ module txl_egress (
     end
   end
 
-  txl_clock_gate u_gate (
-    .clk       (clk),
-    .enable    (pop | push),
-    .scan_en   (scan_en),
-    .gated_clk (entry_gated_clk)
-  );
+  // entries, one clock gate each
+  for (genvar entry = 0; entry < 3; entry++) begin : g_entry
+    logic         entry_gated_clk;
+    logic [207:0] entry_flit;
+    logic [7:0]   entry_seq;
+    logic         entry_first;
 
-  always_ff @(posedge entry_gated_clk) begin
-    for (int entry = 0; entry < 3; entry++) begin
-      flit[entry]  <= next_flit[entry];
-      seq[entry]   <= next_seq[entry];
-      first[entry] <= next_first[entry];
+    txl_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (entry_load[entry]),
+      .scan_en   (scan_en),
+      .gated_clk (entry_gated_clk)
+    );
+
+    always_ff @(posedge entry_gated_clk) begin
+      entry_flit  <= next_flit[entry];
+      entry_seq   <= next_seq[entry];
+      entry_first <= next_first[entry];
     end
+
+    assign flit[entry]  = entry_flit;
+    assign seq[entry]   = entry_seq;
+    assign first[entry] = entry_first;
   end
 
   // registered transfer report and stall copy
@@ -120,6 +136,7 @@ module txl_egress (
     if (!rst) begin
       assert (!(push && count == 2'd3));
       assert (!(push && flush));
+      assert (!(push && !push_offered));
     end
   end
 

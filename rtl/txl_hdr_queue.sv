@@ -15,6 +15,7 @@ module txl_hdr_queue #(
 
   output logic         space,
   output logic [2:0]   refill_valid,
+  output logic         refill_waiting,
   output logic [2:0]   refill_flag,
   output logic [191:0] refill_word
 );
@@ -86,8 +87,9 @@ module txl_hdr_queue #(
   end
 
   // count refill words
-  assign window_room = 3'(LOOKAHEAD) - window_estimate;
-  assign available   = stored + {4'd0, in_valid};
+  assign window_room    = 3'(LOOKAHEAD) - window_estimate;
+  assign available      = stored + {4'd0, in_valid};
+  assign refill_waiting = (stored != 5'd0) | in_valid;
 
   always_comb begin
     refill_limit = (window_room < 3'd3) ? window_room[1:0] : 2'd3;

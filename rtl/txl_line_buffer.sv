@@ -77,6 +77,8 @@ module txl_line_buffer (
   logic         direct_low;
   logic         direct_high;
   logic         to_hold;
+  logic         hold_load;
+  logic         low_load;
   logic         low_gated_clk;
   logic         high_gated_clk;
   logic         hold_gated_clk;
@@ -134,9 +136,15 @@ module txl_line_buffer (
     end
   end
 
+  // Load the holding register on every beat of the class. The exact hold
+  // decision waits for the read decisions and arrives too late for a gate
+  // enable. Overwriting a valid hold is safe because it is written to its
+  // macro on the same edge.
+  assign hold_load = beat0 | beat1;
+
   txl_clock_gate u_hold_gate (
     .clk       (clk),
-    .enable    (to_hold),
+    .enable    (hold_load),
     .scan_en   (scan_en),
     .gated_clk (hold_gated_clk)
   );
@@ -197,9 +205,14 @@ module txl_line_buffer (
     end
   end
 
+  // A beat 0 may also land in a low half that is empty and not waiting for a
+  // read, whether or not it bypasses. Such a half is never read, and this
+  // keeps the bypass compare of the line pointers off the gate enable.
+  assign low_load = low_pending | (beat0 & ~low_full);
+
   txl_clock_gate u_low_gate (
     .clk       (clk),
-    .enable    (load_low),
+    .enable    (low_load),
     .scan_en   (scan_en),
     .gated_clk (low_gated_clk)
   );
@@ -235,7 +248,7 @@ module txl_line_buffer (
   // invariants
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(to_hold && hold_valid && !(hold_write_low || hold_write_high)));
+      assert (!(hold_load && hold_valid && !(hold_write_low || hold_write_high)));
       assert (!(take_low && !low_full));
       assert (!(take_high && !high_full));
       assert (!(line_placed && !staged));

@@ -9,12 +9,15 @@ module txl_packer #(
 
   // window refill from the header queues
   input  logic [2:0]   snoop_refill_valid,
+  input  logic         snoop_refill_waiting,
   input  logic [2:0]   snoop_refill_flag,
   input  logic [191:0] snoop_refill_word,
   input  logic [2:0]   response_refill_valid,
+  input  logic         response_refill_waiting,
   input  logic [2:0]   response_refill_flag,
   input  logic [191:0] response_refill_word,
   input  logic [2:0]   writeback_refill_valid,
+  input  logic         writeback_refill_waiting,
   input  logic [2:0]   writeback_refill_flag,
   input  logic [191:0] writeback_refill_word,
   output logic [1:0]   snoop_pops,
@@ -119,6 +122,7 @@ module txl_packer #(
   logic [2:0]   placed       [3];
   logic [1:0]   placed_count [3];
   logic [1:0]   start_slot   [3];
+  logic [2:0]   start_at     [3];
   logic [2:0]   end_slot     [3];
   logic [2:0]   data_placed;
   logic         any_placed;
@@ -140,60 +144,63 @@ module txl_packer #(
 
   // lookahead windows
   txl_window #(.LOOKAHEAD(LOOKAHEAD)) u_snoop_window (
-    .clk          (clk),
-    .rst          (rst),
-    .scan_en      (scan_en),
-    .refill_valid (snoop_refill_valid),
-    .refill_flag  (snoop_refill_flag),
-    .refill_word  (snoop_refill_word),
-    .remove_mask  (snoop_remove),
-    .pop_count    (pop_count[SNOOP]),
-    .entry_valid  (snoop_valid),
-    .entry_flag   (snoop_flag),
-    .entry        (snoop_entry),
-    .pass_element (snoop_pass_element),
-    .pass_count   (snoop_pass_count),
-    .stop_element (snoop_stop_element),
-    .stop_count   (snoop_stop_count),
-    .stop_data    (snoop_stop_data)
+    .clk            (clk),
+    .rst            (rst),
+    .scan_en        (scan_en),
+    .refill_valid   (snoop_refill_valid),
+    .refill_waiting (snoop_refill_waiting),
+    .refill_flag    (snoop_refill_flag),
+    .refill_word    (snoop_refill_word),
+    .remove_mask    (snoop_remove),
+    .pop_count      (pop_count[SNOOP]),
+    .entry_valid    (snoop_valid),
+    .entry_flag     (snoop_flag),
+    .entry          (snoop_entry),
+    .pass_element   (snoop_pass_element),
+    .pass_count     (snoop_pass_count),
+    .stop_element   (snoop_stop_element),
+    .stop_count     (snoop_stop_count),
+    .stop_data      (snoop_stop_data)
   );
 
   txl_window #(.LOOKAHEAD(LOOKAHEAD)) u_response_window (
-    .clk          (clk),
-    .rst          (rst),
-    .scan_en      (scan_en),
-    .refill_valid (response_refill_valid),
-    .refill_flag  (response_refill_flag),
-    .refill_word  (response_refill_word),
-    .remove_mask  (response_remove),
-    .pop_count    (pop_count[RESPONSE]),
-    .entry_valid  (response_valid),
-    .entry_flag   (response_flag),
-    .entry        (response_entry),
-    .pass_element (response_pass_element),
-    .pass_count   (response_pass_count),
-    .stop_element (response_stop_element),
-    .stop_count   (response_stop_count),
-    .stop_data    (response_stop_data)
+    .clk            (clk),
+    .rst            (rst),
+    .scan_en        (scan_en),
+    .refill_valid   (response_refill_valid),
+    .refill_waiting (response_refill_waiting),
+    .refill_flag    (response_refill_flag),
+    .refill_word    (response_refill_word),
+    .remove_mask    (response_remove),
+    .pop_count      (pop_count[RESPONSE]),
+    .entry_valid    (response_valid),
+    .entry_flag     (response_flag),
+    .entry          (response_entry),
+    .pass_element   (response_pass_element),
+    .pass_count     (response_pass_count),
+    .stop_element   (response_stop_element),
+    .stop_count     (response_stop_count),
+    .stop_data      (response_stop_data)
   );
 
   txl_window #(.LOOKAHEAD(LOOKAHEAD)) u_writeback_window (
-    .clk          (clk),
-    .rst          (rst),
-    .scan_en      (scan_en),
-    .refill_valid (writeback_refill_valid),
-    .refill_flag  (writeback_refill_flag),
-    .refill_word  (writeback_refill_word),
-    .remove_mask  (writeback_remove),
-    .pop_count    (pop_count[WRITEBACK]),
-    .entry_valid  (writeback_valid),
-    .entry_flag   (writeback_flag),
-    .entry        (writeback_entry),
-    .pass_element (writeback_pass_element),
-    .pass_count   (writeback_pass_count),
-    .stop_element (writeback_stop_element),
-    .stop_count   (writeback_stop_count),
-    .stop_data    (writeback_stop_data)
+    .clk            (clk),
+    .rst            (rst),
+    .scan_en        (scan_en),
+    .refill_valid   (writeback_refill_valid),
+    .refill_waiting (writeback_refill_waiting),
+    .refill_flag    (writeback_refill_flag),
+    .refill_word    (writeback_refill_word),
+    .remove_mask    (writeback_remove),
+    .pop_count      (pop_count[WRITEBACK]),
+    .entry_valid    (writeback_valid),
+    .entry_flag     (writeback_flag),
+    .entry          (writeback_entry),
+    .pass_element   (writeback_pass_element),
+    .pass_count     (writeback_pass_count),
+    .stop_element   (writeback_stop_element),
+    .stop_count     (writeback_stop_count),
+    .stop_data      (writeback_stop_data)
   );
 
   // flit step enable
@@ -299,11 +306,15 @@ module txl_packer #(
     for (int class_index = 0; class_index < 3; class_index++) begin
       placed[class_index]      = 3'b000;
       start_slot[class_index]  = 2'd0;
+      start_at[class_index]    = 3'b000;
       data_placed[class_index] = 1'b0;
       for (int position = 0; position < 3; position++) begin
         if (order[position][class_index]) begin
           placed[class_index]      = position_placed[position];
           data_placed[class_index] = position_data_placed[position];
+          start_at[class_index]    = {room[position][0] & ~room[position][1],
+                                      room[position][1] & ~room[position][2],
+                                      room[position][2]};
           case (room[position])
             3'b111:  start_slot[class_index] = 2'd0;
             3'b011:  start_slot[class_index] = 2'd1;
@@ -347,7 +358,8 @@ module txl_packer #(
     end
   end
 
-  // slot mux
+  // The slot mux takes each start slot one-hot from the room thermometer,
+  // which saves the encode and compare on the path into the payload.
   always_comb begin
     for (int slot = 0; slot < 3; slot++) begin
       slot_data[slot] = '0;
@@ -356,14 +368,14 @@ module txl_packer #(
       end
 
       for (int element = 0; element <= slot; element++) begin
-        if (placed[SNOOP][element] && start_slot[SNOOP] == 2'(slot - element)) begin
+        if (placed[SNOOP][element] && start_at[SNOOP][slot-element]) begin
           slot_data[slot] = slot_data[slot] | snoop_entry[64*element +: 64];
         end
-        if (placed[RESPONSE][element] && start_slot[RESPONSE] == 2'(slot - element)) begin
+        if (placed[RESPONSE][element] && start_at[RESPONSE][slot-element]) begin
           slot_data[slot] = slot_data[slot] | response_word[element];
         end
       end
-      if (placed[WRITEBACK][0] && start_slot[WRITEBACK] == 2'(slot)) begin
+      if (placed[WRITEBACK][0] && start_at[WRITEBACK][slot]) begin
         slot_data[slot] = slot_data[slot] | writeback_entry[63:0];
       end
 

@@ -27,6 +27,7 @@ module txl_retry (
   // egress
   input  logic [1:0]   egress_count,
   output logic         replay_push,
+  output logic         replay_offered,
   output logic [207:0] replay_flit,
   output logic [7:0]   replay_seq,
   output logic         replay_first,
@@ -92,13 +93,20 @@ module txl_retry (
   logic [223:0] read_data;
   logic         read_gated_clk;
 
-  logic [7:0]   outstanding;
+  logic         range_wraps;
+  logic         ack_in_range;
   logic         ack_ok;
   logic         nack_ok;
+  logic         after_wraps;
+  logic         nack_from_after;
   logic         nack_ok_after_ack;
   logic         nack_ok_alone;
+  logic         nack_moves;
   logic [7:0]   oldest_next;
   logic         oldest_moves;
+  logic [7:0]   advance_nack;
+  logic [7:0]   advance_ack;
+  logic [7:0]   oldest_advance;
   logic [7:0]   distance_keep;
   logic [7:0]   distance_ack;
   logic [7:0]   distance_nack;
@@ -108,7 +116,9 @@ module txl_retry (
   logic         nack_stop;
   logic         timeout_fire;
   logic         replay_request;
-  logic [7:0]   count_in_force;
+  logic         limit_zero;
+  logic         count_at_limit;
+  logic         limit_reached;
   logic         fail_now;
   logic         start;
   logic [7:0]   replay_from;
@@ -158,11 +168,22 @@ module txl_retry (
   end
 
   // Judge the ack first and the nack against the range the ack leaves. Both
-  // orders are worked out side by side to keep the path short.
-  assign outstanding       = next_seq - oldest;
-  assign ack_ok            = ack_valid & ((ack_seq - oldest) < outstanding);
-  assign nack_ok_after_ack = (nack_seq - ack_seq - 8'd1) <= (next_seq - ack_seq - 8'd1);
-  assign nack_ok_alone     = (nack_seq - oldest) <= outstanding;
+  // orders are worked out side by side to keep the path short. Each range
+  // check is a set of plain compares against registers, split on whether the
+  // outstanding range wraps past 255, instead of a subtraction and a compare.
+  assign range_wraps   = oldest > next_seq;
+  assign ack_in_range  = range_wraps ? ((ack_seq >= oldest) | (ack_seq < next_seq))
+                                     : ((ack_seq >= oldest) & (ack_seq < next_seq));
+  assign ack_ok        = ack_valid & ack_in_range;
+  assign nack_ok_alone = range_wraps ? ((nack_seq >= oldest) | (nack_seq <= next_seq))
+                                     : ((nack_seq >= oldest) & (nack_seq <= next_seq));
+
+  // The range left by an ack starts at ack_seq + 1, so an ack of 255 leaves
+  // one that starts at 0 and never wraps.
+  assign after_wraps       = (ack_seq != 8'd255) & (ack_seq >= next_seq);
+  assign nack_from_after   = (ack_seq == 8'd255) | (nack_seq > ack_seq);
+  assign nack_ok_after_ack = after_wraps ? (nack_from_after | (nack_seq <= next_seq))
+                                         : (nack_from_after & (nack_seq <= next_seq));
   assign nack_ok           = nack_valid & (ack_ok ? nack_ok_after_ack : nack_ok_alone);
 
   always_comb begin
@@ -175,7 +196,10 @@ module txl_retry (
     end
   end
 
-  assign oldest_moves   = oldest_next != oldest;
+  // An ack in range always moves the oldest number, so only the nack needs
+  // a compare, and that one is made from registers.
+  assign nack_moves     = nack_seq != oldest;
+  assign oldest_moves   = nack_ok ? nack_moves : ack_ok;
   assign event_protocol = (ack_valid & ~ack_ok) | (nack_valid & ~nack_ok);
   assign event_nack     = nack_ok;
 
@@ -211,8 +235,10 @@ module txl_retry (
   assign nack_stop      = nack_ok & (nack_seq == next_seq) & (state != IDLE);
   assign timeout_fire   = timer_expired & ~timer_restart & ~ack_ok & ~nack_ok & ~link_failed;
   assign replay_request = (nack_replay | timeout_fire) & ~link_failed;
-  assign count_in_force = oldest_moves ? 8'd0 : retry_count;
-  assign fail_now       = (replay_request & (count_in_force == retry_limit)) | (consume & uncorrectable);
+  assign limit_zero     = retry_limit == 8'd0;
+  assign count_at_limit = retry_count == retry_limit;
+  assign limit_reached  = oldest_moves ? limit_zero : count_at_limit;
+  assign fail_now       = (replay_request & limit_reached) | (consume & uncorrectable);
   assign start          = (replay_request | nack_stop) & ~fail_now & ~link_failed;
   assign replay_from    = nack_ok ? nack_seq : oldest;
   assign event_timeout  = timeout_fire;
@@ -299,7 +325,8 @@ module txl_retry (
 
   assign uncorrectable     = low_uncorrectable | high_uncorrectable;
   assign consume           = read_data_valid & push_possible & (state == READ);
-  assign replay_push       = consume & ~uncorrectable & ~link_failed;
+  assign replay_offered    = consume & ~link_failed;
+  assign replay_push       = replay_offered & ~uncorrectable;
   assign replay_flit       = {high_data, low_data};
   assign event_corrected   = consume & ~uncorrectable & (low_corrected | high_corrected);
   assign event_uncorrected = consume & uncorrectable;
@@ -381,13 +408,27 @@ module txl_retry (
   end
 
   // The sent pointer marks the next flit of the current pass, and is pulled
-  // up when an ack frees flits beyond it.
+  // up when an ack frees flits beyond it. The distance the oldest number
+  // moves is worked out for the ack and the nack before either is judged.
+  assign advance_nack = nack_seq - oldest;
+  assign advance_ack  = ack_seq - oldest + 8'd1;
+
+  always_comb begin
+    if (nack_ok) begin
+      oldest_advance = advance_nack;
+    end else if (ack_ok) begin
+      oldest_advance = advance_ack;
+    end else begin
+      oldest_advance = 8'd0;
+    end
+  end
+
   always_comb begin
     sent_advance = sent_pointer;
     if (sent_valid && sent_seq == sent_pointer) begin
       sent_advance = sent_pointer + 8'd1;
     end
-    if ((sent_advance - oldest) < (oldest_next - oldest)) begin
+    if ((sent_advance - oldest) < oldest_advance) begin
       sent_advance = oldest_next;
     end
   end

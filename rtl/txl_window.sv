@@ -8,6 +8,7 @@ module txl_window #(
   input  logic                      scan_en,
 
   input  logic [2:0]                refill_valid,
+  input  logic                      refill_waiting,
   input  logic [2:0]                refill_flag,
   input  logic [191:0]              refill_word,
   input  logic [3*LOOKAHEAD-1:0]    remove_mask,
@@ -34,10 +35,12 @@ module txl_window #(
   logic [63:0]          slot_data  [LOOKAHEAD];
   logic [SLOT_BITS-1:0] entry_slot [LOOKAHEAD];
 
+  logic [LOOKAHEAD-1:0] slot_busy;
   logic [LOOKAHEAD-1:0] slot_free;
+  logic [LOOKAHEAD-1:0] slot_held;
   logic [2:0]           free_rank  [LOOKAHEAD+1];
   logic [SLOT_BITS-1:0] refill_slot [3];
-  logic [LOOKAHEAD-1:0] slot_write;
+  logic [LOOKAHEAD-1:0] slot_load;
   logic [63:0]          slot_next  [LOOKAHEAD];
 
   logic [LOOKAHEAD-1:0] keep       [4];
@@ -46,6 +49,7 @@ module txl_window #(
   logic [SLOT_BITS-1:0] candidate_slot [4][LOOKAHEAD];
   logic [LOOKAHEAD-1:0] candidate_flag [4];
   logic [LOOKAHEAD-1:0] candidate_valid [4];
+  logic [LOOKAHEAD-1:0] candidate_busy [4];
   logic [1:0]           refill_count;
   logic [3*LOOKAHEAD-1:0] candidate_pass_element [4];
   logic [2:0]           candidate_pass_count [4];
@@ -59,16 +63,9 @@ module txl_window #(
   assign refill_count = {1'b0, refill_valid[0]} + {1'b0, refill_valid[1]} + {1'b0, refill_valid[2]};
 
   // free physical slots and where each refill word goes
-  always_comb begin
-    for (int slot = 0; slot < LOOKAHEAD; slot++) begin
-      slot_free[slot] = 1'b1;
-      for (int index = 0; index < LOOKAHEAD; index++) begin
-        if (entry_valid[index] && entry_slot[index] == SLOT_BITS'(slot)) begin
-          slot_free[slot] = 1'b0;
-        end
-      end
-    end
+  assign slot_free = ~slot_busy;
 
+  always_comb begin
     free_rank[0] = 3'd0;
     for (int slot = 0; slot < LOOKAHEAD; slot++) begin
       free_rank[slot+1] = free_rank[slot] + {2'd0, slot_free[slot]};
@@ -84,16 +81,19 @@ module txl_window #(
     end
 
     for (int slot = 0; slot < LOOKAHEAD; slot++) begin
-      slot_write[slot] = 1'b0;
-      slot_next[slot]  = refill_word[63:0];
-      for (int word = 0; word < 3; word++) begin
-        if (refill_valid[word] && slot_free[slot] && free_rank[slot] == 3'(word)) begin
-          slot_write[slot] = 1'b1;
-          slot_next[slot]  = refill_word[64*word +: 64];
+      slot_next[slot] = refill_word[63:0];
+      for (int word = 1; word < 3; word++) begin
+        if (free_rank[slot] == 3'(word)) begin
+          slot_next[slot] = refill_word[64*word +: 64];
         end
       end
     end
   end
+
+  // Load every free slot while the queue has a header waiting, rather than
+  // only the slots that take a refill word. The refill count arrives too late
+  // for a gate enable, and a free slot is never read.
+  assign slot_load = slot_free & {LOOKAHEAD{refill_waiting}};
 
   // slot storage, one clock gate each
   for (genvar slot = 0; slot < LOOKAHEAD; slot++) begin : g_slot
@@ -102,7 +102,7 @@ module txl_window #(
 
     txl_clock_gate u_gate (
       .clk       (clk),
-      .enable    (slot_write[slot]),
+      .enable    (slot_load[slot]),
       .scan_en   (scan_en),
       .gated_clk (slot_gated_clk)
     );
@@ -146,6 +146,13 @@ module txl_window #(
           end
         end
         candidate_valid[count][position] = fill[count] > 4'(position);
+      end
+
+      candidate_busy[count] = '0;
+      for (int position = 0; position < LOOKAHEAD; position++) begin
+        if (candidate_valid[count][position]) begin
+          candidate_busy[count][candidate_slot[count][position]] = 1'b1;
+        end
       end
     end
   end
@@ -197,17 +204,19 @@ module txl_window #(
     end
   end
 
-  // order list
+  // order list and the physical slots it holds
   always_ff @(posedge clk) begin
     if (rst) begin
       entry_valid <= '0;
       entry_flag  <= '0;
+      slot_busy   <= '0;
       for (int position = 0; position < LOOKAHEAD; position++) begin
         entry_slot[position] <= '0;
       end
     end else begin
       entry_valid <= candidate_valid[pop_count];
       entry_flag  <= candidate_flag[pop_count];
+      slot_busy   <= candidate_busy[pop_count];
       for (int position = 0; position < LOOKAHEAD; position++) begin
         entry_slot[position] <= candidate_slot[pop_count][position];
       end
@@ -222,9 +231,19 @@ module txl_window #(
   end
 
   // invariants
+  always_comb begin
+    slot_held = '0;
+    for (int index = 0; index < LOOKAHEAD; index++) begin
+      if (entry_valid[index]) begin
+        slot_held[entry_slot[index]] = 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (fill[pop_count] <= 4'(LOOKAHEAD));
+      assert (slot_busy == slot_held);
     end
   end
 

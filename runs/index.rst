@@ -57,6 +57,16 @@ Each row is a flow run that decided something. Figures are at SS (0.63 V, 100 C)
      - not run
      - 50,068
      - 6,934.6
+   * - G
+     - c9d90a1, 0fb9c68
+     - trial tree
+     - +3.4 placed, -73.1 after the tree
+     - 0 placed, -6,176 after the tree
+     - +11.4 (SS, ideal clocks), -57.9 (SS) after the tree, unrepaired
+     - not run
+     - not run
+     - 48,306
+     - 6,767.9
    * - LA2, LA3
      - 442e7d3 at ``LOOKAHEAD`` 2 and 3
      - placement
@@ -73,3 +83,4 @@ Records:
 - ``runs/placement.rst``: the first placements and the SEC-DED path (runs B, C, E)
 - ``runs/trial_tree.rst``: the trial clock tree and the clock gates (runs C and E)
 - ``runs/lookahead.rst``: the cell counts that set ``LOOKAHEAD``
+- ``runs/clock_gates.rst``: registered clock-gate enables (run G)

@@ -21,6 +21,8 @@ help:
 	@echo "make route        global and detailed routing"
 	@echo "make final        fill, final database and extracted timing"
 	@echo "make gds          final GDS"
+	@echo "make checks       clock tree, SLVT, strap, utilisation and GDS layer checks on the final layout"
+	@echo "make signoff      everything to GDS, then signoff and the own checks"
 	@echo "make check-floorplan   hold the placed design to the floorplan and scan targets"
 	@echo "make ci-flow      the flow through global placement with its checks, for CI"
 	@echo "NUM_CORES=$(NUM_CORES) threads for each tool run"
@@ -184,6 +186,46 @@ ci-flow: $(BUILD)/place/3_2_scan_stitch.odb
 		--chains $(BUILD)/place/scan_chains.txt --config flow/config.mk
 
 # ------------------------------------------------------------------
+# Own checks on the final database and GDS
+
+PYTHON_EXE ?= python3
+FINAL_DB := $(BUILD)/final/6_final.odb
+FINAL_GDS := $(BUILD)/final/6_final.gds
+OWN_CHECKS := check-clock check-vt check-straps check-utilisation check-gds
+
+.PHONY: $(OWN_CHECKS) checks signoff
+check-clock: $(FINAL_DB)
+	@echo "check clock tree"
+	@$(STAGE_ENV) CHECK_DB=$(FINAL_DB) $(OPENROAD) -no_init -exit -threads $(NUM_CORES) scripts/check_clock_tree.tcl \
+		2>&1 | grep -v "^\[WARNING STA-1140\]" ; exit $${PIPESTATUS[0]}
+
+check-vt: $(FINAL_DB)
+	@echo "check SLVT share"
+	@$(OPENROAD) -no_init -exit -python scripts/check_vt_share.py $(FINAL_DB)
+
+check-straps: $(FINAL_DB)
+	@echo "check strap track share"
+	@$(OPENROAD) -no_init -exit -python scripts/check_strap_share.py $(FINAL_DB)
+
+check-utilisation: $(FINAL_DB)
+	@echo "check utilisation"
+	@$(OPENROAD) -no_init -exit -python scripts/check_utilisation.py $(FINAL_DB)
+
+check-gds: $(FINAL_GDS)
+	@echo "check GDS layers"
+	@$(PYTHON_EXE) scripts/check_gds_layers.py $(FINAL_GDS)
+
+# Every check runs even after one fails, and the target fails if any did.
+checks: $(FINAL_DB) $(FINAL_GDS)
+	@failed=""; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "own checks FAILED:$$failed"; exit 1; fi; echo "own checks passed"
+
+signoff: $(FINAL_GDS)
+	@status=0; signoff run signoff/txl.toml || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; exit $$status
+
+# ------------------------------------------------------------------
 # Cleaning
 
 .PHONY: clean-flow
@@ -223,3 +265,8 @@ picture:
 	@mkdir -p $(dir $(PICTURE_PNG)) $(BUILD)/picture
 	$(OPENROAD) -no_init -exit -python scripts/layout_boxes.py $(PICTURE_ODB) $(BUILD)/picture/boxes.json
 	$${PYTHON_EXE:-/opt/eda/bin/python3} scripts/layout_picture.py $(BUILD)/picture/boxes.json $(PICTURE_PNG)
+
+# Feed points for signoff/txl.toml, printed from the power grid
+.PHONY: power-sources
+power-sources: $(BUILD)/floorplan/2_3_pdn.odb
+	$(OPENROAD) -no_init -exit -python scripts/power_sources.py $<

@@ -1,12 +1,12 @@
 TXL physical flow
 =================
 
-TXL is built on ASAP7 with the metal stack trimmed to M1 to M7. Synthesis runs through OpenROAD-flow-scripts (ORFS), and every later stage is a Tcl script of plain OpenROAD commands that reads the previous stage's database and writes its own. The flow currently reaches a placed design with scan chains and a trial clock tree. Routing, fill and GDS stages follow the same pattern and will be added as ``route``, ``final`` and ``gds`` targets.
+TXL is built on ASAP7 with the metal stack trimmed to M1 to M7. Synthesis runs through OpenROAD-flow-scripts (ORFS), and every later stage is a Tcl script of plain OpenROAD commands that reads the previous stage's database and writes its own. The flow runs from the RTL to a routed, filled database and its GDS.
 
 Running the flow
 ----------------
 
-Run every command from the repository root. Each tool run uses ``NUM_CORES`` threads, 4 unless you set it on the command line (``make place NUM_CORES=8``).
+Run every command from the repository root. Each tool run uses ``NUM_CORES`` threads, 4 unless you set it on the command line (``make place NUM_CORES=8``). Detailed routing uses ``ROUTE_CORES``, which defaults to ``NUM_CORES``.
 
 .. list-table::
    :header-rows: 1
@@ -23,7 +23,19 @@ Run every command from the repository root. Each tool run uses ``NUM_CORES`` thr
    * - ``make place``
      - Global placement, scan chains, timing repair and detailed placement
    * - ``make cts``
-     - The trial clock tree and its insertion and skew report
+     - The clock tree and its insertion and skew report
+   * - ``make cts-repair``
+     - Setup and hold repair against the built tree
+   * - ``make route``
+     - Global routing, its congestion and cut reports, and detailed routing
+   * - ``make final``
+     - Fill, ``build/txl/final/6_final.odb`` and timing with extracted parasitics
+   * - ``make gds``
+     - ``build/txl/final/6_final.gds`` (also ``make`` alone)
+   * - ``make checks``
+     - The own checks of the final layout (see Checks)
+   * - ``make signoff``
+     - Everything to the GDS, then ``signoff run signoff/txl.toml`` and the own checks
    * - ``make check-floorplan``
      - The placed design held to the floorplan and scan targets
    * - ``make ci-flow``
@@ -63,9 +75,24 @@ Each stage writes ``build/txl/logs/STAGE.log`` and a one-line summary of cells, 
    * - Repair and detailed placement
      - ``flow/stages/resize.tcl``
      - ``place/3_3_place.odb``
-   * - Trial clock tree
+   * - Clock tree
      - ``flow/stages/cts.tcl``
      - ``cts/4_cts.odb``
+   * - Repair after the tree
+     - ``flow/stages/cts_repair.tcl``
+     - ``cts/4_2_cts_repair.odb``
+   * - Global routing
+     - ``flow/stages/global_route.tcl``
+     - ``route/5_1_global_route.odb``
+   * - Detailed routing
+     - ``flow/stages/detail_route.tcl``
+     - ``route/5_2_route.odb``
+   * - Fill and final database
+     - ``flow/stages/final.tcl``
+     - ``final/6_final.odb``, ``.def``, ``.v``, ``.spef``
+   * - GDS
+     - ``Makefile`` (KLayout)
+     - ``final/6_final.gds``
 
 Every own stage sources ``flow/stages/setup.tcl``, which loads the slow (SS) and fast (FF) Liberty of the LVT and SLVT cells and of both SRAM macros, reads the functional SDC, the platform's layer RC values and the M5 value for clock wires, and sets the cells that the resizer must not use.
 
@@ -245,7 +272,57 @@ The SDC is in ps and fF. Port delays count from the mean clock arrival at the re
 Clock tree
 ----------
 
-``cts.tcl`` builds the tool's own tree from the clock pin with ``BUFx12f`` and ``BUFx12`` buffers and clock wires estimated on M5. Before the tree it disconnects the six SRAM clock pins, because the tree builder would otherwise give them a macro tree of their own, and afterwards joins each to the nearest leaf net of an ungated branch of the register tree. It also moves each clock gate to the middle of the registers it clocks before the tree is built. It reports the mean, earliest and latest register arrival and the spread of the port registers around the mean, at both corners, in ``reports/4_cts_clock.rpt``. No timing repair runs after the trial tree yet.
+``cts.tcl`` builds the tool's own tree from the clock pin with ``BUFx12f`` and ``BUFx12`` buffers and clock wires estimated on M5. Before the tree it takes the six SRAM clock pins off the clock net and moves each clock gate to the middle of the registers it clocks. After the tree it trims the tree builder's latency padding, lifts the latest clock gates, joins each SRAM clock pin to the nearest leaf net of an ungated branch, and legalizes the new buffers. It reports the mean, earliest and latest register arrival and the spread of the port registers around the mean, at both corners, in ``reports/4_cts_clock.rpt``.
+
+The tree builder treats every clock gate as a macro sink. It builds one tree to the gates' ``CLK`` pins and another to the ungated registers, and pads both with delay buffers (``delaybuf_*``) until the gates' ``CLK`` pins and the ungated registers arrive together. The gate and the gated branch below it are not counted, so every gated group lands one gate and one branch later than planned, and the ungated registers are padded by up to 95 ps to match. The trimming pass removes a padding buffer when every register behind it stays at or above the earliest register of the tree. It repeats until no buffer qualifies, and takes at most one buffer on any path in each pass, because removing a buffer loads the net above it. A clock gate whose registers are more than 25 ps later than the mean is then moved up one level, to the input net of the buffer that drove it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure at SS
+     - Trial tree
+     - Trimmed tree
+     - Limit
+   * - Insertion, mean
+     - 374.6 ps
+     - 361.4 ps
+     - 320 ps planned
+   * - Insertion, latest
+     - 413.8 ps
+     - 391.6 ps
+     - 350 ps
+   * - Skew
+     - 96.6 ps
+     - 74.4 ps
+     - 80 ps (60 planned)
+   * - Port registers from the mean
+     - 57.4 ps
+     - 44.2 ps
+     - 47 ps
+
+Both columns are from the same placed database (the RTL of Run E in ``build/flow/NOTES.txt``). The latest registers are the egress and retry read registers, whose gated branches are the deepest, and the first 110 ps of every path are the two buffers and the root between the northwest pin and the middle of the core. Larger trunk buffers (``BUFx24``) made every register 11 ps later, because their input load slows the long trunk wires.
+
+Timing repair after the tree
+----------------------------
+
+``cts_repair.tcl`` sets ``::clock_tree_built`` to 1 and reads the SDC again, so port delays refer to the mean arrival of the built tree. It then repairs slew and capacitance, setup at both corners, and hold at both corners with a margin of 10 ps, and legalizes. The setup repair is bounded (5 passes, 200 iterations) because an endpoint that buffering cannot reach held the first pass for over ten minutes. Every SRAM input needs about 50 ps of hold. With plain buffers the hold repair stopped at the 20% buffer limit after 10,702 buffers (RSZ-0060), so the stage frees the ``HB1xp67`` to ``HB4xp67`` delay cells, which the platform bars only through its ``*xp*`` pattern, and allows 40% buffers.
+
+Routing
+-------
+
+``global_route.tcl`` routes signals on M2 to M7 and clocks on M4 to M7, with every layer's capacity derated by 0.25 and 2 um of extra keep-out around the macros. The router runs at most 20 congestion iterations and keeps whatever overflow they leave, so that detailed routing can still run, and it writes the congested gcells to ``reports/5_1_congestion.rpt``. Check the overflow in the stage log before you accept a routed database. ASAP7 has no antenna rules, so ``repair_antennas`` and ``check_antennas`` are expected to find nothing, and both still run.
+
+The stage also reports the east-west cut through the middle of the line macros in ``reports/5_1_cut.rpt``. Every horizontal route guide that spans the cut line counts as one wire, and a track counts as free unless it lies over a macro (M2 and M4) or within a supply strap's spacing (M6).
+
+``detail_route.tcl`` routes on M2 to M7 and writes the router's remaining markers to ``reports/5_2_route_drc.rpt``. It stops after 20 passes, so a run that does not converge ends within the hour. Detailed routing can use more threads than the other stages (``make route ROUTE_CORES=8``).
+
+Final database and GDS
+----------------------
+
+``final.tcl`` fills every free site with ``FILLER`` and ``FILLERxp5`` cells, connects their supplies, and writes ``final/6_final.odb``, ``6_final.def`` and ``6_final.v``. It then extracts parasitics with the platform's OpenRCX rules into ``6_final.spef``, reads them at both corners and reports slack in ``reports/6_final.rpt``. The database is written before extraction, because extraction drops the router's patches from the block. The taps come from the floorplan stage, and the stage fails if there are none.
+
+``make gds`` streams ``final/6_final.gds`` from the DEF with KLayout and ORFS's ``def2stream.py``, with the trimmed platform's layer map and the kit's LVT and SLVT cell GDS. The technology file ``final/klayout.lyt`` is written beside the DEF, because KLayout reads its LEF paths relative to the DEF's folder and otherwise drops every via with only a warning. The SRAMs have no layout in the kit, so their cells are empty in the GDS.
 
 Checks
 ------
@@ -253,6 +330,33 @@ Checks
 ``scripts/check_floorplan.py`` runs under ``openroad -python`` and holds the floorplan database, the placed database and the flow's own settings to the floorplan and scan targets: utilization and aspect at the floorplan, macro masters, orientations and positions, halos and soft blockages, pin edges, routing layers up to M7, the strap track share of M6 and M7 (at most 30%), and the eight chains traced through the netlist from ``scan_in`` to ``scan_out``, balanced within 10%. It prints each check and ends with a count of passed and failed checks. It fails on any failed check, and also when it cannot read a database or a setting.
 
 ``make ci-flow`` runs the flow through scan stitching and then ``flow/stages/ci_checks.tcl`` (``check_setup`` clean, macros fixed, inside the core, on the manufacturing grid, apart and clear of rows, every supply pin on its net, both grids whole), ``flow/check_logs.py`` (no constraint that names or applies to nothing, no tool error) and the floorplan check. From synthesis it takes about 9 minutes with 4 threads.
+
+The final layout has checks of its own. Each prints its progress, and fails (exit status 2) when it cannot read its input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - Command
+     - Script
+     - Holds
+   * - ``make check-clock``
+     - ``scripts/check_clock_tree.tcl``
+     - Latest insertion at most 350 ps, skew at most 80 ps and port registers within 47 ps of the mean, at SS and FF, with the extracted parasitics of the final stage (the placement estimate for an earlier database)
+   * - ``make check-vt``
+     - ``scripts/check_vt_share.py``
+     - SLVT at most 25% of the standard cells (taps and fill left out)
+   * - ``make check-straps``
+     - ``scripts/check_strap_share.py``
+     - M6 and M7 tracks taken by supply straps at most 30% each, counted as in the floorplan check
+   * - ``make check-utilisation``
+     - ``scripts/check_utilisation.py``
+     - Cells, taps and macros over the core area at most 65%, the flow's own bound for routing
+   * - ``make check-gds``
+     - ``scripts/check_gds_layers.py``
+     - No shape in the GDS on M8, M9, V7, V8 or V9, by the layer map of the untrimmed kit, and some shapes on M1 to M7
+
+``make checks`` runs all five and fails if any fails. ``make signoff`` builds everything to the GDS, then runs ``signoff run signoff/txl.toml`` and the own checks, and fails if either fails.
 
 Results
 -------

@@ -40,6 +40,128 @@ detailed_placement
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -sink_clustering_enable -repair_clock_nets
 
+# Trim the latency padding
+# The tree builder balances the clock gates' CLK pins against the register tree and pads both with
+# delay buffers, but it does not count the gate and the gated branch below it. The gated groups then
+# land up to 100 ps apart. Each pass removes the padding buffers whose registers all stay at or
+# above the earliest register of the tree, starting with the buffer that has the most room.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+proc clock_loads {net} {
+    set pins {}
+    if {$net eq "NULL"} { return $pins }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master]} {
+            lappend pins {*}[clock_loads [[$inst findITerm Y] getNet]]
+        } elseif {[string match ICG* $master]} {
+            lappend pins {*}[clock_loads [[$inst findITerm GCLK] getNet]]
+        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+            lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    return $pins
+}
+
+proc register_latencies {} {
+    set times {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+        set iterm [sta::sta_to_db_pin $pin]
+        set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        dict set times $name [expr {[dict get $corners slow] * 1e12}]
+    }
+    return $times
+}
+
+proc remove_padding {inst} {
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm Y] getNet]
+    if {$input_net eq "NULL" || $output_net eq "NULL"} return
+    foreach iterm [$output_net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        $iterm disconnect
+        $iterm connect $input_net
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+}
+
+set_propagated_clock [all_clocks]
+set removed 0
+for {set pass 1} {$pass <= 20} {incr pass} {
+    estimate_parasitics -placement
+    set latencies [register_latencies]
+    set floor [tcl::mathfunc::min {*}[dict values $latencies]]
+    set candidates {}
+    foreach inst [$block getInsts] {
+        if {![string match delaybuf_* [$inst getName]]} continue
+        set name [$inst getName]
+        set delay [expr {([get_property [get_pins $name/Y] arrival_max_rise] \
+                          - [get_property [get_pins $name/A] arrival_max_rise])}]
+        set pins [clock_loads [[$inst findITerm Y] getNet]]
+        set times {}
+        foreach pin $pins {
+            if {[dict exists $latencies $pin]} { lappend times [dict get $latencies $pin] }
+        }
+        if {![llength $times] || [llength $times] != [llength $pins]} continue
+        set room [expr {[tcl::mathfunc::min {*}$times] - $delay - $floor}]
+        if {$room >= 0} { lappend candidates [list $room $inst $pins] }
+    }
+    set touched {}
+    set count 0
+    foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+        lassign $candidate room inst pins
+        set overlap 0
+        foreach pin $pins { if {[dict exists $touched $pin]} { set overlap 1; break } }
+        if {$overlap} continue
+        foreach pin $pins { dict set touched $pin 1 }
+        remove_padding $inst
+        incr count
+    }
+    incr removed $count
+    puts [format "padding pass %d: earliest register %.1f ps, removed %d buffers" $pass $floor $count]
+    if {!$count} break
+}
+puts "padding buffers removed: $removed"
+
+# Lift the latest clock gates
+# Without the padding the loads of the upper levels grow, and the gates behind the deepest branches
+# (the egress and retry read registers) come last. Each gate whose registers are more than 25 ps
+# late against the mean moves up one level, to the input net of the buffer that drove it.
+estimate_parasitics -placement
+set latencies [register_latencies]
+set mean [expr {[tcl::mathop::+ {*}[dict values $latencies]] / [dict size $latencies]}]
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set pins [clock_loads [[$inst findITerm GCLK] getNet]]
+    set times {}
+    foreach pin $pins {
+        if {[dict exists $latencies $pin]} { lappend times [dict get $latencies $pin] }
+    }
+    if {![llength $times]} continue
+    set late [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}]
+    if {$late <= 25} continue
+    set clock_pin [$inst findITerm CLK]
+    set driver [driver_of [$clock_pin getNet]]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    set upper_net [[$driver findITerm A] getNet]
+    $clock_pin disconnect
+    $clock_pin connect $upper_net
+    puts [format "%s %.1f ps late, moved from %s to %s" [$inst getName] $late [$driver getName] [$upper_net getName]]
+    set output_net [[$driver findITerm Y] getNet]
+    if {[llength [$output_net getITerms]] == 1} {
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $output_net
+    }
+}
+
 # Find the leaf net of an ungated branch nearest a point
 proc ungated_leaf {source_net x y} {
     set best ""

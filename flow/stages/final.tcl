@@ -1,0 +1,42 @@
+# Fill and final database
+
+source flow/stages/setup.tcl
+open_stage $results/route/5_2_route.odb 0
+set block [ord::get_db_block]
+
+# Fill the rows
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+check_placement -verbose
+global_connect
+
+# Count taps and fill
+set taps 0
+set fillers 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match TAPCELL* $master]} { incr taps }
+    if {[string match FILLER* $master]} { incr fillers }
+}
+puts "taps $taps  fill cells $fillers"
+if {!$taps} { error "no tap cells in the database" }
+
+# Write the database before extraction
+# extract_parasitics drops the router's patches from the block, so the database goes first.
+save_stage $results/final/6_final.odb
+write_def $results/final/6_final.def
+write_verilog $results/final/6_final.v
+
+# Extract and time at both corners
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/final/6_final.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $results/final/6_final.spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+
+report_stage 6_final
+report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1 > $reports/6_final_worst_setup.rpt
+report_checks -path_delay min -corner fast -fields {slew cap fanout} -digits 1 > $reports/6_final_worst_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_electrical.rpt

@@ -13,6 +13,18 @@ module txl_tb;
   logic agent_rst_n = 0;
   logic partner_rst_n = 0;
 
+  // Reset pins
+  // The tests set the levels above from initial processes, where Verilator runs a nonblocking assignment as a
+  // blocking one. Copy them to the pins with nonblocking assignments, so a flop never samples a level set at its own edge.
+  logic rst_n_pin = 0;
+  logic presetn_pin = 0;
+  logic agent_rst_n_pin = 0;
+  logic partner_rst_n_pin = 0;
+  always @(rst_n) rst_n_pin <= rst_n;
+  always @(presetn) presetn_pin <= presetn;
+  always @(agent_rst_n) agent_rst_n_pin <= agent_rst_n;
+  always @(partner_rst_n) partner_rst_n_pin <= partner_rst_n;
+
   // Agent ports
   logic         agt_snp_valid;
   logic         agt_snp_ready;
@@ -59,7 +71,7 @@ module txl_tb;
 
   txl dut (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (rst_n_pin),
     .agt_snp_valid      (agt_snp_valid),
     .agt_snp_ready      (agt_snp_ready),
     .agt_snp_hdr        (agt_snp_hdr),
@@ -87,7 +99,7 @@ module txl_tb;
     .rxs_credit_rsp     (rxs_credit_rsp),
     .rxs_credit_wb      (rxs_credit_wb),
     .pclk               (pclk),
-    .presetn            (presetn),
+    .presetn            (presetn_pin),
     .apb_psel           (apb_psel),
     .apb_penable        (apb_penable),
     .apb_pwrite         (apb_pwrite),
@@ -104,7 +116,7 @@ module txl_tb;
 
   txl_tb_agent agent (
     .clk            (clk),
-    .rst_n          (agent_rst_n),
+    .rst_n          (agent_rst_n_pin),
     .snp_valid      (agt_snp_valid),
     .snp_ready      (agt_snp_ready),
     .snp_hdr        (agt_snp_hdr),
@@ -125,7 +137,7 @@ module txl_tb;
 
   txl_tb_partner partner (
     .clk        (clk),
-    .rst_n      (partner_rst_n),
+    .rst_n      (partner_rst_n_pin),
     .flit_valid (phy_flit_valid),
     .flit       (phy_flit),
     .stall      (phy_stall),
@@ -140,7 +152,7 @@ module txl_tb;
 
   txl_tb_scoreboard scoreboard (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (rst_n_pin),
     .snp_valid      (agt_snp_valid),
     .snp_ready      (agt_snp_ready),
     .snp_hdr        (agt_snp_hdr),
@@ -226,7 +238,7 @@ module txl_tb;
   int unsigned apb_low_run = 0;
   int unsigned apb_last_low_run = 0;
   always @(posedge pclk) begin
-    if (!presetn) begin
+    if (!presetn_pin) begin
       apb_low_run <= apb_low_run + 1;
       apb_high_run <= 0;
     end else begin
@@ -237,9 +249,9 @@ module txl_tb;
         apb_high_run <= apb_high_run + 1;
     end
     // The APB side is in reset once its synchronizer has passed the reset on, two pclk edges after presetn falls
-    if (apb_pready && ((!presetn && apb_low_run >= 3) || (presetn && apb_high_run < 2 && (apb_high_run == 0 ? apb_low_run : apb_last_low_run) >= 3)))
-      fail($sformatf("apb_pready high %s (presetn %b, %0d pclk cycles)", presetn ? "within two pclk cycles after presetn rose" : "while presetn is low",
-                     presetn, presetn ? apb_high_run + 1 : apb_low_run + 1));
+    if (apb_pready && ((!presetn_pin && apb_low_run >= 3) || (presetn_pin && apb_high_run < 2 && (apb_high_run == 0 ? apb_low_run : apb_last_low_run) >= 3)))
+      fail($sformatf("apb_pready high %s (presetn %b, %0d pclk cycles)", presetn_pin ? "within two pclk cycles after presetn rose" : "while presetn is low",
+                     presetn_pin, presetn_pin ? apb_high_run + 1 : apb_low_run + 1));
   end
 
   // Step helpers
@@ -275,8 +287,10 @@ module txl_tb;
   int          apb_response_waits;
   int unsigned apb_posted = 0;
   int unsigned apb_served = 0;
+  bit          apb_hold_select = 0;
 
-  initial forever begin
+  // Drive from an always process, whose nonblocking assignments Verilator keeps, so the access never races the pclk flops
+  always begin
     wait (apb_posted != apb_served);
     if (!request_now)
       @(posedge pclk);
@@ -302,9 +316,13 @@ module txl_tb;
     apb_response_data = apb_prdata;
     apb_response_error = apb_pslverr;
     @(posedge pclk);
-    apb_psel <= 0;
+    // Keep apb_psel high when the test starts the next access on this edge. Verilator can commit two nonblocking
+    // assignments to one signal from one process in one time step in the wrong order, and the select would be lost.
+    if (!apb_hold_select) begin
+      apb_psel <= 0;
+      apb_pwrite <= 0;
+    end
     apb_penable <= 0;
-    apb_pwrite <= 0;
 
     // Check the response against the request
     if (request_checked) begin
@@ -708,6 +726,26 @@ module txl_tb;
       wait_idle("response with data, beats later");
       step(int'(random_below(7)));
     end
+
+    // A nack of the newest number plus one replays nothing, so it must not delay a header beside it
+    note("nack of the newest number plus one beside a new header");
+    partner.auto_ack = 0;
+    for (int lead = -1; lead <= 2; lead++) begin
+      longint unsigned base;
+      base = scoreboard.sent_total;
+      agent.add(SNP, 0, 0, 0);
+      wait_sent(base + 1);
+      step(4);
+      agent.add(SNP, 0, lead < 0 ? 1 : 0, 0);
+      if (lead > 0)
+        step(lead);
+      partner.send_manual(0, 0, 1, seq_of(base + 1));
+      wait_sent(base + 2);
+      step(4);
+      manual_ack(base + 1);
+      wait_idle("nack of the newest number plus one");
+    end
+    partner.auto_ack = 1;
     note($sformatf("%0d headers measured", scoreboard.latency_count));
     $display("FIGURE header_latency %0d", scoreboard.latency_worst);
     check_idle_ports("latency");
@@ -720,7 +758,8 @@ module txl_tb;
   task automatic test_wb_stream();
     int wrong;
     longint unsigned delivered_before;
-    cycle_budget = 4000;
+    longint unsigned starved_before;
+    cycle_budget = 5000;
     partner.ack_delay = 120;
     partner.credit_delay = 60;
 
@@ -771,6 +810,21 @@ module txl_tb;
         agent.add(RSP, 1, i, i + 1);
     end
     wait_idle("late lines", 2000);
+
+    // Response lines hold one or two snoops back until the snoops starve and go first, ahead of a response pair
+    note("starved snoops placed ahead of responses with data");
+    starved_before = scoreboard.snoops_before_response;
+    for (int round = 0; round < 8; round++) begin
+      for (int i = 0; i < 10; i++) begin
+        agent.add(RSP, 0, 0, 0);
+        agent.add(RSP, 1, 0, 0);
+      end
+      for (int k = 0; k <= round % 2; k++)
+        agent.add(SNP, 0, 4 + round / 2, 0);
+      wait_idle("starved snoops");
+    end
+    if (scoreboard.snoops_before_response == starved_before)
+      fail("no flit carried starved snoops ahead of a response");
     check_idle_ports("wb_stream");
     expect_no_protocol_errors("wb_stream");
   endtask
@@ -1054,6 +1108,26 @@ module txl_tb;
     if (scoreboard.replayed_flits != flits)
       fail("nack of the newest number plus one replayed flits");
 
+    note("ack across the wrap from number 255 to 0");
+    partner.auto_ack = 1;
+    // Bring the next number to 252
+    while (seq_of(scoreboard.sent_total) != 8'd252) begin
+      logic [7:0] missing;
+      missing = 8'd252 - seq_of(scoreboard.sent_total);
+      add_spaced(SNP, int'(missing), 1);
+      wait_idle("numbers up to the wrap");
+    end
+    partner.auto_ack = 0;
+    base = scoreboard.sent_total;
+    add_spaced(SNP, 8, 4);
+    wait_sent(base + 8);
+    step(20);
+    // Numbers 252 to 3 are outstanding, and the first ack names 1
+    manual_ack(base + 5);
+    manual_ack(base + 7);
+    step(10);
+    expect_counter(REG_CNT_PROTOCOL, 3, 3, "protocol after acks across the wrap");
+
     note("ack during a replay, time-out off for 1200 cycles");
     base = scoreboard.sent_total;
     add_spaced(SNP, 10, 4);
@@ -1097,7 +1171,7 @@ module txl_tb;
   task automatic test_timeout();
     longint unsigned base;
     longint unsigned timeouts;
-    cycle_budget = 11000;
+    cycle_budget = 13000;
     partner.ack_delay = 20;
     partner.credit_delay = 20;
     link_up(64, 64, 64, 4, 100);
@@ -1149,6 +1223,23 @@ module txl_tb;
     if (scoreboard.timeouts_seen != timeouts + 1)
       fail("time-out while the oldest number kept moving");
 
+    // Start the nacked replay from each number modulo 8, since the sent number reported back must match every bit
+    note("time-out after a nack replay, from eight consecutive numbers");
+    for (int round = 0; round < 8; round++) begin
+      partner.drop_acks = 1;
+      base = scoreboard.sent_total;
+      partner.damage_count[seq_of(base + 1)] = 1;
+      add_spaced(SNP, 3, 3);
+      wait_sent(base + 3);
+      timeouts = scoreboard.timeouts_seen;
+      for (int waited = 0; waited < 400 && scoreboard.timeouts_seen == timeouts; waited++)
+        step();
+      if (scoreboard.timeouts_seen == timeouts)
+        fail($sformatf("no time-out after the nack replay from flit %0d", base + 1));
+      partner.drop_acks = 0;
+      wait_idle("time-out after a nack replay");
+    end
+
     note("acks of a burst lost with a time-out of 513 cycles");
     link_down();
     link_up(64, 64, 64, 4, 513);
@@ -1167,6 +1258,67 @@ module txl_tb;
     // The partner nacks again only after it has accepted a good flit
     agent.add(SNP, 0, 0, 0);
     wait_idle("good flit after the time-out");
+
+    note("acks withheld with the time-out off, numbering stops at 255 outstanding");
+    link_down();
+    link_up(64, 64, 64, 4, 0);
+    partner.auto_ack = 0;
+    base = scoreboard.sent_total;
+    add_spaced(SNP, 270, 1);
+    wait_sent(base + MAX_OUTSTANDING);
+    step(100);
+    if (scoreboard.sent_total != base + MAX_OUTSTANDING)
+      fail($sformatf("%0d flits sent with acks withheld, expected %0d", scoreboard.sent_total - base, MAX_OUTSTANDING));
+    manual_ack(base + MAX_OUTSTANDING - 1);
+    partner.auto_ack = 1;
+    wait_idle("full numbering window");
+
+    note("retry limit 1, two lone flits each damaged once");
+    link_down();
+    link_up(64, 64, 64, 1, 200);
+    clear_counters();
+    base = scoreboard.sent_total;
+    partner.damage_count[seq_of(base)] = 1;
+    partner.damage_count[seq_of(base + 1)] = 1;
+    agent.add(SNP, 0, 0, 0);
+    wait_idle("first lone flit");
+    agent.add(SNP, 0, 0, 0);
+    wait_idle("second lone flit");
+    expect_status(32'h1, 32'h1F, "after two single-flit replays");
+    expect_counter(REG_CNT_NACK, 2, 2, "nack");
+
+    // An ack in the cycle the time-out expires is taken and no time-out is counted. Around that cycle the link
+    // therefore either carries on or fails, and never replays, so the model's time-out is off here.
+    note("ack beside the time-out with the retry count at its limit");
+    link_down();
+    link_up(64, 64, 64, 1, 60);
+    scoreboard.link_config(1, 0);
+    partner.auto_ack = 0;
+    partner.auto_nack = 0;
+    for (int offset = 0; offset <= 4; offset++) begin
+      logic [31:0] status;
+      base = scoreboard.sent_total;
+      agent.add(SNP, 0, 0, 0);
+      wait_sent(base + 1);
+      manual_nack(base);
+      wait_replay_done();
+      while (longint'(scoreboard.cycle) < longint'(scoreboard.last_transfer_cycle) + 58 + offset)
+        step();
+      partner.send_manual(1, seq_of(base), 0, 0);
+      step(40);
+      apb_read(REG_STATUS, status);
+      if (status[ST_LINK_FAILED]) begin
+        note($sformatf("ack %0d cycles after the replay: link failed", 58 + offset));
+        core_reset(20);
+        apb_write(REG_STATUS, 32'h2);
+        link_up(64, 64, 64, 1, 60);
+        scoreboard.link_config(1, 0);
+      end else begin
+        note($sformatf("ack %0d cycles after the replay: link up", 58 + offset));
+      end
+    end
+    partner.auto_ack = 1;
+    partner.auto_nack = 1;
 
     note("retry limit 2 exceeded by a flit damaged three times");
     link_down();
@@ -1398,6 +1550,17 @@ module txl_tb;
     expect_counter(REG_CNT_NACK, 1, 1, "nack");
     expect_counter(REG_CNT_PROTOCOL, 2, 2, "protocol");
     expect_counter(REG_CNT_CORRECTED, 0, 0, "corrected");
+
+    // Start the second read in the cycle after the first completes, while the first acknowledge is still high
+    note("counter reads back to back");
+    apb_hold_select = 1;
+    apb_transfer(0, REG_CNT_NACK, 0, data, error, waits);
+    apb_hold_select = 0;
+    if (error || data != 1)
+      fail($sformatf("first of two back-to-back counter reads: pslverr %b, data %h, expected 1", error, data));
+    apb_transfer(0, REG_CNT_PROTOCOL, 0, data, error, waits, 1);
+    if (error || data != 2)
+      fail($sformatf("second of two back-to-back counter reads: pslverr %b, data %h, expected 2", error, data));
     apb_write(REG_COUNTER_CLEAR, 32'h4, 0, 1);
     expect_counter(REG_CNT_NACK, 0, 0, "nack after its clear");
     expect_counter(REG_CNT_PROTOCOL, 2, 2, "protocol after the nack clear");
@@ -1445,6 +1608,8 @@ module txl_tb;
     partner_rst_n <= 1;
     pstep(4);
     expect_status(32'h2, 32'h1F, "core out of reset");
+    apb_write(REG_STATUS, 32'hFFFFFFFD);
+    expect_status(32'h2, 32'h1F, "STATUS written with bit 1 low");
     apb_write(REG_STATUS, 32'h2);
     expect_status(0, 32'h1F, "CORE_RESET_SEEN cleared");
 
@@ -1469,6 +1634,21 @@ module txl_tb;
     pstep(4);
     apb_write(REG_STATUS, 32'h2);
     expect_counter(REG_CNT_TIMEOUT, 0, 0, "time-out after core reset");
+
+    // Time the reset so the APB side sees it between the start and the end of the access
+    note("CTRL write as the core enters reset");
+    @(posedge pclk);
+    rst_n <= 0;
+    agent_rst_n <= 0;
+    apb_transfer(1, REG_CTRL, 1, data, error, waits);
+    hold_reset(16);
+    @(posedge clk);
+    rst_n <= 1;
+    agent_rst_n <= 1;
+    pstep(4);
+    apb_expect(REG_CTRL, 0);
+    expect_status(32'h2, 32'h1F, "after a CTRL write as the core entered reset");
+    apb_write(REG_STATUS, 32'h2);
 
     note("access started in APB reset and in the first cycle after it");
     fork

@@ -108,6 +108,7 @@ module txl_tb_scoreboard
   int credit_avail[3] = '{0, 0, 0};
   longint unsigned last_transfer_cycle = 0;
   longint unsigned valid_rose_under_stall = 0;
+  longint unsigned snoops_before_response = 0;
 
   // Sequence numbers as absolute counts since the core reset
   longint unsigned sent_total = 0;
@@ -376,9 +377,11 @@ module txl_tb_scoreboard
     bit content;
     bit has_header;
     int filled;
+    int kinds[3];
     content = 0;
     has_header = 0;
     filled = 0;
+    kinds = '{-1, -1, -1};
     for (int k = 0; k < 3; k++) begin
       logic [63:0] slot;
       slot = data[64*k +: 64];
@@ -397,12 +400,16 @@ module txl_tb_scoreboard
           fail($sformatf("flit %0d slot %0d holds %h with class code 00 but is not empty", sent_total, k, slot));
         end else begin
           has_header = 1;
+          kinds[k] = code_class(slot[63:62]);
           deliver_header(slot);
         end
       end
     end
     if (!content)
       fail($sformatf("flit %0d carries no header and no data", sent_total));
+    // Two snoops ahead of a response, which only a starved snoop class places
+    if (kinds[0] == SNP && kinds[1] == SNP && kinds[2] == RSP)
+      snoops_before_response++;
     if (has_header && stop_expected && cycle > stop_cycle + STOP_SLACK)
       fail($sformatf("flit %0d carries a new header after the link was disabled", sent_total));
     return filled;

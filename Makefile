@@ -19,11 +19,16 @@ help:
 	@echo "make cts          clock tree"
 	@echo "make cts-repair   setup and hold repair against the built tree"
 	@echo "make route        global and detailed routing"
+	@echo "make report-cut   wires and free tracks across the line-macro cut after global routing"
 	@echo "make final        fill, final database and extracted timing"
 	@echo "make gds          final GDS"
-	@echo "make checks       clock tree, SLVT, strap, utilisation and GDS layer checks on the final layout"
+	@echo "make checks       clock tree, SLVT, strap, utilisation, GDS layer, scan and four-state checks on the final layout"
 	@echo "make signoff      everything to GDS, then signoff and the own checks"
 	@echo "make check-floorplan   hold the placed design to the floorplan and scan targets"
+	@echo "make check-scan   shift a pattern through the eight scan chains of NETLIST"
+	@echo "make check-four-state  reset NETLIST in Icarus and look for X or Z on the control outputs"
+	@echo "make test-sim-checks   both simulations on broken copies of NETLIST, each of which must fail"
+	@echo "make test-layout-checks  the five layout checks on LAYOUT_DB, LAYOUT_GDS and broken copies of them"
 	@echo "make ci-flow      the flow through global placement with its checks, for CI"
 	@echo "NUM_CORES=$(NUM_CORES) threads for each tool run"
 
@@ -191,7 +196,7 @@ ci-flow: $(BUILD)/place/3_2_scan_stitch.odb
 PYTHON_EXE ?= python3
 FINAL_DB := $(BUILD)/final/6_final.odb
 FINAL_GDS := $(BUILD)/final/6_final.gds
-OWN_CHECKS := check-clock check-vt check-straps check-utilisation check-gds
+OWN_CHECKS := check-clock check-vt check-straps check-utilisation check-gds check-scan check-four-state
 
 .PHONY: $(OWN_CHECKS) checks signoff
 check-clock: $(FINAL_DB)
@@ -214,6 +219,43 @@ check-utilisation: $(FINAL_DB)
 check-gds: $(FINAL_GDS)
 	@echo "check GDS layers"
 	@$(PYTHON_EXE) scripts/check_gds_layers.py $(FINAL_GDS)
+
+# Wires across the line-macro cut after global routing
+.PHONY: report-cut
+report-cut: $(BUILD)/route/5_1_global_route.odb
+	@CHECK_DB=$< $(OPENROAD) -no_init -exit scripts/report_cut.tcl | tee $(REPORTS)/5_1_cut.rpt; \
+		exit $${PIPESTATUS[0]}
+
+# Gate-level simulations of a netlist: make check-scan NETLIST=... SIM_DIR=...
+NETLIST ?= $(BUILD)/final/6_final.v
+SCAN_CHAINS ?= $(BUILD)/place/scan_chains.txt
+SIM_DIR ?= $(BUILD)/gate_sim
+
+.PHONY: check-scan check-four-state test-sim-checks
+check-scan:
+	@echo "check scan shift"
+	@$(PYTHON) scripts/scan_shift_sim.py --netlist $(NETLIST) --chains $(SCAN_CHAINS) \
+		--work $(SIM_DIR)/scan_shift --threads $(NUM_CORES)
+
+check-four-state:
+	@echo "check four-state reset"
+	@$(PYTHON) scripts/four_state_sim.py --netlist $(NETLIST) --work $(SIM_DIR)/four_state
+
+test-sim-checks:
+	NETLIST=$(NETLIST) SCAN_CHAINS=$(SCAN_CHAINS) GATE_SIM_WORK=$(SIM_DIR)/broken \
+		$(PYTHON) tests/test_gate_sims.py
+
+# Layout checks on good and broken copies: make test-layout-checks LAYOUT_DB=... LAYOUT_GDS=...
+# An empty LAYOUT_GDS has the test draw a small GDS of its own.
+LAYOUT_DB ?= $(FINAL_DB)
+LAYOUT_GDS ?= $(FINAL_GDS)
+LAYOUT_TEST_DIR ?= $(BUILD)/layout_tests
+
+.PHONY: test-layout-checks
+test-layout-checks:
+	LAYOUT_CHECK_DB=$(LAYOUT_DB) LAYOUT_CHECK_GDS=$(LAYOUT_GDS) LAYOUT_CHECK_WORK=$(LAYOUT_TEST_DIR) \
+		PLATFORM_DIR=$(PLATFORM_DIR) OPENROAD=$(OPENROAD) PYTHON_EXE=$(PYTHON_EXE) NUM_CORES=$(NUM_CORES) \
+		$(PYTHON) tests/test_layout_checks.py
 
 # Every check runs even after one fails, and the target fails if any did.
 checks: $(FINAL_DB) $(FINAL_GDS)

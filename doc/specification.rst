@@ -286,14 +286,23 @@ The core is a rectangle of aspect 1.6:1 with its long side east-west. Its area i
 - rounded up to 521 rows, 140.67 um, so the utilization does not exceed 52%,
 - width 1.6 x 140.67 = 225.07 um, which is 4,168 sites of 0.054 um, 225.072 um.
 
-The estimated core is therefore 225.072 x 140.67 um (31,661 um2) at 51.9% utilization. The outline is recomputed in the same way from the first synthesis and fixed at RTL freeze. The first synthesis gives ... um2 of cells (... cells), which sets the frozen outline (see runs/).
+The estimated core is therefore 225.072 x 140.67 um (31,661 um2) at 51.9% utilization. The outline is recomputed in the same way from the synthesized netlist and fixed at RTL freeze.
 
-The coordinates below are for the estimated core. They scale with it, but the macro stacking and the channel order do not change.
+The freeze candidate is the RTL of commit ``c9d90a1``. Its netlist after the scan swap holds 48,977 cells with 6,758.5 um2 of cell area, which gives:
+
+- core area (6,758.5 + 9,033.4) / 0.52 = 30,369 um2,
+- height sqrt(30,369 / 1.6) = 137.77 um, rounded up to 511 rows, 137.97 um,
+- width 1.6 x 137.97 = 220.752 um, 4,088 sites,
+- utilization 51.8%.
+
+The derived outline is a core of 220.752 x 137.97 um (30,457 um2) inside a die of 225.072 x 142.29 um (32,025.5 um2), with 2.16 um between die and core on every side. This outline is proposed to join the limits at freeze.
+
+Later sections give sizes for the estimated core where they were planned from it. They scale with the core, but the macro stacking and the channel order do not change.
 
 Macro placement
 ~~~~~~~~~~~~~~~
 
-Data flows from west to east. The fakeram pins lie on the macro's west side at R0, so the orientation decides which band each macro faces. Macro origins are on the site and row grid. Where a pair stands back to back, the second origin is rounded up to the next site, which leaves a gap of less than one site.
+Data flows from west to east. The fakeram pins lie on the macro's west side at R0, so the orientation decides which band each macro faces. Macro origins are on the site grid in x and on a 2.16 um grid in y. That grid is whole rows (0.27 um) and whole M4 tracks (0.048 um), so every M4 pin of a macro lies on a routing track. Where a pair stands back to back, the second origin is rounded up to the next site, which leaves a gap of less than one site. The coordinates below are for the derived core of 220.752 x 137.97 um.
 
 .. list-table::
    :header-rows: 1
@@ -306,36 +315,36 @@ Data flows from west to east. The fakeram pins lie on the macro's west side at R
      - Faces
    * - ``u_wb_beat0``
      - R0
-     - 61.992 to 95.242
-     - 93.69 to 140.49
+     - 60.804 to 94.054
+     - 90.72 to 137.52
      - West, ingress
    * - ``u_wb_beat1``
      - MY
-     - 95.256 to 128.506
-     - 93.69 to 140.49
+     - 94.068 to 127.318
+     - 90.72 to 137.52
      - East, packer
    * - ``u_rsp_beat0``
      - R0
-     - 61.992 to 95.242
+     - 60.804 to 94.054
      - 0 to 46.8
      - West, ingress
    * - ``u_rsp_beat1``
      - MY
-     - 95.256 to 128.506
+     - 94.068 to 127.318
      - 0 to 46.8
      - East, packer
    * - ``u_retry_lo``
      - R0
-     - 171.990 to 188.710
-     - 28.35 to 112.35
+     - 168.750 to 185.470
+     - 25.92 to 109.92
      - West, CRC stage
    * - ``u_retry_hi``
      - MY
-     - 188.730 to 205.450
-     - 28.35 to 112.35
+     - 185.490 to 202.210
+     - 25.92 to 109.92
      - East, egress
 
-The write-back pair sits flush with the north edge and the response pair flush with the south edge. The write-back origin is on row 347, and the 0.18 um left above it is less than a row, so no cell row is cut short there. Beat 0 faces the ingress, which writes it, and beat 1 faces the packer. The retry pair faces the CRC stage on its west side and the egress band on its east side, and is centred on the core height to the nearest row.
+The write-back pair sits at the north edge and the response pair flush with the south edge. The write-back origin is the highest point of the 2.16 um grid that fits, which leaves 0.45 um above the pair. The macro halo covers that strip, so no cell row runs there. Beat 0 faces the ingress, which writes it, and beat 1 faces the packer. The retry pair faces the CRC stage on its west side and the egress band on its east side, and is centred on the core height to the nearest point of the 2.16 um grid.
 
 Pins
 ~~~~

@@ -17,6 +17,8 @@ UTILIZATION_TOLERANCE = 0.01
 ASPECT = 1.6
 ASPECT_TOLERANCE = 0.02
 HALO_UM = 2.0
+MACRO_PITCH_Y = 2.16
+PIN_LAYER = "M4"
 CHAIN_COUNT = 8
 CHAIN_BALANCE = 0.10
 TOP_LAYER = "M7"
@@ -115,6 +117,25 @@ def check_utilization(check, floorplan_block, stages_dir):
     return width, height
 
 
+def pins_off_track(block, inst):
+    layer = block.getDataBase().getTech().findLayer(PIN_LAYER)
+    grid = block.findTrackGrid(layer)
+    tracks = set(grid.getGridY()) if grid else set()
+    off_track = []
+    for iterm in inst.getITerms():
+        if iterm.getSigType() != "SIGNAL":
+            continue
+        layers = {geometry.getTechLayer().getName() for mpin in iterm.getMTerm().getMPins()
+                  for geometry in mpin.getGeometry()}
+        if layers != {PIN_LAYER}:
+            off_track.append(f"{iterm.getMTerm().getName()} on {sorted(layers)}")
+            continue
+        box = iterm.getBBox()
+        if (box.yMin() + box.yMax()) // 2 not in tracks:
+            off_track.append(iterm.getMTerm().getName())
+    return off_track
+
+
 def check_macros(check, block):
     print("macros")
     core = block.getCoreArea()
@@ -133,10 +154,14 @@ def check_macros(check, block):
         return
     for path in ("u_wb_beat0", "u_wb_beat1"):
         gap = um(block, core.yMax() - boxes[path].yMax())
-        check.expect(0 <= gap < 0.27, f"{path} flush with the north edge ({gap:.3f} um)")
+        check.expect(0 <= gap < MACRO_PITCH_Y, f"{path} at the north edge ({gap:.3f} um)")
     for path in ("u_rsp_beat0", "u_rsp_beat1"):
         gap = um(block, boxes[path].yMin() - core.yMin())
-        check.expect(0 <= gap < 0.27, f"{path} flush with the south edge ({gap:.3f} um)")
+        check.expect(0 <= gap < MACRO_PITCH_Y, f"{path} at the south edge ({gap:.3f} um)")
+    for path, inst in ((path, found[path][0]) for path in MACROS):
+        off_track = pins_off_track(block, inst)
+        check.expect(not off_track, f"{path} signal pins on {PIN_LAYER} tracks"
+                     + (f" ({len(off_track)} off, first {off_track[0]})" if off_track else ""))
     for pair in (("u_wb_beat0", "u_wb_beat1"), ("u_rsp_beat0", "u_rsp_beat1"), ("u_retry_lo", "u_retry_hi")):
         west, east = boxes[pair[0]], boxes[pair[1]]
         gap = east.xMin() - west.xMax()

@@ -37,7 +37,8 @@ foreach inst [$block getInsts] {
 detailed_placement
 
 # Build the tree from the clock pin
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+# The buffers are SLVT. With LVT buffers the latest register sat at 382 ps at SS, over the 350 ps limit.
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_SL -buf_list {BUFx12f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
     -sink_clustering_enable -repair_clock_nets
 
 # Trim the latency padding

@@ -78,12 +78,16 @@ proc put_macro {inst x y orientation} {
 
 # Line buffer macros
 # Each pair stands back to back: beat 0 faces the agent band in the west and beat 1 the packer.
-# The write-back pair is flush with the north edge, the response pair with the south edge.
+# The write-back pair sits at the north edge, the response pair at the south edge.
 # A macro width is no whole number of sites, so the second origin is rounded up to the next site.
+# Every macro origin lies on a multiple of 2.16 um, which is both whole rows and whole M4 tracks
+# (0.048 um), so that the M4 pins lie on tracks. Off-track pins on the mirrored write-back macro
+# left five pins without a path in detailed routing.
 set line_width 33.25
 set line_height 46.8
+set macro_pitch_y 2.16
 set line_x [snap [expr {$core_width * 62.0 / 225.0}] $site]
-set line_top_y [snap [expr {$core_height - $line_height}] $row]
+set line_top_y [snap [expr {$core_height - $line_height}] $macro_pitch_y]
 put_macro [find_macro fakeram7_64x256 u_wb_beat0] $line_x $line_top_y R0
 set line_second_x [snap_up [expr {$line_x + $line_width}] $site]
 put_macro [find_macro fakeram7_64x256 u_wb_beat1] $line_second_x $line_top_y MY
@@ -95,7 +99,7 @@ put_macro [find_macro fakeram7_64x256 u_rsp_beat1] $line_second_x 0 MY
 set retry_width 16.72
 set retry_height 84.0
 set retry_x [snap [expr {$core_width * 172.0 / 225.0}] $site]
-set retry_y [snap_nearest [expr {($core_height - $retry_height) / 2}] $row]
+set retry_y [snap_nearest [expr {($core_height - $retry_height) / 2}] $macro_pitch_y]
 put_macro [find_macro fakeram_256x128 u_retry_lo] $retry_x $retry_y R0
 put_macro [find_macro fakeram_256x128 u_retry_hi] [snap_up [expr {$retry_x + $retry_width}] $site] $retry_y MY
 

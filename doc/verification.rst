@@ -6,7 +6,7 @@ The TXL testbench (top module ``txl_tb``) is a self-checking SystemVerilog bench
 Running the bench
 -----------------
 
-Run ``tb/run.sh`` from the project root. It builds the bench once with Verilator (``--binary --timing``) from the file list in ``build/rtl/READY`` and the bench files, runs every entry of the table below with ``+period_ns=0.943`` added, and prints each run's verdict, time and figures. A run passes when its last line before the simulator's own report is ``BENCH PASS`` and it printed no ``BENCH FAIL``. The kit has no Verilog model of ``ICGx1_ASAP7_75t_L``, so the script writes a behavioural one into ``build/tb/``.
+Run ``tb/run.sh`` from the project root. It builds the bench once with Verilator (``--binary --timing``) from the file list in ``build/rtl/READY`` and the bench files, runs every entry of the table below with ``+period_ns=0.943`` added, and prints each run's verdict, time and figures. The twelve runs take about 1.8 s together. A run passes when its last line before the simulator's own report is ``BENCH PASS`` and it printed no ``BENCH FAIL``. The kit has no Verilog model of ``ICGx1_ASAP7_75t_L``, so the script writes a behavioural one into ``build/tb/``.
 
 The bench files, in compile order, are ``tb/txl_tb_pkg.sv``, ``tb/txl_tb_agent.sv``, ``tb/txl_tb_partner.sv``, ``tb/txl_tb_scoreboard.sv`` and ``tb/txl_tb.sv``.
 
@@ -35,6 +35,8 @@ Models
 The agent offers headers on the three channels and holds ``valid`` until the header is accepted. Bits 19:0 of every header carry a unique tag and the other bits are random, including bits 63:61, which TXL must overwrite (bit 61 of a response is the data flag). The agent holds no data credit after its own reset and raises ``agt_dat_credit_en`` one cycle after it, or later when a test asks. It counts credit pulses only while it drives the enable high, spends one credit a line, and sends each line as two consecutive beats in the order of its class's data-carrying headers. A line can be released before, with or after its header. On request the agent commits one of four data faults: a lone beat 1, a beat 0 with no beat 1, a beat 1 of the other class, or a line sent without a credit.
 
 The partner takes a flit on each edge where ``phy_flit_valid`` is high and ``phy_stall`` is low. It accepts the flit when the CRC matches its expected sequence number, acknowledges it after the ack delay, and returns one link credit for each header it contains after the credit delay, at most three a class a cycle. On the first bad flit after a good one it nacks the expected number, and it nacks again only after it has accepted a good flit. Acks that a nack has made redundant are dropped. A test can mark chosen flits as bad, drop acks or nacks, withhold credits, stall in random bursts or for a set time, and drive acks, nacks and credit returns itself. The partner has its own reset.
+
+The tests set the reset levels from initial processes, in which Verilator treats a nonblocking assignment as a blocking one. The bench copies each level to its pin with a nonblocking assignment, so no flop samples a level that was set at its own edge, and a release set at a clock edge reaches the design one cycle later. The APB driver runs in an always process for the same reason. In an initial process, every APB write in the coverage build raced the ``pclk`` flops and was lost.
 
 The scoreboard keeps the expected headers of each class and the lines of each data class as they are accepted at the ports. It numbers flits as they first leave, stores each one, and keeps a model of the outstanding range, the time-out counter and the retry count, from which it predicts every replay and every link failure.
 
@@ -103,11 +105,11 @@ Runs
      - Mixed traffic offered at 110% of slot capacity (snoops 30%, responses 40% of which a quarter carry data, write-backs 30% of headers) for 4,000 cycles. Acks and credits return 250 cycles after each transfer, with no stall. Over 3,500 cycles after a warm-up of 500 it prints ``flit_rate`` and ``slot_fill`` and fails below 1.0 or 2.7. The counters read 0 at the end.
      - R7, round trip, format selection
    * - ``+test=latency +seed=2``
-     - One header at a time on an idle link: a snoop, a response without data, and responses with data and write-backs whose beats come with the header, up to 12 cycles earlier, or up to 5 cycles later. Every latency must be exactly 5 cycles. Prints the worst case as ``header_latency``.
-     - R6, latency, header and beat 0 in one cycle
+     - One header at a time on an idle link: a snoop, a response without data, and responses with data and write-backs whose beats come with the header, up to 12 cycles earlier, or up to 5 cycles later. A nack of the newest number plus one, from one cycle before to two cycles after a snoop is offered, must not delay that snoop. Every latency must be exactly 5 cycles. Prints the worst case as ``header_latency``.
+     - R6, latency, header and beat 0 in one cycle, nack of the newest plus one beside a header
    * - ``+test=wb_stream +seed=3``
-     - With the link down, 20 headers of each class are offered and each queue must take exactly 16. Then 260 write-backs queued at once. Over 210 lines in steady state every write-back header follows the previous one by exactly three flits and the link never idles. Then write-backs with lines trailing their headers, mixed with response data.
-     - Three flits a line
+     - With the link down, 20 headers of each class are offered and each queue must take exactly 16. Then 260 write-backs queued at once. Over 210 lines in steady state every write-back header follows the previous one by exactly three flits and the link never idles. Then write-backs with lines trailing their headers, mixed with response data. Then eight rounds of responses with and without data, behind which one or two snoops wait until their class starves. The run fails unless some flit carries two snoops ahead of a response (the scoreboard's ``snoops_before_response`` count).
+     - Three flits a line, starved snoops ahead of responses with data
    * - ``+test=stall +seed=4``
      - Random stall bursts under traffic, and a 200-cycle stall with the queues full. With ``ACK_TIMEOUT`` 40 and ``RETRY_LIMIT`` 2, stalls of 300 cycles before the flits leave, with sent flits waiting for their ack, and in the middle of a replay. No replay other than the nacked one, no time-out, no protocol error and no failed link.
      - R4, stall during a replay
@@ -115,16 +117,16 @@ Runs
      - Snoop and write-back credits withheld: exactly 8 headers leave on 8 credits and exactly 16 more are accepted. Over-returns on two classes in one cycle and on a third in another count 2 protocol errors and saturate, so exactly 8 snoops leave afterwards. Lines parked with the link disabled leave 45 credits with the agent. ``agt_dat_credit_en`` raised 300 cycles after a core reset still brings all 64 credits of each class. An APB reset with 5 of 12 credits in use, followed by a limit of 40, lets exactly 7 more snoops leave.
      - R1 (credits after reset), credit return with placement, review case of the APB reset
    * - ``+test=replay +seed=6``
-     - Random damage under traffic, with ``CNT_NACK`` and ``CNT_TIMEOUT`` matching the bench's count. With the time-out off: a nack in range replays 7 flits, a nack during a replay restarts it, an ack with a nack in range after it replays 2 flits, an ack with a nack that falls out of range after it replays nothing, out-of-range acks and nacks count 3 protocol errors, a nack of the newest number plus one frees all, an ack during a replay lets it run on, and 1,200 cycles with flits outstanding bring no time-out. One flit damaged four times with ``RETRY_LIMIT`` 4 does not fail the link (1 nack, 3 time-outs).
-     - Ack and nack in one cycle, nack during a replay, nack of the newest plus one, ack during a replay
+     - Random damage under traffic, with ``CNT_NACK`` and ``CNT_TIMEOUT`` matching the bench's count. With the time-out off: a nack in range replays 7 flits, a nack during a replay restarts it, an ack with a nack in range after it replays 2 flits, an ack with a nack that falls out of range after it replays nothing, out-of-range acks and nacks count 3 protocol errors, a nack of the newest number plus one frees all, acks of numbers 1 and 3 while 252 to 3 are outstanding count no protocol error, an ack during a replay lets it run on, and 1,200 cycles with flits outstanding bring no time-out. One flit damaged four times with ``RETRY_LIMIT`` 4 does not fail the link (1 nack, 3 time-outs).
+     - Ack and nack in one cycle, nack during a replay, nack of the newest plus one, ack across the number wrap, ack during a replay
    * - ``+test=timeout +seed=7``
-     - All acks of a burst lost, six times over, with ``ACK_TIMEOUT`` 100: each burst is replayed once and the partner's nack of the newest number plus one frees it, with no failure. The last acks of a burst lost. Acks 70 cycles apart against a time-out of 100 bring no time-out. Lost acks with a time-out of 513. A flit damaged three times with ``RETRY_LIMIT`` 2 fails the link (``STATUS.LINK_FAILED``, nothing more sent), and a core reset recovers it. ``RETRY_LIMIT`` 0 fails the link on the first nack.
-     - Retry limit, time-out restart
+     - All acks of a burst lost, six times over, with ``ACK_TIMEOUT`` 100: each burst is replayed once and the partner's nack of the newest number plus one frees it, with no failure. The last acks of a burst lost. Acks 70 cycles apart against a time-out of 100 bring no time-out. With acks lost, a nack replay started from each of eight consecutive numbers is followed by a time-out within 400 cycles. Lost acks with a time-out of 513. With acks withheld and the time-out off, exactly 255 of 270 snoops leave. With ``RETRY_LIMIT`` 1, two lone flits each damaged once are replayed and the link stays up (``CNT_NACK`` reads 2). With ``RETRY_LIMIT`` 1 reached and ``ACK_TIMEOUT`` 60, an ack 58 to 62 cycles after a replay either keeps the link up or fails it, and never starts another replay. A flit damaged three times with ``RETRY_LIMIT`` 2 fails the link (``STATUS.LINK_FAILED``, nothing more sent), and a core reset recovers it. ``RETRY_LIMIT`` 0 fails the link on the first nack.
+     - Retry limit, time-out restart, 255 flits outstanding, ack beside the time-out
    * - ``+test=secded +seed=8``
      - ``ERR_INJECT`` one-bit errors in data bits of the low half, check bits of the high half and data bits of the high half: the replay is bit-exact and ``CNT_CORRECTED`` rises by one. Two-bit errors at bit 111 of the low half (wrapping to bit 0) and at a random bit of the high half: nothing is replayed, ``CNT_UNCORRECTED`` reads 1 and the link fails. A clear of every other counter leaves ``CNT_UNCORRECTED`` at 1.
      - SEC-DED
    * - ``+test=apb +seed=9``
-     - Reset values of every register, ``apb_paddr[1:0]`` ignored, writable fields and reserved bits, ``apb_pslverr`` on writes to ``ID``, counters and unused offsets and on reads of unused offsets, configuration writes refused while ``LINK_EN`` is high, counters read and cleared one at a time through the crossing, ``CNT_PROTOCOL`` saturating at 0xFFFF, accesses during a core reset, a counter read cut by a core reset, and accesses started in APB reset and in the first ``pclk`` cycle after it.
+     - Reset values of every register, ``apb_paddr[1:0]`` ignored, writable fields and reserved bits, ``apb_pslverr`` on writes to ``ID``, counters and unused offsets and on reads of unused offsets, configuration writes refused while ``LINK_EN`` is high, counters read and cleared one at a time through the crossing, two counter reads back to back (the second starting in the cycle after the first ends), ``CNT_PROTOCOL`` saturating at 0xFFFF, accesses during a core reset, a ``STATUS`` write with bit 1 low that keeps ``CORE_RESET_SEEN``, a counter read cut by a core reset, a ``CTRL`` write as the core enters reset (``CTRL`` reads 0 afterwards), and accesses started in APB reset and in the first ``pclk`` cycle after it.
      - Register map, access while the core is in reset, access in APB reset, write to ``CTRL`` in core reset
    * - ``+test=reset_core +seed=10``
      - A core reset alone in mid-traffic against a partner that keeps its state: nothing leaves for 400 cycles, ``STATUS.CORE_RESET_SEEN`` is set and ``LINK_EN`` reads 0, and after a partner reset the link restarts from number 0. Headers and lines waiting at the release, with the agent and the block leaving reset one cycle apart in both orders. A lone beat 1, a beat 0 without beat 1, a beat 1 of the other class and a line beyond the 64 buffers and staging each set ``STATUS.DATA_FAULT`` and count one protocol error, after which snoops and responses without data still leave and data-carrying headers do not. A fault in a write-back stream keeps the slots of the placed line. A core reset of minimum length.
@@ -141,24 +143,109 @@ Figures
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 18 60
+   :widths: 20 14 52 14
 
    * - Figure
      - Run
      - Definition
+     - Result
    * - ``flit_rate``
      - ``workload``
      - Flits transferred over cycles in the 3,500-cycle window, in which the agent always has headers waiting
+     - 1.0
    * - ``slot_fill``
      - ``workload``
      - Filled slots over flits transferred in the same window
+     - 2.9946
    * - ``header_latency``
      - ``latency``
      - Worst case, in cycles, from the acceptance edge (for a data-carrying header the later of its acceptance and its beat 0's) to the transfer edge
+     - 5
+
+The results are from the sign-off bench check on the bench and RTL of commit ``a64f393``.
+
+Coverage and mutants
+--------------------
+
+The sign-off coverage check builds the RTL and the bench with Verilator's line coverage (``--coverage-line``) and runs all twelve runs. The mutants check draws 30 mutants over every module and 20 more in control logic, and counts a mutant as caught when some run fails or hangs. No line or branch is excluded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - Check
+     - Result
+     - Bar
+   * - Lines
+     - 100% (852 of 852)
+     - 90%
+   * - Branches
+     - 100% (329 of 329)
+     - 90%
+   * - Mutants over every module
+     - 27 of 30 caught
+     - 26 of 30
+   * - Mutants in control logic
+     - 19 of 20 caught
+     - 14 of 20
+
+Four mutants survive, for the reasons below, and stay listed.
+
+.. list-table:: Surviving mutants
+   :header-rows: 1
+   :widths: 8 32 60
+
+   * - Mutant
+     - Change
+     - Why no run fails
+   * - 2
+     - ``txl_window`` line 137, response window: a bit of the ``prefix`` compare stuck at 1
+     - Of the 40 placements of this change, every one that changes the window's output is caught. The others change only the data flag of a place that is empty at that moment, because a refill never fills more than ``LOOKAHEAD`` (4) places, as the RTL's own assertion ``fill <= LOOKAHEAD`` states.
+   * - 5
+     - ``txl_packer`` line 287: bit 1 of ``~room[position]`` stuck at 0, one copy for each position
+     - Position 0 is caught by ``stall``, ``replay``, ``reset_core`` and ``reset_apb``, and position 1 by ``wb_stream`` (starved snoops ahead of responses with data). Position 2 cannot change anything. Responses come third only when snoops and write-backs are both starved, and a starved write-back cannot become ineligible without being placed, so responses get no room there.
+   * - 20
+     - ``txl_window`` line 154, snoop window: bit 2 of ``candidate_busy`` stuck at 1
+     - Of the 16 placements, the 3 that matter are caught. The other 13 act only when all four places are full or in the cycle after a pop. The queue learns of a pop one cycle late and always leaves one place free, so an extra busy place changes only which physical slot a header lands in.
+   * - 108
+     - ``txl_crc`` line 29: ``~replay_busy`` stuck at 1 in ``crc_push`` (control logic)
+     - In the first cycle of a replay, a flit waiting in the CRC stage is offered to the empty egress, which is cleared in that cycle anyway, so nothing is counted or lost. The only visible effect is that ``phy_flit`` changes while ``phy_flit_valid`` is low. The interface leaves ``phy_flit`` undefined then, so no check is written for it.
+
+The equivalence proof that the mutants check runs on mutant 20 does not always finish in its time. In one run the mutant was judged equivalent and another was drawn in its place, and in the latest run it came back as a survivor.
+
+Gate-level simulations
+----------------------
+
+Two scripts simulate a netlist at zero delay. They use the project's own models of the sequential cells (``sim/asap7_seq_cells.v``), because the kit's models are UDP tables that Verilator cannot build. Neither is a timing check of the shift. Both print each check as they go, exit with status 1 when a check fails and with status 2 when they cannot run. They read the final netlist (``build/txl/final/6_final.v``) unless you give another with ``NETLIST=``.
+
+``make check-scan`` runs ``scripts/scan_shift_sim.py``. It traces each of the eight chains from ``scan_out`` back to ``scan_in``, compares it stage for stage with the chain file of the scan stitching stage, and checks that every clock gate has ``SE`` on ``scan_en``. It then drives both clocks from one edge with ``scan_en`` and ``scan_mode`` high, shifts random bits into every ``scan_in`` for twice the longest chain plus 64 cycles, and requires each ``scan_out`` to repeat its input after exactly the chain's number of flops, inverted when the chain inverts. Verilator takes about a minute to build it and 0.2 s to run it.
+
+``make check-four-state`` runs ``scripts/four_state_sim.py`` in Icarus, which keeps X and Z. It holds both resets for 20 ``pclk`` cycles with every input at a known value, releases them, raises ``agt_dat_credit_en``, reads ``ID`` and runs 600 ``clk`` cycles. It fails on X or Z on a control output (``agt_*_ready``, ``agt_dat_credit_rsp``, ``agt_dat_credit_wb``, ``phy_flit_valid``, ``apb_pready`` and ``apb_pslverr``) after the release, and when ``ID`` does not read 0x54584C01. It prints the unknown bits of ``phy_flit``, ``apb_prdata`` and ``scan_out`` at the end without judging them. The run takes about 10 s.
+
+Both have been run on a netlist written from the database after the timing repair that follows the clock tree, and not yet on the final netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Result
+   * - Chains
+     - 961 to 962 stages each, matching the chain file. Chain 0 holds both lockup latches.
+   * - Clock gates
+     - All 78 have ``SE`` on ``scan_en``
+   * - ``scan_mode``
+     - Drives no pin. Every reset is synchronous, so shift does not need it.
+   * - Control outputs
+     - No X or Z in 600 cycles after reset
+   * - ``phy_flit``
+     - Has no reset and stays X until the first flit (reported, not judged)
+
+``make test-sim-checks`` (``tests/test_gate_sims.py``) runs both scripts on broken copies of the netlist and passes only when each copy fails as expected. The copies tie a scan input of chain 3 low, bypass one flop of chain 5 (which must then be found one stage short), tie the ``SE`` and ``ENA`` pins of a clock gate low, and drive ``phy_flit_valid`` with X while ``apb_pready`` is left undriven. The test also requires status 2 for a missing netlist, an unreadable chain file, a time-out and a missing ``iverilog``. The layout checks have tests of the same kind, described in the TXL physical flow, section Checks.
 
 Open items
 ----------
 
 No run fails on the current RTL. The ``stall`` and ``mixed`` runs failed on an earlier reading of the interface, which held ``phy_flit_valid`` low through a stall. The interface now lets a new flit be presented under stall and holds it until it is transferred, so the bench checks the hold and only counts new flits presented under stall.
 
-``scan_out`` is not checked. It is 0 in the RTL, but once the chains are stitched it carries the last flop of each chain, and the gate-level runs use the same bench.
+``scan_out`` is not checked. It is 0 in the RTL, but once the chains are stitched it carries the last flop of each chain, and the gate-level runs use the same bench. The chains themselves are checked by the scan shift simulation.

@@ -20,6 +20,7 @@ help:
 	@echo "make cts-repair   setup and hold repair against the built tree"
 	@echo "make route        global and detailed routing"
 	@echo "make report-cut   wires and free tracks across the line-macro cut after global routing"
+	@echo "make eco          extraction of the routed block and timing repair on it"
 	@echo "make final        fill, final database and extracted timing"
 	@echo "make gds          final GDS"
 	@echo "make checks       clock tree, SLVT, strap, utilisation, GDS layer, scan and four-state checks on the final layout"
@@ -127,14 +128,17 @@ $(eval $(call stage,global_route,$(BUILD)/route/5_1_global_route.odb,$(BUILD)/ct
 # Detailed routing may take more threads than the other stages (make route ROUTE_CORES=8).
 ROUTE_CORES ?= $(NUM_CORES)
 $(eval $(call stage,detail_route,$(BUILD)/route/5_2_route.odb,$(BUILD)/route/5_1_global_route.odb,$$(ROUTE_CORES)))
-$(eval $(call stage,final,$(BUILD)/final/6_final.odb,$(BUILD)/route/5_2_route.odb))
+$(eval $(call stage,route_extract,$(BUILD)/route/5_2_route.spef,$(BUILD)/route/5_2_route.odb))
+$(eval $(call stage,eco,$(BUILD)/route/5_3_eco.odb,$(BUILD)/route/5_2_route.spef,$$(ROUTE_CORES)))
+$(eval $(call stage,final,$(BUILD)/final/6_final.odb,$(BUILD)/route/5_3_eco.odb))
 
-.PHONY: floorplan place cts cts-repair route final
+.PHONY: floorplan place cts cts-repair route eco final
 floorplan: $(BUILD)/floorplan/2_3_pdn.odb
 place: $(BUILD)/place/3_3_place.odb
 cts: $(BUILD)/cts/4_cts.odb
 cts-repair: $(BUILD)/cts/4_2_cts_repair.odb
 route: $(BUILD)/route/5_2_route.odb
+eco: $(BUILD)/route/5_3_eco.odb
 final: $(BUILD)/final/6_final.odb
 
 # ------------------------------------------------------------------

@@ -28,6 +28,8 @@ Run every command from the repository root. Each tool run uses ``NUM_CORES`` thr
      - Setup and hold repair against the built tree
    * - ``make route``
      - Global routing, its congestion and cut reports, and detailed routing
+   * - ``make report-cut``
+     - Wires and free tracks across the line-macro cut after global routing
    * - ``make final``
      - Fill, ``build/txl/final/6_final.odb`` and timing with extracted parasitics
    * - ``make gds``
@@ -133,16 +135,16 @@ The scan swap replaces each ``DFFHQNx1..3`` with the ``SDFHx1..3`` of the same V
 
 For the RTL of the latest run (see Results):
 
-- cells 6,884.1 um2 after the scan swap, macros 9,033.4 um2,
-- core area (6,884.1 + 9,033.4) / 0.52 = 30,611 um2,
-- height sqrt(30,611 / 1.6) = 138.32 um, rounded up to 513 rows, 138.51 um,
-- width 1.6 x 138.51 = 221.616 um, 4,104 sites,
-- utilization 51.9%.
+- cells 6,758.5 um2 after the scan swap, macros 9,033.4 um2,
+- core area (6,758.5 + 9,033.4) / 0.52 = 30,369 um2,
+- height sqrt(30,369 / 1.6) = 137.77 um, rounded up to 511 rows, 137.97 um,
+- width 1.6 x 137.97 = 220.752 um, 4,088 sites,
+- utilization 51.8%.
 
 Macros
 ~~~~~~
 
-``floorplan.tcl`` finds each macro by its master and the instance path of its wrapper (``u_wb_beat0/u_macro`` and so on, with whichever separator the netlist uses) and places it as the specification's floorplan shows. The x positions keep the plan's proportions (the line pairs start at 62/225 of the core width and the retry pair at 172/225), and every origin is snapped to the site and row grid.
+``floorplan.tcl`` finds each macro by its master and the instance path of its wrapper (``u_wb_beat0/u_macro`` and so on, with whichever separator the netlist uses) and places it as the specification's floorplan shows. The x positions keep the plan's proportions (the line pairs start at 62/225 of the core width and the retry pair at 172/225), and every origin is snapped to the site grid in x and to a 2.16 um grid in y. The y grid is whole rows and whole M4 tracks, so the macros' M4 pins lie on routing tracks. On the first routed run the write-back pair sat on a row but between M4 tracks, and the router found no path to five pins of ``u_wb_beat1`` (DRT-0255).
 
 .. list-table::
    :header-rows: 1
@@ -153,7 +155,7 @@ Macros
      - Position
    * - ``u_wb_beat0``
      - R0
-     - West macro of the pair, flush with the north edge (origin on the highest row that fits)
+     - West macro of the pair at the north edge (origin on the highest point of the y grid that fits)
    * - ``u_wb_beat1``
      - MY
      - Back to back with beat 0, origin rounded up to the next site
@@ -165,7 +167,7 @@ Macros
      - Back to back with beat 0
    * - ``u_retry_lo``
      - R0
-     - Centred on the core height to the nearest row, facing the CRC stage
+     - Centred on the core height to the nearest point of the y grid, facing the CRC stage
    * - ``u_retry_hi``
      - MY
      - Back to back with the low half, facing the egress band
@@ -272,9 +274,9 @@ The SDC is in ps and fF. Port delays count from the mean clock arrival at the re
 Clock tree
 ----------
 
-``cts.tcl`` builds the tool's own tree from the clock pin with ``BUFx12f`` and ``BUFx12`` buffers and clock wires estimated on M5. Before the tree it takes the six SRAM clock pins off the clock net and moves each clock gate to the middle of the registers it clocks. After the tree it trims the tree builder's latency padding, lifts the latest clock gates, joins each SRAM clock pin to the nearest leaf net of an ungated branch, and legalizes the new buffers. It reports the mean, earliest and latest register arrival and the spread of the port registers around the mean, at both corners, in ``reports/4_cts_clock.rpt``.
+``cts.tcl`` builds the tool's own tree from the clock pin with SLVT ``BUFx12f`` and ``BUFx12`` buffers and clock wires estimated on M5. Before the tree it takes the six SRAM clock pins off the clock net and moves each clock gate to the middle of the registers it clocks. After the tree it trims the tree builder's latency padding, lifts the latest clock gates, joins each SRAM clock pin to the nearest leaf net of an ungated branch, and legalizes the new buffers. It reports the mean, earliest and latest register arrival and the spread of the port registers around the mean, at both corners, in ``reports/4_cts_clock.rpt``.
 
-The tree builder treats every clock gate as a macro sink. It builds one tree to the gates' ``CLK`` pins and another to the ungated registers, and pads both with delay buffers (``delaybuf_*``) until the gates' ``CLK`` pins and the ungated registers arrive together. The gate and the gated branch below it are not counted, so every gated group lands one gate and one branch later than planned, and the ungated registers are padded by up to 95 ps to match. The trimming pass removes a padding buffer when every register behind it stays at or above the earliest register of the tree. It repeats until no buffer qualifies, and takes at most one buffer on any path in each pass, because removing a buffer loads the net above it. A clock gate whose registers are more than 25 ps later than the mean is then moved up one level, to the input net of the buffer that drove it.
+The tree builder treats every clock gate as a macro sink. It builds one tree to the gates' ``CLK`` pins and another to the ungated registers, and pads both with delay buffers (``delaybuf_*``) until the gates' ``CLK`` pins and the ungated registers arrive together. The gate and the gated branch below it are not counted, so every gated group lands one gate and one branch later than planned, and the ungated registers are padded by up to 140 ps to match. The trimming pass removes a padding buffer when every register behind it stays at or above the earliest register of the tree. It repeats until no buffer qualifies, and takes at most one buffer on any path in each pass, because removing a buffer loads the net above it. A clock gate whose registers are more than 25 ps later than the mean is then moved up one level, to the input net of the buffer that drove it.
 
 .. list-table::
    :header-rows: 1
@@ -301,7 +303,34 @@ The tree builder treats every clock gate as a macro sink. It builds one tree to 
      - 44.2 ps
      - 47 ps
 
-Both columns are from the same placed database (the RTL of Run E in ``build/flow/NOTES.txt``). The latest registers are the egress and retry read registers, whose gated branches are the deepest, and the first 110 ps of every path are the two buffers and the root between the northwest pin and the middle of the core. Larger trunk buffers (``BUFx24``) made every register 11 ps later, because their input load slows the long trunk wires.
+Both columns are from the same placed database, built from the RTL as of 19:30 before the gate enables were registered. The latest registers are the egress and retry read registers, whose gated branches are the deepest, and the first 110 ps of every path are the two buffers and the root between the northwest pin and the middle of the core. Larger trunk buffers (``BUFx24``) made every register 11 ps later, because their input load slows the long trunk wires.
+
+The trimmed tree with LVT buffers still missed the 350 ps limit, so the buffers are SLVT. On the placed database of the freeze candidate (commit ``c9d90a1``), the same stage gave these figures at SS. Swapping the clock gates to SLVT as well gained nothing (339.9 ps latest, 72.2 ps skew), so the gates stay LVT.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure at SS
+     - LVT buffers
+     - SLVT buffers
+     - Limit
+   * - Insertion, mean
+     - 342.4 ps
+     - 299.3 ps
+     - 320 ps planned
+   * - Insertion, latest
+     - 382.3 ps
+     - 339.3 ps
+     - 350 ps
+   * - Skew
+     - 78.7 ps
+     - 66.1 ps
+     - 80 ps (60 planned)
+   * - Port registers from the mean
+     - 33.9 ps
+     - 28.1 ps
+     - 47 ps
 
 Timing repair after the tree
 ----------------------------
@@ -311,27 +340,36 @@ Timing repair after the tree
 Routing
 -------
 
-``global_route.tcl`` routes signals on M2 to M7 and clocks on M4 to M7, with every layer's capacity derated by 0.25 and 2 um of extra keep-out around the macros. The router runs at most 20 congestion iterations and keeps whatever overflow they leave, so that detailed routing can still run, and it writes the congested gcells to ``reports/5_1_congestion.rpt``. Check the overflow in the stage log before you accept a routed database. ASAP7 has no antenna rules, so ``repair_antennas`` and ``check_antennas`` are expected to find nothing, and both still run.
+``global_route.tcl`` first takes the tree builder's non-default rules off the clock nets. With them, incremental routing during the repair stopped on a gated clock root (GRT-0183, heap underflow during 3D maze routing). It then routes signals on M2 to M7 and clocks on M4 to M7, with every layer's capacity derated by 0.25 and 2 um of extra keep-out around the macros. The router runs at most 30 congestion iterations and keeps whatever overflow they leave, and it writes the congested gcells to ``reports/5_1_congestion.rpt``. Check the overflow in the stage log before you accept a routed database.
 
-The stage also reports the east-west cut through the middle of the line macros in ``reports/5_1_cut.rpt``. Every horizontal route guide that spans the cut line counts as one wire, and a track counts as free unless it lies over a macro (M2 and M4) or within a supply strap's spacing (M6).
+Routed wires are slower than the placement estimate, so the stage repairs setup and then hold again with global-route parasitics, legalizes, and routes the changed nets again incrementally. If the legalizer finds no site for a cell within its default reach, it is run again with twice the reach. Slew and capacitance are not repaired at this stage. ``repair_design`` added 110 buffers on 80 nets, and after legalization and incremental routing the setup WNS fell from -71.1 to -108.5 ps, against -29.0 ps without it.
+
+ASAP7 has no antenna rules and no diode cell, so only ``check_antennas`` runs, and it must find nothing. ``repair_antennas`` is left out because it dropped the global routes, after which the parasitic estimate failed (EST-0005).
+
+``make report-cut`` reports the east-west crossing of the line staging band in ``reports/5_1_cut.rpt`` (``scripts/report_cut.tcl``). The cut runs north-south through the middle of the west macro of each line pair, because the middle of the span falls in the gap between the two macros of a pair. Every route guide on M2, M4 or M6 that spans the cut counts as one wire. A track counts as free unless it runs over a macro (M2 and M4) or within a supply strap's reach (half the layer's width plus its spacing).
 
 ``detail_route.tcl`` routes on M2 to M7 and writes the router's remaining markers to ``reports/5_2_route_drc.rpt``. It stops after 20 passes, so a run that does not converge ends within the hour. Detailed routing can use more threads than the other stages (``make route ROUTE_CORES=8``).
+
+Timing repair on the routed block
+---------------------------------
+
+``route_extract.tcl`` extracts the routed database with the platform's OpenRCX rules into ``route/5_2_route.spef``. Extraction drops the router's patches from the block, so that stage saves no database. ``eco.tcl`` reads the routed database with that SPEF at both corners and repairs slew and capacitance, setup, and hold with a margin of 5 ps. Nets that the repair changes get estimated parasitics, and every other net keeps its extracted ones. The stage then locks every unchanged cell, legalizes the new and changed cells, destroys the wires of every net that touches them, routes those nets again incrementally, and runs the detailed router, whose markers go to ``reports/5_3_eco_drc.rpt``. ``make eco`` runs both stages.
 
 Final database and GDS
 ----------------------
 
-``final.tcl`` fills every free site with ``FILLER`` and ``FILLERxp5`` cells, connects their supplies, and writes ``final/6_final.odb``, ``6_final.def`` and ``6_final.v``. It then extracts parasitics with the platform's OpenRCX rules into ``6_final.spef``, reads them at both corners and reports slack in ``reports/6_final.rpt``. The database is written before extraction, because extraction drops the router's patches from the block. The taps come from the floorplan stage, and the stage fails if there are none.
+``final.tcl`` reads the repaired database, fills every free site with ``FILLER`` and ``FILLERxp5`` cells, connects their supplies, and writes ``final/6_final.odb``, ``6_final.def`` and ``6_final.v``. It then extracts parasitics with the platform's OpenRCX rules into ``6_final.spef``, reads them at both corners and reports slack in ``reports/6_final.rpt``. The database is written before extraction, because extraction drops the router's patches from the block. The taps come from the floorplan stage, and the stage fails if there are none.
 
 ``make gds`` streams ``final/6_final.gds`` from the DEF with KLayout and ORFS's ``def2stream.py``, with the trimmed platform's layer map and the kit's LVT and SLVT cell GDS. The technology file ``final/klayout.lyt`` is written beside the DEF, because KLayout reads its LEF paths relative to the DEF's folder and otherwise drops every via with only a warning. The SRAMs have no layout in the kit, so their cells are empty in the GDS.
 
 Checks
 ------
 
-``scripts/check_floorplan.py`` runs under ``openroad -python`` and holds the floorplan database, the placed database and the flow's own settings to the floorplan and scan targets: utilization and aspect at the floorplan, macro masters, orientations and positions, halos and soft blockages, pin edges, routing layers up to M7, the strap track share of M6 and M7 (at most 30%), and the eight chains traced through the netlist from ``scan_in`` to ``scan_out``, balanced within 10%. It prints each check and ends with a count of passed and failed checks. It fails on any failed check, and also when it cannot read a database or a setting.
+``scripts/check_floorplan.py`` runs under ``openroad -python`` and holds the floorplan database, the placed database and the flow's own settings to the floorplan and scan targets: utilization and aspect at the floorplan, macro masters, orientations and positions, macro signal pins on M4 tracks, halos and soft blockages, pin edges, routing layers up to M7, the strap track share of M6 and M7 (at most 30%), and the eight chains traced through the netlist from ``scan_in`` to ``scan_out``, balanced within 10%. It prints each check and ends with a count of passed and failed checks. It fails on any failed check, and also when it cannot read a database or a setting.
 
 ``make ci-flow`` runs the flow through scan stitching and then ``flow/stages/ci_checks.tcl`` (``check_setup`` clean, macros fixed, inside the core, on the manufacturing grid, apart and clear of rows, every supply pin on its net, both grids whole), ``flow/check_logs.py`` (no constraint that names or applies to nothing, no tool error) and the floorplan check. From synthesis it takes about 9 minutes with 4 threads.
 
-The final layout has checks of its own. Each prints its progress, and fails (exit status 2) when it cannot read its input.
+The final layout and netlist have checks of their own. Each prints its progress, and fails (exit status 2) when it cannot read its input.
 
 .. list-table::
    :header-rows: 1
@@ -355,13 +393,23 @@ The final layout has checks of its own. Each prints its progress, and fails (exi
    * - ``make check-gds``
      - ``scripts/check_gds_layers.py``
      - No shape in the GDS on M8, M9, V7, V8 or V9, by the layer map of the untrimmed kit, and some shapes on M1 to M7
+   * - ``make check-scan``
+     - ``scripts/scan_shift_sim.py``
+     - Every chain of ``NETLIST`` traced stage for stage as ``place/scan_chains.txt`` lists it, ``SE`` of every clock gate on ``scan_en``, and each ``scan_out`` repeating its ``scan_in`` after exactly the chain's number of flops in a zero-delay shift with both clocks on one edge
+   * - ``make check-four-state``
+     - ``scripts/four_state_sim.py``
+     - No X or Z on a control output of ``NETLIST`` in the 600 ``clk`` cycles after both resets, and ``ID`` read back, in a four-state Icarus run
 
-``make checks`` runs all five and fails if any fails. ``make signoff`` builds everything to the GDS, then runs ``signoff run signoff/txl.toml`` and the own checks, and fails if either fails.
+``make checks`` runs all seven and fails if any fails. ``make signoff`` builds everything to the GDS, then runs ``signoff run signoff/txl.toml`` and the own checks, and fails if either fails. The two simulations are described in the TXL verification, section Gate-level simulations.
+
+``make test-sim-checks`` and ``make test-layout-checks`` run the checks on a good input, on broken copies and on missing inputs, and pass only when every broken copy fails and every missing input stops the check. The broken layout copies are written under ``LAYOUT_TEST_DIR`` from ``LAYOUT_DB`` and ``LAYOUT_GDS`` (the final database and GDS unless you give others). They hold SLVT cells over 25%, extra M6 and M7 straps, a shrunk core, a buffer chain at the clock root, a shape on M8, and no shape on M1 to M7.
+
+On a truncated database, ``check_vt_share.py``, ``check_strap_share.py`` and ``check_utilisation.py`` abort inside OpenROAD's reader (signal 6) instead of exiting with status 2. That is still a failure and never a pass, and the layout test accepts any status other than 0 and 1 for that case.
 
 Results
 -------
 
-The figures below come from the latest run on the RTL as of this writing (``make cts NUM_CORES=4``, 11 minutes with synthesis up to date).
+The figures below come from the latest run on the RTL as of this writing (``make gds NUM_CORES=8 ROUTE_CORES=8``). Slack is at SS for setup and at FF for hold, with estimated parasitics up to the repair after the tree and with global-route parasitics after global routing.
 
 .. list-table::
    :header-rows: 1
@@ -371,31 +419,52 @@ The figures below come from the latest run on the RTL as of this writing (``make
      - Measured
      - Target
    * - Cells after synthesis
-     - 50,360
+     - 48,983
      - about 50,000
    * - Cells and cell area after placement
-     - 50,068 and 6,935 um2
+     - 48,306 and 6,767.9 um2
      -
-   * - SLVT share after placement
-     - 4.5%
-     - at most 25%
    * - Setup WNS at SS after placement
-     - -13.3 ps (TNS -27 ps, 3 endpoints)
+     - +3.4 ps
      - no worse than -47 ps
-   * - M6 and M7 strap track share
+   * - Clock insertion at SS, mean and latest
+     - 333.4 ps and 371.8 ps
+     - 320 ps planned, 350 ps limit
+   * - Clock insertion at FF, mean and latest
+     - 210.3 ps and 243.0 ps
+     - 350 ps limit
+   * - Clock skew at SS and FF
+     - 76.3 ps and 56.3 ps
+     - 60 ps planned, 80 ps limit
+   * - Port registers from the mean at SS and FF
+     - 38.0 ps and 26.0 ps
+     - 47 ps
+   * - Setup WNS and hold WNS after the tree, no repair
+     - -73.1 ps and -64.4 ps
+     -
+   * - Setup WNS and hold WNS after the repair
+     - +2.7 ps and +5.7 ps (hold at SS +13.7 ps)
+     - met
+   * - Cells and cell area after the repair
+     - 56,180 and 7,760.5 um2 (6,185 hold buffers)
+     -
+   * - SLVT share after the repair
+     - 4.3%
+     - at most 25%
+   * - Global routing overflow
+     - 18 (M2 5, M4 8, M6 5), usage 30.5%
+     - none
+   * - Setup WNS and hold WNS after global routing
+     - -135.7 ps (TNS -13,221 ps) and -70.7 ps
+     - met
+   * - Detailed routing
+     - stopped in the first pass (DRT-0255, five pins of ``u_wb_beat1``)
+     - no marker
+   * - M6 and M7 strap track share, on the placed database of the previous RTL
      - 24.0% and 24.0%
      - at most 30%
    * - Scan chains
-     - 960 to 961 flops, 2 lockup latches
+     - 961 to 962 flops, 2 lockup latches
      - eight, within 10%
-   * - Clock insertion at SS, trial tree
-     - mean 375 ps, latest 414 ps
-     - 320 ps planned, 350 ps limit
-   * - Clock skew at SS, trial tree
-     - 97 ps
-     - 60 ps planned, 80 ps limit
-   * - Port registers from the mean at SS
-     - 57 ps
-     - 47 ps
 
-Setup is measured with ideal clocks after placement and with estimated parasitics. The trial tree misses its insertion, skew and port-register budgets. Ungated registers arrive first and the registers behind clock gates last, because the tree builder hangs each gated branch below its gate on a separate tree and does not balance it against the register tree. The tree has had no timing repair yet. The SRAM views are typical only, so every path into or out of a macro is an estimate.
+The tree meets its skew and port-register limits and its mean insertion, and misses the 350 ps limit on the latest register by 22 ps at SS. The latest registers are behind the deepest gated branches, and the first 110 ps of every path are spent between the northwest pin and the root. The timing repair after the tree closed setup and hold with estimated parasitics, but global routing lost 138 ps of setup and 76 ps of hold at FF, and no repair runs after global routing yet. Detailed routing stopped in its first pass, because the router found no path to five pins on the east face of the mirrored line macro ``u_wb_beat1``, so there is no routed database or GDS yet. The SRAM views are typical only, so every path into or out of a macro is an estimate.

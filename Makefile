@@ -20,7 +20,7 @@ help:
 	@echo "make cts-repair   setup and hold repair against the built tree"
 	@echo "make route        global and detailed routing"
 	@echo "make report-cut   wires and free tracks across the line-macro cut after global routing"
-	@echo "make eco          extraction of the routed block and timing repair on it"
+	@echo "make eco          extraction of the routed block and two rounds of timing repair on it"
 	@echo "make final        fill, final database and extracted timing"
 	@echo "make gds          final GDS"
 	@echo "make checks       clock tree, SLVT, strap, utilisation, GDS layer, scan and four-state checks on the final layout"
@@ -66,7 +66,8 @@ platform: $(PLATFORM_DIR)/TRIMMED
 # Synthesis
 
 RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SDC_FILES := $(wildcard constraints/*.sdc)
+# The flow reads only the func constraints, so the shift file does not rerun its stages.
+SDC_FILES := constraints/txl_func.sdc constraints/txl_common.sdc constraints/txl_crossings.sdc
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(BUILD)/orfs) FLOW_VARIANT=base \
@@ -130,7 +131,8 @@ ROUTE_CORES ?= $(NUM_CORES)
 $(eval $(call stage,detail_route,$(BUILD)/route/5_2_route.odb,$(BUILD)/route/5_1_global_route.odb,$$(ROUTE_CORES)))
 $(eval $(call stage,route_extract,$(BUILD)/route/5_2_route.spef,$(BUILD)/route/5_2_route.odb))
 $(eval $(call stage,eco,$(BUILD)/route/5_3_eco.odb,$(BUILD)/route/5_2_route.spef,$$(ROUTE_CORES)))
-$(eval $(call stage,final,$(BUILD)/final/6_final.odb,$(BUILD)/route/5_3_eco.odb))
+$(eval $(call stage,eco2,$(BUILD)/route/5_4_eco.odb,$(BUILD)/route/5_3_eco.odb,$$(ROUTE_CORES)))
+$(eval $(call stage,final,$(BUILD)/final/6_final.odb,$(BUILD)/route/5_4_eco.odb))
 
 .PHONY: floorplan place cts cts-repair route eco final
 floorplan: $(BUILD)/floorplan/2_3_pdn.odb
@@ -138,7 +140,7 @@ place: $(BUILD)/place/3_3_place.odb
 cts: $(BUILD)/cts/4_cts.odb
 cts-repair: $(BUILD)/cts/4_2_cts_repair.odb
 route: $(BUILD)/route/5_2_route.odb
-eco: $(BUILD)/route/5_3_eco.odb
+eco: $(BUILD)/route/5_4_eco.odb
 final: $(BUILD)/final/6_final.odb
 
 # ------------------------------------------------------------------
@@ -160,11 +162,11 @@ $(BUILD)/final/klayout.lyt: $(PLATFORM_DIR)/TRIMMED
 $(BUILD)/final/6_final.gds: $(BUILD)/final/6_final.odb $(BUILD)/final/klayout.lyt
 	@echo "stage gds"
 	@GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=txl -rd in_def=$(BUILD)/final/6_final.def \
-		-rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$@.tmp -rd tech_file=$(BUILD)/final/klayout.lyt \
+		-rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$(BUILD)/final/6_final.tmp.gds -rd tech_file=$(BUILD)/final/klayout.lyt \
 		-rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/6_gds.log 2>&1 || \
 		{ tail -20 $(LOGS)/6_gds.log; echo "stage gds FAILED, see $(LOGS)/6_gds.log"; exit 1; }
 	@if grep -q "WARN\|ERROR" $(LOGS)/6_gds.log; then grep "WARN\|ERROR" $(LOGS)/6_gds.log | head; fi
-	@mv $@.tmp $@
+	@mv $(BUILD)/final/6_final.tmp.gds $@
 	@ls -l $@
 
 .PHONY: gds
@@ -267,8 +269,10 @@ checks: $(FINAL_DB) $(FINAL_GDS)
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "own checks FAILED:$$failed"; exit 1; fi; echo "own checks passed"
 
+# make signoff SIGNOFF_ARGS=--record renews runs/signoff.csv
+SIGNOFF_ARGS ?=
 signoff: $(FINAL_GDS)
-	@status=0; signoff run signoff/txl.toml || status=1; \
+	@status=0; signoff run signoff/txl.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; exit $$status
 
 # ------------------------------------------------------------------
@@ -304,8 +308,8 @@ ci-early: $(BUILD)/place/3_2_scan_stitch.odb
 	signoff run $(SIGNOFF_CONFIG) --early $<
 
 # Layout picture of a database: make picture PICTURE_ODB=... PICTURE_PNG=...
-PICTURE_ODB ?= $(BUILD)/place/3_3_place.odb
-PICTURE_PNG ?= doc/images/txl_placed.png
+PICTURE_ODB ?= $(BUILD)/final/6_final.odb
+PICTURE_PNG ?= doc/images/txl_routed.png
 .PHONY: picture
 picture:
 	@mkdir -p $(dir $(PICTURE_PNG)) $(BUILD)/picture

@@ -17,3 +17,10 @@ set_input_delay {*}$core_clock -max 4000 [get_ports scan_in*]
 set_input_delay {*}$core_clock -min 0 [get_ports scan_in*]
 set_output_delay {*}$core_clock -max 4000 [get_ports scan_out*]
 set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
+
+# Functional data inputs
+# With scan_en high every SDFH flop loads SI, so nothing that arrives at a D pin is captured in
+# shift. OpenSTA still checks D there, because the kit's Liberty gives those checks no condition
+# on SE, and the held configuration crossing from pclk to clk would show 200 ps of false hold
+# misses. make check-scan shows every flop of all eight chains loading SI with scan_en high.
+set_false_path -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "direction == input && name == D"]

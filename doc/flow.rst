@@ -353,7 +353,9 @@ ASAP7 has no antenna rules and no diode cell, so only ``check_antennas`` runs, a
 Timing repair on the routed block
 ---------------------------------
 
-``route_extract.tcl`` extracts the routed database with the platform's OpenRCX rules into ``route/5_2_route.spef``. Extraction drops the router's patches from the block, so that stage saves no database. ``eco.tcl`` reads the routed database with that SPEF at both corners and repairs slew and capacitance, setup, and hold with a margin of 5 ps. Nets that the repair changes get estimated parasitics, and every other net keeps its extracted ones. The stage then locks every unchanged cell, legalizes the new and changed cells, destroys the wires of every net that touches them, routes those nets again incrementally, and runs the detailed router, whose markers go to ``reports/5_3_eco_drc.rpt``. ``make eco`` runs both stages.
+``route_extract.tcl`` extracts the routed database with the platform's OpenRCX rules into ``route/5_2_route.spef``. Extraction drops the router's patches from the block, so that stage saves no database. ``eco.tcl`` reads the routed database with that SPEF at both corners and repairs slew and capacitance with 30% margins, setup with a margin of 15 ps, and hold with a margin of 5 ps. The margins cover the gap between the estimate that a changed net gets and its routed wire. The ``HB`` delay cells are freed only for the hold repair. Freed earlier, they were taken as wire buffers (an ``HB1xp67`` on a 31 fF net gave 606 ps of slew), and the repaired block read -169.2 ps of setup at SS and 525 slew misses once it was extracted. Nets that the repair changes get estimated parasitics, and every other net keeps its extracted ones. The stage then locks every unchanged cell, legalizes the new and changed cells, destroys the wires of every net that touches them, routes those nets again incrementally, and runs the detailed router, whose markers go to ``reports/5_3_eco_drc.rpt``. It saves ``route/5_3_eco.odb`` and then extracts it into ``route/5_3_eco.spef``.
+
+The first round judges the nets that it changes by estimate, and extracted it still missed setup by 22.7 ps at SS and hold by 16.2 ps at FF, with 20 slew misses. ``eco2.tcl`` runs the same repair a second time from that extraction and writes ``route/5_4_eco.odb``. ``make eco`` runs the extraction and both rounds.
 
 Final database and GDS
 ----------------------

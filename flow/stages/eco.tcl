@@ -1,14 +1,18 @@
 # Timing repair on the routed database
 
 source flow/stages/setup.tcl
-open_stage $results/route/5_2_route.odb 0
+if {![info exists eco_input]} {
+    set eco_input route/5_2_route
+    set eco_output route/5_3_eco
+}
+open_stage $results/$eco_input.odb 0
 set block [ord::get_db_block]
 foreach corner {slow fast} {
-    read_spef -corner $corner $results/route/5_2_route.spef
+    read_spef -corner $corner $results/$eco_input.spef
 }
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
-report_stage 5_3_before_eco
+report_stage [file tail $eco_output]_before
 
 # Record every cell's master and place
 set before {}
@@ -18,10 +22,14 @@ foreach inst [$block getInsts] {
 
 # Repair slew, capacitance, setup and hold
 # Nets that the repair changes get estimated parasitics, and every other net keeps its extracted ones.
+# The estimate runs short of the routed wires, so the repair keeps margins.
 global_route -start_incremental
+repair_design -slew_margin 30 -cap_margin 30
+repair_timing -setup -setup_margin 15 -repair_tns 100 -max_passes 5 -max_iterations 200 -skip_last_gasp
+
+# Free the delay cells for hold repair only
+# Freed before repair_design, they were taken as wire buffers (HB1xp67 on a 31 fF net, 606 ps of slew).
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-repair_design
-repair_timing -setup -repair_tns 100 -max_passes 5 -max_iterations 200 -skip_last_gasp
 repair_timing -hold -hold_margin 5 -max_buffer_percent 40
 
 # Legalize only new and changed cells
@@ -55,9 +63,14 @@ foreach net [dict values $nets] {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 puts "nets to route again: [dict size $nets]"
-global_route -end_incremental -congestion_report_file $reports/5_3_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/[file tail $eco_output]_congestion.rpt
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -droute_end_iter 20 -output_drc $reports/5_3_eco_drc.rpt -verbose 1
+detailed_route -droute_end_iter 20 -output_drc $reports/[file tail $eco_output]_drc.rpt -verbose 1
 
-report_stage 5_3_eco
-save_stage $results/route/5_3_eco.odb
+report_stage [file tail $eco_output]
+save_stage $results/$eco_output.odb
+
+# Extract the repaired block for the next round
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/$eco_output.spef

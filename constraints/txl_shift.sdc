@@ -18,9 +18,14 @@ set_input_delay {*}$core_clock -min 0 [get_ports scan_in*]
 set_output_delay {*}$core_clock -max 4000 [get_ports scan_out*]
 set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
 
-# Functional data inputs
-# With scan_en high every SDFH flop loads SI, so nothing that arrives at a D pin is captured in
-# shift. OpenSTA still checks D there, because the kit's Liberty gives those checks no condition
-# on SE, and the held configuration crossing from pclk to clk would show 200 ps of false hold
-# misses. make check-scan shows every flop of all eight chains loading SI with scan_en high.
-set_false_path -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "direction == input && name == D"]
+# Functional data inputs and clock-gate enables
+# With scan_en high every SDFH flop loads SI and every ICG passes the clock whatever ENA holds, so
+# nothing that arrives at a D or ENA pin is captured in shift. OpenSTA still checks hold there,
+# because the kit's Liberty gives those checks no condition on SE, and the held configuration
+# crossing from pclk to clk showed up to 207 ps of hold misses that cannot occur. Only hold from
+# pclk registers is cut. Setup stays timed, which keeps every crossing bounded, and ports and
+# scan paths keep their hold. make check-scan shows every flop of the eight chains loading SI,
+# and SE of all 78 gates on scan_en.
+set pclk_registers [all_registers -clock pclk -cells]
+set_false_path -hold -from $pclk_registers -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "direction == input && name == D"]
+set_false_path -hold -from $pclk_registers -to [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "direction == input && name == ENA"]

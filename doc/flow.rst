@@ -402,9 +402,9 @@ The final layout and netlist have checks of their own. Each prints its progress,
      - ``scripts/four_state_sim.py``
      - No X or Z on a control output of ``NETLIST`` in the 600 ``clk`` cycles after both resets, and ``ID`` read back, in a four-state Icarus run
 
-``make checks`` runs all seven and fails if any fails. ``make signoff`` builds everything to the GDS, then runs ``signoff run signoff/txl.toml`` and the own checks, and fails if either fails. The two simulations are described in the TXL verification, section Gate-level simulations.
+``make checks`` runs all seven and fails if any fails. ``make signoff`` builds everything to the GDS, then runs ``signoff run signoff/txl.toml`` and the own checks, and fails if either fails. ``make signoff SIGNOFF_ARGS=--record`` also renews ``runs/signoff.csv``. TXL is one flat level with no hardened partition, so its flat timing is the timing that ``signoff`` reports, and no own script for flat timing across a hierarchy is needed. The two simulations are described in the TXL verification, section Gate-level simulations.
 
-``make test-sim-checks`` and ``make test-layout-checks`` run the checks on a good input, on broken copies and on missing inputs, and pass only when every broken copy fails and every missing input stops the check. The broken layout copies are written under ``LAYOUT_TEST_DIR`` from ``LAYOUT_DB`` and ``LAYOUT_GDS`` (the final database and GDS unless you give others). They hold SLVT cells over 25%, extra M6 and M7 straps, a shrunk core, a buffer chain at the clock root, a shape on M8, and no shape on M1 to M7.
+``make test-sim-checks`` and ``make test-layout-checks`` run the checks on a good input, on broken copies and on missing inputs, and pass only when every broken copy fails and every missing input stops the check. The broken layout copies are written under ``LAYOUT_TEST_DIR`` from ``LAYOUT_DB`` and ``LAYOUT_GDS`` (the final database and GDS unless you give others). They hold SLVT cells over 25%, extra M6 and M7 straps, a shrunk core, a buffer chain at the clock root, a shape on M8, and no shape on M1 to M7. On the final database of run K the layout test passes 9 of its 10 cases. The clock check's good case fails, because the final database itself misses the insertion and skew limits (365.4 ps and 83.4 ps at SS), and it stays a listed miss until the tree meets them.
 
 On a truncated database, ``check_vt_share.py``, ``check_strap_share.py`` and ``check_utilisation.py`` abort inside OpenROAD's reader (signal 6) instead of exiting with status 2. That is still a failure and never a pass, and the layout test accepts any status other than 0 and 1 for that case.
 

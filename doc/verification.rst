@@ -222,7 +222,7 @@ Two scripts simulate a netlist at zero delay. They use the project's own models 
 
 ``make check-four-state`` runs ``scripts/four_state_sim.py`` in Icarus, which keeps X and Z. It holds both resets for 20 ``pclk`` cycles with every input at a known value, releases them, raises ``agt_dat_credit_en``, reads ``ID`` and runs 600 ``clk`` cycles. It fails on X or Z on a control output (``agt_*_ready``, ``agt_dat_credit_rsp``, ``agt_dat_credit_wb``, ``phy_flit_valid``, ``apb_pready`` and ``apb_pslverr``) after the release, and when ``ID`` does not read 0x54584C01. It prints the unknown bits of ``phy_flit``, ``apb_prdata`` and ``scan_out`` at the end without judging them. The run takes about 10 s.
 
-Both have been run on a netlist written from the database after the timing repair that follows the clock tree, and not yet on the final netlist.
+Both ran on the final netlist of run K (``make checks``) with the results below. Verilator built the shift in 52 s and ran it in 0.1 s, and Icarus took 11 s for the four-state run. The broken-copy tests (``make test-sim-checks``) passed all five on the final netlist of run K.
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is a flow run that decided something. Figures are at SS (0.63 V, 100 C) with 30 ps setup uncertainty and 5% OCV unless marked. Cells count everything placed but the six macros. Runs B to F used ``make`` at 4 threads.
+Each row is a flow run that decided something. Figures are at SS (0.63 V, 100 C) with 30 ps setup uncertainty and 5% OCV unless marked. Cells count everything placed but the six macros. Runs B to F used ``make`` at 4 threads, runs J and K at 8. Run K is extracted and its hold and cell figures are signoff's own.
 
 .. list-table::
    :header-rows: 1
@@ -67,6 +67,26 @@ Each row is a flow run that decided something. Figures are at SS (0.63 V, 100 C)
      - not run
      - 48,306
      - 6,767.9
+   * - J
+     - c9d90a1, c21d225
+     - detailed routing, stopped (DRT-0255)
+     - +2.7 after the tree repair, -135.7 at global route
+     - -13,221 at global route
+     - -70.7 (FF) at global route
+     - 18
+     - not run
+     - 56,180
+     - 7,760.5
+   * - K
+     - c9d90a1, 12db503
+     - GDS and a whole signoff run
+     - -20.0 extracted (+10.5 placed, -29.0 at global route)
+     - -26.0
+     - +3.2 (FF), -103.5 in shift before the shift hold exceptions
+     - 0
+     - 0 (signoff drc), 0 router markers
+     - 57,088
+     - 7,852.8
    * - LA2, LA3
      - 442e7d3 at ``LOOKAHEAD`` 2 and 3
      - placement
@@ -84,3 +104,5 @@ Records:
 - ``runs/trial_tree.rst``: the trial clock tree and the clock gates (runs C and E)
 - ``runs/lookahead.rst``: the cell counts that set ``LOOKAHEAD``
 - ``runs/clock_gates.rst``: registered clock-gate enables (run G)
+- ``runs/routing.rst``: the first routed block, the clock tree on extracted wires, routing and the repairs after it (runs J and K)
+- ``runs/signoff.rst``: the whole signoff run on run K, and ``runs/signoff.csv``, its recorded figures

@@ -1,0 +1,85 @@
+Whole signoff run on run K
+==========================
+
+``signoff run signoff/txl.toml --record`` ran every check in both modes and at SS, TT and FF on the final database of run K (flow of commit 12db503, RTL of commit c9d90a1). It took 12 minutes. Its verdict was::
+
+    SIGNOFF FAIL txl (not signed off): 8 passed; failed: gatesim, size, equiv, structure, crossings,
+    placement, macros, grid, routing, antenna, power, drc, lvs, corners, parasitics, constrained, record;
+    open: rtl, ir, slack, clocks, electrical
+
+Most of the failed checks passed on their own items and failed only on a row of ``signoff/pending`` under which nothing failed any more. Those rows were written before the block was routed and are now removed. ``make checks`` ran the own checks on the same database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Check
+     - Result
+     - Figure
+   * - bench, coverage, mutants, design, goals
+     - pass
+     - flit rate 1.0, slot fill 2.9946, latency 5, 100% of lines and branches, 27 of 30 mutants
+   * - gatesim, equiv, crossings, structure
+     - pass
+     - after the ten constant ``apb_prdata`` bits were listed
+   * - placement, macros, grid, routing, antenna, drc, lvs
+     - pass
+     - 0 DRC violations (28,927 markers of rules that stock blocks break, not judged), LVS clean
+   * - power, corners, parasitics, sdc, exceptions
+     - pass
+     - 53.5 mW at TT on the workload, of which 36.2 mW in the SRAMs
+   * - constrained
+     - fail in the first run
+     - see Shift hold below
+   * - slack
+     - open
+     - setup -20.0 ps at SS on 2 endpoints; hold +3.2 ps at FF, met in both modes after the shift hold exceptions
+   * - electrical
+     - open
+     - 9 slew misses at SS (worst 0.382 ns against 0.32 ns), 1 at TT and FF
+   * - clocks
+     - open
+     - clock-pin slew 95.0 ps at TT against 60 ps on 2 pins; port registers within 33.6 ps of the mean
+   * - ir
+     - open
+     - 2.92% on VDD, 5.50% on VSS, against 2.5%
+   * - rtl
+     - open
+     - 346 registers, 5 outputs and 32 macro inputs differ in the random runs; 196 registers have no partner
+   * - record
+     - pass
+     - 16 figures written to ``runs/signoff.csv``
+
+Own checks (``make checks``)::
+
+    slow registers 7592  insertion mean 316.0 earliest 281.9 latest 365.4 ps  skew 83.4 ps  port registers 707 within 33.6 ps of the mean
+      FAIL  slow latest insertion 365.4 ps, limit 350 ps
+      FAIL  slow skew 83.4 ps, limit 80 ps
+    fast registers 7592  insertion mean 220.6 earliest 192.3 latest 257.3 ps  skew 65.0 ps  port registers 707 within 27.7 ps of the mean
+      ok    SLVT 3842 of 57088 cells (6.7%, limit 25%)
+      ok    M6 straps take 520 of 2156 tracks (24.1%, limit 30%)
+      ok    M7 straps take 832 of 3449 tracks (24.1%, limit 30%)
+      ok    utilisation 55.8% (bound 65%)
+      ok    no shape above M7 in txl (10473123 shapes on M1 to M7 and V0 to V6)
+      chain lengths found: 961 962 961 962 962 961 962 962
+    scan_shift_sim: all chains shift
+    four_state_sim: every control output is known after reset
+
+Shift hold
+----------
+
+The first run held the shift mode to hold on every D pin. Across the held configuration from ``pclk`` to ``clk`` that gave 189 misses of up to 207 ps at SS, and a clock-gate enable missed by 103.5 ps::
+
+    fail hold/shift/SS: -0.20728 ns (at least 0), u_regs.ack_timeout[8]$_SDFFE_PN0P_/QN to u_core_regs.ack_timeout[8]$_SDFF_PN0_/D; 189 of 16757 endpoints miss
+
+With ``scan_en`` high, every SDFH flop loads SI and every ICG passes the clock, so neither D nor ENA captures anything in shift. The kit's Liberty gives those checks no condition on SE. A false path to those pins left the shift crossings without a bound, and a hold-only one to every D pin cut the hold of 501 input ports (``constrained`` failed both times). The exceptions now cut only hold, and only from ``pclk`` registers to D and ENA pins. ``signoff run --only slack,constrained,exceptions,sdc --record`` then passed ``constrained``, ``exceptions`` and ``sdc`` and left only the setup miss in ``slack``, with hold at +3.2 ps (FF, func) and 717 excepted endpoints. ``make check-scan`` shows every flop of the eight chains loading SI and SE of all 78 gates on ``scan_en``.
+
+IR drop
+-------
+
+The worst points lie beside the macros: VDD at ``clkbuf_leaf_13_clk_regs`` (168.2, 110.4) at the corner of the retry pair, and VSS at (97.5, 90.7) under the write-back pair. The SRAMs draw 36.2 of the 53.5 mW. Each SRAM's Liberty gives it about 3 mW on the workload at TT, and the locked ``power.macro_mw`` of 3 mW is added to that, so each SRAM counts about 6 mW, twice what the requirements assume. The grid was not changed in run K.
+
+RTL comparison
+--------------
+
+``equiv`` proves the final netlist equal to the synthesized one, and ``gatesim`` passes every bench run on the final netlist. ``rtl`` compares the final netlist with the RTL. Synthesis turned the unpacked arrays of ``txl_packer`` (``credit``, ``credit_ge``) into registers with other names (``u_packer.credit_ge[0][0]`` to ``[0][6]``), so 196 registers have no partner, and 181 RTL registers (bit 62 of each queued header, which the block rewrites) were removed. Everything that those registers feed rests on random runs, which start the unpaired registers from different states. Whether that alone explains the 346 registers that differ is not settled.

@@ -429,7 +429,7 @@ The macros block M1 to M4, so over them only M6 runs east-west. In the line stag
 Clock tree
 ----------
 
-The clock enters at the northwest corner, and the farthest sinks, in the retry and egress bands, lie up to 225 um east and 140 um south of it. The first tree is the tool's own, built from the pin with clock wires estimated on M5, BUFx12-class buffers, and double width and spacing on its upper levels. The SRAM clock pins are taken off the separate macro tree and joined to the register tree, so that each macro is balanced against the registers that drive and capture it.
+The clock enters at the northwest corner, and the farthest sinks, in the retry and egress bands, lie up to 225 um east and 140 um south of it. The first tree is the tool's own, built from the pin with clock wires estimated on M5 and SLVT BUFx12-class buffers. The plan gave its upper levels double width and spacing, but incremental routing failed on a clock net with that rule (GRT-0183), so the routed tree uses the default rule. The SRAM clock pins are taken off the separate macro tree and joined to the register tree, so that each macro is balanced against the registers that drive and capture it.
 
 .. list-table::
    :header-rows: 1

@@ -79,7 +79,7 @@ Each row is a flow run that decided something. Figures are at SS (0.63 V, 100 C)
      - 7,760.5
    * - K
      - c9d90a1, 12db503
-     - GDS and a whole signoff run
+     - GDS and a whole signoff run, repeated by ``make signoff`` from an empty build (3845aba)
      - -20.0 extracted (+10.5 placed, -29.0 at global route)
      - -26.0
      - +3.2 (FF), -103.5 in shift before the shift hold exceptions

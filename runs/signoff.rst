@@ -65,6 +65,16 @@ Own checks (``make checks``)::
     scan_shift_sim: all chains shift
     four_state_sim: every control output is known after reset
 
+Clean rebuild
+-------------
+
+``make signoff NUM_CORES=8 ROUTE_CORES=8 SIGNOFF_ARGS=--record`` then ran in a fresh clone of commit ``3845aba`` with an empty build folder. It rebuilt every stage from the RTL to the GDS and ran the whole signoff configuration and the own checks in 94 minutes (453 minutes of CPU time). Every stage report and ``runs/signoff.csv`` came out the same as run K's, so the figures above stand for the clean rebuild too. Its verdict was::
+
+    SIGNOFF OPEN txl (not signed off): 23 passed; open: rtl, ir, slack, clocks, electrical;
+    not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every miss was on a row of ``signoff/pending``. Of the own checks only ``make check-clock`` failed (latest insertion 365.4 ps and skew 83.4 ps at SS, rows ``clock_insertion`` and ``clock_skew``). The SLVT share, strap share, utilization, GDS layers, scan shift and four-state checks passed.
+
 Shift hold
 ----------
 

@@ -87,6 +87,26 @@ Each row is a flow run that decided something. Figures are at SS (0.63 V, 100 C)
      - 0 (signoff drc), 0 router markers
      - 57,088
      - 7,852.8
+   * - L
+     - c9d90a1 with arrays mapped early, trial flow
+     - detailed routing, stopped (SRAM leaf buffers beside the pins)
+     - +4.0 after the tree repair
+     - 0.0 after the tree repair
+     - +4.0 (FF) after the tree repair
+     - not read
+     - not run
+     - 55,878
+     - 7,742.5
+   * - M
+     - c9d90a1 with arrays mapped early, trial flow
+     - global routing, stopped (core reset synchronizer clocked at 611 ps)
+     - -242.2 at global route
+     - -25,511 at global route
+     - -190.1 (FF) at global route
+     - 0
+     - not run
+     - 56,443
+     - 7,801.9
    * - LA2, LA3
      - 442e7d3 at ``LOOKAHEAD`` 2 and 3
      - placement
@@ -105,4 +125,5 @@ Records:
 - ``runs/lookahead.rst``: the cell counts that set ``LOOKAHEAD``
 - ``runs/clock_gates.rst``: registered clock-gate enables (run G)
 - ``runs/routing.rst``: the first routed block, the clock tree on extracted wires, routing and the repairs after it (runs J and K)
-- ``runs/signoff.rst``: the whole signoff run on run K, and ``runs/signoff.csv``, its recorded figures
+- ``runs/signoff.rst``: the whole signoff run on run K, its clean rebuild, and ``runs/signoff.csv``, its recorded figures
+- ``runs/closure.rst``: the array mapping, the trial power grid and the clock tree changes tried after run K (runs L and M)

@@ -1,7 +1,7 @@
 Closure runs
 ============
 
-After run K, three changes were evaluated on their own databases: synthesis that maps small arrays to flops before Yosys folds them, a power grid with a smaller SRAM grid halo, denser M5 straps and wider M7 straps, and changes to the clock tree stage. None of them is in the flow yet. The new netlist changes the placement, and the tree that the stage builds on it has later outlying registers than run K's (see Clock tree), so the array mapping waits for a tree that holds up on any placement. The grid has not been routed on its own. Runs L and M were stopped before routing. Figures are at SS unless marked.
+After run K, three changes were evaluated on their own databases: synthesis that maps small arrays to flops before Yosys folds them, a power grid with a smaller SRAM grid halo, denser M5 straps and wider M7 straps, and changes to the clock tree stage. None of them is in the flow yet. The new netlist changes the placement, and the tree that the stage builds on it has later outlying registers than run K's (see Clock tree), so the array mapping waits for a tree that holds up on any placement. The grid has been routed only together with the new netlist (run P). Runs L and M were stopped before routing, and run P, which took the array mapping, the trial grid and a third repair round together to detailed routing, stopped in the first repair round. Figures are at SS unless marked.
 
 Synthesis of small arrays
 -------------------------
@@ -85,3 +85,31 @@ Three changes to the tree stage were tried on the new netlist and dropped. Each 
      - 410.3, 362.4
 
 Trimming the padding by the global-route estimate made the stage take 28 minutes instead of 2 and left the latest register where it was. Giving each SRAM a leaf buffer of its own took the clock-pin slew of ``u_ingress.writeback_valid`` from 79.4 to 57.2 ps in the global-route estimate, but four such buffers beside the SRAM pins loaded one upper net with long wires, and beside the leaf buffers they put the latest registers later still. The tree builder spreads the leaves of one upper net across the core (``clknet_2_3__leaf_clk_regs`` drives leaves from x = 38 to 180 um), and those leaves carry the latest registers. Run M's global routing read the core reset synchronizer at 611 ps after repair, and the run was stopped there.
+
+Run P
+-----
+
+Run P used the new netlist, the stage's tree as committed, the trial grid with feed points moved onto its M7 straps, and repair rounds on the routed block with a setup margin of 35 ps, a third round, and Vt swaps that keep their wires. Global routing ended with no overflow and detailed routing with no marker. Extracted, the routed block read -51.1 ps of setup at SS (TNS -120.1 ps) and -39.1 ps of hold at FF, against -6.3 ps and -16.5 ps for run K. The first repair round then stopped in detailed routing::
+
+    [ERROR DRT-1231] Pin u_packer.u_snoop_window.g_slot\[2\].header\[59\]$_DFF_P_/SE does not have access point
+
+The pin lies on a net that the round had not touched. Destroying the wires of such nets as well and routing again is the known remedy, and it was not tried. The run was not taken further, so its IR drop, DRC and RTL comparison were not judged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run K
+     - Run P
+   * - after the tree repair (setup, hold at FF)
+     - +1.5, +6.6
+     - +0.1, +3.0
+   * - global route, after repair (setup, TNS)
+     - -29.0, -242.8
+     - -145.5, -3,312.3
+   * - routed and extracted (setup, TNS, hold at FF)
+     - -6.3, -23.0, -16.5
+     - -51.1, -120.1, -39.1
+   * - detailed routing markers
+     - 0
+     - 0

@@ -107,6 +107,16 @@ Each row is a flow run that decided something. Figures are at SS (0.63 V, 100 C)
      - not run
      - 56,443
      - 7,801.9
+   * - P
+     - c9d90a1 with arrays mapped early, trial grid and repair rounds
+     - first repair round on the routed block, stopped (DRT-1231)
+     - -51.1 extracted (-145.5 at global route)
+     - -120.1
+     - -39.1 (FF)
+     - 0
+     - 0 router markers
+     - 56,447
+     - 7,801.0
    * - LA2, LA3
      - 442e7d3 at ``LOOKAHEAD`` 2 and 3
      - placement
@@ -126,4 +136,4 @@ Records:
 - ``runs/clock_gates.rst``: registered clock-gate enables (run G)
 - ``runs/routing.rst``: the first routed block, the clock tree on extracted wires, routing and the repairs after it (runs J and K)
 - ``runs/signoff.rst``: the whole signoff run on run K, its clean rebuild, and ``runs/signoff.csv``, its recorded figures
-- ``runs/closure.rst``: the array mapping, the trial power grid and the clock tree changes tried after run K (runs L and M)
+- ``runs/closure.rst``: the array mapping, the trial power grid and the clock tree changes tried after run K (runs L, M and P)

@@ -87,11 +87,11 @@ Header queues and windows
 
 Each class has a ring of sixteen entries, a write pointer, a fetch pointer and a window estimate. Every accepted header is written into the ring at the write pointer on E+1. The fetch pointer marks the oldest header not yet copied into the window.
 
-In each cycle the queue offers up to three refill words, the ring entries at the fetch pointer and the two after it. When the ring holds fewer than three unfetched headers, the next word is the ingress register itself, so that a header can reach an empty window on E+1. The number of words offered is the smallest of three, the unfetched count and the room in the window. The room is worked out from the window estimate, which is the window count plus the pops of the current cycle. The queue learns the pops one cycle late through a registered copy, so the estimate never falls below the real count and the window never overflows. The refill words depend only on registered pointers, so the 576 refill wires that cross the line-macro band carry no late signal. The queue also keeps the data flag (bit 61) of every entry and of the next three refill words in registers, because the window needs those flags earlier than the wide 16-to-1 refill mux can deliver them.
+In each cycle the queue offers up to three refill words, the ring entries at the fetch pointer and the two after it. When the ring holds fewer than three unfetched headers, the next word is the ingress register itself, so that a header can reach an empty window on E+1. The number of words offered is the smallest of three, the unfetched count and the room in the window. The queue keeps a window estimate, which it updates with a registered copy of the pop count, one cycle after the pops. The estimate minus that registered copy is therefore the exact window count at the start of the cycle, and the room is taken from this difference. The pops of the current cycle come at the end of format selection and would have to cross the line-macro band to reach the queue, so the queue never uses them. The window has one place more than format selection reads to make up for this (see below). The refill words depend only on registered pointers, so the 576 refill wires that cross the line-macro band carry no late signal. The queue also keeps the data flag (bit 61) of every entry and of the next three refill words in registers, because the window needs those flags earlier than the wide 16-to-1 refill mux can deliver them.
 
 ``ready`` is registered. It is high when the class holds at most fifteen headers after the current edge, counting the ingress register, the unfetched ring entries, the window estimate and a header accepted on the current edge. A class therefore holds at most sixteen headers.
 
-A window has ``LOOKAHEAD`` physical slots of 64 bits and an order list. A header is written into a free slot when it is refilled and stays there until it is placed. The order list holds, for each window position in age order, the slot number, a valid bit and the data flag (bit 61). When headers leave, only the order list is compacted. Refill words go into the slots that are free at the start of the cycle. The window keeps the set of busy slots in its own register, next to the order list, so the wide slots load from registered state only. Every free slot is loaded while its queue has a header waiting (an unfetched entry or a valid ingress register), whether or not a refill word goes there, because the refill count is too late for a clock gate enable. A free slot is never read. Because the response window can lose entries other than the oldest, the window builds the next order list for each possible pop count (0 to 3) early in the cycle, from removal masks that the packer derives from registered flags. The late pop count only selects among the four results.
+A window has ``LOOKAHEAD`` + 1 physical slots of 64 bits and an order list of as many positions. Format selection reads only the first ``LOOKAHEAD`` positions, and the last one holds a header that has been refilled ahead. When a header leaves a full window, the header in the last position moves up on the same edge, so the window still shows ``LOOKAHEAD`` headers in the next cycle although the queue has not yet seen the pop. Two or three pops in one cycle leave one or two positions empty for one cycle. Without the extra place, every pop left a hole for a cycle, and a response without data that stood fourth in its queue behind three held data responses could not be seen, although the interface lets it pass them. A header is written into a free slot when it is refilled and stays there until it is placed. The order list holds, for each window position in age order, the slot number, a valid bit and the data flag (bit 61). When headers leave, only the order list is compacted. Refill words go into the slots that are free at the start of the cycle. The window keeps the set of busy slots in its own register, next to the order list, so the wide slots load from registered state only. Every free slot is loaded while its queue has a header waiting (an unfetched entry or a valid ingress register), whether or not a refill word goes there, because the refill count is too late for a clock gate enable. A free slot is never read. Because the response window can lose entries other than the oldest, the window builds the next order list for each possible pop count (0 to 3) early in the cycle, from removal masks that the packer derives from registered flags. The late pop count only selects among the four results.
 
 Format selection
 ----------------
@@ -277,7 +277,7 @@ For ``ERR_INJECT``, a rise of ``LINK_EN`` with a nonzero kind arms the injection
 Clock gates
 -----------
 
-Every register group with a pure load enable is clocked through a ``txl_clock_gate``, which instantiates ``ICGx1_ASAP7_75t_L`` with its test enable on ``scan_en``. Registers with a reset or a hold that is not a pure enable are clocked directly. At ``LOOKAHEAD`` 4 the block has 78 gates.
+Every register group with a pure load enable is clocked through a ``txl_clock_gate``, which instantiates ``ICGx1_ASAP7_75t_L`` with its test enable on ``scan_en``. Registers with a reset or a hold that is not a pure enable are clocked directly. At ``LOOKAHEAD`` 4 the block has 81 gates.
 
 A gate sits near the root of its branch, so its clock pin is early in the tree, about 250 ps ahead of the registers that feed it at SS. Every enable must therefore come from a register or from a gate or two after one. Where the exact load condition is too late, the gate uses a wider condition that is registered, and the extra loads only write registers whose content is not used. The table gives the enable as implemented.
 
@@ -298,7 +298,7 @@ A gate sits near the root of its branch, so its clock pin is early in the tree, 
      - 48
      - Ingress header valid and write pointer at the entry
    * - Window slots
-     - 12
+     - 15
      - Slot free and a header waiting in the queue
    * - Payload register
      - 1

@@ -21,7 +21,7 @@ Units
    * - ``txl_line_buffer`` (2)
      - The 64-line buffer of one class on two line macros, write holding registers, the 512-bit staging register with its bypass, and the agent data credits
    * - ``txl_packer``
-     - Format selection, the lookahead windows (``LOOKAHEAD`` entries a class), link credit counters, header slot mux and data slot mux
+     - Format selection, the lookahead windows (``LOOKAHEAD`` visible entries a class and one refilled ahead), link credit counters, header slot mux and data slot mux
    * - ``txl_crc``
      - Sequence number and CRC-16
    * - ``txl_retry``
@@ -104,7 +104,7 @@ The rules are given in TXL interface, Format selection. This section gives the r
 
 A line needs nine slots, one for its header and eight for its data. Because a data-carrying header is the last header of its flit and its data follows at once, a write-back header in slot 0 fills exactly three flits: the header with words 0 and 1, then words 2 to 4, then words 5 to 7. A sustained write-back stream therefore takes three flits a line with no empty slot. Allowing only one line in flight keeps the data slot mux to one line's 512 bits and keeps the receiver's framing simple.
 
-``LOOKAHEAD`` sets how many queued headers of each class the packer can see. It matters mainly for responses. A response with data is held back until its line is staged, and a response without data may pass it only from within the window. A deeper window fills more slots under mixed traffic, while a shallower one reduces the window flops and the number of candidates each slot mux must choose from. The window holds ``3 x LOOKAHEAD x 64`` flops, which is 384 at 2, 768 at 4 and 1,152 at 6. The window is refilled with at most three headers a class per cycle at any depth. If you change ``LOOKAHEAD`` within its legal range, the window size and the slot fill change, but the wiring between the queues and the packer does not.
+``LOOKAHEAD`` sets how many queued headers of each class the packer can see. It matters mainly for responses. A response with data is held back until its line is staged, and a response without data may pass it only from within the window. A deeper window fills more slots under mixed traffic, while a shallower one reduces the window flops and the number of candidates each slot mux must choose from. Each window keeps one header more than the packer can see, so that a header can move up into the place of one that leaves before the queue learns of the pop. The windows therefore hold ``3 x (LOOKAHEAD + 1) x 64`` flops, which is 576 at 2, 960 at 4 and 1,344 at 6. The window is refilled with at most three headers a class per cycle at any depth, and the queue counts the room from the window count at the start of the cycle, because the pops of the cycle are decided too late to cross to the queue. If you change ``LOOKAHEAD`` within its legal range, the window size and the slot fill change, but the wiring between the queues and the packer does not.
 
 Link protocol
 -------------

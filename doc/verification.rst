@@ -6,7 +6,7 @@ The TXL testbench (top module ``txl_tb``) is a self-checking SystemVerilog bench
 Running the bench
 -----------------
 
-Run ``tb/run.sh`` from the project root. It builds the bench once with Verilator (``--binary --timing``) from the file list in ``build/rtl/READY`` and the bench files, runs every entry of the table below with ``+period_ns=0.943`` added, and prints each run's verdict, time and figures. The twelve runs take about 1.8 s together. A run passes when its last line before the simulator's own report is ``BENCH PASS`` and it printed no ``BENCH FAIL``. The kit has no Verilog model of ``ICGx1_ASAP7_75t_L``, so the script writes a behavioural one into ``build/tb/``.
+Run ``tb/run.sh`` from the project root. It builds the bench once with Verilator (``--binary --timing``) from the file list in ``build/rtl/READY`` and the bench files, runs every entry of the table below with ``+period_ns=0.943`` added, and prints each run's verdict, time and figures. The fourteen runs take about 2.2 s together. The first twelve are the runs of ``design.json``, which holds twelve at most, and the two further workload seeds are listed as an extra bench in the sign-off configuration, so the coverage and mutants checks run them too. A run passes when its last line before the simulator's own report is ``BENCH PASS`` and it printed no ``BENCH FAIL``. The kit has no Verilog model of ``ICGx1_ASAP7_75t_L``, so the script writes a behavioural one into ``build/tb/``.
 
 The bench files, in compile order, are ``tb/txl_tb_pkg.sv``, ``tb/txl_tb_agent.sv``, ``tb/txl_tb_partner.sv``, ``tb/txl_tb_scoreboard.sv`` and ``tb/txl_tb.sv``.
 
@@ -63,6 +63,8 @@ Checks in every cycle
      - No header leaves beyond the partner's credits of its class. Returns beyond the limit are counted and saturate the bench's own counter.
    * - Data credits
      - A pulse on ``agt_dat_credit_*`` is seen only when ``agt_dat_credit_en`` was high on the previous edge. The agent never holds more than 64 credits of a class, and holds exactly 64 on an idle link.
+   * - Lost cycles
+     - In the workload's measurement window, an edge that transfers no flit fails when a header without data could have been placed. That is the oldest queued snoop, or a response without data among the first ``LOOKAHEAD`` (4) queued responses, accepted 5 or more edges earlier, with at least one link credit of its class left after the returns of the last 8 edges are taken off. The check is skipped for 5 edges after a stall and during a replay. Data-carrying headers are not judged, because the ports do not show when a line that went through the macros is staged.
    * - Stall
      - While ``phy_stall`` is high, a flit on ``phy_flit`` stays unchanged and ``phy_flit_valid`` neither rises nor falls.
    * - Core reset
@@ -102,7 +104,7 @@ Runs
      - What it checks
      - Covers
    * - ``+test=workload +seed=1``
-     - Mixed traffic offered at 110% of slot capacity (snoops 30%, responses 40% of which a quarter carry data, write-backs 30% of headers) for 4,000 cycles. Acks and credits return 250 cycles after each transfer, with no stall. Over 3,500 cycles after a warm-up of 500 it prints ``flit_rate`` and ``slot_fill`` and fails below 1.0 or 2.7. The counters read 0 at the end.
+     - Mixed traffic offered at 110% of slot capacity (snoops 30%, responses 40% of which a quarter carry data, write-backs 30% of headers) for 4,000 cycles. Acks and credits return 250 cycles after each transfer, with no stall. Over 3,500 cycles after a warm-up of 500 it prints ``flit_rate`` and ``slot_fill``, fails on a lost cycle and fails when ``slot_fill`` is below 2.7. The sign-off goal holds ``flit_rate`` of this run to 1.0. The counters read 0 at the end.
      - R7, round trip, format selection
    * - ``+test=latency +seed=2``
      - One header at a time on an idle link: a snoop, a response without data, and responses with data and write-backs whose beats come with the header, up to 12 cycles earlier, or up to 5 cycles later. A nack of the newest number plus one, from one cycle before to two cycles after a snoop is offered, must not delay that snoop. Every latency must be exactly 5 cycles. Prints the worst case as ``header_latency``.
@@ -137,6 +139,12 @@ Runs
    * - ``+test=mixed +seed=12``
      - Random credit limits, ack and credit delays, stall bursts, damaged flits, gaps between headers and beats and lines up to 30 cycles late, with ``LINK_EN`` dropped and raised every second round.
      - Everything above at random
+   * - ``+test=workload +seed=61``
+     - The workload with another seed. Just after two snoops leave, a snoop that has waited 9 cycles must be placed while its window refills.
+     - Window refill in the cycle after a pop
+   * - ``+test=workload +seed=216``
+     - The workload with another seed. Just after a response leaves, a response without data stands fourth in its queue behind three responses with data whose lines are not staged, and must pass them.
+     - Rule 4 at the full window depth
 
 Figures
 -------
@@ -156,18 +164,23 @@ Figures
    * - ``slot_fill``
      - ``workload``
      - Filled slots over flits transferred in the same window
-     - 2.9946
+     - 2.9931
    * - ``header_latency``
      - ``latency``
      - Worst case, in cycles, from the acceptance edge (for a data-carrying header the later of its acceptance and its beat 0's) to the transfer edge
      - 5
 
-The results are from the sign-off bench check on the bench and RTL of commit ``a64f393``.
+The results are from the sign-off bench check of the current bench and RTL.
+
+Workload seeds
+--------------
+
+The workload was also run with seeds 1 to 300, each with the lost-cycle check. On the RTL before the window gained its extra place, 14 seeds gave a ``flit_rate`` below 1.0, and two of them (61 and 216) lost a cycle with a placeable header. Both are now runs of the bench. On the current RTL no seed loses such a cycle. Fifteen seeds still give a ``flit_rate`` below 1.0, the lowest 0.9929 (seed 164), with 122 cycles without a flit in all. A probe of the internal state classified 121 of them. In 118 the only headers that could be placed carried data whose line the agent had not yet sent, since the agent sends a line up to 16 cycles after its header. In the other 3, all in seed 164, no header had been waiting long enough to be placed. The remaining cycle was not classified. The current RTL drains headers without data sooner, so more cycles end up waiting for a line than before (122 against 74).
 
 Coverage and mutants
 --------------------
 
-The sign-off coverage check builds the RTL and the bench with Verilator's line coverage (``--coverage-line``) and runs all twelve runs. The mutants check draws 30 mutants over every module and 20 more in control logic, and counts a mutant as caught when some run fails or hangs. No line or branch is excluded.
+The sign-off coverage check builds the RTL and the bench with Verilator's line coverage (``--coverage-line``) and runs all fourteen runs. The mutants check draws 30 mutants over every module and 20 more in control logic, and counts a mutant as caught when some run fails or hangs. No line or branch is excluded.
 
 .. list-table::
    :header-rows: 1
@@ -183,13 +196,13 @@ The sign-off coverage check builds the RTL and the bench with Verilator's line c
      - 100% (329 of 329)
      - 90%
    * - Mutants over every module
-     - 27 of 30 caught
+     - 28 of 30 caught
      - 26 of 30
    * - Mutants in control logic
      - 19 of 20 caught
      - 14 of 20
 
-Four mutants survive, for the reasons below, and stay listed.
+Three mutants survive, for the reasons below, and stay listed.
 
 .. list-table:: Surviving mutants
    :header-rows: 1
@@ -199,19 +212,16 @@ Four mutants survive, for the reasons below, and stay listed.
      - Change
      - Why no run fails
    * - 2
-     - ``txl_window`` line 137, response window: a bit of the ``prefix`` compare stuck at 1
-     - Of the 40 placements of this change, every one that changes the window's output is caught. The others change only the data flag of a place that is empty at that moment, because a refill never fills more than ``LOOKAHEAD`` (4) places, as the RTL's own assertion ``fill <= LOOKAHEAD`` states.
+     - ``txl_window`` line 143, response window: a bit of the ``prefix`` compare stuck at 1
+     - With four places in the window, every one of the 40 placements of this change that altered the window's output was caught, and the others changed only the data flag of a place that was empty at that moment. A refill never fills more than ``LOOKAHEAD`` + 1 (5) places, as the RTL's own assertion ``fill <= DEPTH`` states. The placements have not been counted again for the fifth place.
    * - 5
      - ``txl_packer`` line 287: bit 1 of ``~room[position]`` stuck at 0, one copy for each position
      - Position 0 is caught by ``stall``, ``replay``, ``reset_core`` and ``reset_apb``, and position 1 by ``wb_stream`` (starved snoops ahead of responses with data). Position 2 cannot change anything. Responses come third only when snoops and write-backs are both starved, and a starved write-back cannot become ineligible without being placed, so responses get no room there.
-   * - 20
-     - ``txl_window`` line 154, snoop window: bit 2 of ``candidate_busy`` stuck at 1
-     - Of the 16 placements, the 3 that matter are caught. The other 13 act only when all four places are full or in the cycle after a pop. The queue learns of a pop one cycle late and always leaves one place free, so an extra busy place changes only which physical slot a header lands in.
    * - 108
      - ``txl_crc`` line 29: ``~replay_busy`` stuck at 1 in ``crc_push`` (control logic)
      - In the first cycle of a replay, a flit waiting in the CRC stage is offered to the empty egress, which is cleared in that cycle anyway, so nothing is counted or lost. The only visible effect is that ``phy_flit`` changes while ``phy_flit_valid`` is low. The interface leaves ``phy_flit`` undefined then, so no check is written for it.
 
-The equivalence proof that the mutants check runs on mutant 20 does not always finish in its time. In one run the mutant was judged equivalent and another was drawn in its place, and in the latest run it came back as a survivor.
+Mutant 20 now falls on bit 4 of ``candidate_busy`` in the snoop window (``txl_window`` line 160). The mutants check proved it equivalent and drew another in its place.
 
 Gate-level simulations
 ----------------------

@@ -86,8 +86,12 @@ module txl_hdr_queue #(
     end
   end
 
+  // The estimate minus the registered pops is the window count at the start
+  // of the cycle. The pops of this cycle are too late to cross to the queue,
+  // so the room counts the window's extra place instead.
+  assign window_room    = 3'(LOOKAHEAD + 1) - window_estimate + {1'b0, pops};
+
   // count refill words
-  assign window_room    = 3'(LOOKAHEAD) - window_estimate;
   assign available      = stored + {4'd0, in_valid};
   assign refill_waiting = (stored != 5'd0) | in_valid;
 

@@ -27,29 +27,35 @@ module txl_window #(
   output logic [2:0]                stop_data
 );
 
-  localparam int SLOT_BITS = (LOOKAHEAD > 4) ? 3 : 2;
+  // One place more than format selection reads. The header refilled into it
+  // moves up on the edge where an older one leaves, before the queue has seen
+  // the pop.
+  localparam int DEPTH     = LOOKAHEAD + 1;
+  localparam int SLOT_BITS = (DEPTH > 4) ? 3 : 2;
 
   // Headers stay in the physical slot they were written to. Only the short
   // order list below moves when headers leave, so the wide data never waits
   // for the late pop count.
-  logic [63:0]          slot_data  [LOOKAHEAD];
-  logic [SLOT_BITS-1:0] entry_slot [LOOKAHEAD];
+  logic [63:0]          slot_data  [DEPTH];
+  logic [SLOT_BITS-1:0] entry_slot [DEPTH];
+  logic [DEPTH-1:0]     order_valid;
+  logic [DEPTH-1:0]     order_flag;
 
-  logic [LOOKAHEAD-1:0] slot_busy;
-  logic [LOOKAHEAD-1:0] slot_free;
-  logic [LOOKAHEAD-1:0] slot_held;
-  logic [2:0]           free_rank  [LOOKAHEAD+1];
+  logic [DEPTH-1:0]     slot_busy;
+  logic [DEPTH-1:0]     slot_free;
+  logic [DEPTH-1:0]     slot_held;
+  logic [2:0]           free_rank  [DEPTH+1];
   logic [SLOT_BITS-1:0] refill_slot [3];
-  logic [LOOKAHEAD-1:0] slot_load;
-  logic [63:0]          slot_next  [LOOKAHEAD];
+  logic [DEPTH-1:0]     slot_load;
+  logic [63:0]          slot_next  [DEPTH];
 
-  logic [LOOKAHEAD-1:0] keep       [4];
-  logic [3:0]           prefix     [4][LOOKAHEAD+1];
+  logic [DEPTH-1:0]     keep       [4];
+  logic [3:0]           prefix     [4][DEPTH+1];
   logic [3:0]           fill       [4];
-  logic [SLOT_BITS-1:0] candidate_slot [4][LOOKAHEAD];
-  logic [LOOKAHEAD-1:0] candidate_flag [4];
-  logic [LOOKAHEAD-1:0] candidate_valid [4];
-  logic [LOOKAHEAD-1:0] candidate_busy [4];
+  logic [SLOT_BITS-1:0] candidate_slot [4][DEPTH];
+  logic [DEPTH-1:0]     candidate_flag [4];
+  logic [DEPTH-1:0]     candidate_valid [4];
+  logic [DEPTH-1:0]     candidate_busy [4];
   logic [1:0]           refill_count;
   logic [3*LOOKAHEAD-1:0] candidate_pass_element [4];
   logic [2:0]           candidate_pass_count [4];
@@ -67,20 +73,20 @@ module txl_window #(
 
   always_comb begin
     free_rank[0] = 3'd0;
-    for (int slot = 0; slot < LOOKAHEAD; slot++) begin
+    for (int slot = 0; slot < DEPTH; slot++) begin
       free_rank[slot+1] = free_rank[slot] + {2'd0, slot_free[slot]};
     end
 
     for (int word = 0; word < 3; word++) begin
       refill_slot[word] = '0;
-      for (int slot = 0; slot < LOOKAHEAD; slot++) begin
+      for (int slot = 0; slot < DEPTH; slot++) begin
         if (slot_free[slot] && free_rank[slot] == 3'(word)) begin
           refill_slot[word] = SLOT_BITS'(slot);
         end
       end
     end
 
-    for (int slot = 0; slot < LOOKAHEAD; slot++) begin
+    for (int slot = 0; slot < DEPTH; slot++) begin
       slot_next[slot] = refill_word[63:0];
       for (int word = 1; word < 3; word++) begin
         if (free_rank[slot] == 3'(word)) begin
@@ -93,10 +99,10 @@ module txl_window #(
   // Load every free slot while the queue has a header waiting, rather than
   // only the slots that take a refill word. The refill count arrives too late
   // for a gate enable, and a free slot is never read.
-  assign slot_load = slot_free & {LOOKAHEAD{refill_waiting}};
+  assign slot_load = slot_free & {DEPTH{refill_waiting}};
 
   // slot storage, one clock gate each
-  for (genvar slot = 0; slot < LOOKAHEAD; slot++) begin : g_slot
+  for (genvar slot = 0; slot < DEPTH; slot++) begin : g_slot
     logic        slot_gated_clk;
     logic [63:0] header;
 
@@ -119,28 +125,28 @@ module txl_window #(
   always_comb begin
     for (int count = 0; count < 4; count++) begin
       if (count == 0) begin
-        keep[count] = entry_valid;
+        keep[count] = order_valid;
       end else begin
-        keep[count] = entry_valid & ~remove_mask[LOOKAHEAD*(count-1) +: LOOKAHEAD];
+        keep[count] = order_valid & ~DEPTH'(remove_mask[LOOKAHEAD*(count-1) +: LOOKAHEAD]);
       end
 
       prefix[count][0] = 4'd0;
-      for (int index = 0; index < LOOKAHEAD; index++) begin
+      for (int index = 0; index < DEPTH; index++) begin
         prefix[count][index+1] = prefix[count][index] + {3'd0, keep[count][index]};
       end
-      fill[count] = prefix[count][LOOKAHEAD] + {2'd0, refill_count};
+      fill[count] = prefix[count][DEPTH] + {2'd0, refill_count};
 
-      for (int position = 0; position < LOOKAHEAD; position++) begin
+      for (int position = 0; position < DEPTH; position++) begin
         candidate_slot[count][position] = '0;
         candidate_flag[count][position] = 1'b0;
-        for (int index = position; index < LOOKAHEAD; index++) begin
+        for (int index = position; index < DEPTH; index++) begin
           if (keep[count][index] && prefix[count][index] == 4'(position)) begin
             candidate_slot[count][position] = candidate_slot[count][position] | entry_slot[index];
-            candidate_flag[count][position] = candidate_flag[count][position] | entry_flag[index];
+            candidate_flag[count][position] = candidate_flag[count][position] | order_flag[index];
           end
         end
         for (int word = 0; word < 3; word++) begin
-          if (refill_valid[word] && (prefix[count][LOOKAHEAD] + 4'(word)) == 4'(position)) begin
+          if (refill_valid[word] && (prefix[count][DEPTH] + 4'(word)) == 4'(position)) begin
             candidate_slot[count][position] = candidate_slot[count][position] | refill_slot[word];
             candidate_flag[count][position] = candidate_flag[count][position] | refill_flag[word];
           end
@@ -149,7 +155,7 @@ module txl_window #(
       end
 
       candidate_busy[count] = '0;
-      for (int position = 0; position < LOOKAHEAD; position++) begin
+      for (int position = 0; position < DEPTH; position++) begin
         if (candidate_valid[count][position]) begin
           candidate_busy[count][candidate_slot[count][position]] = 1'b1;
         end
@@ -207,23 +213,26 @@ module txl_window #(
   // order list and the physical slots it holds
   always_ff @(posedge clk) begin
     if (rst) begin
-      entry_valid <= '0;
-      entry_flag  <= '0;
+      order_valid <= '0;
+      order_flag  <= '0;
       slot_busy   <= '0;
-      for (int position = 0; position < LOOKAHEAD; position++) begin
+      for (int position = 0; position < DEPTH; position++) begin
         entry_slot[position] <= '0;
       end
     end else begin
-      entry_valid <= candidate_valid[pop_count];
-      entry_flag  <= candidate_flag[pop_count];
+      order_valid <= candidate_valid[pop_count];
+      order_flag  <= candidate_flag[pop_count];
       slot_busy   <= candidate_busy[pop_count];
-      for (int position = 0; position < LOOKAHEAD; position++) begin
+      for (int position = 0; position < DEPTH; position++) begin
         entry_slot[position] <= candidate_slot[pop_count][position];
       end
     end
   end
 
-  // entries in age order
+  // visible entries in age order
+  assign entry_valid = order_valid[LOOKAHEAD-1:0];
+  assign entry_flag  = order_flag[LOOKAHEAD-1:0];
+
   always_comb begin
     for (int position = 0; position < LOOKAHEAD; position++) begin
       entry[64*position +: 64] = slot_data[entry_slot[position]];
@@ -233,8 +242,8 @@ module txl_window #(
   // invariants
   always_comb begin
     slot_held = '0;
-    for (int index = 0; index < LOOKAHEAD; index++) begin
-      if (entry_valid[index]) begin
+    for (int index = 0; index < DEPTH; index++) begin
+      if (order_valid[index]) begin
         slot_held[entry_slot[index]] = 1'b1;
       end
     end
@@ -242,7 +251,7 @@ module txl_window #(
 
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (fill[pop_count] <= 4'(LOOKAHEAD));
+      assert (fill[pop_count] <= 4'(DEPTH));
       assert (slot_busy == slot_held);
     end
   end

@@ -26,6 +26,14 @@ model = ["sim/fakeram_256x128.sv"]
 name = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.sv"]
 
+# Workload seeds beyond the twelve runs of design.json. In each, a header
+# without data waits for a window refill just after a pop.
+[[extra_bench]]
+top = "txl_tb"
+files = ["tb/txl_tb_pkg.sv", "tb/txl_tb_agent.sv", "tb/txl_tb_partner.sv", "tb/txl_tb_scoreboard.sv", "tb/txl_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=workload +seed=61", "+test=workload +seed=216"]
+
 # Scan added after synthesis
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

@@ -44,6 +44,8 @@ module txl_tb_scoreboard
   localparam int NACK_SLACK = 24;
   localparam int HISTORY = 32;
   localparam int TIMER_SLACK = 4;
+  localparam int HEADER_CYCLES = 5;
+  localparam int RETURN_HISTORY = 8;
 
   // Expected header queues: snoop, response without data, response with data, write-back
   localparam int Q_SNP = 0;
@@ -85,6 +87,7 @@ module txl_tb_scoreboard
   bit fail_expected = 0;
   longint unsigned fail_cycle = 0;
   bit window_open = 0;
+  bit lost_check = 0;
   bit verbose = 0;
 
   // Results read by the tests
@@ -102,6 +105,8 @@ module txl_tb_scoreboard
   longint unsigned window_cycles = 0;
   longint unsigned window_transfers = 0;
   longint unsigned window_slots = 0;
+  longint unsigned window_idle = 0;
+  longint unsigned lost_cycles = 0;
   int latency_worst = 0;
   int latency_count = 0;
   int wb_gaps[$];
@@ -149,6 +154,8 @@ module txl_tb_scoreboard
   bit before_stall = 0;
   bit before_checked = 0;
   bit unsent_reported = 0;
+  int unsigned since_stall = 0;
+  int returned[3][RETURN_HISTORY] = '{default: '{default: 0}};
 
   function automatic void clear_core_state();
     for (int q = 0; q < 4; q++)
@@ -543,6 +550,8 @@ module txl_tb_scoreboard
     give[RSP] = int'(credit_rsp);
     give[WB] = int'(credit_wb);
     over = 0;
+    for (int kind = 0; kind < 3; kind++)
+      returned[kind][cycle % RETURN_HISTORY] = give[kind];
     for (int kind = 0; kind < 3; kind++) begin
       credit_avail[kind] += give[kind];
       if (credits_loaded && credit_avail[kind] > credit_limit[kind]) begin
@@ -555,6 +564,45 @@ module txl_tb_scoreboard
     if (over)
       over_returns++;
     return over;
+  endfunction
+
+  // A cycle without a flit is lost when a header without data could have
+  // been placed. Data headers are not judged, because their lines may still
+  // be on the way from the macros. Credits returned in the last few cycles
+  // may not have reached the counter yet, so they are not counted.
+  function automatic void check_lost_cycle();
+    string placeable;
+    int credits[3];
+    int responses_before;
+    placeable = "";
+    for (int kind = 0; kind < 3; kind++) begin
+      credits[kind] = credit_avail[kind];
+      for (int i = 0; i < RETURN_HISTORY; i++)
+        credits[kind] -= returned[kind][i];
+    end
+
+    // oldest snoop
+    if (expected[Q_SNP].size() != 0 && credits[SNP] > 0
+        && expected[Q_SNP].front().accept_cycle + HEADER_CYCLES <= cycle)
+      placeable = $sformatf("snoop %h", expected[Q_SNP].front().slot);
+
+    // responses without data among the first LOOKAHEAD queued responses
+    for (int i = 0; i < expected[Q_RSP].size() && placeable == "" && credits[RSP] > 0; i++) begin
+      expected_header item;
+      item = expected[Q_RSP].at(i);
+      responses_before = i;
+      for (int k = 0; k < expected[Q_RSP_DATA].size(); k++)
+        if (expected[Q_RSP_DATA].at(k).order < item.order)
+          responses_before++;
+      if (responses_before < LOOKAHEAD && item.accept_cycle + HEADER_CYCLES <= cycle)
+        placeable = $sformatf("response %h with %0d responses ahead", item.slot, responses_before);
+    end
+
+    if (placeable != "") begin
+      lost_cycles++;
+      fail($sformatf("no flit sent although %s was accepted %0d or more cycles ago and could be placed", placeable,
+                     HEADER_CYCLES));
+    end
   endfunction
 
   function automatic void accept_header(int kind, logic [63:0] hdr);
@@ -673,6 +721,12 @@ module txl_tb_scoreboard
         fail("phy_flit_valid high on a failed link");
 
       transfer = flit_valid && !stall;
+      if (window_open && !transfer)
+        window_idle++;
+      if (lost_check && !transfer && since_stall > HEADER_CYCLES && send_allowed && !replay_active && !nack_pending
+          && !timeout_pending && !fault_mode && !stop_expected && !fail_expected)
+        check_lost_cycle();
+      since_stall = stall ? 0 : since_stall + 1;
       if (transfer)
         take_flit(flit);
 

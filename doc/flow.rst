@@ -34,6 +34,8 @@ Run every command from the repository root. Each tool run uses ``NUM_CORES`` thr
      - Fill, ``build/txl/final/6_final.odb`` and timing with extracted parasitics
    * - ``make gds``
      - ``build/txl/final/6_final.gds`` (also ``make`` alone)
+   * - ``make views``
+     - The hand-off views of the final block in ``build/txl/views`` (see Hand-off views)
    * - ``make checks``
      - The own checks of the final layout (see Checks)
    * - ``make signoff``
@@ -118,7 +120,28 @@ Trimmed technology
    * - ``KLayout/asap7.lyt``
      - LEF/DEF layer map entries, connections and symbols of V7 to M9
 
-The script fails if any expected block or line is missing, and if any other text file of the kit names a removed layer without a rule. Three such files are linked unchanged on purpose: the layer colours (``asap7.lyp``), the kit's DRC deck, which still applies, and the LibreLane set-up, which this flow does not read. The script prints what it removed and ends by listing the routing layers of the trimmed LEF, which must end at M7. The kit's cell GDS files use no layer above M2, so they are linked as they are.
+Three other text files of the kit name the removed layers and are linked unchanged on purpose: the layer colours (``asap7.lyp``), the kit's DRC deck, which still applies, and the LibreLane set-up, which this flow does not read. The kit's cell GDS files use no layer above M2, so they are linked as they are.
+
+Running the script on its own
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make platform`` runs the script, and you can run it yourself from the repository root::
+
+    python3 flow/platform/trim_stack.py --kit /opt/orfs/flow/platforms/asap7 --out build/platform/asap7_m7
+
+``--kit`` defaults to ``$FLOW_HOME/platforms/asap7``. The script prints every block and line that it removes and ends by listing the routing layers of the trimmed LEF, which must end at M7. It writes ``TRIMMED``, with a hash of the four trimmed files, last, so a folder without that file is incomplete.
+
+The kit is checked and the four files are trimmed in memory before anything is written. When the kit does not match, the script stops with exit status 1 and a message that begins with ``trim_stack: FAILED``, and leaves the output folder as it was. It refuses:
+
+- a kit that lacks one of the four files, or one of the three files kept on purpose,
+- a technology LEF without M7, or without M8 and M9 directly above it, as in a kit that is trimmed already,
+- a layer, via, via rule, track line or via resistance line of the table above that is missing, or a block without its ``END`` line,
+- a KLayout layer map with other than nine entries for V7 to M9, or a connection or symbol of the table that is found other than once,
+- a trimmed file that still names a removed layer, or that is not its kit file with text taken out,
+- any other text file of the kit that names a removed layer,
+- an output folder that holds files but no ``TRIMMED``, which is left as it is.
+
+``make test-trim-stack`` runs ``tests/test_trim_stack.py`` in about 3 s. It trims the installed kit into a temporary folder and checks that only those blocks and lines are gone. It then runs the script on broken copies of the kit (M7 removed, M8 and M9 removed, the trimmed platform itself, ``setRC.tcl`` missing, the M9 track line missing, an extra or reformatted layer-map entry, a new file that names M8) and into a folder of other files, and passes only when each is refused.
 
 Synthesis
 ---------
@@ -364,6 +387,36 @@ Final database and GDS
 
 ``make gds`` streams ``final/6_final.gds`` from the DEF with KLayout and ORFS's ``def2stream.py``, with the trimmed platform's layer map and the kit's LVT and SLVT cell GDS. The technology file ``final/klayout.lyt`` is written beside the DEF, because KLayout reads its LEF paths relative to the DEF's folder and otherwise drops every via with only a warning. The SRAMs have no layout in the kit, so their cells are empty in the GDS.
 
+Hand-off views
+--------------
+
+``make views`` writes the views that the socket reads from the final database into ``build/txl/views``. Run it after ``make gds``. It takes about three minutes: one OpenROAD session writes the abstract, the netlists and the extraction, and five sessions then write the Liberty and SDC files side by side, with ``NUM_CORES`` threads each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``txl.lef``
+     - Abstract from ``write_abstract_lef -bloat_occupied_layers``: the outline, each signal pin on its edge and layer, ``VDD`` and ``VSS`` on the M7 straps, and one obstruction over the whole outline on every layer that the block uses, M1 to M7 and the Vt implants
+   * - ``txl_ss.lib``, ``txl_tt.lib``, ``txl_ff.lib``
+     - ``write_timing_model`` of mode ``func`` at one corner each, with the insertion delay of ``clk`` and ``pclk`` as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs
+   * - ``txl.v``, ``txl_pg.v``
+     - The final netlist without and with supply pins (the second is for LVS)
+   * - ``txl_ss.spef``, ``txl_tt.spef``, ``txl_ff.spef``
+     - Parasitics of the final database
+   * - ``txl_func.sdc``, ``txl_shift.sdc``
+     - Each mode's constraints as OpenSTA read them on the final block, written by ``write_sdc``
+   * - ``txl.gds``
+     - A link to ``final/6_final.gds``
+
+The views are written by ``scripts/views_layout.tcl`` and ``scripts/views_timing.tcl``. The abstract and the netlists are written before extraction, because extraction drops the router's patches from the block. The extraction uses the platform's OpenRCX rules and the via resistances of ``setRC.tcl``, as the final stage and sign-off do. On the database of run K its SPEF equals sign-off's apart from the date line. The kit has one set of extraction rules, so the three SPEF files are hard links to one extraction.
+
+Each Liberty file is written in a session that loads only its own corner, because with several corners loaded the fast model gets the slow corner's clock-to-output. The Liberty sessions read the ``func`` SDC with ``set_driving_cell`` replaced by an empty command. With the drivers in place, ``write_timing_model`` counts the clock port's driving cell into the arcs. On the database of run K at FF, the hold constraints of the inputs then came out up to 15 ps smaller and the insertion of ``clk`` 5 ps larger, so the socket would read hold at the block's ports better than it is. Every other constraint is as sign-off reads it, but ``write_timing_model`` applies no ``set_timing_derate``, so the models carry no on-chip derate. A model written with the SDC's derates removed was identical to one written with them. The SDC sessions read each mode's file whole at all three corners, so the register that the port delays refer to (``-reference_pin``) is the one nearest the mean arrival at every corner.
+
+The LEF and the three Liberty files are committed in ``views/``, each with a first line that names ``make views``. ``make update-views`` copies the built files there, and the ``rebuilt`` check of ``signoff/txl.toml`` holds the committed files equal to the built ones. Two runs on one database give identical files, because none of them carries a date.
+
 Checks
 ------
 
@@ -395,6 +448,9 @@ The final layout and netlist have checks of their own. Each prints its progress,
    * - ``make check-gds``
      - ``scripts/check_gds_layers.py``
      - No shape in the GDS on M8, M9, V7, V8 or V9, by the layer map of the untrimmed kit, and some shapes on M1 to M7
+   * - ``make check-lef``
+     - ``scripts/check_lef_pins.py``
+     - Every pin of the abstract on its planned edge and layer, with the counts of the specification's pin table, ``clk`` and ``rst_n`` within one track of 1.5 and 3.0 um from the west core edge, the APB pins west of the scan pins and both east of the middle, ``VDD`` and ``VSS`` on M7 alone, obstructions on M1 to M7, and no layer above M7
    * - ``make check-scan``
      - ``scripts/scan_shift_sim.py``
      - Every chain of ``NETLIST`` traced stage for stage as ``place/scan_chains.txt`` lists it, ``SE`` of every clock gate on ``scan_en``, and each ``scan_out`` repeating its ``scan_in`` after exactly the chain's number of flops in a zero-delay shift with both clocks on one edge
@@ -402,11 +458,11 @@ The final layout and netlist have checks of their own. Each prints its progress,
      - ``scripts/four_state_sim.py``
      - No X or Z on a control output of ``NETLIST`` in the 600 ``clk`` cycles after both resets, and ``ID`` read back, in a four-state Icarus run
 
-``make checks`` runs all seven and fails if any fails. ``make signoff`` builds everything to the GDS, then runs ``signoff run signoff/txl.toml`` and the own checks, and fails if either fails. ``make signoff SIGNOFF_ARGS=--record`` also renews ``runs/signoff.csv``. TXL is one flat level with no hardened partition, so its flat timing is the timing that ``signoff`` reports, and no own script for flat timing across a hierarchy is needed. The two simulations are described in the TXL verification, section Gate-level simulations.
+``make checks`` runs all eight and fails if any fails. ``make check-lef`` reads only the abstract, which it builds first if needed, and ``make check-lef CHECK_LEF=...`` checks another file. ``make signoff`` builds everything to the GDS, then runs ``signoff run signoff/txl.toml`` and the own checks, and fails if either fails. ``make signoff SIGNOFF_ARGS=--record`` also renews ``runs/signoff.csv``. TXL is one flat level with no hardened partition, so its flat timing is the timing that ``signoff`` reports, and no own script for flat timing across a hierarchy is needed. The two simulations are described in the TXL verification, section Gate-level simulations.
 
-``make test-sim-checks`` and ``make test-layout-checks`` run the checks on a good input, on broken copies and on missing inputs, and pass only when every broken copy fails and every missing input stops the check. The broken layout copies are written under ``LAYOUT_TEST_DIR`` from ``LAYOUT_DB`` and ``LAYOUT_GDS`` (the final database and GDS unless you give others). They hold SLVT cells over 25%, extra M6 and M7 straps, a shrunk core, a buffer chain at the clock root, a shape on M8, and no shape on M1 to M7. On the final database of run K the layout test passes 9 of its 10 cases. The clock check's good case fails, because the final database itself misses the insertion and skew limits (365.4 ps and 83.4 ps at SS), and it stays a listed miss until the tree meets them.
+``make test-lef-check`` runs the LEF check on a good abstract that the test writes itself and on the built one if it exists, on broken copies (a pin on the wrong edge or layer, ``clk`` away from the corner, an APB pin among the scan pins, an unplanned pin, supplies off M7, a shape on M8 or V7) and on a missing, truncated or unparsable file. It needs no build and takes about a second. ``make test-sim-checks`` and ``make test-layout-checks`` run the checks on a good input, on broken copies and on missing inputs, and pass only when every broken copy fails and every missing input stops the check. The broken layout copies are written under ``LAYOUT_TEST_DIR`` from ``LAYOUT_DB`` and ``LAYOUT_GDS`` (the final database and GDS unless you give others). They hold SLVT cells over 25%, extra M6 and M7 straps, a shrunk core, a buffer chain at the clock root, a shape on M8, and no shape on M1 to M7. On the final database of run K the layout test passes 9 of its 10 cases. The clock check's good case fails, because the final database itself misses the insertion and skew limits (365.4 ps and 83.4 ps at SS), and it stays a listed miss until the tree meets them.
 
-On a truncated database, ``check_vt_share.py``, ``check_strap_share.py`` and ``check_utilisation.py`` abort inside OpenROAD's reader (signal 6) instead of exiting with status 2. That is still a failure and never a pass, and the layout test accepts any status other than 0 and 1 for that case.
+OpenROAD's reader aborts the process (signal 6) on a truncated or unreadable database instead of raising an error. The Python checks therefore do their work in a child process, and a check whose child is killed by a signal exits with status 2. The layout test requires status 2 for a truncated copy from ``check_vt_share.py``, ``check_strap_share.py``, ``check_utilisation.py`` and the clock check.
 
 Results
 -------

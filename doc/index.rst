@@ -13,4 +13,5 @@ TXL is the transmit link layer of one coherent-link port, hardened once on ASAP7
    models
    flow
    integration
+   release
    design_review

@@ -1,51 +1,165 @@
 TXL integration notes
 =====================
 
-TXL is hardened once and placed four times in the socket, once for each coherent-link port. Each copy connects to one caching agent on its west edge, to the PHY adapter and the receive side of its port on its east edge, and to APB and test on its south edge. The clock pin is at the northwest corner. The ports and registers are defined in TXL interface. These notes list what you must provide around the block.
+TXL is hardened once and placed four times in the socket, once for each coherent-link port. Each copy faces its caching agent on the west edge, and the PHY adapter and the receive side of its port on the east edge. APB and test enter on the south edge, and the clock and core reset at the northwest corner. The block uses M1 to M7 only, and its power pins are its M7 straps. The ports and registers are defined in TXL interface, and the figures behind the budgets in TXL specification.
 
-Caching agent
--------------
+Figures marked run K come from the routed and extracted database of run K. They will be replaced by the figures of the final run.
 
-- Reset the agent whenever you reset the core of TXL (``rst_n``). The two may leave reset in either order.
-- The agent must hold no data credit after its reset. It raises ``agt_dat_credit_en`` once it counts credit pulses, and TXL then hands out 64 credits of each class. Pulses that TXL owes are held until ``agt_dat_credit_en`` is high, so none is lost when the agent leaves reset late.
-- The agent sends the lines of a class in the order of that class's data-carrying headers, each as beat 0 followed by beat 1 in the next cycle.
-- A data fault (a lone beat, a broken pair or a line sent without a credit) is fatal for line data. TXL sets ``STATUS.DATA_FAULT`` and stops placing data-carrying headers until the next core reset. Snoop requests and responses without data still go out.
+Views
+-----
 
-Link partner
-------------
-
-- For full rate, the receive side must return each flit's ack on ``rxs_ack_seq`` within 250 cycles of the edge on which the flit was transferred. A longer round trip is still correct but lowers the flit rate.
-- The receive side must nack an expected number once, and not again until it has accepted a good flit. It may nack the newest number plus one. It answers a replay of the newest flit it accepted with an ack of that number again, sends acks and nacks in the order it decides them, and is reset only with TXL's core. Set ``ACK_TIMEOUT`` to at least 510 cycles, the round trip plus a full replay (the default of 1,024 covers it).
-- Write ``CREDIT_SNP``, ``CREDIT_RSP`` and ``CREDIT_WB`` with the partner's buffer count of each class before the link is first enabled. TXL loads them only on the first rise of ``LINK_EN`` after a core reset.
-- After a core reset, TXL clears ``LINK_EN``, sets ``STATUS.CORE_RESET_SEEN`` and refuses writes to ``CTRL`` while ``STATUS.CORE_IN_RESET`` is set. Software must then reset the link partner, write the configuration and set ``LINK_EN`` again. Numbering restarts at 0.
-- An APB reset alone keeps the link state (sequence numbers, retry buffer, link credits and counters), and the partner must not be reset. The packer stops at a flit boundary while replays and acks go on. The configuration registers return to their reset values, so software must write ``RETRY_LIMIT``, ``ACK_TIMEOUT`` and ``ERR_INJECT`` again before it sets ``LINK_EN``, because the core copies them on that rise.
-
-Clocks and resets
------------------
-
-``clk`` is the core clock at 1.06 GHz (943 ps). ``pclk`` is the APB clock at 100 MHz and needs no phase or frequency relation to ``clk``. Both resets are asynchronous inputs, synchronized inside the block, and may be asserted and released at any time.
+``make views`` builds the views from the final database into ``build/txl/views``. The LEF and the Liberty files are also committed in ``views/``. TXL flow, section Hand-off views, says how each is written.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 36 64
 
-   * - Reset
-     - Minimum length
-   * - ``rst_n``
-     - 16 ``clk`` cycles or 4 ``pclk`` cycles, whichever is longer
-   * - ``presetn``
-     - 4 ``pclk`` cycles or 16 ``clk`` cycles, whichever is longer
+   * - File
+     - Use
+   * - ``txl.lef``
+     - Abstract for placement and routing
+   * - ``txl_ss.lib``, ``txl_tt.lib``, ``txl_ff.lib``
+     - Timing model of mode ``func`` at SS, TT and FF, with the insertion delay of each clock pin
+   * - ``txl.v``, ``txl_pg.v``
+     - Final netlist, and the same with supply pins for LVS
+   * - ``txl_ss.spef``, ``txl_tt.spef``, ``txl_ff.spef``
+     - Extracted parasitics, for flat timing of the socket with the netlist
+   * - ``txl_func.sdc``, ``txl_shift.sdc``
+     - The block's constraints in each mode as it is timed
+   * - ``txl.gds``
+     - Filled layout (the SRAM cells are empty, because the kit has no layout for them)
 
-At the nominal clocks both are 40 ns.
+The Liberty models were written without port drivers and carry no on-chip derate, because ``write_timing_model`` leaves the SDC's derates out. Derate the TXL instances as you derate any cell of the socket.
 
-Port timing
------------
+Placement
+---------
 
-The block is closed against the budgets below. Every port has a minimum delay of 0, is driven by a ``BUFx2_ASAP7_75t_L`` and carries a load of 4 fF. The time left inside the block is the period less the outside delay and the 30 ps setup uncertainty.
+The outline is 225.072 x 142.29 um (run K). Place each copy in R0, MX, MY or R180, which keep the rows horizontal and the M4 pins on a horizontal layer. MX moves the clock pin to the southwest corner. MY puts the agent pins on the east edge and the clock pin at the northeast corner, and R180 does both, with the clock pin at the southeast corner. Choose the orientation by where the agent and the PHY adapter of that port stand.
+
+The signal pins lie on the kit's routing tracks (M4 at a 48 nm pitch from 12 nm, M5 likewise in x) when the copy's origin is placed as below. The tracks start 12 nm above a multiple of 48 nm, and the height is not a whole number of tracks, so a mirrored copy needs an offset.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 14 30 30
+   :widths: 20 40 40
+
+   * - Orientation
+     - x origin
+     - y origin
+   * - R0
+     - A multiple of 48 nm
+     - A multiple of 48 nm
+   * - MX
+     - A multiple of 48 nm
+     - 6 nm above a multiple of 48 nm
+   * - MY
+     - 24 nm above a multiple of 48 nm
+     - A multiple of 48 nm
+   * - R180
+     - 24 nm above a multiple of 48 nm
+     - 6 nm above a multiple of 48 nm
+
+Keep standard cells at least 2.16 um (eight rows) from the outline, the halo that the block keeps around its own macros, and put taps at the ends of the rows that the halo cuts. The block itself keeps 2.16 um free of cells inside its outline on every side for pin escapes.
+
+Pins and channels
+~~~~~~~~~~~~~~~~~
+
+Every signal pin is a 24 nm wide shape at the outline, at least two tracks from the next pin. Positions are from run K.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 8 8 44
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+     - Span
+   * - North
+     - ``clk``, ``rst_n``
+     - 2
+     - M5
+     - x 3.66 and 5.148 um, 1.5 and 3.0 um from the west core edge
+   * - West
+     - ``agt_*``
+     - 460
+     - M4
+     - y 44.3 to 140.2 um
+   * - East
+     - ``phy_*``, ``rxs_*``
+     - 234
+     - M4
+     - y 59.6 to 82.0 um
+   * - South
+     - ``pclk``, ``presetn``, ``apb_*``
+     - 83
+     - M5
+     - x 133.5 to 141.4 um
+   * - South
+     - ``scan_*``
+     - 18
+     - M5
+     - x 205.5 to 207.1 um
+
+Reach each pin straight from outside on its own layer. Where a bus has to turn along an edge before it enters, the channel needs one vertical track for each wire. M3 (36 nm) and M5 (48 nm) together give 48.6 tracks per um, so the 460 agent wires need 9.5 um and the 234 egress wires 4.8 um at full use, before the router's derating. The APB and scan pins are packed into 8 um and 2 um of the south edge, so bring those buses up to them from the south.
+
+Routing over the block
+~~~~~~~~~~~~~~~~~~~~~~
+
+The abstract obstructs M1 to M7 over the whole outline, apart from the pins, so the socket may not route on those layers over the block. The block uses nothing above M7. M8 and higher layers are free over it for the socket's signals and grid, which reaches the block's supply through V7 on its M7 straps.
+
+Power
+-----
+
+``VDD`` and ``VSS`` are pins on the M7 straps, which run north-south over the core from y 2.151 to 140.139 um (run K). Each strap is 0.288 um wide, and the VDD and VSS pairs repeat every 3.456 um, 64 straps of each net.
+
+The block's static IR figure is computed with each rail fed only at points on its M7 straps on a 50 um grid (15 points a rail), which stands for the bump pitch. Feed both rails at least that densely, through your grid above the block. If the socket feeds the block more sparsely, the block's figure does not hold.
+
+The block's own static drop is limited to 2.5% of the supply on each rail, 17.5 mV at the 0.7 V typical supply, measured from those feed points. The socket's own drop from its bumps to the feed points adds to it. The socket grid may therefore drop at most the socket's static budget less the block's share. Run K measured 2.92% on VDD and 5.50% on VSS, over the limit, so until the block meets 2.5% you must reserve its measured figure instead.
+
+The figure is an estimate, because the SRAMs have no real power view. Each of the six SRAMs is counted at its Liberty power plus 3 mW. The block drew 53.5 mW at TT on the workload in run K, 36.2 mW of it in the SRAMs.
+
+Clock
+-----
+
+``clk`` enters on the north edge at the northwest corner, 1.5 um from the west core edge on M5, and ``rst_n`` beside it. ``clk`` runs at 943 ps in ``func``. The Liberty models give the insertion delay from the pin to the registers as clock tree path arcs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Corner
+     - ``clk`` earliest (ps)
+     - ``clk`` latest (ps)
+     - ``pclk`` earliest (ps)
+     - ``pclk`` latest (ps)
+   * - SS
+     - 266.2
+     - 363.9
+     - 40.2
+     - 50.0
+   * - TT
+     - 211.8
+     - 293.6
+     - 31.6
+     - 39.7
+   * - FF
+     - 183.9
+     - 257.7
+     - 27.0
+     - 34.7
+
+These are rising-edge figures of run K, without on-chip derates. The block's limit is 350 ps for the latest register at every corner, so the SS figure is open (see Sign-off state).
+
+The port budgets count from the mean clock arrival at the block's registers (316.0 ps at SS in run K), not from the ``clk`` pin. Your clock spine must therefore deliver ``clk`` to each copy's pin earlier than to that port's caching agent and PHY adapter by about the block's mean insertion at each corner, so that the registers on both sides of every port path see the same edge. The four copies share no ``clk`` path with each other, so they need not be balanced against one another. ``pclk`` is asynchronous to ``clk`` and its APB budget is loose, so it only needs the usual slew limits.
+
+Timing at the ports
+-------------------
+
+The block is closed against the budgets below in mode ``func``. Each budget is the delay outside the block, counted from the mean clock arrival at the block's registers, and every port has a minimum delay of 0. The time left inside is the period less the outside delay and the 30 ps setup uncertainty. The outside share grows with the distance to the neighbour: about 40% of the period for the adjacent agent, 45% for the receive side and 50% for the PHY adapter across the port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 30 30
 
    * - Ports
      - Clock
@@ -71,17 +185,112 @@ The block is closed against the budgets below. Every port has a minimum delay of
      - tester clock
      - 4 ns (40% of 10 ns)
      - 5.97 ns
+   * - ``rst_n``, ``presetn``
+     - none
+     - 943 ps from the pin to the synchronizer, without clock latency
+     - 
 
-The budgets count from the mean clock arrival at the block's port registers, which lie within 47 ps of it. The Liberty view of the block gives its port timing from the ``clk`` pin, so it includes the block's insertion delay (planned 320 ps, at most 350 ps). Balance the socket's clock to the agent and the PHY adapter against that delay.
+The block's port registers lie within 47 ps of the mean arrival at every corner (33.6 ps at SS in run K). Each port was timed with a ``BUFx2_ASAP7_75t_L`` driving it and a load of 4 fF, with 8 ps of hold uncertainty and 5% on-chip derates. In ``shift`` the functional ports keep their ``func`` budgets.
 
-Power
------
+PHY adapter
+~~~~~~~~~~~
 
-The block's power pins are its M7 straps. The IR analysis feeds each rail at points on its M7 straps on a 50 um grid, which assumes that the socket's bumps, or its grid above the block, reach the block on that pitch. If the socket feeds the block more sparsely, the block's figures do not hold.
+A flit is transferred on a rising edge of ``clk`` where ``phy_flit_valid`` is high and ``phy_stall`` is low. Once ``phy_flit_valid`` is high, ``phy_flit`` holds unchanged until the flit is transferred. ``phy_flit_valid`` may rise while ``phy_stall`` is high, and it never falls before its flit is transferred, except in a core reset or when the link fails. Inside the block ``phy_stall`` reaches only the egress register and its two-entry skid. The acknowledgement time-out does not run while ``phy_stall`` is high.
 
-The block's static drop is held to 2.5% of the supply on each rail, measured from those feed points. This drop adds to the socket's own drop from the bumps to the feed points, so the socket's IR budget must leave room for both. The block's figures are estimates, because each SRAM is assumed to draw 3 mW.
+Agent and link partner
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The agent sends the lines of a class in the order of that class's data-carrying headers, each as beat 0 followed by beat 1 in the next cycle. A lone beat, a broken pair or a line sent without a credit is a data fault, which stops data-carrying headers until the next core reset.
+- For full rate, the receive side must return each flit's ack on ``rxs_ack_seq`` within 250 cycles of the edge on which the flit was transferred. A longer round trip is still correct but lowers the flit rate.
+- The receive side must nack an expected number once, and not again until it has accepted a good flit. It may nack the newest number plus one, answers a replay of the newest flit it accepted with an ack of that number again, and sends acks and nacks in the order it decides them.
+
+Resets and bring-up
+-------------------
+
+Both resets are asynchronous, active low and synchronized inside the block, each in its own clock domain. They may be asserted and released in either order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Reset
+     - Minimum length
+     - At the nominal clocks
+   * - ``rst_n``
+     - 16 ``clk`` cycles or 4 ``pclk`` cycles, whichever is longer
+     - 40 ns
+   * - ``presetn``
+     - 4 ``pclk`` cycles or 16 ``clk`` cycles, whichever is longer
+     - 40 ns
+
+Bring a copy up in this order:
+
+1. Hold ``rst_n`` and ``presetn`` low for their minimum length, with ``clk`` and ``pclk`` running. Reset the caching agent together with the core.
+2. Release both resets. The agent leaves reset holding no data credit, and raises ``agt_dat_credit_en`` once it counts credit pulses. TXL then hands out 64 credits of each class. Pulses are held until ``agt_dat_credit_en`` is high, so the agent may leave reset before or after TXL.
+3. Wait until ``STATUS.CORE_IN_RESET`` reads 0. The APB side refuses writes to ``CTRL`` until then.
+4. Reset the link partner, and write ``CREDIT_SNP``, ``CREDIT_RSP`` and ``CREDIT_WB`` with its buffer count of each class. Write ``RETRY_LIMIT``, ``ERR_INJECT`` and ``ACK_TIMEOUT``, which must be at least 510 cycles (the default of 1,024 covers it).
+5. Set ``CTRL.LINK_EN``. The core copies the configuration on this rise and, on the first rise after a core reset, loads the link credits. The first flit is number 0.
+
+A reset of one domain alone has these effects:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Reset
+     - Effect and what you must do
+   * - ``rst_n`` alone
+     - The queues, line buffers, retry state, counters, link credits and sequence numbers are cleared and the link drops. The APB side clears ``LINK_EN``, sets ``STATUS.CORE_RESET_SEEN`` and refuses writes to ``CTRL`` while the core is in reset. Reset the agent and the link partner with it, then repeat steps 3 to 5.
+   * - ``presetn`` alone
+     - The APB registers return to their reset values, which clears ``LINK_EN``. The packer stops at a flit boundary, while replays, acks and credits go on, and a counter access in progress is abandoned on both sides. Do not reset the link partner. Write ``RETRY_LIMIT``, ``ACK_TIMEOUT`` and ``ERR_INJECT`` again before you set ``LINK_EN``. The live link credits are kept, and ``CREDIT_*`` is not loaded again.
 
 Scan
 ----
 
-The block has eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, balanced to within 10% of each other. Hold ``scan_mode`` and ``scan_en`` low in functional operation. In test, hold ``scan_mode`` high and raise ``scan_en`` to shift. ``scan_en`` is also the test enable of every clock gate. During shift, drive ``clk`` and ``pclk`` from one tester clock at 100 MHz, because chains cross between the two domains through lockup latches that are timed only with both clocks on one waveform.
+The block has eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, balanced to within 10% of each other (961 to 962 flops in run K). Hold ``scan_mode`` and ``scan_en`` low in functional operation. In test, hold ``scan_mode`` high and raise ``scan_en`` to shift. ``scan_en`` is also the test enable of every clock gate. During shift, drive ``clk`` and ``pclk`` from one tester clock at 100 MHz, because the chains cross between the two domains through lockup latches that are timed only with both clocks on one waveform.
+
+Sign-off state
+--------------
+
+**To be filled from the final run.** Each row below stays open until the final run gives its figure. The table is complete only when every cell marked *to be filled* holds a figure or the word met.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Item
+     - Limit
+     - Final run
+     - State
+   * - Setup slack at SS
+     - at least 0
+     - *to be filled*
+     - *to be filled*
+   * - Clock insertion at SS, latest register
+     - at most 350 ps
+     - *to be filled*
+     - *to be filled*
+   * - Clock skew at SS
+     - at most 80 ps
+     - *to be filled*
+     - *to be filled*
+   * - Slew at SS, TT and FF
+     - Liberty and SDC limits
+     - *to be filled*
+     - *to be filled*
+   * - Clock-pin slew at TT
+     - at most 60 ps
+     - *to be filled*
+     - *to be filled*
+   * - Static IR drop, VDD and VSS
+     - at most 2.5% each
+     - *to be filled*
+     - *to be filled*
+   * - Final netlist against the RTL
+     - proved or simulated equal
+     - *to be filled*
+     - *to be filled*
+   * - Views rebuilt from the final database
+     - committed views equal
+     - *to be filled*
+     - *to be filled*

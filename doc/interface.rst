@@ -185,6 +185,8 @@ Flits
 
 A flit is three 64-bit slots (``slot0`` is bits 63:0 of ``phy_flit``) and a CRC in bits 207:192. A slot holds a header, eight bytes of line data, or zeros (empty). A flit with no header and no data is not sent. A flit is transferred on a rising edge where ``phy_flit_valid`` is high and ``phy_stall`` is low. A flit once presented (``phy_flit_valid`` high) holds, with ``phy_flit`` unchanged, until it is transferred. ``phy_flit_valid`` may rise while ``phy_stall`` is high, and never falls before its flit is transferred, except in a core reset or when the link fails.
 
+While ``phy_flit_valid`` is low, ``phy_flit`` carries no flit and its value is undefined. It may keep the last flit, change (for example when the link fails), or be unknown from power-up until the first flit, because the egress register has no reset. The PHY adapter must take ``phy_flit`` only on an edge where ``phy_flit_valid`` is high.
+
 Data slots
 ~~~~~~~~~~
 

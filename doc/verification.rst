@@ -219,7 +219,7 @@ Three mutants survive, for the reasons below, and stay listed.
      - Position 0 is caught by ``stall``, ``replay``, ``reset_core`` and ``reset_apb``, and position 1 by ``wb_stream`` (starved snoops ahead of responses with data). Position 2 cannot change anything. Responses come third only when snoops and write-backs are both starved, and a starved write-back cannot become ineligible without being placed, so responses get no room there.
    * - 108
      - ``txl_crc`` line 29: ``~replay_busy`` stuck at 1 in ``crc_push`` (control logic)
-     - In the first cycle of a replay, a flit waiting in the CRC stage is offered to the empty egress, which is cleared in that cycle anyway, so nothing is counted or lost. The only visible effect is that ``phy_flit`` changes while ``phy_flit_valid`` is low. The interface leaves ``phy_flit`` undefined then, so no check is written for it.
+     - In the first cycle of a replay, a flit waiting in the CRC stage is offered to the empty egress, which is cleared in that cycle anyway, so nothing is counted or lost. The only visible effect is that ``phy_flit`` changes while ``phy_flit_valid`` is low, where the TXL interface (Flits) leaves its value undefined. The unchanged RTL also changes ``phy_flit`` then when the link fails (in three cycles of the ``secded`` and ``timeout`` runs), so a check that it holds would fail without the mutant. The RTL's own assertion that the CRC stage never pushes during a replay (``txl_retry``) stops the bench on this mutant, but the mutants check builds its mutants without assertions.
 
 Mutant 20 now falls on bit 4 of ``candidate_busy`` in the snoop window (``txl_window`` line 160). The mutants check proved it equivalent and drew another in its place.
 

@@ -12,7 +12,7 @@ except ImportError:
     sys.exit(2)
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_floorplan import Check, check_strap_tracks, read_block
+from check_floorplan import Check, check_strap_tracks, read_block, run_apart
 
 
 def main():
@@ -36,4 +36,4 @@ def main():
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    sys.exit(run_apart("check_strap_share", main))

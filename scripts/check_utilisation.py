@@ -12,7 +12,7 @@ except ImportError:
     sys.exit(2)
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_floorplan import read_block, um
+from check_floorplan import read_block, run_apart, um
 
 # The flow's own bound for a routed block with six macros, not a limit of the specification.
 UTILISATION_LIMIT = 0.65
@@ -61,4 +61,4 @@ def main():
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    sys.exit(run_apart("check_utilisation", main))

@@ -12,7 +12,7 @@ except ImportError:
     sys.exit(2)
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_floorplan import read_block
+from check_floorplan import read_block, run_apart
 
 SLVT_LIMIT = 0.25
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
@@ -54,4 +54,4 @@ def main():
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    sys.exit(run_apart("check_vt_share", main))

@@ -51,6 +51,23 @@ lef = ["build/platform/asap7_m7/lef/asap7_tech_1x_201209.lef",
 gds = ["build/platform/asap7_m7/gds/asap7sc7p5t_28_L_220121a.gds",
        "build/platform/asap7_m7/gds/asap7sc7p5t_28_SL_220121a.gds"]
 
+# Hand-off views, written by make views and copied into views/ by make update-views
+[[rebuilt]]
+committed = "views/txl.lef"
+built = "build/txl/views/txl.lef"
+
+[[rebuilt]]
+committed = "views/txl_ss.lib"
+built = "build/txl/views/txl_ss.lib"
+
+[[rebuilt]]
+committed = "views/txl_tt.lib"
+built = "build/txl/views/txl_tt.lib"
+
+[[rebuilt]]
+committed = "views/txl_ff.lib"
+built = "build/txl/views/txl_ff.lib"
+
 # Lockup latches
 [[allow]]
 what = "latch"

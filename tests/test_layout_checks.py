@@ -104,11 +104,10 @@ def expect_cannot_run(script, work):
     status, output = run_odb_check(script, work / "absent.odb")
     assert status == 2 and f"FAIL: cannot read {work / 'absent.odb'}" in output
 
-    # A truncated database aborts OpenROAD's Python reader rather than raising, so any status other than
-    # a pass or a check verdict is accepted here.
+    # Expect status 2 on a truncated database, where the reader aborts
     broken = truncated_copy(good_database(), work / "truncated.odb")
     status, output = run_odb_check(script, broken)
-    assert status not in (0, 1) and "is invalid" in output
+    assert status == 2 and "is invalid" in output and "FAIL: OpenROAD stopped on SIGABRT" in output
 
     status, output = run([sys.executable, ROOT / "scripts" / script, good_database()])
     assert status == 2 and "the odb module is missing" in output

@@ -128,52 +128,116 @@ def is_text(path):
     return b"\0" not in head and not path.endswith((".gz", ".gds", ".lib"))
 
 
-def verify_tech_lef(text):
+def kit_files(kit):
+    """Every file of the kit, relative to it, in a fixed order"""
+    found = []
+    for root, dirs, files in os.walk(kit):
+        dirs.sort()
+        for name in sorted(files):
+            found.append(os.path.normpath(os.path.join(os.path.relpath(root, kit), name)))
+    return found
+
+
+def routing_layers(text):
     layers = re.findall(r"^LAYER\s+(\S+)\s*\n\s*TYPE\s+(\w+)", text, flags=re.M)
-    routing = [name for name, kind in layers if kind == "ROUTING"]
-    cuts = [name for name, kind in layers if kind == "CUT"]
+    return [name for name, kind in layers if kind == "ROUTING"], [name for name, kind in layers if kind == "CUT"]
+
+
+def check_kit_stack(text):
+    """Refuse a kit whose stack does not run M7, M8, M9 in that order."""
+    routing, _ = routing_layers(text)
+    if KEPT_TOP_LAYER not in routing:
+        raise TrimError(f"the kit's {TECH_LEF} has no routing layer {KEPT_TOP_LAYER}, so there is nothing to keep")
+    missing = [name for name in ("M8", "M9") if name not in routing]
+    if missing:
+        raise TrimError(f"the kit's {TECH_LEF} has no routing layer {' '.join(missing)}; "
+                        "it is trimmed already or is not the ASAP7 kit")
+    top = routing.index(KEPT_TOP_LAYER)
+    if routing[top + 1:top + 3] != ["M8", "M9"]:
+        raise TrimError(f"the kit's routing layers run {' '.join(routing)}, not {KEPT_TOP_LAYER} M8 M9")
+
+
+def check_only_removed(relative, original, trimmed):
+    """Refuse a result that is not the original with text taken out, or that still names a removed layer."""
+    if relative == KLAYOUT_TECH:
+        source = iter(original)
+        kept_in_order = all(character in source for character in trimmed)
+    else:
+        source = iter(original.splitlines())
+        kept_in_order = all(line in source for line in trimmed.splitlines())
+    if not kept_in_order:
+        raise TrimError(f"trimming {relative} would change text, not only remove it")
+    leftover = sorted(set(NAME_PATTERN.findall(trimmed)))
+    if leftover:
+        raise TrimError(f"trimmed {relative} still names {' '.join(leftover)}")
+
+
+def verify_tech_lef(text):
+    routing, cuts = routing_layers(text)
     if not routing or routing[-1] != KEPT_TOP_LAYER:
         raise TrimError(f"top routing layer is {routing[-1] if routing else 'missing'}, not {KEPT_TOP_LAYER}")
-    leftover = sorted(set(NAME_PATTERN.findall(text)))
-    if leftover:
-        raise TrimError(f"trimmed technology LEF still names {' '.join(leftover)}")
     return routing, cuts
 
 
-def build(kit, out):
-    if not os.path.isfile(os.path.join(kit, TECH_LEF)):
-        raise TrimError(f"{kit} holds no {TECH_LEF}")
-    if os.path.lexists(out):
+def trim_files(kit):
+    """Trim the four files in memory, so a refused kit leaves nothing behind."""
+    missing = [relative for relative in TRIMMERS if not os.path.isfile(os.path.join(kit, relative))]
+    if missing:
+        raise TrimError(f"{kit} lacks {' '.join(missing)}")
+    for relative in KEPT_AS_IS:
+        if not os.path.exists(os.path.join(kit, relative)):
+            raise TrimError(f"{relative} is listed as kept but the kit has no such file")
+    with open(os.path.join(kit, TECH_LEF)) as handle:
+        check_kit_stack(handle.read())
+
+    unhandled = []
+    for relative in kit_files(kit):
+        source = os.path.join(kit, relative)
+        if relative in TRIMMERS or relative in KEPT_AS_IS or not is_text(source):
+            continue
+        with open(source, errors="replace") as handle:
+            if NAME_PATTERN.search(handle.read()):
+                unhandled.append(relative)
+    if unhandled:
+        raise TrimError("files name a removed layer and have no rule: " + " ".join(unhandled))
+
+    results = {}
+    for relative, trimmer in TRIMMERS.items():
+        with open(os.path.join(kit, relative)) as handle:
+            original = handle.read()
+        trimmed, removed = trimmer(original)
+        check_only_removed(relative, original, trimmed)
+        results[relative] = (trimmed, removed)
+    verify_tech_lef(results[TECH_LEF][0])
+    return results
+
+
+def prepare_output(out):
+    """Empty the output folder, but only if it is a platform that this script wrote."""
+    if os.path.islink(out) or (os.path.exists(out) and not os.path.isdir(out)):
+        raise TrimError(f"{out} is not a folder")
+    if os.path.isdir(out):
+        if os.listdir(out) and not os.path.isfile(os.path.join(out, "TRIMMED")):
+            raise TrimError(f"{out} holds files but no TRIMMED marker, so it is left alone")
         shutil.rmtree(out)
     os.makedirs(out)
 
+
+def build(kit, out):
+    results = trim_files(kit)
+    prepare_output(out)
+
     linked = 0
-    unhandled = []
-    for root, dirs, files in os.walk(kit):
-        dirs.sort()
-        relative_root = os.path.relpath(root, kit)
-        os.makedirs(os.path.join(out, relative_root), exist_ok=True)
-        for name in sorted(files):
-            source = os.path.join(root, name)
-            relative = os.path.normpath(os.path.join(relative_root, name))
-            target = os.path.join(out, relative)
-            if relative in TRIMMERS:
-                continue
-            os.symlink(os.path.realpath(source), target)
-            linked += 1
-            if relative in KEPT_AS_IS or not is_text(source):
-                continue
-            with open(source, errors="replace") as handle:
-                if NAME_PATTERN.search(handle.read()):
-                    unhandled.append(relative)
-    if unhandled:
-        raise TrimError("files name a removed layer and have no rule: " + " ".join(unhandled))
+    for relative in kit_files(kit):
+        if relative in TRIMMERS:
+            continue
+        target = os.path.join(out, relative)
+        os.makedirs(os.path.dirname(target), exist_ok=True)
+        os.symlink(os.path.realpath(os.path.join(kit, relative)), target)
+        linked += 1
     print(f"linked {linked} files of the kit unchanged")
 
-    for relative, trimmer in TRIMMERS.items():
-        with open(os.path.join(kit, relative)) as handle:
-            text = handle.read()
-        trimmed, removed = trimmer(text)
+    for relative, (trimmed, removed) in results.items():
         with open(os.path.join(out, relative), "w") as handle:
             handle.write(trimmed)
         print(f"{relative}: removed {len(removed)}")
@@ -181,12 +245,9 @@ def build(kit, out):
             print(f"  {item}")
 
     for relative, reason in KEPT_AS_IS.items():
-        if not os.path.exists(os.path.join(kit, relative)):
-            raise TrimError(f"{relative} is listed as kept but the kit has no such file")
         print(f"{relative}: kept unchanged ({reason})")
 
-    with open(os.path.join(out, TECH_LEF)) as handle:
-        routing, cuts = verify_tech_lef(handle.read())
+    routing, cuts = verify_tech_lef(results[TECH_LEF][0])
     print(f"routing layers: {' '.join(routing)}")
     print(f"cut layers: {' '.join(cuts)}")
 
@@ -208,7 +269,7 @@ def main():
     print(f"trimming {args.kit} into {args.out}")
     try:
         build(os.path.realpath(args.kit), os.path.abspath(args.out))
-    except (TrimError, OSError) as error:
+    except (TrimError, OSError, UnicodeDecodeError) as error:
         print(f"trim_stack: FAILED: {error}", file=sys.stderr)
         return 1
     print("trim_stack: done")

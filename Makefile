@@ -23,13 +23,20 @@ help:
 	@echo "make eco          extraction of the routed block and two rounds of timing repair on it"
 	@echo "make final        fill, final database and extracted timing"
 	@echo "make gds          final GDS"
-	@echo "make checks       clock tree, SLVT, strap, utilisation, GDS layer, scan and four-state checks on the final layout"
+	@echo "make views        LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC and GDS of the final block"
+	@echo "make update-views copy the built LEF and Liberty into views/"
+	@echo "make estimate-ir  static IR drop of IR_DATABASE (after the clock tree) against a 2.3% budget per rail"
+	@echo "make clock-table  clock arrivals at SS, TT and FF after the tree, after global routing and extracted"
+	@echo "make checks       clock tree, SLVT, strap, utilisation, GDS layer, LEF, scan and four-state checks on the final layout"
 	@echo "make signoff      everything to GDS, then signoff and the own checks"
 	@echo "make check-floorplan   hold the placed design to the floorplan and scan targets"
 	@echo "make check-scan   shift a pattern through the eight scan chains of NETLIST"
 	@echo "make check-four-state  reset NETLIST in Icarus and look for X or Z on the control outputs"
 	@echo "make test-sim-checks   both simulations on broken copies of NETLIST, each of which must fail"
 	@echo "make test-layout-checks  the five layout checks on LAYOUT_DB, LAYOUT_GDS and broken copies of them"
+	@echo "make check-lef    hold the abstract CHECK_LEF to the pin plan and to M1..M7"
+	@echo "make test-lef-check  the LEF check on a good abstract and broken copies of it"
+	@echo "make test-trim-stack  the stack trimming on the kit and on broken copies of it"
 	@echo "make ci-flow      the flow through global placement with its checks, for CI"
 	@echo "NUM_CORES=$(NUM_CORES) threads for each tool run"
 
@@ -76,7 +83,7 @@ ORFS_RESULTS := $(BUILD)/orfs/results/asap7/txl/base
 ORFS_REPORTS := $(BUILD)/orfs/reports/asap7/txl/base
 
 $(STAMPS)/synth.hash: $(PLATFORM_DIR)/TRIMMED FORCE
-	@$(STAMP) $@ design.json $(RTL_FILES) flow/config.mk $(PLATFORM_DIR)/TRIMMED \
+	@$(STAMP) $@ design.json $(RTL_FILES) flow/config.mk flow/synth_arrays.tcl $(PLATFORM_DIR)/TRIMMED \
 		--value "$(DONT_USE_CELLS)"
 
 $(BUILD)/synth/1_synth.v: $(STAMPS)/synth.hash
@@ -102,7 +109,7 @@ COMMON_TCL := flow/stages/setup.tcl $(SDC_FILES) /opt/signoff/sdc.tcl $(PLATFORM
 define run_stage
 	@mkdir -p $(dir $(2)) $(LOGS) $(REPORTS)
 	@echo "stage $(1)"
-	@$(STAGE_ENV) NUM_CORES=$(3) $(OPENROAD) -no_init -exit -threads $(3) -log $(LOGS)/$(1).log \
+	@$(STAGE_ENV) NUM_CORES=$(3) FLOW_LOG=$(LOGS)/$(1).log $(OPENROAD) -no_init -exit -threads $(3) -log $(LOGS)/$(1).log \
 		flow/stages/$(1).tcl > $(LOGS)/$(1).out 2>&1 || \
 		{ tail -20 $(LOGS)/$(1).out; echo "stage $(1) FAILED, see $(LOGS)/$(1).log"; exit 1; }
 	@grep -A4 "^stage " $(LOGS)/$(1).out || true
@@ -202,13 +209,27 @@ ci-flow: $(BUILD)/place/3_2_scan_stitch.odb
 PYTHON_EXE ?= python3
 FINAL_DB := $(BUILD)/final/6_final.odb
 FINAL_GDS := $(BUILD)/final/6_final.gds
-OWN_CHECKS := check-clock check-vt check-straps check-utilisation check-gds check-scan check-four-state
+OWN_CHECKS := check-clock check-vt check-straps check-utilisation check-gds check-lef check-scan check-four-state
 
 .PHONY: $(OWN_CHECKS) checks signoff
 check-clock: $(FINAL_DB)
 	@echo "check clock tree"
 	@$(STAGE_ENV) CHECK_DB=$(FINAL_DB) $(OPENROAD) -no_init -exit -threads $(NUM_CORES) scripts/check_clock_tree.tcl \
 		2>&1 | grep -v "^\[WARNING STA-1140\]" ; exit $${PIPESTATUS[0]}
+
+# Clock arrivals at SS, TT and FF after the tree (placement estimate), after global routing
+# (its estimate) and on the extracted final block
+.PHONY: clock-table
+clock-table: $(BUILD)/cts/4_cts.odb $(BUILD)/route/5_1_global_route.odb $(FINAL_DB)
+	@rm -f $(REPORTS)/clock_table.rpt; status=0; \
+	for step in "$(BUILD)/cts/4_cts.odb " "$(BUILD)/route/5_1_global_route.odb $(BUILD)/route/5_1_global_route_slow.spef" \
+	             "$(FINAL_DB) "; do \
+		set -- $$step; echo "== $$1" >> $(REPORTS)/clock_table.rpt; \
+		$(STAGE_ENV) CHECK_DB=$$1 CHECK_SPEF=$$2 $(OPENROAD) -no_init -exit -threads $(NUM_CORES) scripts/check_clock_tree.tcl \
+			> $(REPORTS)/clock_table.log 2>&1; \
+		if [ $$? -gt 1 ]; then tail -5 $(REPORTS)/clock_table.log; status=1; fi; \
+		grep -A4 "^clk arrivals\|^corner" $(REPORTS)/clock_table.log | grep -v "^--" >> $(REPORTS)/clock_table.rpt; \
+	done; cat $(REPORTS)/clock_table.rpt; exit $$status
 
 check-vt: $(FINAL_DB)
 	@echo "check SLVT share"
@@ -271,9 +292,79 @@ checks: $(FINAL_DB) $(FINAL_GDS)
 
 # make signoff SIGNOFF_ARGS=--record renews runs/signoff.csv
 SIGNOFF_ARGS ?=
-signoff: $(FINAL_GDS)
+signoff: $(FINAL_GDS) views
 	@status=0; signoff run signoff/txl.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; exit $$status
+
+# ------------------------------------------------------------------
+# Hand-off views
+
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := SS TT FF
+VIEW_MODES := func shift
+VIEW_LIBS := $(foreach corner,ss tt ff,$(VIEWS)/txl_$(corner).lib)
+VIEW_LAYOUT := $(VIEWS)/txl.lef $(VIEWS)/txl.v $(VIEWS)/txl_pg.v $(foreach corner,ss tt ff,$(VIEWS)/txl_$(corner).spef)
+VIEW_TIMING := $(VIEW_LIBS) $(foreach mode,$(VIEW_MODES),$(VIEWS)/txl_$(mode).sdc)
+VIEWS_ENV = PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_DB=$(FINAL_DB) VIEWS_DIR=$(VIEWS) NUM_CORES=$(NUM_CORES)
+
+# Abstract, both netlists and the extraction
+$(VIEW_LAYOUT) &: $(FINAL_DB) scripts/views_layout.tcl $(PLATFORM_DIR)/TRIMMED
+	@mkdir -p $(VIEWS) $(LOGS)
+	@echo "views layout"
+	@$(VIEWS_ENV) $(OPENROAD) -no_init -exit -threads $(NUM_CORES) -log $(LOGS)/views_layout.log \
+		scripts/views_layout.tcl > $(LOGS)/views_layout.out 2>&1 || \
+		{ tail -20 $(LOGS)/views_layout.out; echo "views layout FAILED, see $(LOGS)/views_layout.log"; exit 1; }
+	@grep "^wrote\|ohm a cut" $(LOGS)/views_layout.out
+
+# Run one timing session in the background: $(1) kind, $(2) mode, $(3) corners, $(4) log name
+views_session = $(VIEWS_ENV) VIEWS_KIND=$(1) VIEWS_MODE=$(2) VIEWS_SDC=constraints/txl_$(2).sdc VIEWS_CORNERS="$(3)" $(OPENROAD) -no_init -exit -threads $(NUM_CORES) -log $(LOGS)/$(4).log scripts/views_timing.tcl > $(LOGS)/$(4).out 2>&1 & jobs="$$jobs $(4):$$!"
+
+# Each corner's Liberty is written in a session of its own, because with several corners loaded the
+# fast model gets the slow clock-to-output. Each mode's SDC is read at all three corners, so its
+# reference register is the one nearest the mean arrival at every corner.
+$(VIEW_TIMING) &: $(VIEW_LAYOUT) scripts/views_timing.tcl $(SDC_FILES) constraints/txl_shift.sdc /opt/signoff/sdc.tcl
+	@echo "views timing"
+	@jobs=""; \
+	$(call views_session,liberty,func,SS,views_ss); \
+	$(call views_session,liberty,func,TT,views_tt); \
+	$(call views_session,liberty,func,FF,views_ff); \
+	$(foreach mode,$(VIEW_MODES),$(call views_session,sdc,$(mode),$(VIEW_CORNERS),views_$(mode));) \
+	failed=""; \
+	for job in $$jobs; do wait $${job#*:} || failed="$$failed $${job%:*}"; done; \
+	for job in $$jobs; do grep "WNS\|insertion\|^wrote" $(LOGS)/$${job%:*}.out; done; \
+	for job in $$failed; do tail -20 $(LOGS)/$$job.out; done; \
+	if [ -n "$$failed" ]; then echo "views timing FAILED:$$failed, see $(LOGS)"; exit 1; fi
+
+# The GDS is the final one
+$(VIEWS)/txl.gds: $(FINAL_GDS)
+	@mkdir -p $(VIEWS)
+	ln -sfn ../final/6_final.gds $@
+
+.PHONY: views
+views: $(VIEW_LAYOUT) $(VIEW_TIMING) $(VIEWS)/txl.gds
+	@ls -lL $^
+
+# Copy the built LEF and Liberty into views/ for a commit. Sign-off's rebuilt check holds the two equal.
+.PHONY: update-views
+update-views: $(VIEWS)/txl.lef $(VIEW_LIBS)
+	@mkdir -p views
+	cp $^ views/
+
+# Pins on their planned edges and no layer above M7 in the abstract: make check-lef CHECK_LEF=...
+CHECK_LEF ?= $(VIEWS)/txl.lef
+.PHONY: check-lef
+check-lef: $(CHECK_LEF)
+	@echo "check LEF pins and layers"
+	@$(PYTHON) scripts/check_lef_pins.py $(CHECK_LEF)
+
+.PHONY: test-lef-check
+test-lef-check:
+	$(PYTHON) -m pytest -v tests/test_lef_pins.py
+
+# The trimming script on the installed kit and on broken copies of it
+.PHONY: test-trim-stack
+test-trim-stack:
+	$(PYTHON) -m pytest -v tests/test_trim_stack.py
 
 # ------------------------------------------------------------------
 # Cleaning
@@ -287,11 +378,11 @@ clean-flow:
 
 SIGNOFF_CONFIG := signoff/txl.toml
 
-# The project's test command: lock, design, bench and mutants in signoff, and the model's tests
+# The project's test command: lock, design, bench, mutants and coverage in signoff, and the model's tests
 .PHONY: test
 test:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
-	$(PYTHON) -m pytest -v tests/test_model.py
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
+	$(PYTHON) -m pytest -v tests/test_model.py tests/test_lef_pins.py tests/test_trim_stack.py
 
 .PHONY: bench
 bench:
@@ -315,6 +406,18 @@ picture:
 	@mkdir -p $(dir $(PICTURE_PNG)) $(BUILD)/picture
 	$(OPENROAD) -no_init -exit -python scripts/layout_boxes.py $(PICTURE_ODB) $(BUILD)/picture/boxes.json
 	$${PYTHON_EXE:-/opt/eda/bin/python3} scripts/layout_picture.py $(BUILD)/picture/boxes.json $(PICTURE_PNG)
+
+# Static IR estimate of a database: make estimate-ir IR_DATABASE=... IR_OUT=...
+IR_DATABASE ?= $(BUILD)/cts/4_cts.odb
+IR_OUT ?= $(BUILD)/ir
+.PHONY: estimate-ir
+estimate-ir: $(PLATFORM_DIR)/TRIMMED
+	@mkdir -p $(IR_OUT)
+	@set -o pipefail; status=0; for net in VDD VSS; do \
+		PLATFORM_DIR=$(PLATFORM_DIR) IR_DATABASE=$(IR_DATABASE) IR_OUT=$(IR_OUT) IR_NET=$$net \
+		$(OPENROAD) -no_init -exit -threads $(NUM_CORES) scripts/estimate_ir.tcl 2>&1 \
+		| tee $(IR_OUT)/$$net.log | grep -E "^(reading|solving|macros|activity|estimate_ir|Error|\[ERROR)" || status=1; \
+	done; exit $$status
 
 # Feed points for signoff/txl.toml, printed from the power grid
 .PHONY: power-sources

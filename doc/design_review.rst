@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed from the requirements and the plan alone, by working concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. Rows R1 to R10 come from the first review of the plan, rows S1 to S5 from a second one, and rows D1 to D4 from reviewing the specification while it was written. The state of each test is in the verification plan (TXL verification) and in ``signoff/pending``.
+The plan was reviewed from the requirements and the plan alone, by working concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. Rows R1 to R10 come from the first review of the plan, rows S1 to S5 from a second one, and rows D1 to D4 from reviewing the specification while it was written. Rows A1 to A5 come from the review of the plan's revision at RTL freeze, and row W1 from a scan of workload seeds after freeze. The state of each test is in the verification plan (TXL verification) and in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -107,3 +107,33 @@ The plan was reviewed from the requirements and the plan alone, by working concr
      - moderate
      - The flag is computed from the ack input register directly (TXL microarchitecture, Sequence numbers).
      - bench ``workload`` with acks at 250 cycles
+   * - A1
+     - A clock gate as the only leaf driver of a wide group: ICGx8DC reaches 55 ps of slew at TT at about 62 fF, and the 192-flop payload group has 94 fF of clock pins, over the gate's 92 fF limit.
+     - serious
+     - Every branch below a tap has two stages, a gate or a buffer and then leaf buffers of at most 16 registers. Gates are cloned per region and sized by their leaf count.
+     - tree stage and ``make clock-table`` (latest, skew, clock-pin slew at SS, TT and FF); signoff ``clocks``
+   * - A2
+     - The trial grid and the array-mapped netlist were routed together only once, so a loss of setup could not be laid on either.
+     - serious
+     - The grid is chosen by its IR estimate and its cost to routing, with global-route setup no worse than run K's, and the two are judged apart if the baseline loses setup.
+     - ``make estimate-ir``; global route of runs Q0 (array mapping and grid with sparse SRAM M5) and Q1 (dense SRAM M5); signoff ``ir``
+   * - A3
+     - A 508-row core drops the write-back pair from 90.72 to 88.56 um and takes 45 M4 and 56 M2 tracks from the staging band.
+     - serious
+     - A core of 510 rows with a north margin of 1.62 um keeps the pair at 90.72 um.
+     - ``make check-floorplan`` (exact die, core and macro origins); ``make report-cut``
+   * - A4
+     - Clock budgets judged in an estimate with 7.3 ps of scatter per register sit within one deviation of signoff's 47 ps port-register bar.
+     - moderate
+     - Design budgets of 30 ps for port registers and 55 ps of skew in the global-route estimate, confirmed on the extracted block.
+     - ``make clock-table`` after global routing and on the extracted block; signoff ``clocks``
+   * - A5
+     - A double-width trunk rule is the kind of clock rule that stopped incremental routing in run K (GRT-0183).
+     - moderate
+     - The trunk and the whole tree route at default width. The global-route stage takes any non-default rule off the clock nets before it routes.
+     - every routed run since run K routes with incremental repair and no rule
+   * - W1
+     - The header queue sized its refill from the window count of the previous cycle, so after a pop the window showed one header fewer for a cycle, and a placeable header waited while no flit left (workload seeds 61 and 216).
+     - moderate
+     - The refill adds back the registered pops, and each window holds ``LOOKAHEAD`` + 1 headers, of which format selection reads the first ``LOOKAHEAD``.
+     - bench ``workload`` seeds 61 and 216 with the lost-cycle check; scan of seeds 1 to 300 (TXL verification)

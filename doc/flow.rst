@@ -30,6 +30,8 @@ Run every command from the repository root. Each tool run uses ``NUM_CORES`` thr
      - Global routing, its congestion and cut reports, and detailed routing
    * - ``make report-cut``
      - Wires and free tracks across the line-macro cut after global routing
+   * - ``make eco``
+     - Extraction of the routed block and two rounds of timing repair on it
    * - ``make final``
      - Fill, ``build/txl/final/6_final.odb`` and timing with extracted parasitics
    * - ``make gds``
@@ -39,9 +41,15 @@ Run every command from the repository root. Each tool run uses ``NUM_CORES`` thr
    * - ``make checks``
      - The own checks of the final layout (see Checks)
    * - ``make signoff``
-     - Everything to the GDS, then ``signoff run signoff/txl.toml`` and the own checks
+     - Everything to the GDS and the views, then ``signoff run signoff/txl.toml`` and the own checks
    * - ``make check-floorplan``
      - The placed design held to the floorplan and scan targets
+   * - ``make estimate-ir``
+     - Static IR drop of both rails on a database after the tree (see Static IR estimate)
+   * - ``make power-sources``
+     - The feed points of both rails for ``signoff/txl.toml``, from the grid database
+   * - ``make clock-table``
+     - Clock arrivals at SS, TT and FF after the tree, after global routing and on the final block
    * - ``make ci-flow``
      - The flow through scan stitching and its checks, as CI runs it
    * - ``make clean-flow``
@@ -87,10 +95,19 @@ Each stage writes ``build/txl/logs/STAGE.log`` and a one-line summary of cells, 
      - ``cts/4_2_cts_repair.odb``
    * - Global routing
      - ``flow/stages/global_route.tcl``
-     - ``route/5_1_global_route.odb``
+     - ``route/5_1_global_route.odb``, ``route/5_1_global_route_slow.spef``, ``_fast.spef``
    * - Detailed routing
      - ``flow/stages/detail_route.tcl``
      - ``route/5_2_route.odb``
+   * - Extraction of the routed block
+     - ``flow/stages/route_extract.tcl``
+     - ``route/5_2_route.spef``
+   * - Repair on the routed block, first round
+     - ``flow/stages/eco.tcl``
+     - ``route/5_3_eco.odb``, ``.spef``
+   * - Repair on the routed block, second round
+     - ``flow/stages/eco2.tcl``
+     - ``route/5_4_eco.odb``, ``.spef``
    * - Fill and final database
      - ``flow/stages/final.tcl``
      - ``final/6_final.odb``, ``.def``, ``.v``, ``.spef``
@@ -98,7 +115,7 @@ Each stage writes ``build/txl/logs/STAGE.log`` and a one-line summary of cells, 
      - ``Makefile`` (KLayout)
      - ``final/6_final.gds``
 
-Every own stage sources ``flow/stages/setup.tcl``, which loads the slow (SS) and fast (FF) Liberty of the LVT and SLVT cells and of both SRAM macros, reads the functional SDC, the platform's layer RC values and the M5 value for clock wires, and sets the cells that the resizer must not use.
+Every own stage sources ``flow/stages/setup.tcl``, which loads the slow (SS) and fast (FF) Liberty of the LVT and SLVT cells and of both SRAM macros, reads the functional SDC, the platform's layer RC values and the M5 value for clock wires, and sets the cells that the resizer must not use. A report can add the typical corner (TT) through ``FLOW_CORNERS``, as the clock check does. Each stage gets the path of its own log in ``FLOW_LOG``.
 
 Trimmed technology
 ------------------
@@ -148,26 +165,47 @@ Synthesis
 
 Synthesis uses the slow corner (``CORNER = WC``) with LVT first and SLVT allowed (``ASAP7_USE_VT = LVT SLVT``), so flops, ties and clock buffers are LVT. The stock full-adder map is left out (``ADDER_MAP_FILE`` empty, ``SYNTH_ARGS = -noabc``) so that ABC maps adders for delay at the 943 ps clock. ``DONT_USE_CELLS`` is given on make's command line, because the platform overwrites it, and adds ``DFFHQx4`` to the platform's list, so every flop is a ``DFFHQN`` that has an ``SDFH`` twin. ORFS names each flop after its register (for example ``u_core_reset_sync.stage1$_DFF_P_``), and the SDC relies on those names.
 
+Small arrays
+~~~~~~~~~~~~
+
+``flow/synth_arrays.tcl`` runs at ORFS's ``SYNTH_CANONICALIZE_TCL`` hook, right after the RTL is read. It collects every array (``memory_collect``), prints its size in bits, and maps the arrays to flops (``memory_map``). Synthesis stops on an array above 256 bits, because an array that large belongs in an SRAM macro.
+
+The arrays must be mapped this early. Left as memories, the small arrays of the packer (``credit``, ``credit_ge``, ``owed_select``, ``credit_return``, ``starve_count`` and ``limit``), of the windows (``entry_slot``) and of the counter block (``counter``) were folded into wide words by ``memory_share`` and ``opt_mem_widen``. Their flops lost their RTL names, so the RTL comparison could not pair them. Synthesis runs again when the script changes.
+
 Floorplan
 ---------
 
-Core size
-~~~~~~~~~
+Outline
+~~~~~~~
 
-The scan swap replaces each ``DFFHQNx1..3`` with the ``SDFHx1..3`` of the same Vt before the floorplan, so the core is sized from the cells that are actually placed. The core area is the cell area plus the macro area over the starting utilization of 52%. The height is that area over the aspect ratio of 1.6, rounded up to whole rows of 0.27 um, and the width is 1.6 times the height, rounded up to whole sites of 0.054 um, so the utilization does not exceed 52%. The die adds 2.16 um (eight rows) on each side for pin escapes.
+The outline is fixed and does not follow the netlist. ``floorplan.tcl`` sets it as the table shows, and TXL specification, section Outline, derives it.
 
-For the RTL of the latest run (see Results):
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 40
 
-- cells 6,758.5 um2 after the scan swap, macros 9,033.4 um2,
-- core area (6,758.5 + 9,033.4) / 0.52 = 30,369 um2,
-- height sqrt(30,369 / 1.6) = 137.77 um, rounded up to 511 rows, 137.97 um,
-- width 1.6 x 137.97 = 220.752 um, 4,088 sites,
-- utilization 51.8%.
+   * - Item
+     - Size (um)
+     - Grid
+   * - Die
+     - 226.368 x 141.48
+     - 1.6:1
+   * - Core
+     - 222.048 x 137.7
+     - 510 rows of 4,112 sites
+   * - Margin, west, south and east
+     - 2.16
+     - Eight rows
+   * - Margin, north
+     - 1.62
+     - Six rows
+
+The stage prints the cell and macro area of the netlist after the scan swap and the utilization that results. The floorplan check holds it near the planned figure (see Checks).
 
 Macros
 ~~~~~~
 
-``floorplan.tcl`` finds each macro by its master and the instance path of its wrapper (``u_wb_beat0/u_macro`` and so on, with whichever separator the netlist uses) and places it as the specification's floorplan shows. The x positions keep the plan's proportions (the line pairs start at 62/225 of the core width and the retry pair at 172/225), and every origin is snapped to the site grid in x and to a 2.16 um grid in y. The y grid is whole rows and whole M4 tracks, so the macros' M4 pins lie on routing tracks. On the first routed run the write-back pair sat on a row but between M4 tracks, and the router found no path to five pins of ``u_wb_beat1`` (DRT-0255).
+``floorplan.tcl`` finds each macro by its master and the instance path of its wrapper (``u_wb_beat0/u_macro`` and so on, with whichever separator the netlist uses) and places it as the specification's floorplan shows. The x positions keep the plan's proportions (the line pairs start at 62/225 of the core width and the retry pair at 172/225), and every origin is snapped to the site grid in x and to a 2.16 um grid in y. TXL specification, section Macro placement, lists the resulting coordinates. The y grid is whole rows and whole M4 tracks, so the macros' M4 pins lie on routing tracks. In run J, the first routed run, the write-back pair sat on a row but between M4 tracks, and the router found no path to five pins of ``u_wb_beat1`` (DRT-0255).
 
 .. list-table::
    :header-rows: 1
@@ -178,7 +216,7 @@ Macros
      - Position
    * - ``u_wb_beat0``
      - R0
-     - West macro of the pair at the north edge (origin on the highest point of the y grid that fits)
+     - West macro of the pair at the north edge, at core y 90.72 um, the highest point of the y grid that fits
    * - ``u_wb_beat1``
      - MY
      - Back to back with beat 0, origin rounded up to the next site
@@ -233,9 +271,11 @@ Pins
 Power grid
 ~~~~~~~~~~
 
+``pdn.tcl`` builds a standard-cell grid over the core and an SRAM grid over each macro.
+
 .. list-table::
    :header-rows: 1
-   :widths: 12 14 14 16 44
+   :widths: 16 14 14 16 40
 
    * - Layer
      - Width (um)
@@ -251,21 +291,50 @@ Power grid
      - 0.120
      - 0.072
      - 5.400
-     - Straps, also over each SRAM to reach its M4 supply bars
+     - Straps over the core
+   * - M5 over the SRAMs
+     - 0.216
+     - 0.072
+     - 1.350
+     - SRAM grid, which ties each macro's M4 supply bars to the M6 straps
    * - M6
      - 0.288
      - 0.096
      - 3.456
      - Straps
    * - M7
-     - 0.288
+     - 0.544
      - 0.096
-     - 3.456
+     - 4.800
      - Straps and the block's supply pins
 
-The pair pitch of 3.456 um on M6 and M7 is the plan's, which counts six blocked tracks for each strap. The floorplan check counts every track whose wire would come within the wide-metal spacing of a strap, which is seven or eight tracks for each strap, and measures 24.0% on both layers, under the limit of 30%.
+The SRAM grid covers each macro and a halo of 2.16 um to the west and east and 2.025 um to the south and north. Above and below the macro the halo therefore ends half a row short of the 2.16 um placement halo. With 2.16 um there, the grid ended on a VSS rail under each macro pair, where pdngen leaves out the via, and that rail was fed only from its ends. This caused the 5.50% VSS drop of run K. The dense M5 straps over the macros lower the drop at the middle of each SRAM and leave the M5 between the macros as it was.
 
-The M6 to M7 vias are placed at a cut pitch of 78 nm, because pdngen's default array places them 34 nm apart, which breaks the V6 spacing rule. The stage checks both nets with ``check_power_grid`` and stops on any unconnected supply pin.
+The M6 to M7 vias are placed at a cut pitch of 78 nm, because pdngen's default array places them 34 nm apart, which breaks the V6 spacing rule. The stage checks both nets with ``check_power_grid`` and stops on any unconnected supply pin. The floorplan check and ``make check-straps`` count every track whose wire would come within the wide-metal spacing of a strap, and hold M6 and M7 to at most 30% each. TXL specification, section Power grid, gives the shares and the IR figures of this grid.
+
+Feed points
+~~~~~~~~~~~
+
+Sign-off feeds each rail at points on its M7 straps, not along whole straps. ``make power-sources`` runs ``scripts/power_sources.py`` on the grid database (``floorplan/2_3_pdn.odb``). It takes the nodes of a 50 um grid over the die, moves each onto the nearest M7 strap of the rail, and prints the ``sources`` lines of the ``[power]`` table in ``signoff/txl.toml``. Paste them there whenever the M7 straps move.
+
+Static IR estimate
+~~~~~~~~~~~~~~~~~~
+
+``make estimate-ir`` estimates the static drop of both rails before routing, so you can judge a grid without a routed block. It reads ``IR_DATABASE`` (by default ``cts/4_cts.odb``) and writes a log and the pin voltages of each rail to ``IR_OUT`` (by default ``build/txl/ir``)::
+
+    make estimate-ir IR_DATABASE=build/txl/cts/4_cts.odb IR_OUT=build/txl/ir
+
+For each rail, ``scripts/estimate_ir.tcl`` takes these steps in an OpenROAD session of its own:
+
+- reads the TT Liberty, the database and the functional SDC, estimates placement parasitics, and connects the supplies of the cells added after the grid,
+- sets each layer's resistance from ``setRC.tcl``, because the technology LEF gives none,
+- stops on a database without a clock tree, because before the tree each clock gate carries the switching power of its whole branch,
+- propagates an activity of 0.3 from the inputs, so that each gated clock gets the rate of its enable, and then sets 0.07 on every data pin (``IR_ACTIVITY``) and none on the scan path,
+- counts each SRAM at its Liberty power plus 3 mW,
+- feeds the rail at the same 50 um grid of points, each moved further along its M7 strap to the nearest M6 strap of the rail,
+- runs ``analyze_power_grid`` and reports the worst pin.
+
+The activities are fixed, not taken from a simulation. Inputs at 0.3 and data pins at 0.07 gave run K the total power of its sign-off workload, 53.5 mW with the SRAMs. The estimate fails when either rail is over the budget of TXL specification, section Power grid, and ``IR_BUDGET_PCT`` sets another budget.
 
 Scan
 ----
@@ -294,66 +363,56 @@ Constraints
 
 The SDC is in ps and fF. Port delays count from the mean clock arrival at the registers (``at_mean_arrival`` from ``/opt/signoff/sdc.tcl``). Every exception has its reason in a comment above it. The flow reads ``txl_func.sdc``, so shift paths get hold repair only through the ``SI`` arcs that OpenSTA also times in ``func``. After the tree is built, the flow sets ``::clock_tree_built`` to 1 and reads the SDC again, so port delays then refer to the mean arrival of the real tree.
 
+Repair at placement
+-------------------
+
+``resize.tcl`` buffers the ports, repairs slew, capacitance and fanout, and then repairs setup at SS, legalizing after each repair. Before the repair it puts each payload register of the packer (``u_packer.payload``) on the spot of the slot-mux gate that drives it and legalizes. The placer had set the payload registers among the CRC trees that they feed, 36 um east of their mux gates on average and 58 um at most, and the slot-mux paths into them are the slowest of the block. Paths out of the payload registers had 344 ps of slack at placement, so the wire moves to that side.
+
 Clock tree
 ----------
 
-``cts.tcl`` builds the tool's own tree from the clock pin with SLVT ``BUFx12f`` and ``BUFx12`` buffers and clock wires estimated on M5. Before the tree it takes the six SRAM clock pins off the clock net and moves each clock gate to the middle of the registers it clocks. After the tree it trims the tree builder's latency padding, lifts the latest clock gates, joins each SRAM clock pin to the nearest leaf net of an ungated branch, and legalizes the new buffers. It reports the mean, earliest and latest register arrival and the spread of the port registers around the mean, at both corners, in ``reports/4_cts_clock.rpt``.
+``cts.tcl`` builds the ``clk`` tree itself, from the sinks up, and leaves only the small ``pclk`` tree to the tree builder. TXL specification, section Clock tree, gives the design and its budgets. The stage takes these steps:
 
-The tree builder treats every clock gate as a macro sink. It builds one tree to the gates' ``CLK`` pins and another to the ungated registers, and pads both with delay buffers (``delaybuf_*``) until the gates' ``CLK`` pins and the ungated registers arrive together. The gate and the gated branch below it are not counted, so every gated group lands one gate and one branch later than planned, and the ungated registers are padded by up to 140 ps to match. The trimming pass removes a padding buffer when every register behind it stays at or above the earliest register of the tree. It repeats until no buffer qualifies, and takes at most one buffer on any path in each pass, because removing a buffer loads the net above it. A clock gate whose registers are more than 25 ps later than the mean is then moved up one level, to the input net of the buffer that drove it.
+#. It collects the sinks on the port net of ``clk``: the ungated registers, about 80 clock gates and the six SRAM clock pins.
+#. It finds the port registers, which end a path from an input or start a path to an output. They get leaves of their own, so that their arrival can be set apart from the rest.
+#. It divides the core into 4 x 4 regions and clones each clock gate once for every region that holds its registers. A group of fewer than 24 registers joins the gate's nearest larger group, because a clone with one small leaf arrives well before the loaded ones, even as the smallest cell. Each clone is placed at the centre of its registers.
+#. It splits the registers of each branch into clusters of at most 16, cutting at the median along the longer side of each cluster until every cluster is small enough. Port registers are clustered apart from the others. A leaf buffer (``BUFx4f`` to start) is placed at the centre of each cluster, and each SRAM clock pin gets a leaf buffer of its own beside the pin.
+#. The leaves of the ungated registers and the SRAM leaves of each region hang on a branch buffer. Each gate clone and each branch buffer is sized by the number of leaves that it drives, from the ICG and BUF tables in the script.
+#. A tap buffer (``BUFx12f``) drives at most 10 branch drivers and is placed at the centre of its group. A region with more branch drivers gets several taps, so every branch keeps the same number of stages.
+#. Quadrant buffers (``BUFx16f``) are placed at the centres of the four quadrants, half buffers (``BUFx24``) at the centres of the west and east halves, and the root (``BUFx24``) at the centre of the core.
+#. The trunk runs from the pin south through the west band and then east to the root, with a ``BUFx24`` beside the pin and further ones at equal steps of at most 90 um.
+#. ``clock_tree_synthesis -clk_nets`` builds the ``pclk`` tree on the port net of ``pclk`` and the output nets of its clock gates.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 34 22 22 22
+A buffer whose point falls on a macro or within 3 um of it is moved to the nearest free point, and the stage then legalizes the tree. All ``clk`` tree cells are SLVT, apart from the smallest steps of the tuning. Next the stage sets ``::clock_tree_built`` to 1, reads the SDC again, and tunes the tree with the placement estimate.
 
-   * - Figure at SS
-     - Trial tree
-     - Trimmed tree
-     - Limit
-   * - Insertion, mean
-     - 374.6 ps
-     - 361.4 ps
-     - 320 ps planned
-   * - Insertion, latest
-     - 413.8 ps
-     - 391.6 ps
-     - 350 ps
-   * - Skew
-     - 96.6 ps
-     - 74.4 ps
-     - 80 ps (60 planned)
-   * - Port registers from the mean
-     - 57.4 ps
-     - 44.2 ps
-     - 47 ps
+Tuning
+~~~~~~
 
-Both columns are from the same placed database, built from the RTL as of 19:30 before the gate enables were registered. The latest registers are the egress and retry read registers, whose gated branches are the deepest, and the first 110 ps of every path are the two buffers and the root between the northwest pin and the middle of the core. Larger trunk buffers (``BUFx24``) made every register 11 ps later, because their input load slows the long trunk wires.
+``clock_tune.tcl`` tunes the taps first, then the branch drivers, then the leaves. For each driver it takes the mean SS arrival of the registers behind it. When that mean is more than 5 ps later than the mean of the whole domain, the driver gets the next larger cell of its ladder, and when it is more than 5 ps earlier, the next smaller one. The ladders are in the script. Their smallest steps are LVT, for small groups that arrive early even on the smallest SLVT cell. A cell moves at most three times, so the passes settle. Parasitics are estimated again before every pass, because ``replace_cell`` drops the parasitics of the nets that it touches. Last, any driver with more than 55 ps of slew at one of its loads at SS (about 44 ps at TT) is sized up one step, in up to three passes. The tuning adds and removes no buffer.
 
-The trimmed tree with LVT buffers still missed the 350 ps limit, so the buffers are SLVT. On the placed database of the freeze candidate (commit ``c9d90a1``), the same stage gave these figures at SS. Swapping the clock gates to SLVT as well gained nothing (339.9 ps latest, 72.2 ps skew), so the gates stay LVT.
+The tree stage tunes with the placement estimate. The global-route stage tunes again with the global-route estimate before its timing repair (see Routing).
+
+Reports
+~~~~~~~
+
+The tree stage writes the mean, earliest and latest register arrival, the skew and the spread of the port registers around the mean, at SS and FF, to ``reports/4_cts_clock.rpt``.
+
+``make clock-table`` runs the clock check (see Checks) on three databases and prints the arrivals at SS, TT and FF of each:
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 36 64
 
-   * - Figure at SS
-     - LVT buffers
-     - SLVT buffers
-     - Limit
-   * - Insertion, mean
-     - 342.4 ps
-     - 299.3 ps
-     - 320 ps planned
-   * - Insertion, latest
-     - 382.3 ps
-     - 339.3 ps
-     - 350 ps
-   * - Skew
-     - 78.7 ps
-     - 66.1 ps
-     - 80 ps (60 planned)
-   * - Port registers from the mean
-     - 33.9 ps
-     - 28.1 ps
-     - 47 ps
+   * - Database
+     - Parasitics
+   * - ``cts/4_cts.odb``
+     - Placement estimate
+   * - ``route/5_1_global_route.odb``
+     - The global-route stage's estimate, ``route/5_1_global_route_slow.spef``
+   * - ``final/6_final.odb``
+     - Extraction of the final stage
+
+It writes the table to ``reports/clock_table.rpt`` as well. It only prints the figures and does not fail on a miss. ``make check-clock`` holds the final block to the limits.
 
 Timing repair after the tree
 ----------------------------
@@ -365,7 +424,9 @@ Routing
 
 ``global_route.tcl`` first takes the tree builder's non-default rules off the clock nets. With them, incremental routing during the repair stopped on a gated clock root (GRT-0183, heap underflow during 3D maze routing). It then routes signals on M2 to M7 and clocks on M4 to M7, with every layer's capacity derated by 0.25 and 2 um of extra keep-out around the macros. The router runs at most 30 congestion iterations and keeps whatever overflow they leave, and it writes the congested gcells to ``reports/5_1_congestion.rpt``. Check the overflow in the stage log before you accept a routed database.
 
-Routed wires are slower than the placement estimate, so the stage repairs setup and then hold again with global-route parasitics, legalizes, and routes the changed nets again incrementally. If the legalizer finds no site for a cell within its default reach, it is run again with twice the reach. Slew and capacitance are not repaired at this stage. ``repair_design`` added 110 buffers on 80 nets, and after legalization and incremental routing the setup WNS fell from -71.1 to -108.5 ps, against -29.0 ps without it.
+Routed wires are slower than the placement estimate, so the stage first tunes the clock tree again with the global-route estimate (see Clock tree). It then repairs setup and then hold with global-route parasitics, legalizes, and routes the changed nets again incrementally. The clock cells are held in place (``FIRM``) while the legalizer runs, so the tuned tree keeps its wires. If the legalizer finds no site for a cell within its default reach, it is run again with twice the reach and the clock cells free. Slew and capacitance are not repaired at this stage. In run K ``repair_design`` added 110 buffers on 80 nets here, and after legalization and incremental routing the setup WNS fell from -71.1 to -108.5 ps, against -29.0 ps without it.
+
+The stage writes its final global-route estimate to ``route/5_1_global_route_slow.spef`` and ``_fast.spef`` for the clock table.
 
 ASAP7 has no antenna rules and no diode cell, so only ``check_antennas`` runs, and it must find nothing. ``repair_antennas`` is left out because it dropped the global routes, after which the parasitic estimate failed (EST-0005).
 
@@ -376,9 +437,13 @@ ASAP7 has no antenna rules and no diode cell, so only ``check_antennas`` runs, a
 Timing repair on the routed block
 ---------------------------------
 
-``route_extract.tcl`` extracts the routed database with the platform's OpenRCX rules into ``route/5_2_route.spef``. Extraction drops the router's patches from the block, so that stage saves no database. ``eco.tcl`` reads the routed database with that SPEF at both corners and repairs slew and capacitance with 30% margins, setup with a margin of 15 ps, and hold with a margin of 5 ps. The margins cover the gap between the estimate that a changed net gets and its routed wire. The ``HB`` delay cells are freed only for the hold repair. Freed earlier, they were taken as wire buffers (an ``HB1xp67`` on a 31 fF net gave 606 ps of slew), and the repaired block read -169.2 ps of setup at SS and 525 slew misses once it was extracted. Nets that the repair changes get estimated parasitics, and every other net keeps its extracted ones. The stage then locks every unchanged cell, legalizes the new and changed cells, destroys the wires of every net that touches them, routes those nets again incrementally, and runs the detailed router, whose markers go to ``reports/5_3_eco_drc.rpt``. It saves ``route/5_3_eco.odb`` and then extracts it into ``route/5_3_eco.spef``.
+``route_extract.tcl`` extracts the routed database with the platform's OpenRCX rules into ``route/5_2_route.spef``. Extraction drops the router's patches from the block, so that stage saves no database. ``eco.tcl`` opens the routed database, starts incremental global routing and estimates parasitics from the global routes. It then reads the extraction at both corners over that estimate. Every net keeps its extracted parasitics until the repair changes it, and a changed net is then estimated from its global route. With only the SPEF read, a changed net had no parasitics at all, and each round reported 30 to 40 ps better than its own extraction (+16 ps reported against -20 ps extracted in run K).
 
-The first round judges the nets that it changes by estimate, and extracted it still missed setup by 22.7 ps at SS and hold by 16.2 ps at FF, with 20 slew misses. ``eco2.tcl`` runs the same repair a second time from that extraction and writes ``route/5_4_eco.odb``. ``make eco`` runs the extraction and both rounds.
+The stage repairs slew and capacitance with 30% margins, setup with a margin of 15 ps, and hold with a margin of 5 ps. The margins cover the gap between the estimate that a changed net gets and its routed wire. The ``HB`` delay cells are freed only for the hold repair. Freed earlier in run K, they were taken as wire buffers (an ``HB1xp67`` on a 31 fF net gave 606 ps of slew), and the repaired block read -169.2 ps of setup at SS and 525 slew misses once it was extracted. The stage then locks every unchanged cell, legalizes the new and changed cells, destroys the wires of every net that touches them, routes those nets again incrementally, and runs the detailed router, whose markers go to ``reports/5_3_eco_drc.rpt``.
+
+A new or moved cell can take the only access point of a pin on a net that the round did not touch, and the detailed router then stops with DRT-1231. The stage reads those pins from its own log (``FLOW_LOG``), destroys the wires of every net of their cells, and routes again, in at most three attempts. It saves ``route/5_3_eco.odb`` and then extracts it into ``route/5_3_eco.spef``.
+
+``eco2.tcl`` runs the same repair a second time from that extraction and writes ``route/5_4_eco.odb``. ``make eco`` runs the extraction and both rounds.
 
 Final database and GDS
 ----------------------
@@ -420,7 +485,7 @@ The LEF and the three Liberty files are committed in ``views/``, each with a fir
 Checks
 ------
 
-``scripts/check_floorplan.py`` runs under ``openroad -python`` and holds the floorplan database, the placed database and the flow's own settings to the floorplan and scan targets: utilization and aspect at the floorplan, macro masters, orientations and positions, macro signal pins on M4 tracks, halos and soft blockages, pin edges, routing layers up to M7, the strap track share of M6 and M7 (at most 30%), and the eight chains traced through the netlist from ``scan_in`` to ``scan_out``, balanced within 10%. It prints each check and ends with a count of passed and failed checks. It fails on any failed check, and also when it cannot read a database or a setting.
+``scripts/check_floorplan.py`` runs under ``openroad -python`` and holds the floorplan database, the placed database and the flow's own settings to the floorplan and scan targets: the exact die, core and core origin of the fixed outline, the utilization at the floorplan within 1 point of 51.8%, macro masters, orientations and positions, macro signal pins on M4 tracks, halos and soft blockages, pin edges, routing layers up to M7, the strap track share of M6 and M7 (at most 30%), and the eight chains traced through the netlist from ``scan_in`` to ``scan_out``, balanced within 10%. It prints each check and ends with a count of passed and failed checks. It fails on any failed check, and also when it cannot read a database or a setting. It reads the databases in a child process, as the layout checks below do.
 
 ``make ci-flow`` runs the flow through scan stitching and then ``flow/stages/ci_checks.tcl`` (``check_setup`` clean, macros fixed, inside the core, on the manufacturing grid, apart and clear of rows, every supply pin on its net, both grids whole), ``flow/check_logs.py`` (no constraint that names or applies to nothing, no tool error) and the floorplan check. From synthesis it takes about 9 minutes with 4 threads.
 
@@ -435,7 +500,7 @@ The final layout and netlist have checks of their own. Each prints its progress,
      - Holds
    * - ``make check-clock``
      - ``scripts/check_clock_tree.tcl``
-     - Latest insertion at most 350 ps, skew at most 80 ps and port registers within 47 ps of the mean, at SS and FF, with the extracted parasitics of the final stage (the placement estimate for an earlier database)
+     - Latest insertion at most 350 ps, skew at most 80 ps and port registers within 47 ps of the mean, at SS, TT and FF, with the extraction beside the database, the file in ``CHECK_SPEF``, or else the placement estimate. It also prints the worst clock-pin slew at each corner.
    * - ``make check-vt``
      - ``scripts/check_vt_share.py``
      - SLVT at most 25% of the standard cells (taps and fill left out)
@@ -458,7 +523,7 @@ The final layout and netlist have checks of their own. Each prints its progress,
      - ``scripts/four_state_sim.py``
      - No X or Z on a control output of ``NETLIST`` in the 600 ``clk`` cycles after both resets, and ``ID`` read back, in a four-state Icarus run
 
-``make checks`` runs all eight and fails if any fails. ``make check-lef`` reads only the abstract, which it builds first if needed, and ``make check-lef CHECK_LEF=...`` checks another file. ``make signoff`` builds everything to the GDS, then runs ``signoff run signoff/txl.toml`` and the own checks, and fails if either fails. ``make signoff SIGNOFF_ARGS=--record`` also renews ``runs/signoff.csv``. TXL is one flat level with no hardened partition, so its flat timing is the timing that ``signoff`` reports, and no own script for flat timing across a hierarchy is needed. The two simulations are described in the TXL verification, section Gate-level simulations.
+``make checks`` runs all eight and fails if any fails. ``make check-lef`` reads only the abstract, which it builds first if needed, and ``make check-lef CHECK_LEF=...`` checks another file. ``make signoff`` builds everything to the GDS and then the views (``make views``), because sign-off's ``rebuilt`` entries compare the built views with the committed LEF and Liberty. It then runs ``signoff run signoff/txl.toml`` and the own checks, and fails if either fails. ``make signoff SIGNOFF_ARGS=--record`` also renews ``runs/signoff.csv``. TXL is one flat level with no hardened partition, so its flat timing is the timing that ``signoff`` reports, and no own script for flat timing across a hierarchy is needed. The two simulations are described in the TXL verification, section Gate-level simulations.
 
 ``make test-lef-check`` runs the LEF check on a good abstract that the test writes itself and on the built one if it exists, on broken copies (a pin on the wrong edge or layer, ``clk`` away from the corner, an APB pin among the scan pins, an unplanned pin, supplies off M7, a shape on M8 or V7) and on a missing, truncated or unparsable file. It needs no build and takes about a second. ``make test-sim-checks`` and ``make test-layout-checks`` run the checks on a good input, on broken copies and on missing inputs, and pass only when every broken copy fails and every missing input stops the check. The broken layout copies are written under ``LAYOUT_TEST_DIR`` from ``LAYOUT_DB`` and ``LAYOUT_GDS`` (the final database and GDS unless you give others). They hold SLVT cells over 25%, extra M6 and M7 straps, a shrunk core, a buffer chain at the clock root, a shape on M8, and no shape on M1 to M7. On the final database of run K the layout test passes 9 of its 10 cases. The clock check's good case fails, because the final database itself misses the insertion and skew limits (365.4 ps and 83.4 ps at SS), and it stays a listed miss until the tree meets them.
 
@@ -467,62 +532,79 @@ OpenROAD's reader aborts the process (signal 6) on a truncated or unreadable dat
 Results
 -------
 
-The figures below come from the latest run on the RTL as of this writing (``make gds NUM_CORES=8 ROUTE_CORES=8``). Slack is at SS for setup and at FF for hold, with estimated parasitics up to the repair after the tree and with global-route parasitics after global routing.
+Run K is the last complete run, on the flow of commit ``12db503`` and the RTL of commit ``c9d90a1``, before the fixed outline, the new grid and the new tree. Run Q is the first run of the flow as this document describes it. Slack is at SS for setup and at FF for hold. Clock figures are at SS on the extracted final block.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - Figure
-     - Measured
      - Target
+     - Run K
+     - Run Q
    * - Cells after synthesis
-     - 48,983
      - about 50,000
-   * - Cells and cell area after placement
-     - 48,306 and 6,767.9 um2
-     -
-   * - Setup WNS at SS after placement
-     - +3.4 ps
-     - no worse than -47 ps
-   * - Clock insertion at SS, mean and latest
-     - 333.4 ps and 371.8 ps
-     - 320 ps planned, 350 ps limit
-   * - Clock insertion at FF, mean and latest
-     - 210.3 ps and 243.0 ps
+     - 48,977
+     - (run Q)
+   * - Die
+     - at most 32,100 um2
+     - 225.072 x 142.29 um
+     - 226.368 x 141.48 um
+   * - Utilization at the floorplan
+     - within 1 point of 51.8%
+     - 51.8%
+     - (run Q)
+   * - Clock insertion, latest and mean
      - 350 ps limit
-   * - Clock skew at SS and FF
-     - 76.3 ps and 56.3 ps
-     - 60 ps planned, 80 ps limit
-   * - Port registers from the mean at SS and FF
-     - 38.0 ps and 26.0 ps
+     - 365.4 ps and 316.0 ps
+     - (run Q)
+   * - Clock skew
+     - 80 ps limit
+     - 83.4 ps
+     - (run Q)
+   * - Port registers from the mean
      - 47 ps
-   * - Setup WNS and hold WNS after the tree, no repair
-     - -73.1 ps and -64.4 ps
-     -
-   * - Setup WNS and hold WNS after the repair
-     - +2.7 ps and +5.7 ps (hold at SS +13.7 ps)
+     - 33.6 ps
+     - (run Q)
+   * - Setup WNS after global routing and repair
+     - 
+     - -29.0 ps
+     - (run Q)
+   * - Setup WNS and TNS, extracted
      - met
-   * - Cells and cell area after the repair
-     - 56,180 and 7,760.5 um2 (6,185 hold buffers)
-     -
-   * - SLVT share after the repair
-     - 4.3%
-     - at most 25%
+     - -20.0 ps and -26.0 ps
+     - (run Q)
+   * - Hold WNS, extracted
+     - met
+     - +3.2 ps
+     - (run Q)
    * - Global routing overflow
-     - 18 (M2 5, M4 8, M6 5), usage 30.5%
      - none
-   * - Setup WNS and hold WNS after global routing
-     - -135.7 ps (TNS -13,221 ps) and -70.7 ps
-     - met
-   * - Detailed routing
-     - stopped in the first pass (DRT-0255, five pins of ``u_wb_beat1``)
-     - no marker
-   * - M6 and M7 strap track share, on the placed database of the previous RTL
-     - 24.0% and 24.0%
-     - at most 30%
+     - 0
+     - (run Q)
+   * - Detailed routing markers
+     - none
+     - 0
+     - (run Q)
+   * - Cells and cell area, final
+     - 
+     - 57,088 and 7,852.8 um2
+     - (run Q)
+   * - SLVT share
+     - at most 25%
+     - 6.7%
+     - (run Q)
+   * - M6 and M7 strap track share
+     - at most 30% each
+     - 24.1% and 24.1%
+     - (run Q)
+   * - Static IR drop, VDD and VSS, sign-off
+     - at most 2.5% each
+     - 2.92% and 5.50%
+     - (run Q)
    * - Scan chains
-     - 961 to 962 flops, 2 lockup latches
      - eight, within 10%
+     - 961 to 962 flops
+     - (run Q)
 
-The tree meets its skew and port-register limits and its mean insertion, and misses the 350 ps limit on the latest register by 22 ps at SS. The latest registers are behind the deepest gated branches, and the first 110 ps of every path are spent between the northwest pin and the root. The timing repair after the tree closed setup and hold with estimated parasitics, but global routing lost 138 ps of setup and 76 ps of hold at FF, and no repair runs after global routing yet. Detailed routing stopped in its first pass, because the router found no path to five pins on the east face of the mirrored line macro ``u_wb_beat1``, so there is no routed database or GDS yet. The SRAM views are typical only, so every path into or out of a macro is an estimate.
+The SRAM views are typical only, so every path into or out of a macro is an estimate.

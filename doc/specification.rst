@@ -279,30 +279,33 @@ Floorplan
 Outline
 ~~~~~~~
 
-The core is a rectangle of aspect 1.6:1 with its long side east-west. Its area is the cell and macro area over the starting utilization of 52%. The plan's estimate is 7,400 um2 of cells and 9,033.4 um2 of macros:
+The outline is fixed. The die is 226.368 x 141.48 um (32,026.5 um2), 1.6:1 with its long side east-west. It holds a core of 222.048 x 137.7 um, 510 rows of 4,112 sites, whose origin is 2.16 um (eight rows) from the west and south die edges. The east margin is also 2.16 um, and the north margin is 1.62 um (six rows).
 
-- core area (7,400 + 9,033.4) / 0.52 = 31,603 um2,
-- height sqrt(31,603 / 1.6) = 140.54 um, which is 520.5 rows of 0.27 um,
-- rounded up to 521 rows, 140.67 um, so the utilization does not exceed 52%,
-- width 1.6 x 140.67 = 225.07 um, which is 4,168 sites of 0.054 um, 225.072 um.
+The core is sized from the architecture, not from a netlist. About 6,804 um2 of cells after the scan swap and 9,033.4 um2 of macros need (6,804 + 9,033.4) / 0.52 = 30,457 um2 at the starting utilization of 52%.
 
-The estimated core is therefore 225.072 x 140.67 um (31,661 um2) at 51.9% utilization. The outline is recomputed in the same way from the synthesized netlist and fixed at RTL freeze.
+The height is set by the line staging band. The write-back pair sits at the highest point of the 2.16 um grid where it fits below the north core edge. In a core of 510 rows (137.7 um) that point is y 90.72 um, just below the edge, and the band between the line pairs keeps 43.92 um. A core even one row lower drops the pair to 88.56 um, which takes 45 M4 tracks and 56 M2 tracks from the band.
 
-The freeze candidate is the RTL of commit ``c9d90a1``. Its netlist after the scan swap holds 48,977 cells with 6,758.5 um2 of cell area, which gives:
+The width of 4,112 sites (222.048 um) makes the die exactly 1.6:1 with these margins. The core then has 30,576 um2, which gives 51.8% at the planned cell area. The die stays under the goal of 32,100 um2.
 
-- core area (6,758.5 + 9,033.4) / 0.52 = 30,369 um2,
-- height sqrt(30,369 / 1.6) = 137.77 um, rounded up to 511 rows, 137.97 um,
-- width 1.6 x 137.97 = 220.752 um, 4,088 sites,
-- utilization 51.8%.
+The utilization that results depends on the netlist, and the floorplan stage prints it.
 
-The derived outline is a core of 220.752 x 137.97 um (30,457 um2) inside a die of 225.072 x 142.29 um (32,025.5 um2), with 2.16 um between die and core on every side. This outline is proposed to join the limits at freeze.
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
 
-Later sections give sizes for the estimated core where they were planned from it. They scale with the core, but the macro stacking and the channel order do not change.
+   * - Netlist
+     - Utilization at the floorplan
+   * - Planned, 6,804 um2 of cells
+     - 51.8%
+   * - Freeze candidate (commit ``c9d90a1``)
+     - 51.6%
+   * - One more window place for each class (commit ``1a1ddd3``)
+     - about 52.7%
 
 Macro placement
 ~~~~~~~~~~~~~~~
 
-Data flows from west to east. The fakeram pins lie on the macro's west side at R0, so the orientation decides which band each macro faces. Macro origins are on the site grid in x and on a 2.16 um grid in y. That grid is whole rows (0.27 um) and whole M4 tracks (0.048 um), so every M4 pin of a macro lies on a routing track. Where a pair stands back to back, the second origin is rounded up to the next site, which leaves a gap of less than one site. The coordinates below are for the derived core of 220.752 x 137.97 um.
+Data flows from west to east. The fakeram pins lie on the macro's west side at R0, so the orientation decides which band each macro faces. Macro origins are on the site grid in x and on a 2.16 um grid in y. That grid is whole rows (0.27 um) and whole M4 tracks (0.048 um), so every M4 pin of a macro lies on a routing track. The line pairs start at 62/225 of the core width and the retry pair at 172/225, each rounded down to the site grid. Where a pair stands back to back, the second origin is rounded up to the next site, which leaves a gap of less than one site. The coordinates below are core coordinates.
 
 .. list-table::
    :header-rows: 1
@@ -315,36 +318,36 @@ Data flows from west to east. The fakeram pins lie on the macro's west side at R
      - Faces
    * - ``u_wb_beat0``
      - R0
-     - 60.804 to 94.054
+     - 61.182 to 94.432
      - 90.72 to 137.52
      - West, ingress
    * - ``u_wb_beat1``
      - MY
-     - 94.068 to 127.318
+     - 94.446 to 127.696
      - 90.72 to 137.52
      - East, packer
    * - ``u_rsp_beat0``
      - R0
-     - 60.804 to 94.054
+     - 61.182 to 94.432
      - 0 to 46.8
      - West, ingress
    * - ``u_rsp_beat1``
      - MY
-     - 94.068 to 127.318
+     - 94.446 to 127.696
      - 0 to 46.8
      - East, packer
    * - ``u_retry_lo``
      - R0
-     - 168.750 to 185.470
+     - 169.722 to 186.442
      - 25.92 to 109.92
      - West, CRC stage
    * - ``u_retry_hi``
      - MY
-     - 185.490 to 202.210
+     - 186.462 to 203.182
      - 25.92 to 109.92
      - East, egress
 
-The write-back pair sits at the north edge and the response pair flush with the south edge. The write-back origin is the highest point of the 2.16 um grid that fits, which leaves 0.45 um above the pair. The macro halo covers that strip, so no cell row runs there. Beat 0 faces the ingress, which writes it, and beat 1 faces the packer. The retry pair faces the CRC stage on its west side and the egress band on its east side, and is centred on the core height to the nearest point of the 2.16 um grid.
+The write-back pair sits at the north edge and the response pair flush with the south edge. The write-back origin is the highest point of the 2.16 um grid that fits, which leaves 0.18 um above the pair. The macro halo covers that strip, so no cell row runs there. Beat 0 faces the ingress, which writes it, and beat 1 faces the packer. The retry pair faces the CRC stage on its west side and the egress band on its east side. It is centred on the core height to the nearest point of the 2.16 um grid, which is y 25.92 um.
 
 Pins
 ~~~~
@@ -385,19 +388,19 @@ Channels
      - Width (um)
      - Contents
    * - West band
-     - 61.99 (x 0 to 61.99)
+     - 61.18 (x 0 to 61.18)
      - Ingress registers, header queues, refill selection
    * - Line staging band
-     - 46.89 (y 46.8 to 93.69)
+     - 43.92 (y 46.8 to 90.72)
      - Write holding registers, staging, east-west crossing
    * - Packer band
-     - 43.48 (x 128.51 to 171.99)
+     - 42.03 (x 127.70 to 169.72)
      - Windows, format selection, slot muxes, CRC
    * - North and south of the retry pair
-     - 28.32 and 28.35
+     - 27.78 and 25.92
      - Retry control, SEC-DED, APB logic in the south
    * - East band
-     - 19.62 (x 205.45 to 225.07)
+     - 18.87 (x 203.18 to 222.05)
      - Egress register, skid, replay mux
 
 Every pin edge keeps a channel of at least 8 um between the pins and the nearest macro, and pins are placed only outside the spans of the flush macros. These widths are before macro halos.
@@ -405,7 +408,7 @@ Every pin edge keeps a channel of at least 8 um between the pins and the nearest
 East-west crossing
 ~~~~~~~~~~~~~~~~~~
 
-The tightest cut is the north-south line through the line-macro span (x 62 to 128.5), which every signal from the west band to the packer must cross.
+The tightest cut is the north-south line through the line-macro span (x 61.2 to 127.7), which every signal from the west band to the packer must cross.
 
 .. list-table::
    :header-rows: 1
@@ -424,48 +427,95 @@ The tightest cut is the north-south line through the line-macro span (x 62 to 12
    * - Total
      - 1,452
 
-The macros block M1 to M4, so over them only M6 runs east-west. In the line staging band M4 joins it. Over the full core height of 140.67 um, M6 at a 64 nm pitch has 2,198 tracks, of which the straps take 22.2% (see Power grid), leaving 1,709. M4 at a 48 nm pitch adds 976 tracks in the 46.89 um band and carries no straps. The cut therefore has about 2,685 tracks and the crossing uses 54% of them, before the global router's derating. M2 in the band adds about 1,130 tracks after rails but is kept for cell access. Because the refill words are chosen in the west, the count does not change with ``LOOKAHEAD``. Global routing at the chosen ``LOOKAHEAD`` must confirm the margin before RTL freeze.
+The macros block M1 to M4, so over them only M6 runs east-west. In the line staging band M4 joins it. Over the core height of 137.7 um, M6 at a 64 nm pitch has 2,152 tracks, of which the straps take 24.2% as the floorplan check counts them (see Power grid), leaving about 1,630. M4 at a 48 nm pitch adds 915 tracks in the 43.92 um band and carries no straps. The cut therefore has about 2,545 tracks and the crossing uses 57% of them, before the global router's derating. M2 in the band adds about 1,060 tracks after rails but is kept for cell access. Because the refill words are chosen in the west, the count does not change with ``LOOKAHEAD``. The cut report after global routing confirms the margin on each run (TXL physical flow, section Routing).
 
 Clock tree
 ----------
 
-The clock enters at the northwest corner, and the farthest sinks, in the retry and egress bands, lie up to 225 um east and 140 um south of it. The first tree is the tool's own, built from the pin with clock wires estimated on M5 and SLVT BUFx12-class buffers. The plan gave its upper levels double width and spacing, but incremental routing failed on a clock net with that rule (GRT-0183), so the routed tree uses the default rule. The SRAM clock pins are taken off the separate macro tree and joined to the register tree, so that each macro is balanced against the registers that drive and capture it.
+The clock enters at the northwest corner, and the farthest sinks, in the retry and egress bands, lie up to 222 um east and 138 um south of it. The ``clk`` tree is built by the flow's own script in three parts, so every ``clk`` register and SRAM sees the same number of stages:
+
+- a trunk of buffers from the pin to the root at the centre of the core,
+- an H from the root to the centres of the two halves and then of the four quadrants,
+- in each of 4 x 4 regions, taps, branch drivers and leaves.
+
+A branch driver is either a clone of a clock gate or a buffer for the ungated registers of its region. Each clock gate is cloned once for every region that holds enough of its registers, so a gated branch does not spread across the core. Each SRAM clock pin has a leaf buffer of its own and hangs on the ungated branch of its region, so each macro is balanced against the registers around it. Port registers have leaves of their own, so their arrival can be held near the mean. No net of the H is longer than about 60 um. With routed wires, a root net with four 90 um arms put 200 ps of slew on the quadrant buffers. The small ``pclk`` domain gets the tree builder's own tree.
+
+The tree is tuned by resizing only. Taps, branch drivers and leaves move one size step toward the mean arrival of the domain, first with the placement estimate and again with global-route parasitics. The budgets are set for global-route parasitics, because on run K those came within 0.5 ps of the extracted arrivals on average, while the placement estimate read 16.7 ps early.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 34 22 22 22
 
-   * - Figure at each corner
-     - Planned
-     - Limit
+   * - Figure
+     - Budget, global-route parasitics
+     - Limit at each corner
      - Checked by
-   * - Insertion delay
-     - 320 ps
+   * - Latest insertion delay
+     - 330 ps at SS
      - 350 ps
      - Project script
    * - Skew
-     - 60 ps
+     - 55 ps at SS
      - 80 ps
      - Project script
    * - Port registers from the mean arrival
-     - 47 ps
+     - 30 ps at SS
      - 47 ps (5% of the period)
+     - signoff ``clocks``, project script
+   * - Clock-pin slew
+     - 55 ps at TT
+     - 60 ps at TT
      - signoff ``clocks``
 
 Port budgets count from the mean clock arrival at the registers, so a port register that arrives early or late loses that time from its port path.
 
-A hand-built trunk is not the first choice. Built under ``clock_tree_synthesis -clk_nets``, it leaves the branches behind the block's 60 or so clock gates unbalanced. A trunk is added only if the insertion delay misses its limit, and then every gated branch is balanced by inserted buffers before timing repair. A trial tree on the placed design measures these figures before the routing stages are run.
+Insertion budget
+~~~~~~~~~~~~~~~~
+
+Every path from the pin to a register passes the stages below. The cells are SLVT. Taps, branches and leaves start at the sizes shown and are then tuned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Stage
+     - Cell
+     - Delay at SS, global-route parasitics
+   * - Trunk
+     - 2 x ``BUFx24``
+     - see run Q
+   * - Root
+     - ``BUFx24``
+     - see run Q
+   * - Half
+     - ``BUFx24``
+     - see run Q
+   * - Quadrant
+     - ``BUFx16f``
+     - see run Q
+   * - Tap
+     - ``BUFx12f``
+     - see run Q
+   * - Branch
+     - Clock gate or buffer, sized by its leaves
+     - see run Q
+   * - Leaf
+     - ``BUFx4f``
+     - see run Q
+   * - Total
+     - 
+     - 330 ps budget
 
 Power grid
 ----------
 
-The grid uses M1 and M2 rails along the rows, M5 straps, and M6 and M7 straps. The trimmed technology has no layer above M7, so the power grid shares M6 and M7 with the signals. The platform is derived from the installed kit at build time by a script that only removes M8, M9, their vias and every rule or setting that names them, so the kit's rule decks still apply.
+The grid uses M1 and M2 rails along the rows, M5 straps over the core and, more densely, over each SRAM, and M6 and M7 straps. The trimmed technology has no layer above M7, so the power grid shares M6 and M7 with the signals. The platform is derived from the installed kit at build time by a script that only removes M8, M9, their vias and every rule or setting that names them, so the kit's rule decks still apply.
 
-A strap of width ``w`` with spacing ``s`` to the nearest signal track blocks about ``(w + s) / pitch`` tracks. The share of a layer taken by a VDD and VSS pair at pair pitch ``P`` is ``2 (w + s) / P``.
+A strap of width ``w`` with spacing ``s`` to the nearest signal track blocks about ``(w + s) / pitch`` tracks. The share of a layer taken by a VDD and VSS pair at pair pitch ``P`` is ``2 (w + s) / P``. Counted as the floorplan check counts M6 and M7, with every track that would come within the wide-metal spacing of a strap, the measured shares are higher.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 12 12 12 14 18 22
+   :widths: 14 11 9 9 10 13 17 17
 
    * - Layer
      - Direction
@@ -473,7 +523,8 @@ A strap of width ``w`` with spacing ``s`` to the nearest signal track blocks abo
      - ``s`` (um)
      - Pitch (um)
      - Pair pitch ``P`` (um)
-     - Track share
+     - Track share by ``2 (w + s) / P``
+     - Measured track share
    * - M5
      - Vertical
      - 0.120
@@ -481,6 +532,15 @@ A strap of width ``w`` with spacing ``s`` to the nearest signal track blocks abo
      - 0.048
      - 5.400
      - 8 of 112.5, 7.1%
+     - 27.5% over the whole core
+   * - M5 over the SRAMs
+     - Vertical
+     - 0.216
+     - 0.072
+     - 0.048
+     - 1.350
+     - 12 of 28.1, 42.7%
+     - about 57% over the macros
    * - M6
      - Horizontal
      - 0.288
@@ -488,17 +548,50 @@ A strap of width ``w`` with spacing ``s`` to the nearest signal track blocks abo
      - 0.064
      - 3.456
      - 12 of 54, 22.2%
+     - 24.2%
    * - M7
      - Vertical
-     - 0.288
+     - 0.544
      - 0.096
      - 0.064
-     - 3.456
-     - 12 of 54, 22.2%
+     - 4.800
+     - 20 of 75, 26.7%
+     - 28.1%
 
-Each M6 or M7 strap blocks (0.288 + 0.096) / 0.064 = 6 tracks, so a pair blocks 12. A pair pitch of 3.456 um (54 tracks) gives 22.2%, which leaves margin under the limit of 30%. The M5 straps also meet the macros' M4 supply pins.
+M6 and M7 stay under the limit of 30%. M6 is the bus layer of the east-west crossing, so it keeps the pitch of the plan, and the grid is strengthened on M7 instead. The M5 straps over each SRAM tie its M4 supply bars to the M6 straps, and their density lowers the drop at the middle of the macro. The SRAM grid's halo is 2.025 um above and below each macro, half a row short of the placement halo, so no M1 rail under a macro pair ends at the halo without a via. Such a rail, fed only from its ends, caused the 5.50% VSS drop of run K.
 
-The power pins are the M7 straps. For sign-off, each rail is fed at points on its M7 straps on a 50 um grid, which stands for the bump pitch, not along whole straps. The limit is a static drop of 2.5% on each rail, 17.5 mV at the 0.7 V typical supply. Each SRAM is assumed to draw 3 mW, 18 mW for the six, so every IR figure of this block is an estimate.
+IR drop
+~~~~~~~
+
+The power pins are the M7 straps. For sign-off, each rail is fed at points on its M7 straps on a 50 um grid, which stands for the bump pitch, not along whole straps. The limit is a static drop of 2.5% on each rail, 17.5 mV at the 0.7 V typical supply. The SRAMs have no real power view. The requirements assume 3 mW for each SRAM, and sign-off counts each SRAM at its Liberty power plus 3 mW, which is stricter, so meeting it meets the requirements. Every IR figure of this block is an estimate on that basis.
+
+Before routing, the flow's own estimate must read at most 2.3% on each rail, which keeps 0.2 points of the limit in hand. On run K the estimate read VDD 0.14 points above sign-off. It does not reproduce the VSS defect of run K.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Grid
+     - VDD
+     - VSS
+   * - Run K, sign-off
+     - 2.92%
+     - 5.50%
+   * - Run K, own estimate
+     - 3.06%
+     - 3.15%
+   * - Fixed outline, SRAM M5 of 0.12 um every 5.4 um
+     - 2.63%
+     - 2.57%
+   * - Fixed outline, SRAM M5 of 0.12 um every 2.7 um
+     - 2.48%
+     - 2.41%
+   * - Fixed outline, SRAM M5 of 0.12 um every 1.35 um
+     - 2.31%
+     - 2.23%
+   * - Fixed outline, SRAM M5 of 0.216 um every 1.35 um (chosen)
+     - 2.12%
+     - 2.08%
 
 Budgets
 -------
@@ -535,7 +628,7 @@ Budgets
      - At most 25% of cells
      - Project script
    * - IR drop
-     - 2.5% on VDD and on VSS, 3 mW for each SRAM
+     - 2.5% on VDD and on VSS, each SRAM at its Liberty power plus 3 mW
      - signoff ``ir``
    * - M6 and M7 straps
      - At most 30% of the tracks of each layer
@@ -545,4 +638,7 @@ Budgets
      - Project script
    * - Macro area
      - Six macros at full size, 9,033 um2
+     - signoff ``goals``
+   * - Die area
+     - At most 32,100 um2
      - signoff ``goals``

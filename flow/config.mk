@@ -29,3 +29,4 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 943
 export SYNTH_MEMORY_MAX_BITS = 8192
+export SYNTH_CANONICALIZE_TCL = $(TXL_ROOT)/flow/synth_arrays.tcl

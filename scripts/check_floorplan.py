@@ -4,7 +4,10 @@
 import argparse
 import os
 import re
+import resource
+import signal
 import sys
+import traceback
 
 try:
     import odb
@@ -12,10 +15,11 @@ except ImportError:
     print("check_floorplan: FAIL: the odb module is missing; run under 'openroad -python'")
     sys.exit(2)
 
-UTILIZATION = 0.52
+DIE_UM = (226.368, 141.48)
+CORE_UM = (222.048, 137.7)
+CORE_ORIGIN_UM = (2.16, 2.16)
+UTILIZATION = 0.518
 UTILIZATION_TOLERANCE = 0.01
-ASPECT = 1.6
-ASPECT_TOLERANCE = 0.02
 HALO_UM = 2.0
 MACRO_PITCH_Y = 2.16
 PIN_LAYER = "M4"
@@ -59,6 +63,33 @@ class Check:
         return condition
 
 
+# Run a check in a child process and return its status. OpenROAD's reader aborts the whole process on a
+# truncated or corrupt database instead of raising, so a child killed by a signal ends the check with status 2.
+def run_apart(name, main):
+    sys.stdout.flush()
+    sys.stderr.flush()
+    child = os.fork()
+    if child == 0:
+        resource.setrlimit(resource.RLIMIT_CORE, (0, 0))
+        status = 2
+        try:
+            status = main()
+        except SystemExit as stop:
+            status = stop.code if isinstance(stop.code, int) else 2
+        except BaseException:
+            traceback.print_exc()
+        finally:
+            sys.stdout.flush()
+            sys.stderr.flush()
+            os._exit(status)
+    _, wait_status = os.waitpid(child, 0)
+    if os.WIFSIGNALED(wait_status):
+        stop = signal.Signals(os.WTERMSIG(wait_status)).name
+        print(f"{name}: FAIL: OpenROAD stopped on {stop}, as its reader does on a truncated or unreadable database")
+        return 2
+    return os.WEXITSTATUS(wait_status)
+
+
 def read_block(path):
     if not os.path.isfile(path):
         raise RuntimeError(f"cannot read {path}")
@@ -74,15 +105,6 @@ def um(block, value):
     return value / block.getDbUnitsPerMicron()
 
 
-def setting(path, name):
-    with open(path) as handle:
-        text = handle.read()
-    match = re.search(rf"^set {name} (\S+)", text, flags=re.M)
-    if not match:
-        raise RuntimeError(f"{path} sets no {name}")
-    return float(match.group(1))
-
-
 def find_macros(block):
     found = {}
     for inst in block.getInsts():
@@ -94,27 +116,29 @@ def find_macros(block):
     return found
 
 
-def check_utilization(check, floorplan_block, stages_dir):
-    print("floorplan utilization and outline")
-    utilization = setting(os.path.join(stages_dir, "floorplan.tcl"), "utilization")
-    aspect = setting(os.path.join(stages_dir, "floorplan.tcl"), "aspect")
-    check.expect(abs(utilization - UTILIZATION) < 1e-9, f"flow setting utilization {utilization} is {UTILIZATION}")
-    check.expect(abs(aspect - ASPECT) < 1e-9, f"flow setting aspect {aspect} is {ASPECT}")
+def check_utilization(check, floorplan_block):
+    print("floorplan outline and utilization")
+    die = floorplan_block.getDieArea()
     core = floorplan_block.getCoreArea()
-    width = um(floorplan_block, core.dx())
-    height = um(floorplan_block, core.dy())
+    die_size = (um(floorplan_block, die.dx()), um(floorplan_block, die.dy()))
+    core_size = (um(floorplan_block, core.dx()), um(floorplan_block, core.dy()))
+    origin = (um(floorplan_block, core.xMin() - die.xMin()), um(floorplan_block, core.yMin() - die.yMin()))
+    check.expect(all(abs(a - b) < 1e-6 for a, b in zip(die_size, DIE_UM)),
+                 f"die {die_size[0]:.3f} x {die_size[1]:.3f} um is {DIE_UM[0]} x {DIE_UM[1]} um (aspect {die_size[0] / die_size[1]:.3f})")
+    check.expect(all(abs(a - b) < 1e-6 for a, b in zip(core_size, CORE_UM)),
+                 f"core {core_size[0]:.3f} x {core_size[1]:.3f} um is {CORE_UM[0]} x {CORE_UM[1]} um")
+    check.expect(all(abs(a - b) < 1e-6 for a, b in zip(origin, CORE_ORIGIN_UM)),
+                 f"core origin {origin[0]:.3f}, {origin[1]:.3f} um from the die corner")
     area = 0.0
     for inst in floorplan_block.getInsts():
         master = inst.getMaster()
         if master.getName().startswith("TAPCELL"):
             continue
         area += um(floorplan_block, master.getWidth()) * um(floorplan_block, master.getHeight())
-    measured = area / (width * height)
+    measured = area / (core_size[0] * core_size[1])
     check.expect(abs(measured - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                 f"utilization at floorplan {100 * measured:.1f}% within 1 point of {100 * UTILIZATION:.0f}%")
-    check.expect(abs(width / height - ASPECT) <= ASPECT_TOLERANCE,
-                 f"core {width:.3f} x {height:.3f} um, aspect {width / height:.3f}, long side east-west")
-    return width, height
+                 f"utilization at floorplan {100 * measured:.1f}% within 1 point of {100 * UTILIZATION:.1f}%")
+    return core_size
 
 
 def pins_off_track(block, inst):
@@ -485,7 +509,6 @@ def main():
     parser.add_argument("--placed", required=True, help="database after placement and scan stitching")
     parser.add_argument("--chains", help="chain definition written by the stitching stage")
     parser.add_argument("--config", required=True, help="ORFS settings of the flow")
-    parser.add_argument("--stages", default="flow/stages", help="folder of the stage scripts")
     args = parser.parse_args()
 
     check = Check()
@@ -498,7 +521,7 @@ def main():
         print(f"reading {args.placed}")
         db, block = read_block(args.placed)
         check_platform(check, args.config)
-        width, _ = check_utilization(check, floorplan_block, args.stages)
+        width, _ = check_utilization(check, floorplan_block)
         check_macros(check, block)
         check_keepouts(check, block)
         check_pins(check, block, width)
@@ -513,4 +536,4 @@ def main():
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    sys.exit(run_apart("check_floorplan", main))

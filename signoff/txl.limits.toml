@@ -89,3 +89,8 @@ max = 7
 [[goal]]
 figure = "macro_area_um2"
 min = 9033
+
+# Outline fixed at RTL freeze: 52% starting utilization, 1.6:1 (226.368 x 141.48 um)
+[[goal]]
+figure = "die_area_um2"
+max = 32100

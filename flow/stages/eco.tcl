@@ -21,8 +21,11 @@ foreach inst [$block getInsts] {
 }
 
 # Repair slew, capacitance, setup and hold
-# Nets that the repair changes get estimated parasitics, and every other net keeps its extracted ones.
-# The estimate runs short of the routed wires, so the repair keeps margins.
+# Every net that the repair leaves alone keeps its extracted parasitics. A net that it changes
+# loses them and gets no estimate, because no parasitics source is set after read_spef, so each
+# round reads 30 to 40 ps better than its own extraction and the repair keeps margins. Both
+# estimates were tried as a source: the global routes of a routed database miss some pins
+# (RSZ-0074), and with the placement estimate the incremental router lost a pin (GRT-0703).
 global_route -start_incremental
 repair_design -slew_margin 30 -cap_margin 30
 repair_timing -setup -setup_margin 15 -repair_tns 100 -max_passes 5 -max_iterations 200 -skip_last_gasp
@@ -65,7 +68,39 @@ foreach net [dict values $nets] {
 puts "nets to route again: [dict size $nets]"
 global_route -end_incremental -congestion_report_file $reports/[file tail $eco_output]_congestion.rpt
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -droute_end_iter 20 -output_drc $reports/[file tail $eco_output]_drc.rpt -verbose 1
+
+# Route, and route again where a pin lost its access
+# A new or moved cell can take the only access point of a pin on a net that was not touched, and
+# the router then stops with DRT-1231. The nets of that pin's cell lose their wires too, and the
+# routing starts again.
+proc pins_without_access {log} {
+    set pins {}
+    set file [open $log]
+    foreach line [split [read $file] \n] {
+        if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} { dict set pins $pin 1 }
+    }
+    close $file
+    return [dict keys $pins]
+}
+for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -droute_end_iter 20 -output_drc $reports/[file tail $eco_output]_drc.rpt -verbose 1} message]} break
+    set pins [pins_without_access $::env(FLOW_LOG)]
+    if {$attempt == 3 || ![llength $pins]} { error "detailed routing failed: $message" }
+    set count 0
+    foreach pin $pins {
+        set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $name]] }
+        if {$inst eq "NULL"} { error "no instance for pin $pin" }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+            odb::dbWire_destroy [$net getWire]
+            incr count
+        }
+    }
+    puts "DRT-1231 on [llength $pins] pins, [join $pins { }]: $count nets of their cells unrouted, routing again"
+}
 
 report_stage [file tail $eco_output]
 save_stage $results/$eco_output.odb

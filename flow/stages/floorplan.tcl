@@ -19,24 +19,26 @@ foreach inst [$block getInsts] {
 }
 puts [format "cell area %.1f um2, macro area %.1f um2" $cell_area $macro_area]
 
-# Size the core at the starting utilization, long side east-west
-set utilization 0.52
-set aspect 1.6
+# Fixed outline
+# The die is 1.6:1 and the core has 510 rows of 4,112 sites. The north margin is two rows less
+# than the others, so the write-back pair sits on the 2.16 um grid at core y 90.72 and the
+# staging band keeps its height.
 set site 0.054
 set row 0.27
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set rows [expr {int(ceil(sqrt($core_area / $aspect) / $row))}]
-set core_height [expr {$rows * $row}]
-set sites [expr {int(ceil($aspect * $core_height / $site - 1e-6))}]
+set rows 510
+set sites 4112
+set margin 2.16
+set north_margin 1.62
 set core_width [expr {$sites * $site}]
-puts [format "core %.3f x %.3f um, %d rows of %d sites, utilization %.1f%%" \
-    $core_width $core_height $rows $sites [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
-
-# Leave eight rows between die and core for pin escapes
-set margin [expr {8 * $row}]
+set core_height [expr {$rows * $row}]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + $margin + $north_margin}]
 initialize_floorplan -site asap7sc7p5t \
-    -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
+    -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+puts [format "die %.3f x %.3f um, core %.3f x %.3f um, %d rows of %d sites, utilization %.1f%%" \
+    $die_width $die_height $core_width $core_height $rows $sites \
+    [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 source $platform/openRoad/make_tracks.tcl
 
 # Find a macro by its master and instance path
@@ -161,10 +163,8 @@ foreach x [list [expr {$margin + $line_x}] [expr {$margin + $line_second_x + $li
 # The clock and core reset enter at the northwest corner, where the clock spine ends.
 set north_layer M5
 set side_layer M4
-place_pin -pin_name clk -layer $north_layer -location [list [expr {$margin + 1.5}] [expr {$core_height + 2 * $margin}]] -force_to_die_boundary
-place_pin -pin_name rst_n -layer $north_layer -location [list [expr {$margin + 3.0}] [expr {$core_height + 2 * $margin}]] -force_to_die_boundary
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+place_pin -pin_name clk -layer $north_layer -location [list [expr {$margin + 1.5}] $die_height] -force_to_die_boundary
+place_pin -pin_name rst_n -layer $north_layer -location [list [expr {$margin + 3.0}] $die_height] -force_to_die_boundary
 set line_east [expr {$margin + $line_second_x + $line_width}]
 set retry_east [expr {$margin + $retry_x + 2 * $retry_width + $site}]
 proc port_names {args} {

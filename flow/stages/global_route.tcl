@@ -15,7 +15,9 @@ foreach net [$block getNets] {
 
 # Set layers and derating
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+# A derating of 0.25 left 38 gcells over capacity in a column of the staging band, and nets that
+# detoured round it gave -505 ps before repair. At 0.20 the router ends with none.
+set_global_routing_layer_adjustment M2-M7 0.20
 set_macro_extension 2
 
 # Route
@@ -26,11 +28,35 @@ estimate_parasitics -global_routing
 report_stage 5_1_before_repair
 report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1 > $reports/5_1_before_repair_setup.rpt
 
+# Tune the clock tree against the routed wires
+# Resizing keeps every clock cell in place, so the routes stay valid until legalization below.
+# The tuning and the repair run inside one incremental routing session, because the resizer
+# updates the nets that it touched from the global routes (EST-0104 outside one).
+global_route -start_incremental
+source flow/stages/clock_tune.tcl
+tune_clock_tree -global_routing
+estimate_parasitics -global_routing
+report_stage 5_1_after_clock_tuning
+
 # Legalize, with a wider search where the default fails
 # One repair buffer found no free site within the default 500 sites and 100 rows (DPL-0036).
+# The clock cells stay where they are, so the tuned tree keeps its wires.
 proc legalize {} {
-    if {[catch {detailed_placement} message]} {
-        puts "legalizing again with a wider search: $message"
+    set clock_cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+                lappend clock_cells $inst
+                $inst setPlacementStatus FIRM
+                break
+            }
+        }
+    }
+    set failed [catch {detailed_placement} message]
+    foreach inst $clock_cells { $inst setPlacementStatus PLACED }
+    if {$failed} {
+        puts "legalizing again with a wider search and the clock cells free: $message"
         detailed_placement -max_displacement {1000 200}
     }
 }
@@ -42,11 +68,12 @@ proc legalize {} {
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 repair_timing -setup -repair_tns 100 -max_passes 5 -max_iterations 200 -skip_last_gasp
 repair_timing -hold -hold_margin 5 -max_buffer_percent 40
-global_route -start_incremental
 legalize
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_timing.rpt
 check_placement -verbose
-estimate_parasitics -global_routing
+
+# Keep the routed estimate for the clock tree report
+estimate_parasitics -global_routing -spef_file $results/route/5_1_global_route.spef
 report_stage 5_1_global_route
 report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1 > $reports/5_1_worst_setup.rpt
 report_checks -path_delay min -corner fast -fields {slew cap fanout} -digits 1 > $reports/5_1_worst_hold.rpt

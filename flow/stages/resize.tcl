@@ -14,6 +14,25 @@ foreach port {scan_en scan_mode} {
     }
 }
 
+# Put each payload register beside its slot mux
+# The placer sets the payload registers among the CRC trees that they feed, about 36 um east of
+# the mux gates that drive them, and the slot-mux paths into them are the slowest of the block.
+# Paths out of the payload registers have over 300 ps of slack, so the wire moves to that side.
+set moved 0
+foreach cell [get_cells {u_packer.payload[*]*}] {
+    set inst [sta::sta_to_db_inst $cell]
+    set driver ""
+    foreach iterm [[[$inst findITerm D] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} continue
+    $inst setLocation {*}[$driver getLocation]
+    incr moved
+}
+puts "payload registers moved beside their mux: $moved"
+detailed_placement
+estimate_parasitics -placement
+
 # Repair slew, capacitance and fanout
 repair_design
 detailed_placement

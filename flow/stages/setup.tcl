@@ -9,8 +9,12 @@ set_thread_count $::env(NUM_CORES)
 # Libraries by corner
 source $platform/liberty_suppressions.tcl
 suppress_message STA 1212
-define_corners slow fast
-foreach corner {slow fast} kit_corner {SS FF} {
+# The stages time the slow and fast corners. A report may add the typical one (FLOW_CORNERS).
+set flow_corners {slow fast}
+if {[info exists ::env(FLOW_CORNERS)]} { set flow_corners $::env(FLOW_CORNERS) }
+define_corners {*}$flow_corners
+foreach corner $flow_corners {
+    set kit_corner [dict get {slow SS typical TT fast FF} $corner]
     foreach vt {LVT SLVT} {
         foreach group {AO INVBUF OA SEQ SIMPLE} {
             set files [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_*.lib*]

@@ -28,16 +28,6 @@ estimate_parasitics -global_routing
 report_stage 5_1_before_repair
 report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1 > $reports/5_1_before_repair_setup.rpt
 
-# Tune the clock tree against the routed wires
-# Resizing keeps every clock cell in place, so the routes stay valid until legalization below.
-# The tuning and the repair run inside one incremental routing session, because the resizer
-# updates the nets that it touched from the global routes (EST-0104 outside one).
-global_route -start_incremental
-source flow/stages/clock_tune.tcl
-tune_clock_tree -global_routing
-estimate_parasitics -global_routing
-report_stage 5_1_after_clock_tuning
-
 # Legalize, with a wider search where the default fails
 # One repair buffer found no free site within the default 500 sites and 100 rows (DPL-0036).
 # The clock cells stay where they are, so the tuned tree keeps its wires.
@@ -68,8 +58,18 @@ proc legalize {} {
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 repair_timing -setup -repair_tns 100 -max_passes 5 -max_iterations 200 -skip_last_gasp
 repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+global_route -start_incremental
 legalize
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_timing.rpt
+
+# Tune the clock tree against the routed wires
+# The tuning comes after the repair, because repair_timing stopped on EST-0104 (inconsistent
+# parasitics state) after the tuning's resizes, inside and outside an incremental session.
+global_route -start_incremental
+source flow/stages/clock_tune.tcl
+tune_clock_tree -global_routing
+legalize
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_clock_tuning.rpt
 check_placement -verbose
 
 # Keep the routed estimate for the clock tree report

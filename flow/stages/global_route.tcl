@@ -31,9 +31,10 @@ report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1 >
 # Legalize, with a wider search where the default fails
 # One repair buffer found no free site within the default 500 sites and 100 rows (DPL-0036).
 # The clock cells stay where they are, so the tuned tree keeps its wires.
-proc legalize {} {
+proc legalize {{hold_clock 1}} {
     set clock_cells {}
     foreach inst [[ord::get_db_block] getInsts] {
+        if {!$hold_clock} break
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
@@ -68,7 +69,9 @@ global_route -end_incremental -congestion_report_file $reports/5_1_congestion_re
 global_route -start_incremental
 source flow/stages/clock_tune.tcl
 tune_clock_tree -global_routing
-legalize
+# Resized clock cells overlap their neighbours, and two of them can overlap each other, so they
+# are legalized free.
+legalize 0
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_clock_tuning.rpt
 check_placement -verbose
 

@@ -139,7 +139,9 @@ $(eval $(call stage,detail_route,$(BUILD)/route/5_2_route.odb,$(BUILD)/route/5_1
 $(eval $(call stage,route_extract,$(BUILD)/route/5_2_route.spef,$(BUILD)/route/5_2_route.odb))
 $(eval $(call stage,eco,$(BUILD)/route/5_3_eco.odb,$(BUILD)/route/5_2_route.spef,$$(ROUTE_CORES)))
 $(eval $(call stage,eco2,$(BUILD)/route/5_4_eco.odb,$(BUILD)/route/5_3_eco.odb,$$(ROUTE_CORES)))
-$(eval $(call stage,final,$(BUILD)/final/6_final.odb,$(BUILD)/route/5_4_eco.odb))
+# The final database is the routed one. The repair rounds (make eco) stopped on DRT-1231 in the
+# first round of run R and are kept out of the release flow.
+$(eval $(call stage,final,$(BUILD)/final/6_final.odb,$(BUILD)/route/5_2_route.odb))
 
 .PHONY: floorplan place cts cts-repair route eco final
 floorplan: $(BUILD)/floorplan/2_3_pdn.odb

@@ -84,8 +84,19 @@ proc pins_without_access {log} {
 }
 for {set attempt 1} {1} {incr attempt} {
     if {![catch {detailed_route -droute_end_iter 20 -output_drc $reports/[file tail $eco_output]_drc.rpt -verbose 1} message]} break
+    if {$attempt == 3 || ![string match *DRT-1231* $message]} { error "detailed routing failed: $message" }
     set pins [pins_without_access $::env(FLOW_LOG)]
-    if {$attempt == 3 || ![llength $pins]} { error "detailed routing failed: $message" }
+    if {![llength $pins]} {
+        # The log may not hold the message yet, so every signal net is routed again from its guides.
+        set count 0
+        foreach net [$block getNets] {
+            if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+            odb::dbWire_destroy [$net getWire]
+            incr count
+        }
+        puts "DRT-1231 with no pin found in the log: $count nets unrouted, routing again"
+        continue
+    }
     set count 0
     foreach pin $pins {
         set name [string range $pin 0 [expr {[string last / $pin] - 1}]]

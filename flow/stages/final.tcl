@@ -1,7 +1,7 @@
 # Fill and final database
 
 source flow/stages/setup.tcl
-open_stage $results/route/5_4_eco.odb 0
+open_stage $results/route/5_2_route.odb 0
 set block [ord::get_db_block]
 
 # Fill the rows

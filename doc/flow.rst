@@ -437,18 +437,18 @@ ASAP7 has no antenna rules and no diode cell, so only ``check_antennas`` runs, a
 Timing repair on the routed block
 ---------------------------------
 
-``route_extract.tcl`` extracts the routed database with the platform's OpenRCX rules into ``route/5_2_route.spef``. Extraction drops the router's patches from the block, so that stage saves no database. ``eco.tcl`` opens the routed database, starts incremental global routing and estimates parasitics from the global routes. It then reads the extraction at both corners over that estimate. Every net keeps its extracted parasitics until the repair changes it, and a changed net is then estimated from its global route. With only the SPEF read, a changed net had no parasitics at all, and each round reported 30 to 40 ps better than its own extraction (+16 ps reported against -20 ps extracted in run K).
+``route_extract.tcl`` extracts the routed database with the platform's OpenRCX rules into ``route/5_2_route.spef``. Extraction drops the router's patches from the block, so that stage saves no database.
 
-The stage repairs slew and capacitance with 30% margins, setup with a margin of 15 ps, and hold with a margin of 5 ps. The margins cover the gap between the estimate that a changed net gets and its routed wire. The ``HB`` delay cells are freed only for the hold repair. Freed earlier in run K, they were taken as wire buffers (an ``HB1xp67`` on a 31 fF net gave 606 ps of slew), and the repaired block read -169.2 ps of setup at SS and 525 slew misses once it was extracted. The stage then locks every unchanged cell, legalizes the new and changed cells, destroys the wires of every net that touches them, routes those nets again incrementally, and runs the detailed router, whose markers go to ``reports/5_3_eco_drc.rpt``.
+The release flow takes the final database straight from detailed routing. The repair rounds on the routed block (``make eco``) stay as a separate target, because the first round of run R stopped on DRT-1231 and did not finish (runs/baseline.rst).
 
-A new or moved cell can take the only access point of a pin on a net that the round did not touch, and the detailed router then stops with DRT-1231. The stage reads those pins from its own log (``FLOW_LOG``), destroys the wires of every net of their cells, and routes again, in at most three attempts. It saves ``route/5_3_eco.odb`` and then extracts it into ``route/5_3_eco.spef``.
+``eco.tcl`` reads the routed database with that SPEF at both corners. It repairs slew and capacitance with 30% margins, setup with a margin of 15 ps, and hold with a margin of 5 ps. Every net that the repair leaves alone keeps its extracted parasitics. A net that it changes loses them and gets no estimate, because no parasitics source is set after ``read_spef``, so each round reported 30 to 40 ps better than its own extraction (+16 ps reported against -20 ps extracted in run K). Both estimates were tried as the source for changed nets. The global routes of a routed database miss some pins (RSZ-0074), and with the placement estimate the incremental router lost a pin (GRT-0703), so the margins stay. The ``HB`` delay cells are freed only for the hold repair. Freed earlier in run K, they were taken as wire buffers (an ``HB1xp67`` on a 31 fF net gave 606 ps of slew). The stage then locks every unchanged cell, legalizes the new and changed cells, destroys the wires of every net that touches them, routes those nets again incrementally, and runs the detailed router, whose markers go to ``reports/5_3_eco_drc.rpt``.
 
-``eco2.tcl`` runs the same repair a second time from that extraction and writes ``route/5_4_eco.odb``. ``make eco`` runs the extraction and both rounds.
+A new or moved cell can take the only access point of a pin on a net that the round did not touch, and the detailed router then stops with DRT-1231. The stage reads those pins from its own log (``FLOW_LOG``), destroys the wires of every net of their cells, and routes again, in at most three attempts. In run R the log did not yet hold the message when the stage read it, so when it names no pin the stage now destroys every signal wire and routes the whole block again from its global routes. It saves ``route/5_3_eco.odb`` and then extracts it into ``route/5_3_eco.spef``. ``eco2.tcl`` runs the same repair a second time from that extraction and writes ``route/5_4_eco.odb``.
 
 Final database and GDS
 ----------------------
 
-``final.tcl`` reads the repaired database, fills every free site with ``FILLER`` and ``FILLERxp5`` cells, connects their supplies, and writes ``final/6_final.odb``, ``6_final.def`` and ``6_final.v``. It then extracts parasitics with the platform's OpenRCX rules into ``6_final.spef``, reads them at both corners and reports slack in ``reports/6_final.rpt``. The database is written before extraction, because extraction drops the router's patches from the block. The taps come from the floorplan stage, and the stage fails if there are none.
+``final.tcl`` reads the routed database (``route/5_2_route.odb``), fills every free site with ``FILLER`` and ``FILLERxp5`` cells, connects their supplies, and writes ``final/6_final.odb``, ``6_final.def`` and ``6_final.v``. It then extracts parasitics with the platform's OpenRCX rules into ``6_final.spef``, reads them at both corners and reports slack in ``reports/6_final.rpt``. The database is written before extraction, because extraction drops the router's patches from the block. The taps come from the floorplan stage, and the stage fails if there are none.
 
 ``make gds`` streams ``final/6_final.gds`` from the DEF with KLayout and ORFS's ``def2stream.py``, with the trimmed platform's layer map and the kit's LVT and SLVT cell GDS. The technology file ``final/klayout.lyt`` is written beside the DEF, because KLayout reads its LEF paths relative to the DEF's folder and otherwise drops every via with only a warning. The SRAMs have no layout in the kit, so their cells are empty in the GDS.
 

@@ -532,7 +532,7 @@ OpenROAD's reader aborts the process (signal 6) on a truncated or unreadable dat
 Results
 -------
 
-Run K is the last complete run, on the flow of commit ``12db503`` and the RTL of commit ``c9d90a1``, before the fixed outline, the new grid and the new tree. Run Q is the first run of the flow as this document describes it. Slack is at SS for setup and at FF for hold. Clock figures are at SS on the extracted final block.
+Run K is the last complete run, on the flow of commit ``12db503`` and the RTL of commit ``c9d90a1``, before the fixed outline, the new grid and the new tree. Run R is the final run. It was built from an empty build folder on commit ``f4875f6`` up to detailed routing, and on commit ``c707179`` from there, with the final database taken from detailed routing and no repair round. Slack is at SS for setup and at FF for hold. Clock figures are at SS on the extracted final block.
 
 .. list-table::
    :header-rows: 1
@@ -541,11 +541,11 @@ Run K is the last complete run, on the flow of commit ``12db503`` and the RTL of
    * - Figure
      - Target
      - Run K
-     - Run Q
+     - Run R
    * - Cells after synthesis
      - about 50,000
      - 48,977
-     - (run Q)
+     - 51,510
    * - Die
      - at most 32,100 um2
      - 225.072 x 142.29 um
@@ -553,58 +553,58 @@ Run K is the last complete run, on the flow of commit ``12db503`` and the RTL of
    * - Utilization at the floorplan
      - within 1 point of 51.8%
      - 51.8%
-     - (run Q)
+     - 52.7%
    * - Clock insertion, latest and mean
      - 350 ps limit
      - 365.4 ps and 316.0 ps
-     - (run Q)
+     - 347.4 ps and 307.6 ps
    * - Clock skew
      - 80 ps limit
      - 83.4 ps
-     - (run Q)
+     - 73.3 ps
    * - Port registers from the mean
      - 47 ps
      - 33.6 ps
-     - (run Q)
+     - 33.2 ps
    * - Setup WNS after global routing and repair
      - 
      - -29.0 ps
-     - (run Q)
+     - -12.1 ps
    * - Setup WNS and TNS, extracted
      - met
      - -20.0 ps and -26.0 ps
-     - (run Q)
+     - +5.4 ps and 0 ps
    * - Hold WNS, extracted
      - met
      - +3.2 ps
-     - (run Q)
+     - -13.2 ps
    * - Global routing overflow
      - none
      - 0
-     - (run Q)
+     - 0
    * - Detailed routing markers
      - none
      - 0
-     - (run Q)
+     - 0
    * - Cells and cell area, final
      - 
      - 57,088 and 7,852.8 um2
-     - (run Q)
+     - 57,088 and 7,850.3 um2
    * - SLVT share
      - at most 25%
      - 6.7%
-     - (run Q)
+     - 5.4%
    * - M6 and M7 strap track share
      - at most 30% each
      - 24.1% and 24.1%
-     - (run Q)
+     - 24.2% and 28.1%
    * - Static IR drop, VDD and VSS, sign-off
      - at most 2.5% each
      - 2.92% and 5.50%
-     - (run Q)
+     - 2.05% and 2.08%
    * - Scan chains
      - eight, within 10%
      - 961 to 962 flops
-     - (run Q)
+     - 988 to 989 flops
 
 The SRAM views are typical only, so every path into or out of a macro is an estimate.

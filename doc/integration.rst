@@ -3,7 +3,7 @@ TXL integration notes
 
 TXL is hardened once and placed four times in the socket, once for each coherent-link port. Each copy faces its caching agent on the west edge, and the PHY adapter and the receive side of its port on the east edge. APB and test enter on the south edge, and the clock and core reset at the northwest corner. The block uses M1 to M7 only, and its power pins are its M7 straps. The ports and registers are defined in TXL interface, and the figures behind the budgets in TXL specification.
 
-Figures marked run K come from the routed and extracted database of run K. They will be replaced by the figures of the final run.
+Figures marked run R come from the final run of the flow, from its routed and extracted database and the views built from it.
 
 Views
 -----
@@ -34,9 +34,9 @@ The Liberty models were written without port drivers and carry no on-chip derate
 Placement
 ---------
 
-The outline is 225.072 x 142.29 um (run K). Place each copy in R0, MX, MY or R180, which keep the rows horizontal and the M4 pins on a horizontal layer. MX moves the clock pin to the southwest corner. MY puts the agent pins on the east edge and the clock pin at the northeast corner, and R180 does both, with the clock pin at the southeast corner. Choose the orientation by where the agent and the PHY adapter of that port stand.
+The outline is 226.368 x 141.48 um and the core 222.048 x 137.7 um (run R). Place each copy in R0, MX, MY or R180, which keep the rows horizontal and the M4 pins on a horizontal layer. MX moves the clock pin to the southwest corner. MY puts the agent pins on the east edge and the clock pin at the northeast corner, and R180 does both, with the clock pin at the southeast corner. Choose the orientation by where the agent and the PHY adapter of that port stand.
 
-The signal pins lie on the kit's routing tracks (M4 at a 48 nm pitch from 12 nm, M5 likewise in x) when the copy's origin is placed as below. The tracks start 12 nm above a multiple of 48 nm, and the height is not a whole number of tracks, so a mirrored copy needs an offset.
+The signal pins lie on the kit's routing tracks (M4 at a 48 nm pitch from 12 nm, M5 likewise in x) when the copy's origin is placed as below. The tracks start 12 nm above a multiple of 48 nm. The width is a whole number of tracks, so MY and R180, which reverse x, need an offset of 24 nm. The height is 24 nm above a multiple of 48 nm, so the top track lies 12 nm below the outline as the bottom track lies 12 nm above it, and MX needs no offset.
 
 .. list-table::
    :header-rows: 1
@@ -50,20 +50,20 @@ The signal pins lie on the kit's routing tracks (M4 at a 48 nm pitch from 12 nm,
      - A multiple of 48 nm
    * - MX
      - A multiple of 48 nm
-     - 6 nm above a multiple of 48 nm
+     - A multiple of 48 nm
    * - MY
      - 24 nm above a multiple of 48 nm
      - A multiple of 48 nm
    * - R180
      - 24 nm above a multiple of 48 nm
-     - 6 nm above a multiple of 48 nm
+     - A multiple of 48 nm
 
-Keep standard cells at least 2.16 um (eight rows) from the outline, the halo that the block keeps around its own macros, and put taps at the ends of the rows that the halo cuts. The block itself keeps 2.16 um free of cells inside its outline on every side for pin escapes.
+Keep standard cells at least 2.16 um (eight rows) from the outline, the halo that the block keeps around its own macros, and put taps at the ends of the rows that the halo cuts. The block itself keeps the space between its outline and its core free of cells for pin escapes, 2.16 um on the west, south and east sides and 1.62 um on the north side.
 
 Pins and channels
 ~~~~~~~~~~~~~~~~~
 
-Every signal pin is a 24 nm wide shape at the outline, at least two tracks from the next pin. Positions are from run K.
+Every signal pin is a 24 nm wide shape at the outline, at least two tracks from the next pin. Positions are pin centres of run R.
 
 .. list-table::
    :header-rows: 1
@@ -83,7 +83,7 @@ Every signal pin is a 24 nm wide shape at the outline, at least two tracks from 
      - ``agt_*``
      - 460
      - M4
-     - y 44.3 to 140.2 um
+     - y 43.5 to 139.4 um
    * - East
      - ``phy_*``, ``rxs_*``
      - 234
@@ -93,12 +93,12 @@ Every signal pin is a 24 nm wide shape at the outline, at least two tracks from 
      - ``pclk``, ``presetn``, ``apb_*``
      - 83
      - M5
-     - x 133.5 to 141.4 um
+     - x 133.9 to 141.8 um
    * - South
      - ``scan_*``
      - 18
      - M5
-     - x 205.5 to 207.1 um
+     - x 206.4 to 208.0 um
 
 Reach each pin straight from outside on its own layer. Where a bus has to turn along an edge before it enters, the channel needs one vertical track for each wire. M3 (36 nm) and M5 (48 nm) together give 48.6 tracks per um, so the 460 agent wires need 9.5 um and the 234 egress wires 4.8 um at full use, before the router's derating. The APB and scan pins are packed into 8 um and 2 um of the south edge, so bring those buses up to them from the south.
 
@@ -110,13 +110,33 @@ The abstract obstructs M1 to M7 over the whole outline, apart from the pins, so 
 Power
 -----
 
-``VDD`` and ``VSS`` are pins on the M7 straps, which run north-south over the core from y 2.151 to 140.139 um (run K). Each strap is 0.288 um wide, and the VDD and VSS pairs repeat every 3.456 um, 64 straps of each net.
+``VDD`` and ``VSS`` are pins on the M7 straps, which run north-south over the core from y 2.151 to 139.869 um. Each strap is 0.544 um wide, and the VDD and VSS pairs repeat every 4.8 um. The figures below are from the grid of run R, with x at the strap centres.
 
-The block's static IR figure is computed with each rail fed only at points on its M7 straps on a 50 um grid (15 points a rail), which stands for the bump pitch. Feed both rails at least that densely, through your grid above the block. If the socket feeds the block more sparsely, the block's figure does not hold.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 24 24 20
 
-The block's own static drop is limited to 2.5% of the supply on each rail, 17.5 mV at the 0.7 V typical supply, measured from those feed points. The socket's own drop from its bumps to the feed points adds to it. The socket grid may therefore drop at most the socket's static budget less the block's share. Run K measured 2.92% on VDD and 5.50% on VSS, over the limit, so until the block meets 2.5% you must reserve its measured figure instead.
+   * - Net
+     - Straps
+     - Westmost x (um)
+     - Eastmost x (um)
+     - Pitch (um)
+   * - ``VSS``
+     - 47
+     - 3.16
+     - 223.96
+     - 4.8
+   * - ``VDD``
+     - 46
+     - 3.8
+     - 219.8
+     - 4.8
 
-The figure is an estimate, because the SRAMs have no real power view. Each of the six SRAMs is counted at its Liberty power plus 3 mW. The block drew 53.5 mW at TT on the workload in run K, 36.2 mW of it in the SRAMs.
+The block's static IR figure is computed with each rail fed only at points on its M7 straps on a 50 um grid, which stands for the bump pitch. Each rail has 15 points, at y 25, 75 and 125 um on five of its straps (``VDD`` at x 23.0, 75.8, 123.8, 176.6 and 219.8 um, ``VSS`` at x 27.16, 75.16, 123.16, 175.96 and 223.96 um). Feed both rails at least that densely, through your grid above the block. If the socket feeds the block more sparsely, the block's figure does not hold.
+
+The block's own static drop is limited to 2.5% of the supply on each rail, 17.5 mV at the 0.7 V typical supply, measured from those feed points. The socket's own drop from its bumps to the feed points adds to it. The socket grid may therefore drop at most the socket's static budget less the block's share. Run R measured 2.05% on VDD and 2.08% on VSS (14.4 and 14.5 mV).
+
+The figure is an estimate, because the SRAMs have no real power view. Each of the six SRAMs is counted at its Liberty power plus 3 mW. The block drew 52.4 mW at TT on the workload in run R, 36.2 mW of it in the SRAMs.
 
 Clock
 -----
@@ -133,24 +153,24 @@ Clock
      - ``pclk`` earliest (ps)
      - ``pclk`` latest (ps)
    * - SS
-     - 266.2
-     - 363.9
-     - 40.2
-     - 50.0
+     - 256.4
+     - 345.2
+     - 39.2
+     - 46.7
    * - TT
-     - 211.8
-     - 293.6
-     - 31.6
-     - 39.7
+     - 204.7
+     - 287.9
+     - 30.8
+     - 37.2
    * - FF
-     - 183.9
-     - 257.7
-     - 27.0
-     - 34.7
+     - 177.1
+     - 259.6
+     - 26.4
+     - 32.4
 
-These are rising-edge figures of run K, without on-chip derates. The block's limit is 350 ps for the latest register at every corner, so the SS figure is open (see Sign-off state).
+These are rising-edge figures of run R, without on-chip derates. The block's limit is 350 ps for the latest register at every corner, and run R meets it with 347.4 ps at SS (``make check-clock``).
 
-The port budgets count from the mean clock arrival at the block's registers (316.0 ps at SS in run K), not from the ``clk`` pin. Your clock spine must therefore deliver ``clk`` to each copy's pin earlier than to that port's caching agent and PHY adapter by about the block's mean insertion at each corner, so that the registers on both sides of every port path see the same edge. The four copies share no ``clk`` path with each other, so they need not be balanced against one another. ``pclk`` is asynchronous to ``clk`` and its APB budget is loose, so it only needs the usual slew limits.
+The port budgets count from the mean clock arrival at the block's registers (307.6 ps at SS in run R), not from the ``clk`` pin. Your clock spine must therefore deliver ``clk`` to each copy's pin earlier than to that port's caching agent and PHY adapter by about the block's mean insertion at each corner, so that the registers on both sides of every port path see the same edge. The four copies share no ``clk`` path with each other, so they need not be balanced against one another. ``pclk`` is asynchronous to ``clk`` and its APB budget is loose, so it only needs the usual slew limits.
 
 Timing at the ports
 -------------------
@@ -190,7 +210,7 @@ The block is closed against the budgets below in mode ``func``. Each budget is t
      - 943 ps from the pin to the synchronizer, without clock latency
      - 
 
-The block's port registers lie within 47 ps of the mean arrival at every corner (33.6 ps at SS in run K). Each port was timed with a ``BUFx2_ASAP7_75t_L`` driving it and a load of 4 fF, with 8 ps of hold uncertainty and 5% on-chip derates. In ``shift`` the functional ports keep their ``func`` budgets.
+The block's port registers lie within 47 ps of the mean arrival at every corner (33.2 ps at SS and 36.9 ps at FF in run R). Each port was timed with a ``BUFx2_ASAP7_75t_L`` driving it and a load of 4 fF, with 8 ps of hold uncertainty and 5% on-chip derates. In ``shift`` the functional ports keep their ``func`` budgets.
 
 PHY adapter
 ~~~~~~~~~~~
@@ -247,12 +267,12 @@ A reset of one domain alone has these effects:
 Scan
 ----
 
-The block has eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, balanced to within 10% of each other (961 to 962 flops in run K). Hold ``scan_mode`` and ``scan_en`` low in functional operation. In test, hold ``scan_mode`` high and raise ``scan_en`` to shift. ``scan_en`` is also the test enable of every clock gate. During shift, drive ``clk`` and ``pclk`` from one tester clock at 100 MHz, because the chains cross between the two domains through lockup latches that are timed only with both clocks on one waveform.
+The block has eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, balanced to within 10% of each other (988 to 989 flops in run R). Hold ``scan_mode`` and ``scan_en`` low in functional operation. In test, hold ``scan_mode`` high and raise ``scan_en`` to shift. ``scan_en`` is also the test enable of every clock gate. During shift, drive ``clk`` and ``pclk`` from one tester clock at 100 MHz, because the chains cross between the two domains through lockup latches that are timed only with both clocks on one waveform.
 
 Sign-off state
 --------------
 
-**To be filled from the final run.** Each row below stays open until the final run gives its figure. The table is complete only when every cell marked *to be filled* holds a figure or the word met.
+The table gives the state of run R as ``signoff run signoff/txl.toml`` judged it, with the clock tree figures and the gate-level runs of ``make checks``. Hold and slew are open.
 
 .. list-table::
    :header-rows: 1
@@ -260,37 +280,45 @@ Sign-off state
 
    * - Item
      - Limit
-     - Final run
+     - Run R
      - State
    * - Setup slack at SS
      - at least 0
-     - *to be filled*
-     - *to be filled*
+     - +5.4 ps
+     - met
+   * - Hold slack at SS, TT and FF
+     - at least 0
+     - -1.6, -5.2 and -13.2 ps, on 3, 8 and 61 endpoints
+     - open
    * - Clock insertion at SS, latest register
      - at most 350 ps
-     - *to be filled*
-     - *to be filled*
+     - 347.4 ps
+     - met
    * - Clock skew at SS
      - at most 80 ps
-     - *to be filled*
-     - *to be filled*
+     - 73.3 ps
+     - met
    * - Slew at SS, TT and FF
      - Liberty and SDC limits
-     - *to be filled*
-     - *to be filled*
+     - 225, 59 and 89 pins over 0.32 ns, worst 0.611 ns at SS
+     - open
    * - Clock-pin slew at TT
      - at most 60 ps
-     - *to be filled*
-     - *to be filled*
+     - 55.1 ps
+     - met
    * - Static IR drop, VDD and VSS
      - at most 2.5% each
-     - *to be filled*
-     - *to be filled*
+     - 2.05% and 2.08%
+     - met
    * - Final netlist against the RTL
      - proved or simulated equal
-     - *to be filled*
-     - *to be filled*
+     - every output proved, 7,260 of 7,928 registers proved and no difference in 64 random runs of 20,000 cycles
+     - met
+   * - Gate-level scan shift and four-state runs (``make checks``)
+     - pass
+     - pass on the final netlist, once models of ``ICGx6p67DC`` and ``ICGx8DC`` were added
+     - met
    * - Views rebuilt from the final database
      - committed views equal
-     - *to be filled*
-     - *to be filled*
+     - the LEF and the three Liberty files in ``views/`` equal those of run R byte for byte
+     - met

@@ -472,7 +472,7 @@ Port budgets count from the mean clock arrival at the registers, so a port regis
 Insertion budget
 ~~~~~~~~~~~~~~~~
 
-Every path from the pin to a register passes the stages below. The cells are SLVT. Taps, branches and leaves start at the sizes shown and are then tuned.
+Every path from the pin to a register passes the stages below. The cells are SLVT. Taps, branches and leaves start at the sizes shown and are then tuned. The delays of run R are those of the clock path to ``u_response_queue.g_entry[1].header[56]``, the register nearest the mean arrival, on the extracted final block without derates. Each stage's delay includes the wire into it, and the leaf's includes the wire to the register. The driving cell of the ``clk`` port adds 7.6 ps ahead of the trunk, which the arrivals of the clock tree check leave out.
 
 .. list-table::
    :header-rows: 1
@@ -480,31 +480,31 @@ Every path from the pin to a register passes the stages below. The cells are SLV
 
    * - Stage
      - Cell
-     - Delay at SS, global-route parasitics
+     - Delay at SS, run R extracted
    * - Trunk
      - 2 x ``BUFx24``
-     - see run Q
+     - 62.9 ps (23.4 and 39.5 ps)
    * - Root
      - ``BUFx24``
-     - see run Q
+     - 51.9 ps
    * - Half
      - ``BUFx24``
-     - see run Q
+     - 43.7 ps
    * - Quadrant
      - ``BUFx16f``
-     - see run Q
+     - 29.6 ps
    * - Tap
      - ``BUFx12f``
-     - see run Q
+     - 62.6 ps (``BUFx16f`` in run R)
    * - Branch
      - Clock gate or buffer, sized by its leaves
-     - see run Q
+     - 27.0 ps (``ICGx3`` in run R)
    * - Leaf
      - ``BUFx4f``
-     - see run Q
+     - 29.5 ps (``BUFx6f`` in run R)
    * - Total
      - 
-     - 330 ps budget
+     - 307.2 ps at this register. The latest register is at 347.4 ps (``make check-clock``), against the 330 ps budget and the 350 ps limit.
 
 Power grid
 ----------

@@ -58,3 +58,146 @@ QA and QB: the derating, not the payload move
 ---------------------------------------------
 
 The payload move adds about 70 nets to the 1,381 whose pins span x 116 um inside the band (1,451 with it), so QA left it out. QA still ran past 15 of its 30 congestion iterations at 0.25 and was stopped. QB kept the move and derated every layer by 0.20. It routed with no overflow in 1 minute 58 seconds, read -125.6 ps of setup before repair, and tuned the tree against the global routes (mean 316.7 ps before, 325.8 ps after, 307 cells resized back up for slew). Its repair then stopped on EST-0104 (inconsistent parasitics state), in a second try too with the tuning inside the repair's incremental session, so run R tunes after the repair.
+
+Run R: the release flow from a clean checkout
+---------------------------------------------
+
+``make signoff NUM_CORES=8 ROUTE_CORES=8 SIGNOFF_ARGS=--record`` started at 18:06 in a fresh clone of commit 7c4a6b6 with an empty build. Two stages failed in their own test runs while it ran, and each fix was committed and pulled into the clone before the make reached that stage: the global-route stage of f4875f6 legalizes the tuned clock cells free (held in place, resized cells overlapped each other, DPL-0033), and c707179 takes the final database from detailed routing, after the first repair round stopped on DRT-1231. The make was then started again in the same build, where every stage up to detailed routing was reused because its inputs had not changed. Every stage of run R therefore ran once, with the scripts of c707179.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure at SS
+     - After the tree (placement estimate)
+     - After global routing (its estimate)
+     - Extracted (final)
+   * - Setup WNS after the stage's repair
+     - +4.3 ps
+     - -12.1 ps (TNS -20.2 ps)
+     - +5.4 ps
+   * - Hold WNS at FF
+     - +8.8 ps
+     - -30.1 ps
+     - -13.2 ps
+   * - Overflow, router markers
+     - 
+     - 0
+     - 0
+
+The clock arrivals from ``scripts/check_clock_tree.tcl`` at the three points (ps; port spread is the furthest port register from the mean, pin slew the worst register clock pin):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 12 12 12 12 12 14
+
+   * - Point
+     - Corner
+     - Mean
+     - Earliest
+     - Latest
+     - Skew
+     - Port spread
+     - Pin slew
+   * - Tree
+     - SS
+     - 299.0
+     - 272.2
+     - 344.0
+     - 71.8
+     - 25.8
+     - 63.4
+   * - Tree
+     - TT
+     - 238.6
+     - 216.0
+     - 279.4
+     - 63.4
+     - 21.6
+     - 59.7
+   * - Tree
+     - FF
+     - 206.5
+     - 185.8
+     - 245.1
+     - 59.3
+     - 19.7
+     - 58.8
+   * - Global route
+     - SS
+     - 329.9
+     - 292.3
+     - 381.1
+     - 88.8
+     - 37.1
+     - 66.6
+   * - Global route
+     - TT
+     - 267.2
+     - 232.7
+     - 313.2
+     - 80.5
+     - 40.1
+     - 63.6
+   * - Global route
+     - FF
+     - 233.9
+     - 200.5
+     - 279.2
+     - 78.8
+     - 43.1
+     - 63.4
+   * - Extracted
+     - SS
+     - 307.6
+     - 274.2
+     - 347.4
+     - 73.3
+     - 33.2
+     - 58.8
+   * - Extracted
+     - TT
+     - 247.1
+     - 217.2
+     - 288.6
+     - 71.4
+     - 34.8
+     - 55.1
+   * - Extracted
+     - FF
+     - 215.2
+     - 186.6
+     - 259.0
+     - 72.4
+     - 36.9
+     - 54.8
+
+The global-route figures are those before the stage's own tuning, which ran after its repair; the extracted figures include it. Extracted, the tree meets the limits of 350 ps and 80 ps at every corner, and signoff's ``clocks`` passes (port registers within 47 ps, clock-pin slew 55.1 ps at TT against 60 ps). It misses its own design budgets of 330 ps latest and 55 ps skew at SS. The latest registers hang on one tap in the staging band (``clktap_r5``, 353 registers at 361.6 ps mean in the global-route estimate) that already had the largest buffer of the ladder and drove ten loaded branches, among them the 164-register response-line gate as an ``ICGx8DC``. The earliest are the retry and egress regions in the east (about 311 ps mean). A tap limit below ten loads, or a larger top step for taps, is the next change. The SRAM clock pins are not in these figures; signoff's ``clocks`` and ``slack`` time them.
+
+Sign-off on run R's build
+-------------------------
+
+::
+
+  SIGNOFF FAIL txl (not signed off): 23 passed; failed: rtl, ir, clocks, rebuilt; open: slack, electrical
+
+``rtl``, ``ir`` and ``clocks`` failed only because nothing failed under their pending rows any more: the RTL comparison pairs every register of the final netlist, the static drop is 2.05% on VDD and 2.08% on VSS, and the clock-pin slew is 55.1 ps at TT. ``rebuilt`` failed because the committed views were still those of run K. Setup is met at every corner (+5.4 ps at SS). Hold misses by 13.2 ps at FF on 61 endpoints (the worst at an SRAM write-data input of ``u_wb_beat0``), and slew exceeds 0.32 ns on 225 pins at SS (worst 0.611 ns at ``place6564/A``). Both are what the repair rounds on the routed block fixed in run K, and they are out of this flow (below). Commit 6defaf8 brings the views and the pending list up to run R, and the sign-off run of that commit on the same build is in ``runs/signoff.rst``.
+
+The own checks of ``make signoff`` passed for the clock tree, SLVT (5.4%), straps (24.2% and 28.1%), utilization (55.6%), GDS layers and the LEF pins. ``check-scan`` and ``check-four-state`` could not run, because the project's cell models lacked the ``DC`` clock gates that the tree sizes to (``ICGx6p67DC``, ``ICGx8DC``). With the models added in 6defaf8, both pass on run R's netlist: all eight chains shift (988 or 989 flops each), and every control output is known after reset.
+
+Repair on the routed block
+--------------------------
+
+The first repair round of run R repaired setup, hold and slew and then stopped in detailed routing:
+
+::
+
+  [ERROR DRT-1231] Pin u_response_queue.g_entry\[6\].header\[8\]$_DFF_P_/SE does not have access point
+  Error: eco.tcl, 103 detailed routing failed: DRT-1231
+
+The round's retry reads the pins from its own log, but the log did not yet hold the line when the retry read it, so it found none and stopped. The cause is a new or moved cell beside an untouched scan-enable pin. The retry now unroutes every signal net when the log names no pin, and routes the block again from its global routes. A test of that round on a copy of run R's routed database engaged the fallback (57,806 nets unrouted), and the kernel then stopped it for want of memory (12.4 GB resident) while two sign-off runs shared the machine. It gave no result, so the repair rounds stay out of the release flow and the hold and slew misses stay open.
+
+Scan order
+----------
+
+The chains are stitched at global placement and not ordered again after the tree. On run R's repaired tree database, 44 scan inputs lie more than 50 um from their driver and 6 more than 100 um (longest 177.8 um, ``u_writeback_line.hold_data[26]``). The cause of each long hop was not traced. Whether any of them is among the 225 slew misses was not checked. Ordering the chains after the tree was not done, and the scan-order item stays open.

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is a flow run that decided something. Figures are at SS (0.63 V, 100 C) with 30 ps setup uncertainty and 5% OCV unless marked. Cells count everything placed but the six macros. Runs B to F used ``make`` at 4 threads, runs J and K at 8. Run K is extracted and its hold and cell figures are signoff's own.
+Each row is a flow run that decided something. Figures are at SS (0.63 V, 100 C) with 30 ps setup uncertainty and 5% OCV unless marked. Cells count everything placed but the six macros. Runs B to F used ``make`` at 4 threads, runs J and K at 8. Runs K and R are extracted and their hold and cell figures are signoff's own. Run R is recorded in ``baseline.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -117,6 +117,46 @@ Each row is a flow run that decided something. Figures are at SS (0.63 V, 100 C)
      - 0 router markers
      - 56,447
      - 7,801.0
+   * - Q0
+     - c9d90a1, first designed-tree baseline
+     - global routing (clock 395.2 ps latest, 113.2 ps skew in its estimate)
+     - -165.8 at global route (+2.0 after the tree repair)
+     - -2,087 at global route
+     - -74.6 (FF) at global route
+     - 0
+     - not run
+     - 54,836
+     - 7,537.2
+   * - Q1
+     - 1a1ddd3, H distribution, payload move, dense SRAM M5
+     - global routing, stopped (38 gcells over capacity)
+     - -504.9 before repair at global route
+     - -22,646
+     - -91.8 (FF) before repair
+     - 38
+     - not run
+     - 55,986
+     - 7,733.3
+   * - QA, QB
+     - 1a1ddd3; QA without the payload move, QB derated by 0.20
+     - global routing; QA stopped congested, QB stopped in repair (EST-0104)
+     - QB -125.6 before repair
+     - QB -559.6
+     - QB -59.2 (FF) before repair
+     - QA congested, QB 0
+     - not run
+     - 55,986
+     - 7,733.3
+   * - R
+     - c707179 on 1a1ddd3, clean checkout
+     - filled GDS, whole sign-off (first repair round on the routed block stopped, DRT-1231)
+     - +5.4 extracted (-12.1 at global route)
+     - 0
+     - -13.2 (FF)
+     - 0
+     - 0 router markers, 0 DRC
+     - 57,088
+     - 7,850.3
    * - LA2, LA3
      - 442e7d3 at ``LOOKAHEAD`` 2 and 3
      - placement

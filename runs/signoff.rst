@@ -1,3 +1,47 @@
+Sign-off of the release commit
+==============================
+
+Run R's build (``runs/baseline.rst``) was judged again with the views and pending list of commit 6defaf8, in a fresh clone of that commit whose ``build`` folder is run R's. The flow files of 6defaf8 are those that built run R. Both runs took about 15 minutes side by side.
+
+``signoff run signoff/txl.toml --record`` (renews ``runs/signoff.csv``)::
+
+    SIGNOFF OPEN txl (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, antenna, levels, faults, record
+
+``signoff run signoff/txl.toml --release``::
+
+    SIGNOFF FAIL txl (not signed off): 28 passed; failed: slack, electrical; not applicable: frozen, antenna, levels, faults
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Check
+     - Result
+     - Figure
+   * - rebuilt
+     - pass
+     - the committed LEF and Liberty equal the views that ``make views`` built from run R
+   * - rtl, equiv, gatesim
+     - pass
+     - every register of the final netlist pairs with the RTL
+   * - clocks
+     - pass
+     - clock-pin slew 55.1 ps at TT, port registers within 36.9 ps of the mean
+   * - ir
+     - pass
+     - 2.05% on VDD, 2.08% on VSS
+   * - drc, lvs, routing
+     - pass
+     - 0 violations, clean, 0 router markers
+   * - slack
+     - open
+     - setup +5.4 ps at SS; hold -13.2 ps at FF on 61 endpoints, -5.2 ps at TT, -1.6 ps at SS
+   * - electrical
+     - open
+     - 225 slew misses at SS (worst 0.611 ns), 59 at TT, 89 at FF
+
+The release bars fail on the two open items, as they must while anything is open.
+
 Whole signoff run on run K
 ==========================
 

@@ -103,7 +103,8 @@ synth: $(BUILD)/synth/1_synth.v
 
 STAGE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_RESULTS=$(BUILD) FLOW_REPORTS=$(REPORTS) \
 	FLOW_SDC=constraints/txl_func.sdc NUM_CORES=$(NUM_CORES)
-COMMON_TCL := flow/stages/setup.tcl $(SDC_FILES) /opt/signoff/sdc.tcl $(PLATFORM_DIR)/TRIMMED
+# Scripts that several stages source count for each of them
+COMMON_TCL := flow/stages/setup.tcl flow/stages/clock_tune.tcl flow/stages/legalize.tcl $(SDC_FILES) /opt/signoff/sdc.tcl $(PLATFORM_DIR)/TRIMMED
 
 # Run one stage: $(1) script name, $(2) output database, $(3) threads
 define run_stage
@@ -132,7 +133,8 @@ $(eval $(call stage,resize,$(BUILD)/place/3_3_place.odb,$(BUILD)/place/3_2_scan_
 $(eval $(call stage,cts,$(BUILD)/cts/4_cts.odb,$(BUILD)/place/3_3_place.odb))
 
 $(eval $(call stage,cts_repair,$(BUILD)/cts/4_2_cts_repair.odb,$(BUILD)/cts/4_cts.odb))
-$(eval $(call stage,global_route,$(BUILD)/route/5_1_global_route.odb,$(BUILD)/cts/4_2_cts_repair.odb))
+$(eval $(call stage,global_route,$(BUILD)/route/5_1_tuned.odb,$(BUILD)/cts/4_2_cts_repair.odb))
+$(eval $(call stage,grt_repair,$(BUILD)/route/5_1_global_route.odb,$(BUILD)/route/5_1_tuned.odb))
 # Detailed routing may take more threads than the other stages (make route ROUTE_CORES=8).
 ROUTE_CORES ?= $(NUM_CORES)
 $(eval $(call stage,detail_route,$(BUILD)/route/5_2_route.odb,$(BUILD)/route/5_1_global_route.odb,$$(ROUTE_CORES)))

@@ -93,8 +93,11 @@ Each stage writes ``build/txl/logs/STAGE.log`` and a one-line summary of cells, 
    * - Repair after the tree
      - ``flow/stages/cts_repair.tcl``
      - ``cts/4_2_cts_repair.odb``
-   * - Global routing
+   * - Global routing and clock tuning
      - ``flow/stages/global_route.tcl``
+     - ``route/5_1_tuned.odb``
+   * - Repair with global-route parasitics
+     - ``flow/stages/grt_repair.tcl``
      - ``route/5_1_global_route.odb``, ``route/5_1_global_route_slow.spef``, ``_fast.spef``
    * - Detailed routing
      - ``flow/stages/detail_route.tcl``
@@ -422,11 +425,21 @@ Timing repair after the tree
 Routing
 -------
 
-``global_route.tcl`` first takes the tree builder's non-default rules off the clock nets. With them, incremental routing during the repair stopped on a gated clock root (GRT-0183, heap underflow during 3D maze routing). It then routes signals on M2 to M7 and clocks on M4 to M7, with every layer's capacity derated by 0.25 and 2 um of extra keep-out around the macros. The router runs at most 30 congestion iterations and keeps whatever overflow they leave, and it writes the congested gcells to ``reports/5_1_congestion.rpt``. Check the overflow in the stage log before you accept a routed database.
+``global_route.tcl`` first takes the tree builder's non-default rules off the clock nets. With them, incremental routing during the repair stopped on a gated clock root (GRT-0183, heap underflow during 3D maze routing). It then routes signals on M2 to M7 and clocks on M4 to M7, with every layer's capacity derated by 0.20 and 2 um of extra keep-out around the macros. The router runs at most 30 congestion iterations and keeps whatever overflow they leave, and it writes the congested gcells to ``reports/5_1_congestion_tuning.rpt``. Check the overflow in the stage log before you accept a routed database.
 
-Routed wires are slower than the placement estimate, so the stage first tunes the clock tree again with the global-route estimate (see Clock tree). It then repairs setup and then hold with global-route parasitics, legalizes, and routes the changed nets again incrementally. The clock cells are held in place (``FIRM``) while the legalizer runs, so the tuned tree keeps its wires. If the legalizer finds no site for a cell within its default reach, it is run again with twice the reach and the clock cells free. Slew and capacitance are not repaired at this stage. In run K ``repair_design`` added 110 buffers on 80 nets here, and after legalization and incremental routing the setup WNS fell from -71.1 to -108.5 ps, against -29.0 ps without it.
+Routed wires are slower than the placement estimate, so the stage tunes the clock tree again with the global-route estimate (see Clock tree), legalizes the resized clock cells and routes their nets again incrementally, and saves ``route/5_1_tuned.odb``. The tuning comes before every repair of this step, so that the repairs work against the clock that the block keeps. In run R the tuning came after the setup and hold repairs, and it moved the arrivals enough to leave hold at -30.1 ps at FF in the global-route estimate and -13.2 ps extracted.
 
-The stage writes its final global-route estimate to ``route/5_1_global_route_slow.spef`` and ``_fast.spef`` for the clock table.
+``grt_repair.tcl`` does the repairs in a session of its own, because in the tuning's session ``repair_timing`` stops on EST-0104 (inconsistent parasitics state) after the tuning's resizes. That was seen inside and outside an incremental routing session, and with a fresh ``estimate_parasitics -global_routing`` before the repair. The stage routes the tuned database again with the same settings and then repairs, with the global-route estimate:
+
+1. slew and capacitance, with 20% margins for the extraction (run R, which had no repair of them after the tree, missed the 320 ps slew limit on 225 pins at SS, worst 0.611 ns on a select net with 26 loads into a write-back SRAM's data mux);
+2. setup at both corners, bounded as after the tree;
+3. hold at both corners with a margin of 10 ps, with the ``HB`` delay cells freed from here on;
+4. setup again, with buffer removal off so that no hold buffer is taken out (in test G, which stopped after step 3, the setup repair had ended at +0.1 ps and the stage read -38.8 ps at SS after the hold repair, legalization and incremental routing);
+5. hold again, because the setup repair does not guard hold (in test T, which stopped after step 4, four resizes took hold at FF from +10.0 to -24.5 ps on a write-back SRAM data input), while the hold repair guards setup.
+
+The first setup repair keeps a margin of 10 ps for the routing of the changed nets. After each repair it legalizes and routes the changed nets again incrementally. The clock cells are held in place (``FIRM``) while the legalizer runs, so the tuned tree keeps its wires. If the legalizer finds no site for a cell within its default reach, it is run again with twice the reach and the clock cells free. The procedure is in ``flow/stages/legalize.tcl``, which both stages source.
+
+The stage writes its final global-route estimate to ``route/5_1_global_route_slow.spef`` and ``_fast.spef`` for the clock table, and the slew, capacitance and fanout misses of that estimate to ``reports/5_1_electrical.rpt``.
 
 ASAP7 has no antenna rules and no diode cell, so only ``check_antennas`` runs, and it must find nothing. ``repair_antennas`` is left out because it dropped the global routes, after which the parasitic estimate failed (EST-0005).
 
@@ -439,11 +452,13 @@ Timing repair on the routed block
 
 ``route_extract.tcl`` extracts the routed database with the platform's OpenRCX rules into ``route/5_2_route.spef``. Extraction drops the router's patches from the block, so that stage saves no database.
 
-The release flow takes the final database straight from detailed routing. The repair rounds on the routed block (``make eco``) stay as a separate target, because the first round of run R stopped on DRT-1231 and did not finish (runs/baseline.rst).
+The release flow takes the final database straight from detailed routing, with slew, setup and hold repaired before it (``grt_repair.tcl``). The repair rounds on the routed block (``make eco``) stay as a separate target, because they do not yet give a clean routed block: the first round of run R stopped on DRT-1231, and with that handled, the round ended with 6,517 router markers (see below).
 
 ``eco.tcl`` reads the routed database with that SPEF at both corners. It repairs slew and capacitance with 30% margins, setup with a margin of 15 ps, and hold with a margin of 5 ps. Every net that the repair leaves alone keeps its extracted parasitics. A net that it changes loses them and gets no estimate, because no parasitics source is set after ``read_spef``, so each round reported 30 to 40 ps better than its own extraction (+16 ps reported against -20 ps extracted in run K). Both estimates were tried as the source for changed nets. The global routes of a routed database miss some pins (RSZ-0074), and with the placement estimate the incremental router lost a pin (GRT-0703), so the margins stay. The ``HB`` delay cells are freed only for the hold repair. Freed earlier in run K, they were taken as wire buffers (an ``HB1xp67`` on a 31 fF net gave 606 ps of slew). The stage then locks every unchanged cell, legalizes the new and changed cells, destroys the wires of every net that touches them, routes those nets again incrementally, and runs the detailed router, whose markers go to ``reports/5_3_eco_drc.rpt``.
 
-A new or moved cell can take the only access point of a pin on a net that the round did not touch, and the detailed router then stops with DRT-1231. The stage reads those pins from its own log (``FLOW_LOG``), destroys the wires of every net of their cells, and routes again, in at most three attempts. In run R the log did not yet hold the message when the stage read it, so when it names no pin the stage now destroys every signal wire and routes the whole block again from its global routes. It saves ``route/5_3_eco.odb`` and then extracts it into ``route/5_3_eco.spef``. ``eco2.tcl`` runs the same repair a second time from that extraction and writes ``route/5_4_eco.odb``.
+A new or moved cell can take the only access point of a pin on a net that the round did not touch, and the detailed router then stops with DRT-1231. In run R that was ``u_response_queue.g_entry[6].header[8]`` pin SE. The error that the router returns carries only the message number, and the log file does not yet hold the message when the error returns, so the stage keeps the router's messages in a string while it runs (``utl::teeStringBegin``), reads the pins from it, destroys the wires of every net of their cells, and routes again, in at most three attempts. It stops with an error if the router stops on DRT-1231 and names no pin. It saves ``route/5_3_eco.odb`` and then extracts it into ``route/5_3_eco.spef``. ``eco2.tcl`` runs the same repair a second time from that extraction and writes ``route/5_4_eco.odb``.
+
+The round was run on a copy of run R's routed block (ECO test E, 6 threads). It found the pin, unrouted its cell's five nets and routed again, and the repair itself reported +15.4 ps setup at SS and +5.0 ps hold at FF with its mixed parasitics. The detailed router, however, ended its 20 passes with 6,517 markers (2,998 shorts, 2,357 against cell LEF shapes, 735 corner spacing, 344 metal spacing, 83 cut shorts), spread over the whole block. The markers were already there in the first pass of the first attempt (3,813 at 30% of it), so the retry did not cause them. Their cause was not found, and the extraction of that block was not timed.
 
 Final database and GDS
 ----------------------

@@ -71,32 +71,25 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Route, and route again where a pin lost its access
 # A new or moved cell can take the only access point of a pin on a net that was not touched, and
-# the router then stops with DRT-1231. The nets of that pin's cell lose their wires too, and the
-# routing starts again.
-proc pins_without_access {log} {
+# the router then stops with DRT-1231 (run R: u_response_queue.g_entry[6].header[8] pin SE). The
+# nets of that pin's cell lose their wires too, and the routing starts again.
+# The router's messages are kept in a string while it runs, because the log file is not yet
+# flushed when the error returns, and the error itself carries only the message number.
+proc pins_without_access {text} {
     set pins {}
-    set file [open $log]
-    foreach line [split [read $file] \n] {
+    foreach line [split $text \n] {
         if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} { dict set pins $pin 1 }
     }
-    close $file
     return [dict keys $pins]
 }
 for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -droute_end_iter 20 -output_drc $reports/[file tail $eco_output]_drc.rpt -verbose 1} message]} break
+    utl::teeStringBegin
+    set failed [catch {detailed_route -droute_end_iter 20 -output_drc $reports/[file tail $eco_output]_drc.rpt -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} break
     if {$attempt == 3 || ![string match *DRT-1231* $message]} { error "detailed routing failed: $message" }
-    set pins [pins_without_access $::env(FLOW_LOG)]
-    if {![llength $pins]} {
-        # The log may not hold the message yet, so every signal net is routed again from its guides.
-        set count 0
-        foreach net [$block getNets] {
-            if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-            odb::dbWire_destroy [$net getWire]
-            incr count
-        }
-        puts "DRT-1231 with no pin found in the log: $count nets unrouted, routing again"
-        continue
-    }
+    set pins [pins_without_access $output]
+    if {![llength $pins]} { error "detailed routing stopped on DRT-1231 and named no pin" }
     set count 0
     foreach pin $pins {
         set name [string range $pin 0 [expr {[string last / $pin] - 1}]]

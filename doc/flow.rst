@@ -547,79 +547,96 @@ OpenROAD's reader aborts the process (signal 6) on a truncated or unreadable dat
 Results
 -------
 
-Run K is the last complete run, on the flow of commit ``12db503`` and the RTL of commit ``c9d90a1``, before the fixed outline, the new grid and the new tree. Run R is the final run. It was built from an empty build folder on commit ``f4875f6`` up to detailed routing, and on commit ``c707179`` from there, with the final database taken from detailed routing and no repair round. Slack is at SS for setup and at FF for hold. Clock figures are at SS on the extracted final block.
+Run K is the last complete run, on the flow of commit ``12db503`` and the RTL of commit ``c9d90a1``, before the fixed outline, the new grid and the new tree. Run R was built from an empty build folder on commit ``f4875f6`` up to detailed routing, and on commit ``c707179`` from there, with the final database taken from detailed routing and no repair round. Run S is the release run, from an empty build folder on the release commit ``eb4fd6a``, whose global-route step tunes the tree first and then repairs slew, setup and hold in a stage of its own (``runs/release.rst``). Slack is at SS for setup and at FF for hold. Clock figures are at SS on the extracted final block.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 28 18 18 18 18
 
    * - Figure
      - Target
      - Run K
      - Run R
+     - Run S
    * - Cells after synthesis
      - about 50,000
      - 48,977
+     - 51,510
      - 51,510
    * - Die
      - at most 32,100 um2
      - 225.072 x 142.29 um
      - 226.368 x 141.48 um
+     - 226.368 x 141.48 um
    * - Utilization at the floorplan
      - within 1 point of 51.8%
      - 51.8%
+     - 52.7%
      - 52.7%
    * - Clock insertion, latest and mean
      - 350 ps limit
      - 365.4 ps and 316.0 ps
      - 347.4 ps and 307.6 ps
+     - 350.3 ps and 307.1 ps
    * - Clock skew
      - 80 ps limit
      - 83.4 ps
      - 73.3 ps
+     - 78.0 ps
    * - Port registers from the mean
      - 47 ps
      - 33.6 ps
      - 33.2 ps
+     - 38.9 ps
    * - Setup WNS after global routing and repair
      - 
      - -29.0 ps
      - -12.1 ps
+     - +3.4 ps
    * - Setup WNS and TNS, extracted
      - met
      - -20.0 ps and -26.0 ps
      - +5.4 ps and 0 ps
+     - +12.1 ps and 0 ps
    * - Hold WNS, extracted
      - met
      - +3.2 ps
      - -13.2 ps
+     - -5.4 ps
    * - Global routing overflow
      - none
+     - 0
      - 0
      - 0
    * - Detailed routing markers
      - none
      - 0
      - 0
+     - 0
    * - Cells and cell area, final
      - 
      - 57,088 and 7,852.8 um2
      - 57,088 and 7,850.3 um2
+     - 57,877 and 7,948.7 um2
    * - SLVT share
      - at most 25%
      - 6.7%
      - 5.4%
+     - 5.3%
    * - M6 and M7 strap track share
      - at most 30% each
      - 24.1% and 24.1%
+     - 24.2% and 28.1%
      - 24.2% and 28.1%
    * - Static IR drop, VDD and VSS, sign-off
      - at most 2.5% each
      - 2.92% and 5.50%
      - 2.05% and 2.08%
+     - 2.05% and 2.08%
    * - Scan chains
      - eight, within 10%
      - 961 to 962 flops
+     - 988 to 989 flops
      - 988 to 989 flops
 
 The SRAM views are typical only, so every path into or out of a macro is an estimate.

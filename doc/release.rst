@@ -3,7 +3,7 @@ TXL 1.0 release note
 
 TXL 1.0 is the transmit link layer of one coherent-link port, hardened as one flat ASAP7 block with the metal stack trimmed to M1 to M7, at 1.06 GHz with six SRAM macros. The socket places it four times.
 
-The figures are those of run R, the final run of the flow, as ``signoff run signoff/txl.toml`` and ``make checks`` report them. The block is not signed off, because hold and slew are still open.
+The figures are those of run S, the release run, as ``signoff run signoff/txl.toml`` and ``make checks`` report them. The block is not signed off, because hold at FF and slew are still open.
 
 Release
 -------
@@ -15,17 +15,17 @@ Release
    * - Item
      - Value
    * - Release commit
-     - ``6defaf8``, which adds the views and the pending list of run R to the flow of ``c707179``. Run R started from an empty build folder on commit ``7c4a6b6``. The clone moved to ``f4875f6`` before global routing and to ``c707179`` after detailed routing, so every stage ran once with the scripts of ``c707179`` (``runs/baseline.rst``). This note and the run records follow in the next commit.
+     - ``eb4fd6a``. Run S is ``make signoff NUM_CORES=8 ROUTE_CORES=8 SIGNOFF_ARGS=--record`` in a fresh clone of it with an empty build folder, followed by ``signoff run signoff/txl.toml --release`` on the same build (``runs/release.rst``). This note and the run records follow in the next commit.
    * - RTL commit
      - ``1a1ddd3``
    * - Sign-off verdict (``signoff run signoff/txl.toml``)
-     - ``SIGNOFF OPEN`` for ``6defaf8`` on run R's build (27 passed, open slack and electrical). The ``--release`` run ends in ``SIGNOFF FAIL`` on the same two items. Run R's own run, on the views and pending list of the earlier run, ended in ``SIGNOFF FAIL`` on stale pending rows and views, which ``6defaf8`` updates (``runs/signoff.rst``).
+     - ``SIGNOFF OPEN`` in run S's own run with ``--record`` (27 passed, open slack and electrical; ``record`` is not judged in a recording run), and ``SIGNOFF FAIL`` in the ``--release`` run on the same build (28 passed, failed slack and electrical) (``runs/signoff.rst``).
    * - Own checks (``make checks``)
-     - 6 of 8 passed in run R. The scan shift and four-state runs could not start, because the simulation models lacked ``ICGx6p67DC`` and ``ICGx8DC``. With those models added, both pass on the final netlist of run R, with chains of 988 to 989 flops.
+     - 7 of 8 passed in run S: SLVT share, strap shares, utilization, GDS layers, LEF pins, scan shift through all eight chains and the four-state run. The clock check failed on the latest register at SS (350.3 ps against 350 ps).
    * - Die and core
      - 226.368 x 141.48 um (32,026.5 um2), core 222.048 x 137.7 um (30,576.0 um2)
    * - Cells, placed and routed
-     - 57,088, with 7,850.3 um2 of cell area
+     - 57,877, with 7,948.7 um2 of cell area
 
 Results
 -------
@@ -36,28 +36,28 @@ Results
 
    * - Figure
      - Limit
-     - Run R
+     - Run S
    * - Setup slack at SS, extracted
      - at least 0
-     - +5.4 ps
+     - +12.1 ps
    * - Hold slack at FF, extracted
      - at least 0
-     - -13.2 ps on 61 endpoints
+     - -5.4 ps on 12 endpoints (met at SS and TT)
    * - Clock insertion at SS, latest register
      - at most 350 ps
-     - 347.4 ps
+     - 350.3 ps (missed by 0.3 ps)
    * - Clock skew at SS
      - at most 80 ps
-     - 73.3 ps
+     - 78.0 ps
    * - Static IR drop, VDD and VSS
      - at most 2.5% each
      - 2.05% and 2.08%
    * - Power at TT, workload
      - none
-     - 52.4 mW, 36.2 mW of it in the SRAMs
+     - 52.6 mW, 36.2 mW of it in the SRAMs
    * - DRC and LVS
      - clean
-     - 0 DRC violations in the 69 of 345 windows that the deck checked, LVS clean
+     - 0 DRC violations, LVS clean
    * - Flit rate, slot fill and header latency
      - 1.0, at least 2.7, at most 7 cycles
      - 1.0, 2.99 and 5 cycles
@@ -101,18 +101,24 @@ You build the views from the release commit with::
 Open items
 ----------
 
-Each open item stands in ``signoff/pending`` with its figure. Remove a row here when the final run closes it.
+Each open sign-off item stands in ``signoff/pending`` with its figure. Remove a row here when a later run closes it.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 22 48
 
    * - Item
-     - Run R
+     - Run S
      - Effect on the socket
-   * - Hold at SS, TT and FF
-     - -1.6, -5.2 and -13.2 ps on 3, 8 and 61 endpoints
-     - The worst misses lie inside the block, between registers and on write data into an SRAM, so the socket cannot make them up. Run R took its final database from detailed routing without the repair rounds, which repair hold.
+   * - Hold at FF
+     - -5.4 ps on 12 endpoints (TNS -27.2 ps), in both modes; met at SS (+12.6 ps) and TT (+9.2 ps)
+     - The misses lie inside the block, on write data into the response-line SRAMs, so the socket cannot make them up. The stage before detailed routing repairs hold to +10.0 ps in its global-route estimate, and extraction takes about 15 ps of it.
    * - Slew at SS, TT and FF
-     - 225, 59 and 89 pins over 0.32 ns, worst 0.611 ns at SS
-     - Delays at those pins lie outside the cells' tables, so the block's timing figures near them are extrapolated.
+     - 8, 1 and 1 pins over 0.32 ns, worst 0.410 ns at SS
+     - Delays at those pins lie outside the cells' tables, so the block's timing figures near them are extrapolated. The worst is at the output of a hold delay cell driving a long wire.
+   * - Clock insertion at SS (own check)
+     - 350.3 ps latest against 350 ps
+     - Your clock spine balances to the block's Liberty insertion delays, which include it. The design budgets of 330 ps latest and 55 ps skew at SS are missed as well.
+   * - Scan order after the tree
+     - 34 scan inputs more than 50 um from the cell that drives them, one more than 100 um (126.6 um)
+     - None at the socket; long scan nets cost repair buffers and slew inside the block.

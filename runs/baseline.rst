@@ -200,4 +200,4 @@ The round's retry reads the pins from its own log, but the log did not yet hold 
 Scan order
 ----------
 
-The chains are stitched at global placement and not ordered again after the tree. On run R's repaired tree database, 44 scan inputs lie more than 50 um from their driver and 6 more than 100 um (longest 177.8 um, ``u_writeback_line.hold_data[26]``). The cause of each long hop was not traced. Whether any of them is among the 225 slew misses was not checked. Ordering the chains after the tree was not done, and the scan-order item stays open.
+The chains are stitched at global placement and not ordered again after the tree. On run R's repaired tree database, 44 scan inputs lie more than 50 um from their driver and 6 more than 100 um (longest 177.8 um, ``u_writeback_line.hold_data[26]``). The causes of the long hops were traced after run R (``runs/release.rst``, Scan order). Whether any of them is among the 225 slew misses was not checked. Ordering the chains after the tree was not done, and the scan-order item stays open.

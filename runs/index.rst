@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is a flow run that decided something. Figures are at SS (0.63 V, 100 C) with 30 ps setup uncertainty and 5% OCV unless marked. Cells count everything placed but the six macros. Runs B to F used ``make`` at 4 threads, runs J and K at 8. Runs K and R are extracted and their hold and cell figures are signoff's own. Run R is recorded in ``baseline.rst``.
+Each row is a flow run that decided something. Figures are at SS (0.63 V, 100 C) with 30 ps setup uncertainty and 5% OCV unless marked. Cells count everything placed but the six macros. Runs B to F used ``make`` at 4 threads, runs J and K at 8. Runs K and R are extracted and their hold and cell figures are signoff's own. Run R is recorded in ``baseline.rst``, tests T and F2 and the release run S in ``release.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -157,6 +157,36 @@ Each row is a flow run that decided something. Figures are at SS (0.63 V, 100 C)
      - 0 router markers, 0 DRC
      - 57,088
      - 7,850.3
+   * - T
+     - eb4fd6a flow with six loads a tap, from run R's placement
+     - global routing (clock 368.2 ps latest, 68.6 ps skew in its estimate)
+     - +2.7 at global route
+     - 0
+     - -24.5 (FF) at global route
+     - 0
+     - not run
+     - 58,145
+     - 7,978.0
+   * - F2
+     - eb4fd6a flow, from run R's tree repair
+     - filled GDS, views, whole sign-off
+     - +12.1 extracted (+3.4 at global route)
+     - 0
+     - -5.4 (FF)
+     - 0
+     - 0 router markers, 0 DRC
+     - 57,877
+     - 7,948.7
+   * - S
+     - eb4fd6a on 1a1ddd3, clean checkout (release run)
+     - filled GDS, views, whole sign-off (SIGNOFF OPEN recorded, --release FAIL on slack and electrical)
+     - +12.1 extracted (+3.4 at global route)
+     - 0
+     - -5.4 (FF), 12 endpoints
+     - 0
+     - 0 router markers, 0 DRC
+     - 57,877
+     - 7,948.7
    * - LA2, LA3
      - 442e7d3 at ``LOOKAHEAD`` 2 and 3
      - placement
@@ -177,3 +207,4 @@ Records:
 - ``runs/routing.rst``: the first routed block, the clock tree on extracted wires, routing and the repairs after it (runs J and K)
 - ``runs/signoff.rst``: the whole signoff run on run K, its clean rebuild, and ``runs/signoff.csv``, its recorded figures
 - ``runs/closure.rst``: the array mapping, the trial power grid and the clock tree changes tried after run K (runs L, M and P)
+- ``runs/release.rst``: the repairs moved before detailed routing, the repair round on the routed block, six loads a tap, and the release run S (tests E, G, T, F, F2 and run S)

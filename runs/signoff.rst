@@ -1,5 +1,49 @@
-Sign-off of the release commit
-==============================
+Sign-off of release 1.0 (run S)
+===============================
+
+Run S (``runs/release.rst``) is ``make signoff NUM_CORES=8 ROUTE_CORES=8 SIGNOFF_ARGS=--record`` in a fresh clone of the release commit eb4fd6a with an empty build folder. It rebuilt every stage, the GDS and the views, and ran the whole signoff configuration and the own checks in 1 hour 49 minutes. ``signoff run signoff/txl.toml --release`` ran on the same build beside the recording run.
+
+``signoff run signoff/txl.toml --record`` (within ``make signoff``, renews ``runs/signoff.csv``)::
+
+    SIGNOFF OPEN txl (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, antenna, levels, faults, record
+
+``signoff run signoff/txl.toml --release``::
+
+    SIGNOFF FAIL txl (not signed off): 28 passed; failed: slack, electrical; not applicable: frozen, antenna, levels, faults
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Check
+     - Result
+     - Figure
+   * - rebuilt
+     - pass
+     - the committed LEF and Liberty (built in test F2 at the same thread counts) equal the views that run S built, byte for byte
+   * - rtl, equiv, gatesim
+     - pass
+     - every output, register and macro input of the final netlist proved equal to the synthesized netlist
+   * - clocks
+     - pass
+     - clock-pin slew 50.6 ps at TT, port registers within 41.4 ps of the mean
+   * - ir
+     - pass
+     - 2.05% on VDD, 2.08% on VSS
+   * - drc, lvs, routing
+     - pass
+     - 0 violations, clean, 0 router markers
+   * - slack
+     - open
+     - setup +12.1 ps at SS; hold +12.6 ps at SS, +9.2 ps at TT, -5.4 ps at FF on 12 endpoints (TNS -27.2 ps), both modes
+   * - electrical
+     - open
+     - 8 slew misses at SS (worst 0.410 ns at ``hold14692`` Y), 1 at TT, 1 at FF
+
+Every miss is on a row of ``signoff/pending``. The own checks of ``make signoff`` passed for the SLVT share (5.3%), the strap shares (24.2% and 28.1%), utilization (55.9%), GDS layers, LEF pins, scan shift (eight chains of 988 to 989 flops) and the four-state run. ``make check-clock`` failed on the latest register at SS, 350.3 ps against 350 ps, so ``make signoff`` exited with status 2.
+
+Sign-off of the earlier release candidate
+=========================================
 
 Run R's build (``runs/baseline.rst``) was judged again with the views and pending list of commit 6defaf8, in a fresh clone of that commit whose ``build`` folder is run R's. The flow files of 6defaf8 are those that built run R. Both runs took about 15 minutes side by side.
 

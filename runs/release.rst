@@ -1,0 +1,241 @@
+Release runs
+============
+
+After run R, the repairs of the global-route step were reordered and completed, so that slew, setup and hold are repaired against the tree that the block keeps, before detailed routing. The changes were tried as tests on copies of run R's databases and then taken to the final run from a clean checkout. Figures are at SS for setup and at FF for hold unless marked, in the global-route estimate of the stage named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - Test
+     - Start, threads
+     - What changed
+   * - E
+     - run R's routed block, 6
+     - The repair round on the routed block, with DRT-1231 pins read from the router's own messages
+   * - G
+     - run R's tree repair, 4
+     - Slew and capacitance repaired at global routing; order of tuning and repairs; repairs in a session of their own
+   * - T
+     - run R's placement, 8
+     - Test F's flow with the region taps limited to six loads instead of ten
+   * - F
+     - run R's tree repair, 8
+     - Tuning, then slew, setup, hold and setup again in a session of their own
+   * - F2
+     - test F's tuned database, 8
+     - Test F with a last hold repair
+   * - S
+     - clean checkout, 8
+     - The release run of F2's flow
+
+Test E: the repair round on the routed block
+--------------------------------------------
+
+The round of ``eco.tcl`` was run on a copy of run R's routed block and its extraction. Its detailed routing stopped on DRT-1231 at the same pin as in run R (``u_response_queue.g_entry[6].header[8]`` SE). The stage now keeps the router's messages in a string while it runs, because the error carries only the message number and the log file is not flushed when it returns. It read the pin from the string, unrouted the five nets of its cell and routed again, which this time ran to its end. The repair reported +15.4 ps of setup at SS and +5.0 ps of hold at FF with its mixed parasitics (880 cells added or changed, 1,776 nets routed again), but the detailed router ended its 20 passes with 6,517 markers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Marker
+     - Count
+   * - Short
+     - 2,998
+   * - Against a cell's LEF shapes
+     - 2,357
+   * - Corner spacing
+     - 735
+   * - Metal spacing
+     - 344
+   * - Cut short
+     - 83
+
+They lie all over the block, and 3,813 of them were already there at 30% of the first pass of the first attempt, so the retry did not cause them. Their cause was not found. The repair on the routed block stays out of the release flow, and the repairs moved before detailed routing (tests G to F2).
+
+Test G: repairs at global routing, and their order
+-------------------------------------------------
+
+Run R repaired setup and hold at global routing, then tuned the tree against the global routes. The tuning moved the arrivals, and hold at FF read -30.1 ps after it (-13.2 ps extracted). No slew repair ran after the tree. Test G tried three orders on run R's tree-repair database:
+
+1. Slew and capacitance repair (``repair_design`` with 20% margins: 112 slew misses, 169 buffers on 107 nets), setup repair (-29.3 to +0.4 ps), tuning, then a fresh ``estimate_parasitics -global_routing`` and the hold repair in the same session: ``repair_timing`` stopped on EST-0104 (inconsistent parasitics state), as in run QB.
+2. The same, with the hold repair in a session of its own that routes the tuned database again: before the hold repair, setup read -48.1 ps and hold -63.8 ps at FF on 1,316 endpoints, so the tuning had undone the setup repair. Stopped there.
+3. The tuning first, in the global-route stage, and every repair in a session of its own (stage ``grt_repair``): before repair -86.8 ps setup and -53.0 ps hold at FF. The setup repair reached +0.1 ps and the hold repair +5.7 ps on 1,658 endpoints, but after the hold repair's legalization and incremental routing the stage read -38.8 ps of setup (TNS -245.3 ps) and +1.3 ps of hold. The worst path, ``u_ingress.writeback_valid`` to ``u_packer.u_writeback_window.slot_busy[0]``, launched 63 ps late against its capture (349.7 against 286.3 ps) and ran through two wire buffers of the slew repair.
+
+Tests F and F2 keep the third order and repair once more at its end.
+
+Test T: six loads a tap
+-----------------------
+
+The latest registers of run R hang on one tap of the staging band (``clktap_r5``) that drives ten loaded branches from the top of its ladder. Test T limited a tap to six loads, from run R's placement with test F's flow. The tree stage read better with the placement estimate, but after tuning and repair the global-route estimate read worse than test F's, so the change was dropped:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree at SS (ps)
+     - Mean
+     - Latest
+     - Skew
+     - Port registers
+   * - Run R, tree stage, placement estimate
+     - 299.0
+     - 344.0
+     - 71.8
+     - 25.8
+   * - Test T, tree stage, placement estimate
+     - 295.7
+     - 338.0
+     - 65.8
+     - 22.5
+   * - Test F, global-route estimate after repair
+     - 314.5
+     - 351.8
+     - 67.2
+     - 32.5
+   * - Test T, global-route estimate after repair
+     - 335.7
+     - 368.2
+     - 68.6
+     - 31.4
+
+Test T's last setup repair (four resizes) also took hold at FF from +10.0 to -24.5 ps on a write-back SRAM data input (``u_writeback_line.hold_data[44]`` to ``u_wb_beat0`` ``wd_in[44]``), because the setup repair does not guard hold. That is why test F2 ends with a hold repair.
+
+Tests F and F2
+--------------
+
+Test F added a second setup repair without buffer removal after the hold repair, and a 10 ps margin on the first. Test F2 added a last hold repair, from test F's tuned database. Both ran at 8 threads, as ``make signoff`` does, so that a clean run of the same scripts repeats them. Test F was stopped in detailed routing to give test F2 the cores.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run R
+     - Test F
+     - Test F2
+   * - Global route, before repair (setup at SS, hold at FF, ps)
+     - -125.6, -59.2 (before tuning)
+     - -86.8, -53.0
+     - as test F
+   * - Global route, after repair (setup at SS, hold at FF, ps)
+     - -12.1, -30.1
+     - +3.4, +1.3
+     - +3.4, +10.0
+   * - Cells, global route
+     - 57,088
+     - 57,873
+     - 57,877
+   * - Detailed routing markers
+     - 0
+     - stopped
+     - 0
+   * - Extracted setup at SS, hold at FF (ps)
+     - +5.4, -13.2 (61 endpoints)
+     - not run
+     - +12.1, -5.4 (12 endpoints)
+   * - Slew misses at SS, TT, FF
+     - 225, 59, 89
+     - not run
+     - 8, 1, 1
+
+The worst remaining hold path runs from ``u_response_line.hold_beat`` through a ``BUFx6f`` with 62 loads into ``u_rsp_beat0`` ``wd_in[73]``, whose clock arrives 93 ps after the launching register's at FF. The worst slew is at the output of the hold buffer ``hold14692`` (0.410 ns at SS): a delay cell driving a long wire, inserted after the slew repair.
+
+The test F2 tree, extracted (``scripts/check_clock_tree.tcl``, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Mean
+     - Earliest
+     - Latest
+     - Skew
+     - Port spread
+     - Pin slew
+   * - SS
+     - 307.1
+     - 272.3
+     - 350.3
+     - 78.0
+     - 38.9
+     - 58.6
+   * - TT
+     - 247.2
+     - 215.6
+     - 291.2
+     - 75.6
+     - 40.0
+     - 50.6
+   * - FF
+     - 215.7
+     - 184.2
+     - 261.2
+     - 77.0
+     - 41.4
+     - 50.5
+
+The latest register at SS misses the 350 ps limit by 0.3 ps, and skew rose from run R's 73.3 to 78.0 ps. The tree is tuned against the global routes of the tuning stage, and the repair stage routes the block again and adds about 1,900 cells before detailed routing, so the tuned arrivals move. The clock-pin slew at TT fell from 55.1 to 50.6 ps. In the global-route estimate the worst clock pin was ``u_retry.read_data[198]``, on a leaf (``clkleaf_r7_241``, ``BUFx16f``) whose twelve registers spread over 37 x 68 um in the retry region: the leaves are grouped by region, not by distance.
+
+Scan order
+----------
+
+The chains are still stitched at global placement and not ordered again after the tree. The long scan hops of run R were traced to three causes: the three longest (177.5, 160.5 and 154.4 um) run from the scan-in port buffers at the southeast corner to the first register of a chain, which starts wherever the serpentine split puts it; two (123.8 and 121.6 um) are the lockup latches where one chain runs into the APB corner and back; and the hops of about 55 um end on payload registers, which the repair stage moves beside their slot mux after the stitching. On run S's final database, measured from the cell that drives each scan input, 34 scan inputs lie more than 50 um away and one more than 100 um (126.6 um, from a wire buffer of placement repair), because the slew repair at global routing buffered the longest nets. Ordering the chains after the last register move, and starting each chain near its port, was not done.
+
+Run S: the release run
+----------------------
+
+Run S is ``make signoff NUM_CORES=8 ROUTE_CORES=8 SIGNOFF_ARGS=--record`` in a fresh clone of the release commit ``eb4fd6a`` with an empty build folder, followed by ``signoff run signoff/txl.toml --release`` on its build.
+
+It repeated test F2 exactly: every stage report from the tree repair on equals run R's or test F2's, the committed views equal the built ones (``rebuilt`` passes), and every sign-off figure equals test F2's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Run R
+     - Run S
+   * - Global route after repair, setup at SS and hold at FF
+     - -12.1 and -30.1 ps
+     - +3.4 and +10.0 ps
+   * - Global routing overflow, detailed routing markers
+     - 0 and 0
+     - 0 and 0
+   * - Setup at SS, extracted
+     - +5.4 ps
+     - +12.1 ps
+   * - Hold at SS, TT and FF, extracted
+     - -1.6, -5.2 and -13.2 ps
+     - +12.6, +9.2 and -5.4 ps (12 endpoints at FF)
+   * - Slew misses at SS, TT and FF
+     - 225, 59 and 89 (worst 0.611 ns)
+     - 8, 1 and 1 (worst 0.410 ns)
+   * - Clock latest, skew at SS, extracted
+     - 347.4 and 73.3 ps
+     - 350.3 and 78.0 ps
+   * - Clock-pin slew at TT
+     - 55.1 ps
+     - 50.6 ps
+   * - Cells, cell area
+     - 57,088 and 7,850.3 um2
+     - 57,877 and 7,948.7 um2
+   * - Utilization
+     - 55.6%
+     - 55.9%
+   * - IR drop, VDD and VSS
+     - 2.05% and 2.08%
+     - 2.05% and 2.08%
+   * - Power at TT, workload
+     - 52.4 mW
+     - 52.6 mW
+   * - Sign-off, recording run
+     - SIGNOFF OPEN (27 passed)
+     - SIGNOFF OPEN (27 passed)
+   * - Sign-off, ``--release``
+     - SIGNOFF FAIL on slack and electrical
+     - SIGNOFF FAIL on slack and electrical
+
+Open after run S, with the attempts made on each:
+
+- Hold at FF (-5.4 ps, 12 endpoints into the response-line SRAMs' write data): the repair rounds on the routed block (run R, stopped on DRT-1231; test E, 6,517 router markers), the hold repair before detailed routing after the tuning (test G, +1.3 ps in the estimate), and the same with a last hold repair at a 10 ps margin (tests F2 and S, +10.0 ps in the estimate, -5.4 ps extracted).
+- Slew (8 pins at SS): repaired before detailed routing with a 20% margin; the worst pins are on delay cells that the hold repair puts after it.
+- Clock insertion (350.3 ps at SS against the 350 ps limit) and the design budgets of 330 ps and 55 ps: tuning after the repairs (run R, 347.4 ps and 73.3 ps extracted), six loads a tap (test T, worse in the estimate), tuning before the repairs (run S, 350.3 ps and 78.0 ps). Three attempts, all missed.
+- Scan order after the tree: not done (see Scan order).

@@ -25,6 +25,9 @@ After run R, the repairs of the global-route step were reordered and completed, 
    * - F2
      - test F's tuned database, 8
      - Test F with a last hold repair
+   * - H
+     - test F's tuned database, 4
+     - Test F2 with hold margins of 20 ps and a last slew repair
    * - S
      - clean checkout, 8
      - The release run of F2's flow
@@ -179,6 +182,35 @@ Scan order
 
 The chains are still stitched at global placement and not ordered again after the tree. The long scan hops of run R were traced to three causes: the three longest (177.5, 160.5 and 154.4 um) run from the scan-in port buffers at the southeast corner to the first register of a chain, which starts wherever the serpentine split puts it; two (123.8 and 121.6 um) are the lockup latches where one chain runs into the APB corner and back; and the hops of about 55 um end on payload registers, which the repair stage moves beside their slot mux after the stitching. On run S's final database, measured from the cell that drives each scan input, 34 scan inputs lie more than 50 um away and one more than 100 um (126.6 um, from a wire buffer of placement repair), because the slew repair at global routing buffered the longest nets. Ordering the chains after the last register move, and starting each chain near its port, was not done.
 
+Test H: a wider hold margin and a last slew repair
+--------------------------------------------------
+
+Test H ran after run S, from test F's tuned database at 4 threads, with test F2's repair stage changed in two places: both hold repairs at a 20 ps margin, and a last slew and capacitance repair (20% margins, delay cells barred again) after the last hold repair. Its figures are the flow's own final report (extracted, SS and FF), which gave the same slack as signoff for run S; signoff was not run on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run S
+     - Test H
+   * - Global route after repair, setup at SS and hold at FF
+     - +3.4 and +10.0 ps
+     - +2.3 and -0.2 ps
+   * - Cells at global route
+     - 57,877
+     - 60,582
+   * - Detailed routing markers
+     - 0
+     - 0
+   * - Setup at SS, hold at FF, extracted
+     - +12.1 and -5.4 ps
+     - +8.5 and -4.5 ps
+   * - Slew misses at SS (flow's report)
+     - 8 (worst 0.410 ns)
+     - 5 (worst 0.340 ns, a scan input)
+
+After the last slew repair the estimate read -0.2 ps of hold at FF, since that repair does not guard hold, and the 20 ps margin bought 0.9 ps of extracted hold for 2,705 more cells. The worst hold path moved to a scan path between payload registers (``u_packer.payload[4]`` to ``payload[171]``). A wider margin is not the remedy: the estimate's error on the hold paths into the SRAMs, and the repair on the routed block, are.
+
 Run S: the release run
 ----------------------
 
@@ -235,7 +267,7 @@ It repeated test F2 exactly: every stage report from the tree repair on equals r
 
 Open after run S, with the attempts made on each:
 
-- Hold at FF (-5.4 ps, 12 endpoints into the response-line SRAMs' write data): the repair rounds on the routed block (run R, stopped on DRT-1231; test E, 6,517 router markers), the hold repair before detailed routing after the tuning (test G, +1.3 ps in the estimate), and the same with a last hold repair at a 10 ps margin (tests F2 and S, +10.0 ps in the estimate, -5.4 ps extracted).
+- Hold at FF (-5.4 ps, 12 endpoints into the response-line SRAMs' write data): the repair rounds on the routed block (run R, stopped on DRT-1231; test E, 6,517 router markers), the hold repair before detailed routing after the tuning (test G, +1.3 ps in the estimate), the same with a last hold repair at a 10 ps margin (tests F2 and S, +10.0 ps in the estimate, -5.4 ps extracted), and at a 20 ps margin with a last slew repair (test H, -4.5 ps extracted, 2,705 more cells).
 - Slew (8 pins at SS): repaired before detailed routing with a 20% margin; the worst pins are on delay cells that the hold repair puts after it.
 - Clock insertion (350.3 ps at SS against the 350 ps limit) and the design budgets of 330 ps and 55 ps: tuning after the repairs (run R, 347.4 ps and 73.3 ps extracted), six loads a tap (test T, worse in the estimate), tuning before the repairs (run S, 350.3 ps and 78.0 ps). Three attempts, all missed.
 - Scan order after the tree: not done (see Scan order).

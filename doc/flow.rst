@@ -31,7 +31,7 @@ Run every command from the repository root. Each tool run uses ``NUM_CORES`` thr
    * - ``make report-cut``
      - Wires and free tracks across the line-macro cut after global routing
    * - ``make eco``
-     - Extraction of the routed block and two rounds of timing repair on it
+     - Extraction of the routed block and two rounds of timing repair and routing on it
    * - ``make final``
      - Fill, ``build/txl/final/6_final.odb`` and timing with extracted parasitics
    * - ``make gds``
@@ -452,18 +452,25 @@ Timing repair on the routed block
 
 ``route_extract.tcl`` extracts the routed database with the platform's OpenRCX rules into ``route/5_2_route.spef``. Extraction drops the router's patches from the block, so that stage saves no database.
 
-The release flow takes the final database straight from detailed routing, with slew, setup and hold repaired before it (``grt_repair.tcl``). The repair rounds on the routed block (``make eco``) stay as a separate target, because they do not yet give a clean routed block: the first round of run R stopped on DRT-1231, and with that handled, the round ended with 6,517 router markers (see below).
+The release flow still takes the final database from detailed routing (``make final`` reads ``route/5_2_route.odb``). The repairs before detailed routing (``grt_repair.tcl``) judge the nets by the global-route estimate, which put hold at FF about 15 ps too high on the paths into the SRAMs' write data (run S: +10.0 ps in the estimate, -5.4 ps extracted), and only a repair with extracted parasitics removes that error. The two repair rounds on the routed block (``make eco``: ``eco.tcl``, then ``eco2.tcl``) are meant to do it, but no run has yet taken them to a clean routed block, so they stay outside the release flow (tests V1 to V5 and run U in ``runs/release.rst``).
 
-``eco.tcl`` reads the routed database with that SPEF at both corners. It repairs slew and capacitance with 30% margins, setup with a margin of 15 ps, and hold with a margin of 5 ps. Every net that the repair leaves alone keeps its extracted parasitics. A net that it changes loses them and gets no estimate, because no parasitics source is set after ``read_spef``, so each round reported 30 to 40 ps better than its own extraction (+16 ps reported against -20 ps extracted in run K). Both estimates were tried as the source for changed nets. The global routes of a routed database miss some pins (RSZ-0074), and with the placement estimate the incremental router lost a pin (GRT-0703), so the margins stay. The ``HB`` delay cells are freed only for the hold repair. Freed earlier in run K, they were taken as wire buffers (an ``HB1xp67`` on a 31 fF net gave 606 ps of slew). The stage then locks every unchanged cell, legalizes the new and changed cells, destroys the wires of every net that touches them, routes those nets again incrementally, and runs the detailed router, whose markers go to ``reports/5_3_eco_drc.rpt``.
+``eco.tcl`` reads the routed database with that SPEF at both corners and starts an incremental global routing session with the settings of the routing stages. It repairs slew and capacitance with 20% margins, setup with a margin of 15 ps, and hold with a margin of 10 ps. The ``HB`` delay cells are freed only for the hold repair. Freed earlier in run K, they were taken as wire buffers (an ``HB1xp67`` on a 31 fF net gave 606 ps of slew). Every net that the repair leaves alone keeps its extracted parasitics. A net that it changes is judged without parasitics that fit it, so the repair keeps its margins, and a second round works from the first round's extraction. In test V2, three scan inputs of payload registers, whose other loads the slew repair had put behind new buffers, read as met in the first round and missed hold by up to 12.4 ps at FF once extracted; the likely cause is that their drivers' nets kept the extracted parasitics of the wires to the loads that had moved. Both estimates were tried as the source for changed nets. The global routes of a routed database miss some pins (RSZ-0074), and with the placement estimate the incremental router lost a pin (GRT-0703).
 
-A new or moved cell can take the only access point of a pin on a net that the round did not touch, and the detailed router then stops with DRT-1231. In run R that was ``u_response_queue.g_entry[6].header[8]`` pin SE. The error that the router returns carries only the message number, and the log file does not yet hold the message when the error returns, so the stage keeps the router's messages in a string while it runs (``utl::teeStringBegin``), reads the pins from it, destroys the wires of every net of their cells, and routes again, in at most three attempts. It stops with an error if the router stops on DRT-1231 and names no pin. It saves ``route/5_3_eco.odb`` and then extracts it into ``route/5_3_eco.spef``. ``eco2.tcl`` runs the same repair a second time from that extraction and writes ``route/5_4_eco.odb``.
+The stage then locks every unchanged cell, legalizes the new and changed cells, destroys the wires of every net that touches them, and ends the incremental global routing, which gives the changed nets new guides. The database still holds every other net's guides from the global routing stage, and the detailed router routes every net that has a guide, so every net that still has its wires loses its guides, and the router routes only the nets without wires. Two other ways were tried first:
 
-The round was run on a copy of run R's routed block (ECO test E, 6 threads). It found the pin, unrouted its cell's five nets and routed again, and the repair itself reported +15.4 ps setup at SS and +5.0 ps hold at FF with its mixed parasitics. The detailed router, however, ended its 20 passes with 6,517 markers (2,998 shorts, 2,357 against cell LEF shapes, 735 corner spacing, 344 metal spacing, 83 cut shorts), spread over the whole block. The markers were already there in the first pass of the first attempt (3,813 at 30% of it), so the retry did not cause them. Their cause was not found, and the extraction of that block was not timed.
+- Keeping the guides of every net (test E, on run R) left the router with 6,517 markers that its 20 passes did not clear, mostly on the edges of its work regions, most likely because it routed every net again over the wires that it had already.
+- Destroying every signal wire and routing the whole block again (test V1, on run S) routed clean, but the clock nets took new routes: the latest register at SS moved from 350.3 to 360.7 ps and the skew from 78.0 to 83.6 ps, and hold at FF read -31.2 ps on scan inputs whose registers' clocks had moved apart.
+
+A new or moved cell can take the only access point of a pin on a net that the round did not touch, and the detailed router then stops with DRT-1231. In run R that was ``u_response_queue.g_entry[6].header[8]`` pin SE. The error that the router returns carries only the message number, and the log file does not yet hold the message when the error returns, so the stage keeps the router's messages in a string while it runs (``utl::teeStringBegin``), reads the pins from it, destroys the wires of every net of their cells, gives those nets guides again, and routes again. It stops with an error if the router stops on DRT-1231 and names no pin.
+
+The router can also end with markers beside the new cells, where the kept wires leave it no way out. In test V2 the routing of the changed nets reached 56 markers in its eighth pass, held there, and rose to 188 in passes 17 to 20. In test V3, which stopped each routing after 10 passes, routing again only the two nets that each marker names left the same 56. The stage therefore stops each routing after 10 passes, and while markers remain it destroys the wires of every net of every cell within 1.5 um of a marker (3 um, then 6 um in later attempts; clock nets only where a marker names them), routes the block globally anew so that those nets get guides, and routes again. The global router writes guides only for nets without wires, and an incremental session only for the nets whose cells changed: in test V4 the second attempt had 4,909 guides for 2,723 unrouted nets, and the router, which routes only nets with guides, ended at the same 56 markers. The stage makes at most four routing attempts and leaves any markers that remain in ``reports/5_3_eco_drc.rpt`` for the DRC check. The final stage stops if a signal net with two pins or more has no wires, because the router reports no marker for a net that it did not route (seen failing on a copy of test V2's database with the wires of one net removed).
+
+It saves ``route/5_3_eco.odb``, extracts it into ``route/5_3_eco.spef``, and reports slack and the slew, capacitance and fanout misses of that extraction in ``reports/5_3_eco.rpt`` and ``5_3_eco_electrical.rpt``. ``eco2.tcl`` runs the same round from that extraction and writes ``route/5_4_eco.odb``, ``.spef`` and its reports.
 
 Final database and GDS
 ----------------------
 
-``final.tcl`` reads the routed database (``route/5_2_route.odb``), fills every free site with ``FILLER`` and ``FILLERxp5`` cells, connects their supplies, and writes ``final/6_final.odb``, ``6_final.def`` and ``6_final.v``. It then extracts parasitics with the platform's OpenRCX rules into ``6_final.spef``, reads them at both corners and reports slack in ``reports/6_final.rpt``. The database is written before extraction, because extraction drops the router's patches from the block. The taps come from the floorplan stage, and the stage fails if there are none.
+``final.tcl`` reads the routed database (``route/5_2_route.odb``), fills every free site with ``FILLER`` and ``FILLERxp5`` cells, connects their supplies, and writes ``final/6_final.odb``, ``6_final.def`` and ``6_final.v``. It then extracts parasitics with the platform's OpenRCX rules into ``6_final.spef``, reads them at both corners and reports slack in ``reports/6_final.rpt``. The database is written before extraction, because extraction drops the router's patches from the block. The taps come from the floorplan stage, and the stage fails if there are none. It also fails if a signal net with two pins or more has no wires.
 
 ``make gds`` streams ``final/6_final.gds`` from the DEF with KLayout and ORFS's ``def2stream.py``, with the trimmed platform's layer map and the kit's LVT and SLVT cell GDS. The technology file ``final/klayout.lyt`` is written beside the DEF, because KLayout reads its LEF paths relative to the DEF's folder and otherwise drops every via with only a warning. The SRAMs have no layout in the kit, so their cells are empty in the GDS.
 

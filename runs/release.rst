@@ -31,6 +31,24 @@ After run R, the repairs of the global-route step were reordered and completed, 
    * - S
      - clean checkout, 8
      - The release run of F2's flow
+   * - V1
+     - run S's routed block, 8
+     - A repair round on the routed block that routes every signal net again
+   * - V2
+     - run S's routed block, 8
+     - A repair round that routes only the changed nets, with the guides of every other net taken off
+   * - V2b
+     - test V2's database, 6
+     - Routing again the nets of every cell near test V2's markers
+   * - V5
+     - run S's routed block, 6
+     - Test V1 with the clock nets' wires kept
+   * - V3, V4
+     - run U's routed block, 8
+     - Test V2's round with 10 passes a routing and a retry on the markers' nets (V3) and on their cells' nets (V4)
+   * - U
+     - clean checkout, 8
+     - The two repair rounds on the routed block in the flow
 
 Test E: the repair round on the routed block
 --------------------------------------------
@@ -271,3 +289,79 @@ Open after run S, with the attempts made on each:
 - Slew (8 pins at SS): repaired before detailed routing with a 20% margin; the worst pins are on delay cells that the hold repair puts after it.
 - Clock insertion (350.3 ps at SS against the 350 ps limit) and the design budgets of 330 ps and 55 ps: tuning after the repairs (run R, 347.4 ps and 73.3 ps extracted), six loads a tap (test T, worse in the estimate), tuning before the repairs (run S, 350.3 ps and 78.0 ps). Three attempts, all missed.
 - Scan order after the tree: not done (see Scan order).
+
+Tests V1 to V4: repair rounds on the routed block
+-------------------------------------------------
+
+After run S the repair rounds on the routed block (``eco.tcl``, ``eco2.tcl``) were taken up again, because the hold misses of run S come from the global-route estimate's error on the SRAM write-data paths (+10.0 ps estimated, -5.4 ps extracted), which only extracted parasitics remove. Tests V1 and V2 ran the first round on copies of run S's routed block, with run S's extraction, at 8 threads. Both rounds repaired the same way: slew and capacitance with 20% margins (97 slew misses, 108 buffers on 90 nets, 10 resizes), setup with 15 ps (one resize), and hold with 10 ps (278 endpoints, 259 hold buffers), so 378 cells were added or changed. They differ in what is routed again.
+
+Test V1 took every signal wire out and routed the whole block again, globally and in detail, with the settings of the routing stages. The router ended with no marker, but the clock nets took new routes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Extracted (ps)
+     - Run S
+     - Test V1
+     - Test V2
+   * - Setup at SS
+     - +12.1
+     - -8.3 (1 endpoint, ``u_rsp_beat0`` ``wd_in[149]``)
+     - +18.4
+   * - Hold at SS
+     - +12.6
+     - -8.3
+     - +18.5
+   * - Hold at FF
+     - -5.4 (12 endpoints)
+     - -31.2 (40 endpoints or more)
+     - -12.4 (3 endpoints)
+   * - Slew, capacitance and fanout misses (flow's report)
+     - 8 slew misses at SS
+     - none
+     - none
+   * - Clock at SS: latest register, skew (``scripts/check_clock_tree.tcl`` on the round's database and extraction)
+     - 350.3, 78.0
+     - 360.7, 83.6
+     - 349.5, 77.6
+   * - Detailed routing markers
+     - 0
+     - 0
+     - 188
+
+In test V1 the worst hold path, ``u_packer.payload[92]`` to the scan input of ``payload[82]``, launched at 193.6 ps and was captured at 265.4 ps at FF: the two registers' clocks had moved 72 ps apart, against a path of 2.6 ps of wire. Routing the clock again undoes the tuning of the tree.
+
+Test V2 kept every wire that the repair did not touch. It destroyed the wires of the 743 nets of new and changed cells, and took the guides off every other net, because the detailed router routes every net that has a guide and the incremental global routing writes guides for every net (test E routed all of them again over their own wires and ended with 6,517 markers). The clock kept its wires and its arrivals. Three scan inputs of payload registers missed hold at FF (``u_packer.payload[168]`` by 12.4 ps, ``payload[82]`` by 11.9 ps, ``payload[147]`` by 5.7 ps), and the next endpoint had +3.9 ps. On each, the slew repair had put the register's other loads behind a new buffer (``load_slew15640`` for ``payload[168]``), so that ``QN`` drives only the scan input and the buffer, and the hold repair read the path as met. The likely cause is that the driver's net kept the extracted parasitics of its old wires. A second round, from the first round's extraction, repairs such paths with the right parasitics, so the flow has two rounds.
+
+Test V2's router reached 56 markers in its eighth pass, held there, and rose to 188 in passes 17 to 20. The markers lay beside new cells (hold and wire buffers next to existing cells), mostly shorts on M2 between a new net and an old one.
+
+Test V2b routed again the nets of every cell within 1.5 um of test V2's 188 markers (3,265 nets) in a fresh session, and its router reported no marker. That result does not count: the router had 5,220 guides for 3,324 unrouted nets, and it routes only the nets that have guides, without a marker for the others. The global router writes guides only for nets without wires, and an incremental session only for the nets whose cells it saw change.
+
+Tests V3 and V4 are the first two trials of the stage in run U's build, stopped in their first round. Both stopped each routing after 10 passes, which ended at the same 56 markers as test V2. Test V3 then routed again the 82 nets that the markers name, and ended at the same 56. Test V4 routed again the nets of every cell within 1.5 um of the markers (2,664 nets), but ended an incremental session to give them guides: its router had 4,909 guides for 2,723 unrouted nets and ended at the same 56 markers. The stage now routes the block globally anew before each further attempt, which writes guides for every net without wires, and the final stage stops on any signal net that has no wires.
+
+Run U: the two rounds from a clean checkout
+-------------------------------------------
+
+Run U is ``make build/txl/route/5_2_route.spef NUM_CORES=8 ROUTE_CORES=8`` in a fresh clone of ``c87c2c8`` with an empty build folder, whose flow up to detailed routing is that of the release commit ``eb4fd6a``. Its routed database equals run S's byte for byte, and every stage report up to it equals run S's. The repair stage was then run in that build with the scripts of tests V3, V4 and, third, the stage as committed now, whose comments were corrected after the run (``make build/txl/route/5_4_eco.odb``, 8 threads). The third trial's first round repaired as test V2 did (378 cells added or changed, 743 nets routed again) and routed as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routing attempt
+     - Nets routed
+     - Guides
+     - Markers after the last pass
+   * - 1: the nets of new and changed cells
+     - 802
+     - 15,437
+     - 56 (passes 8 to 10)
+   * - 2: also the nets of every cell within 1.5 um of a marker
+     - 2,723
+     - 85,546
+     - 96
+   * - 3: within 3 um
+     - 8,909
+     - not read
+     - 124 at its ninth pass, stopped there
+
+With more nets routed again around them, the markers did not go away: the router settled at 56 to 124 markers each time, with the wires that it keeps around them. The round was stopped in its third attempt, and run U has no repaired database. The repair rounds stay outside the release flow, and run S stays the release run.

@@ -4,6 +4,20 @@ source flow/stages/setup.tcl
 open_stage $results/route/5_2_route.odb 0
 set block [ord::get_db_block]
 
+# Every signal net with two pins or more must have wires
+# The detailed router routes only the nets that have guides, and reports no marker for a net that
+# it did not route. The repair rounds on the routed block give guides to the nets that they route
+# again, and this check holds a final database made from them to it.
+set open_nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { lappend open_nets [$net getName] }
+}
+if {[llength $open_nets]} {
+    error "[llength $open_nets] nets have no wires: [lrange $open_nets 0 9]"
+}
+
 # Fill the rows
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose

@@ -456,10 +456,11 @@ The release flow still takes the final database from detailed routing (``make fi
 
 ``eco.tcl`` reads the routed database with that SPEF at both corners and starts an incremental global routing session with the settings of the routing stages. It repairs slew and capacitance with 20% margins, setup with a margin of 15 ps, and hold with a margin of 10 ps. The ``HB`` delay cells are freed only for the hold repair. Freed earlier in run K, they were taken as wire buffers (an ``HB1xp67`` on a 31 fF net gave 606 ps of slew). Every net that the repair leaves alone keeps its extracted parasitics. A net that it changes is judged without parasitics that fit it, so the repair keeps its margins, and a second round works from the first round's extraction. In test V2, three scan inputs of payload registers, whose other loads the slew repair had put behind new buffers, read as met in the first round and missed hold by up to 12.4 ps at FF once extracted; the likely cause is that their drivers' nets kept the extracted parasitics of the wires to the loads that had moved. Both estimates were tried as the source for changed nets. The global routes of a routed database miss some pins (RSZ-0074), and with the placement estimate the incremental router lost a pin (GRT-0703).
 
-The stage then locks every unchanged cell, legalizes the new and changed cells, destroys the wires of every net that touches them, and ends the incremental global routing, which gives the changed nets new guides. The database still holds every other net's guides from the global routing stage, and the detailed router routes every net that has a guide, so every net that still has its wires loses its guides, and the router routes only the nets without wires. Two other ways were tried first:
+The stage then locks every unchanged cell, legalizes the new and changed cells, destroys the wires of every net that touches them, and ends the incremental global routing, which gives the changed nets new guides. The database still holds every other net's guides from the global routing stage, and the detailed router routes every net that has a guide, so every net that still has its wires loses its guides, and the router routes only the nets without wires. Three other ways were tried:
 
 - Keeping the guides of every net (test E, on run R) left the router with 6,517 markers that its 20 passes did not clear, mostly on the edges of its work regions, most likely because it routed every net again over the wires that it had already.
 - Destroying every signal wire and routing the whole block again (test V1, on run S) routed clean, but the clock nets took new routes: the latest register at SS moved from 350.3 to 360.7 ps and the skew from 78.0 to 83.6 ps, and hold at FF read -31.2 ps on scan inputs whose registers' clocks had moved apart.
+- Destroying every data wire and keeping the clock's (test V5) kept the tuned arrivals and routed with 2 markers, but the data nets' new routes moved hold at FF to -16.1 ps on the SRAM write-data paths, so the repair's extracted parasitics no longer held.
 
 A new or moved cell can take the only access point of a pin on a net that the round did not touch, and the detailed router then stops with DRT-1231. In run R that was ``u_response_queue.g_entry[6].header[8]`` pin SE. The error that the router returns carries only the message number, and the log file does not yet hold the message when the error returns, so the stage keeps the router's messages in a string while it runs (``utl::teeStringBegin``), reads the pins from it, destroys the wires of every net of their cells, gives those nets guides again, and routes again. It stops with an error if the router stops on DRT-1231 and names no pin.
 

@@ -337,6 +337,35 @@ Test V2's router reached 56 markers in its eighth pass, held there, and rose to 
 
 Test V2b routed again the nets of every cell within 1.5 um of test V2's 188 markers (3,265 nets) in a fresh session, and its router reported no marker. That result does not count: the router had 5,220 guides for 3,324 unrouted nets, and it routes only the nets that have guides, without a marker for the others. The global router writes guides only for nets without wires, and an incremental session only for the nets whose cells it saw change.
 
+Test V5 ran test V1's round on another copy of run S's routed block at 6 threads, with the clock nets' wires kept and their guides taken off, so that only the data nets were routed again, globally and in detail. The router ended its 20 passes with 2 markers (both minimum area). The clock kept its tuning, and the latest register even came earlier, but the data nets' new routes moved hold on the SRAM write-data paths by as much as the global-route estimate's error did:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Extracted (ps)
+     - Run S
+     - Test V5
+   * - Setup at SS
+     - +12.1
+     - +0.2
+   * - Hold at SS, FF
+     - +12.6, -5.4 (12 endpoints)
+     - +16.9, -16.1 (18 endpoints, worst ``u_rsp_beat0`` ``wd_in[242]``; the three payload scan inputs of test V2 among them)
+   * - Slew misses (flow's report, both corners)
+     - 8 at SS
+     - 13 lines, worst 0.342 ns at ``_74822_`` ``A1``
+   * - Clock at SS: mean, latest, skew
+     - 307.1, 350.3, 78.0
+     - 304.9, 345.0, 75.5
+   * - Clock-pin slew at TT
+     - 50.6
+     - 56.5
+   * - Detailed routing markers
+     - 0
+     - 2
+
+A round that routes every data net again therefore gives up the extracted parasitics that its repair used, and a second round would do the same again. Of the ways tried, only test V2's keeps the repair's parasitics, and its router does not finish around the kept wires.
+
 Tests V3 and V4 are the first two trials of the stage in run U's build, stopped in their first round. Both stopped each routing after 10 passes, which ended at the same 56 markers as test V2. Test V3 then routed again the 82 nets that the markers name, and ended at the same 56. Test V4 routed again the nets of every cell within 1.5 um of the markers (2,664 nets), but ended an incremental session to give them guides: its router had 4,909 guides for 2,723 unrouted nets and ended at the same 56 markers. The stage now routes the block globally anew before each further attempt, which writes guides for every net without wires, and the final stage stops on any signal net that has no wires.
 
 Run U: the two rounds from a clean checkout
@@ -365,3 +394,8 @@ Run U is ``make build/txl/route/5_2_route.spef NUM_CORES=8 ROUTE_CORES=8`` in a 
      - 124 at its ninth pass, stopped there
 
 With more nets routed again around them, the markers did not go away: the router settled at 56 to 124 markers each time, with the wires that it keeps around them. The round was stopped in its third attempt, and run U has no repaired database. The repair rounds stay outside the release flow, and run S stays the release run.
+
+Open after tests V1 to V5 and run U:
+
+- The markers of the first routing lie beside new cells that the legalizer put against existing cells, mostly M2 shorts between a new net and an old one. Not tried: padding the new cells before their legalization, so that each keeps a free site beside it, and more passes for the later attempts.
+- The hold misses at FF of run S (-5.4 ps) and its 8 slew misses at SS stay as they were, since the release flow still ends at detailed routing.

@@ -452,7 +452,7 @@ Timing repair on the routed block
 
 ``route_extract.tcl`` extracts the routed database with the platform's OpenRCX rules into ``route/5_2_route.spef``. Extraction drops the router's patches from the block, so that stage saves no database.
 
-The release flow still takes the final database from detailed routing (``make final`` reads ``route/5_2_route.odb``). The repairs before detailed routing (``grt_repair.tcl``) judge the nets by the global-route estimate, which put hold at FF about 15 ps too high on the paths into the SRAMs' write data (run S: +10.0 ps in the estimate, -5.4 ps extracted), and only a repair with extracted parasitics removes that error. The two repair rounds on the routed block (``make eco``: ``eco.tcl``, then ``eco2.tcl``) are meant to do it, but no run has yet taken them to a clean routed block, so they stay outside the release flow (tests V1 to V5 and run U in ``runs/release.rst``).
+The release flow still takes the final database from detailed routing (``make final`` reads ``route/5_2_route.odb``). The repairs before detailed routing (``grt_repair.tcl``) judge the nets by the global-route estimate, which put hold at FF about 15 ps too high on the paths into the SRAMs' write data (run S: +10.0 ps in the estimate, -5.4 ps extracted), and only a repair with extracted parasitics removes that error. The two repair rounds on the routed block (``make eco``: ``eco.tcl``, then ``eco2.tcl``) are meant to do it, but no run has yet taken them to a clean routed block, so they stay outside the release flow (tests V1 to V6 and run U in ``runs/release.rst``).
 
 ``eco.tcl`` reads the routed database with that SPEF at both corners and starts an incremental global routing session with the settings of the routing stages. It repairs slew and capacitance with 20% margins, setup with a margin of 15 ps, and hold with a margin of 10 ps. The ``HB`` delay cells are freed only for the hold repair. Freed earlier in run K, they were taken as wire buffers (an ``HB1xp67`` on a 31 fF net gave 606 ps of slew). Every net that the repair leaves alone keeps its extracted parasitics. A net that it changes is judged without parasitics that fit it, so the repair keeps its margins, and a second round works from the first round's extraction. In test V2, three scan inputs of payload registers, whose other loads the slew repair had put behind new buffers, read as met in the first round and missed hold by up to 12.4 ps at FF once extracted; the likely cause is that their drivers' nets kept the extracted parasitics of the wires to the loads that had moved. Both estimates were tried as the source for changed nets. The global routes of a routed database miss some pins (RSZ-0074), and with the placement estimate the incremental router lost a pin (GRT-0703).
 

@@ -207,4 +207,4 @@ Records:
 - ``runs/routing.rst``: the first routed block, the clock tree on extracted wires, routing and the repairs after it (runs J and K)
 - ``runs/signoff.rst``: the whole signoff run on run K, its clean rebuild, and ``runs/signoff.csv``, its recorded figures
 - ``runs/closure.rst``: the array mapping, the trial power grid and the clock tree changes tried after run K (runs L, M and P)
-- ``runs/release.rst``: the repairs moved before detailed routing, the repair round on the routed block, six loads a tap, a wider hold margin, the release run S, and the repair rounds on the routed block taken up again (tests E, G, T, F, F2, H, run S, tests V1 to V5 and run U)
+- ``runs/release.rst``: the repairs moved before detailed routing, the repair round on the routed block, six loads a tap, a wider hold margin, the release run S, and the repair rounds on the routed block taken up again (tests E, G, T, F, F2, H, run S, tests V1 to V6 and run U)

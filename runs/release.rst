@@ -43,6 +43,9 @@ After run R, the repairs of the global-route step were reordered and completed, 
    * - V5
      - run S's routed block, 6
      - Test V1 with the clock nets' wires kept
+   * - V6
+     - run S's routed block, 8
+     - The committed round with the new cells padded by one site on each side before legalization
    * - V3, V4
      - run U's routed block, 8
      - Test V2's round with 10 passes a routing and a retry on the markers' nets (V3) and on their cells' nets (V4)
@@ -395,7 +398,9 @@ Run U is ``make build/txl/route/5_2_route.spef NUM_CORES=8 ROUTE_CORES=8`` in a 
 
 With more nets routed again around them, the markers did not go away: the router settled at 56 to 124 markers each time, with the wires that it keeps around them. The round was stopped in its third attempt, and run U has no repaired database. The repair rounds stay outside the release flow, and run S stays the release run.
 
-Open after tests V1 to V5 and run U:
+Test V6 ran the committed round on another copy of run S's routed block at 8 threads, with the 378 new and changed cells padded by one site on each side (``set_placement_padding``) before their legalization, so that each keeps a free site beside it. Its first routing went 6,001, 471, 301, 115, 96, 74, 74 and then 58 markers in passes 8 to 11 (50 shorts, 5 corner spacing, 3 end-of-line keep-out), against test V2's 56, so the padding did not remove them. It was stopped there.
 
-- The markers of the first routing lie beside new cells that the legalizer put against existing cells, mostly M2 shorts between a new net and an old one. Not tried: padding the new cells before their legalization, so that each keeps a free site beside it, and more passes for the later attempts.
+Open after tests V1 to V6 and run U:
+
+- The markers of the first routing lie beside new cells, mostly M2 shorts between a new net and an old one, with the old nets' wires held; padding the new cells (test V6) and routing again the nets of the cells around them (run U) did not clear them. Not tried: more passes for the later attempts, and routing again every net of a wider window around each new cell before the first routing.
 - The hold misses at FF of run S (-5.4 ps) and its 8 slew misses at SS stay as they were, since the release flow still ends at detailed routing.

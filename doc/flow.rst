@@ -464,7 +464,7 @@ The stage then locks every unchanged cell, legalizes the new and changed cells, 
 
 A new or moved cell can take the only access point of a pin on a net that the round did not touch, and the detailed router then stops with DRT-1231. In run R that was ``u_response_queue.g_entry[6].header[8]`` pin SE. The error that the router returns carries only the message number, and the log file does not yet hold the message when the error returns, so the stage keeps the router's messages in a string while it runs (``utl::teeStringBegin``), reads the pins from it, destroys the wires of every net of their cells, gives those nets guides again, and routes again. It stops with an error if the router stops on DRT-1231 and names no pin.
 
-The router can also end with markers beside the new cells, where the kept wires leave it no way out. In test V2 the routing of the changed nets reached 56 markers in its eighth pass, held there, and rose to 188 in passes 17 to 20. In test V3, which stopped each routing after 10 passes, routing again only the two nets that each marker names left the same 56. The stage therefore stops each routing after 10 passes, and while markers remain it destroys the wires of every net of every cell within 1.5 um of a marker (3 um, then 6 um in later attempts; clock nets only where a marker names them), routes the block globally anew so that those nets get guides, and routes again. The global router writes guides only for nets without wires, and an incremental session only for the nets whose cells changed: in test V4 the second attempt had 4,909 guides for 2,723 unrouted nets, and the router, which routes only nets with guides, ended at the same 56 markers. The stage makes at most four routing attempts and leaves any markers that remain in ``reports/5_3_eco_drc.rpt`` for the DRC check. The final stage stops if a signal net with two pins or more has no wires, because the router reports no marker for a net that it did not route (seen failing on a copy of test V2's database with the wires of one net removed).
+The router can also end with markers beside the new cells, where the kept wires leave it no way out. In test V2 the routing of the changed nets reached 56 markers in its eighth pass, held there, and rose to 188 in passes 17 to 20. In test V3, which stopped each routing after 10 passes, routing again only the two nets that each marker names left the same 56. The stage therefore stops each routing after 10 passes, and while markers remain it destroys the wires of every net of every cell within 1.5 um of a marker (3 um, then 6 um in later attempts; clock nets only where a marker names them), routes the block globally anew so that those nets get guides, and routes again. The global router writes guides only for nets without wires, and an incremental session only for the nets whose cells changed: in test V4 the second attempt had 4,909 guides for 2,723 unrouted nets and ended at the same 56 markers. The stage makes at most four routing attempts and leaves any markers that remain in ``reports/5_3_eco_drc.rpt`` for the DRC check. The final stage stops if a signal net with two pins or more has no wires, because the router gives no marker for a net that it did not route (seen failing on a copy of test V2's database with the wires of one net removed).
 
 It saves ``route/5_3_eco.odb``, extracts it into ``route/5_3_eco.spef``, and reports slack and the slew, capacitance and fanout misses of that extraction in ``reports/5_3_eco.rpt`` and ``5_3_eco_electrical.rpt``. ``eco2.tcl`` runs the same round from that extraction and writes ``route/5_4_eco.odb``, ``.spef`` and its reports.
 

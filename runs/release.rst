@@ -293,7 +293,7 @@ Open after run S, with the attempts made on each:
 - Clock insertion (350.3 ps at SS against the 350 ps limit) and the design budgets of 330 ps and 55 ps: tuning after the repairs (run R, 347.4 ps and 73.3 ps extracted), six loads a tap (test T, worse in the estimate), tuning before the repairs (run S, 350.3 ps and 78.0 ps). Three attempts, all missed.
 - Scan order after the tree: not done (see Scan order).
 
-Tests V1 to V4: repair rounds on the routed block
+Tests V1 to V6: repair rounds on the routed block
 -------------------------------------------------
 
 After run S the repair rounds on the routed block (``eco.tcl``, ``eco2.tcl``) were taken up again, because the hold misses of run S come from the global-route estimate's error on the SRAM write-data paths (+10.0 ps estimated, -5.4 ps extracted), which only extracted parasitics remove. Tests V1 and V2 ran the first round on copies of run S's routed block, with run S's extraction, at 8 threads. Both rounds repaired the same way: slew and capacitance with 20% margins (97 slew misses, 108 buffers on 90 nets, 10 resizes), setup with 15 ps (one resize), and hold with 10 ps (278 endpoints, 259 hold buffers), so 378 cells were added or changed. They differ in what is routed again.
@@ -334,11 +334,11 @@ Test V1 took every signal wire out and routed the whole block again, globally an
 
 In test V1 the worst hold path, ``u_packer.payload[92]`` to the scan input of ``payload[82]``, launched at 193.6 ps and was captured at 265.4 ps at FF: the two registers' clocks had moved 72 ps apart, against a path of 2.6 ps of wire. Routing the clock again undoes the tuning of the tree.
 
-Test V2 kept every wire that the repair did not touch. It destroyed the wires of the 743 nets of new and changed cells, and took the guides off every other net, because the detailed router routes every net that has a guide and the incremental global routing writes guides for every net (test E routed all of them again over their own wires and ended with 6,517 markers). The clock kept its wires and its arrivals. Three scan inputs of payload registers missed hold at FF (``u_packer.payload[168]`` by 12.4 ps, ``payload[82]`` by 11.9 ps, ``payload[147]`` by 5.7 ps), and the next endpoint had +3.9 ps. On each, the slew repair had put the register's other loads behind a new buffer (``load_slew15640`` for ``payload[168]``), so that ``QN`` drives only the scan input and the buffer, and the hold repair read the path as met. The likely cause is that the driver's net kept the extracted parasitics of its old wires. A second round, from the first round's extraction, repairs such paths with the right parasitics, so the flow has two rounds.
+Test V2 kept every wire that the repair did not touch. It destroyed the wires of the 743 nets of new and changed cells, and took the guides off every other net, because the detailed router routes every net that has guides and the database keeps every net's guides from the global routing stage (test E routed all of them again over their own wires and ended with 6,517 markers). The clock kept its wires, and its latest register moved by 0.8 ps. Three scan inputs of payload registers missed hold at FF (``u_packer.payload[168]`` by 12.4 ps, ``payload[82]`` by 11.9 ps, ``payload[147]`` by 5.7 ps), and the next endpoint had +3.9 ps. On each, the slew repair had put the register's other loads behind a new buffer (``load_slew15640`` for ``payload[168]``), so that ``QN`` drives only the scan input and the buffer, and the hold repair read the path as met. The likely cause is that the driver's net kept the extracted parasitics of its old wires. A second round, from the first round's extraction, repairs such paths with the right parasitics, so the flow has two rounds.
 
 Test V2's router reached 56 markers in its eighth pass, held there, and rose to 188 in passes 17 to 20. The markers lay beside new cells (hold and wire buffers next to existing cells), mostly shorts on M2 between a new net and an old one.
 
-Test V2b routed again the nets of every cell within 1.5 um of test V2's 188 markers (3,265 nets) in a fresh session, and its router reported no marker. That result does not count: the router had 5,220 guides for 3,324 unrouted nets, and it routes only the nets that have guides, without a marker for the others. The global router writes guides only for nets without wires, and an incremental session only for the nets whose cells it saw change.
+Test V2b routed again the nets of every cell within 1.5 um of test V2's 188 markers (3,265 nets) in a fresh session, and its router reported no marker. That result does not count: the router had 5,220 guides for 3,324 unrouted nets, because the global router writes guides only for nets without wires, and an incremental session only for the nets whose cells it saw change. Whether the router left the nets without guides unrouted was not checked, since the database was not saved; the final stage now stops on any signal net without wires.
 
 Test V5 ran test V1's round on another copy of run S's routed block at 6 threads, with the clock nets' wires kept and their guides taken off, so that only the data nets were routed again, globally and in detail. The router ended its 20 passes with 2 markers (both minimum area). The clock kept its tuning, and the latest register even came earlier, but the data nets' new routes moved hold on the SRAM write-data paths by as much as the global-route estimate's error did:
 

@@ -5,9 +5,9 @@ open_stage $results/route/5_2_route.odb 0
 set block [ord::get_db_block]
 
 # Every signal net with two pins or more must have wires
-# The detailed router routes only the nets that have guides, and reports no marker for a net that
-# it did not route. The repair rounds on the routed block give guides to the nets that they route
-# again, and this check holds a final database made from them to it.
+# The detailed router gives no marker for a net that it did not route, and the retries of the
+# repair rounds on the routed block once gave thousands of unrouted nets no guides (tests V2b and
+# V4). This check holds any final database to having routed every net.
 set open_nets {}
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue

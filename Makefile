@@ -20,7 +20,7 @@ help:
 	@echo "make cts-repair   setup and hold repair against the built tree"
 	@echo "make route        global and detailed routing"
 	@echo "make report-cut   wires and free tracks across the line-macro cut after global routing"
-	@echo "make eco          extraction of the routed block and two rounds of timing repair and routing on it"
+	@echo "make eco          extraction of the routed block, then Vt swaps, hold and slew repair and routing on it"
 	@echo "make final        fill, final database and extracted timing"
 	@echo "make gds          final GDS"
 	@echo "make views        LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC and GDS of the final block"
@@ -140,11 +140,7 @@ ROUTE_CORES ?= $(NUM_CORES)
 $(eval $(call stage,detail_route,$(BUILD)/route/5_2_route.odb,$(BUILD)/route/5_1_global_route.odb,$$(ROUTE_CORES)))
 $(eval $(call stage,route_extract,$(BUILD)/route/5_2_route.spef,$(BUILD)/route/5_2_route.odb))
 $(eval $(call stage,eco,$(BUILD)/route/5_3_eco.odb,$(BUILD)/route/5_2_route.spef,$$(ROUTE_CORES)))
-$(eval $(call stage,eco2,$(BUILD)/route/5_4_eco.odb,$(BUILD)/route/5_3_eco.odb,$$(ROUTE_CORES)))
-# The final database is the routed one. The repair rounds on the routed block (make eco) are
-# kept out of the release flow until they end on a clean routed block (TXL flow, Timing repair on
-# the routed block).
-$(eval $(call stage,final,$(BUILD)/final/6_final.odb,$(BUILD)/route/5_2_route.odb))
+$(eval $(call stage,final,$(BUILD)/final/6_final.odb,$(BUILD)/route/5_3_eco.odb))
 
 .PHONY: floorplan place cts cts-repair route eco final
 floorplan: $(BUILD)/floorplan/2_3_pdn.odb
@@ -152,7 +148,7 @@ place: $(BUILD)/place/3_3_place.odb
 cts: $(BUILD)/cts/4_cts.odb
 cts-repair: $(BUILD)/cts/4_2_cts_repair.odb
 route: $(BUILD)/route/5_2_route.odb
-eco: $(BUILD)/route/5_4_eco.odb
+eco: $(BUILD)/route/5_3_eco.odb
 final: $(BUILD)/final/6_final.odb
 
 # ------------------------------------------------------------------

@@ -1,18 +1,130 @@
 # Timing repair on the routed database
 
 source flow/stages/setup.tcl
-if {![info exists eco_input]} {
-    set eco_input route/5_2_route
-    set eco_output route/5_3_eco
-}
-open_stage $results/$eco_input.odb 0
+set stage 5_3_eco
+open_stage $results/route/5_2_route.odb 0
 set block [ord::get_db_block]
 foreach corner {slow fast} {
-    read_spef -corner $corner $results/$eco_input.spef
+    read_spef -corner $corner $results/route/5_2_route.spef
 }
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
-report_stage [file tail $eco_output]_before
+report_stage ${stage}_before
+set log [open $reports/${stage}_changes.rpt w]
+
+# Margins in ps
+# A Vt swap keeps every wire, so the extracted parasitics still hold after it and the swaps need
+# no margin beyond rounding. Buffers and resizes change wires, and keep a margin for the extraction.
+set swap_hold_margin 0.5
+set swap_setup_guard 30.0
+set hold_margin 3.0
+
+# Swap a cell between the LVT and SLVT flavours of its master
+# The two flavours share the footprint and every pin shape, so the routing stays as it is.
+proc swap_vt {name vt} {
+    set cell [get_cells $name]
+    set old [get_property $cell ref_name]
+    if {![regsub {_ASAP7_75t_S?L$} $old "_ASAP7_75t_$vt" new]} {
+        error "$name ($old) has no LVT or SLVT flavour"
+    }
+    if {$new eq $old} { return "" }
+    replace_cell $cell [lindex [get_lib_cells */$new] 0]
+    return $old
+}
+
+# Pins over the slew limit at the slow corner
+proc slew_violators {} {
+    utl::teeStringBegin
+    report_check_types -max_slew -corner slow -violators
+    set text [utl::teeStringEnd]
+    set pins {}
+    foreach line [split $text \n] {
+        if {![string match *VIOLATED* $line]} continue
+        if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+            error "cannot read the slew report line: $line"
+        }
+        lappend pins $pin
+    }
+    return $pins
+}
+
+proc driver_of {name} {
+    set pin [get_pins $name]
+    if {[get_property $pin direction] eq "output"} { return [get_cells -of_objects $pin] }
+    foreach other [get_pins -of_objects [get_nets -of_objects $pin]] {
+        if {[get_property $other direction] eq "output"} { return [get_cells -of_objects $other] }
+    }
+    error "no driver for $name"
+}
+
+# Pins of the data path of each hold miss at the fast corner, from the endpoint back to the launch
+# The paths are read out before any pin is queried, because a query can free them.
+proc hold_misses {margin} {
+    set paths {}
+    foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $margin \
+                          -group_path_count 10000 -endpoint_path_count 1] {
+        set names {}
+        foreach pin [[$path_end path] pins] { lappend names [get_full_name $pin] }
+        lappend paths [list [get_full_name [$path_end pin]] $names]
+    }
+    set misses {}
+    foreach path $paths {
+        lassign $path endpoint names
+        if {[lindex $names 0] ne $endpoint} { set names [lreverse $names] }
+        set data {}
+        foreach name $names {
+            if {[string first / $name] < 0} break
+            if {[get_property [get_pins $name] is_clock]} break
+            lappend data $name
+        }
+        lappend misses [list $endpoint $data]
+    }
+    return $misses
+}
+
+# The clock tree keeps its cells, so that its tuned arrivals stay as they are
+proc drives_clock {cell} {
+    set inst [sta::sta_to_db_inst $cell]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$iterm isOutputSignal] && [$net getSigType] eq "CLOCK"} { return 1 }
+    }
+    return 0
+}
+
+# Swap slew violators' drivers to SLVT where hold allows
+foreach pin [slew_violators] {
+    set cell [driver_of $pin]
+    set name [get_full_name $cell]
+    if {[drives_clock $cell]} continue
+    set old [swap_vt $name SL]
+    if {$old eq ""} continue
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    set hold [get_property [lindex $output 0] slack_min]
+    if {$hold < $swap_hold_margin} {
+        swap_vt $name L
+        puts $log [format "kept  %-60s %-24s hold would be %.1f ps" $name $old $hold]
+    } else {
+        puts $log [format "SLVT  %-60s %-24s for slew at %s" $name $old $pin]
+    }
+}
+
+# Swap SLVT cells on hold misses to LVT where setup allows
+foreach miss [hold_misses $swap_hold_margin] {
+    lassign $miss endpoint pins
+    foreach name $pins {
+        set pin [get_pins $name]
+        if {[get_property $pin direction] ne "output"} continue
+        if {[get_property $pin slack_min] >= $swap_hold_margin} break
+        set cell [get_cells -of_objects $pin]
+        if {![string match *_ASAP7_75t_SL [get_property $cell ref_name]]} continue
+        if {[drives_clock $cell]} continue
+        if {[get_property $pin slack_max] < $swap_setup_guard} continue
+        set old [swap_vt [get_full_name $cell] L]
+        puts $log [format "LVT   %-60s %-24s for hold at %s" [get_full_name $cell] $old $endpoint]
+    }
+}
+report_stage ${stage}_swapped
 
 # Record every cell's master and place
 set before {}
@@ -20,33 +132,46 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
-# Route globally as the routing stages do, so that the nets that the repair changes get guides
+# Repair what the swaps left, then route the changed nets
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.20
 set_macro_extension 2
 global_route -start_incremental
+repair_design
 
-# Repair slew, capacitance, setup and hold
-# Every net that the repair leaves alone keeps its extracted parasitics. A net that it changes is
-# judged without parasitics that fit it, because no parasitics source is set after read_spef, so
-# the repair keeps margins and a second round (eco2.tcl) works from this one's extraction. Both
-# estimates were tried as a source: the global routes of a routed database miss some pins
-# (RSZ-0074), and with the placement estimate the incremental router lost a pin (GRT-0703).
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 15 -repair_tns 100 -max_passes 5 -max_iterations 200 -skip_last_gasp
+# Split each long net that is still over the slew limit
+# repair_design leaves the far end of a long two-pin net over the limit while its driver's own slew
+# is well under it (run S: 375 ps at _77277_ B, 166 ps at its BUFx2 driver 91 um away), so a buffer
+# goes halfway between the driver and each such load.
+set dbu [$block getDbUnitsPerMicron]
+foreach name [slew_violators] {
+    set pin [get_pins $name]
+    if {[get_property $pin direction] ne "input"} continue
+    set load [sta::sta_to_db_pin $pin]
+    set driver [[$load getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [$load getAvgXY] - x0 y0
+    lassign [$driver getAvgXY] - x1 y1
+    set x [expr {($x0 + $x1) / 2.0 / $dbu}]
+    set y [expr {($y0 + $y1) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx4f_ASAP7_75t_L] 0] -net [get_nets -of_objects $pin] \
+        -load_pins [list $pin] -location [list $x $y] -buffer_name split -net_name split
+    puts $log [format "split %-60s at (%.1f, %.1f)" $name $x $y]
+}
 
-# Free the delay cells for hold repair only
-# Freed before repair_design, they were taken as wire buffers (HB1xp67 on a 31 fF net, 606 ps of slew).
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1
 
 # Legalize only new and changed cells
 set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name]
-        || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+    if {![dict exists $before $name]} {
         lappend changed $inst
+        puts $log [format "new   %-60s %s" $name [[$inst getMaster] getName]]
+    } elseif {[dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+        lappend changed $inst
+        puts $log [format "size  %-60s %-24s -> %s" $name [lindex [dict get $before $name] 0] [[$inst getMaster] getName]]
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
     }
@@ -57,8 +182,8 @@ foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
 }
 check_placement -verbose
+close $log
 
-# Route the nets of new and changed cells again, and keep every other wire
 set nets {}
 foreach inst $changed {
     foreach iterm [$inst getITerms] {
@@ -71,145 +196,76 @@ foreach net [dict values $nets] {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 puts "nets to route again: [dict size $nets]"
-global_route -end_incremental -congestion_report_file $reports/[file tail $eco_output]_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
 
 # Keep guides only on the nets to route
-# The database keeps every net's guides from the global routing stage, the incremental global
-# route adds new ones for the changed nets, and the detailed router routes every net that has
-# guides. With the first routing's wires left in place, routing all of them again left 6,517
-# markers that it could not clear (test E), and with every wire taken out the clock nets took new
-# routes that moved the tuned arrivals (test V1: latest register 360.7 ps at SS against 350.3 ps).
-# A net that has wires therefore loses its guides, and the router routes only the nets without.
-proc keep_guides_only {} {
-    set kept 0
-    set routed 0
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial]} continue
-        if {[$net getWire] eq "NULL"} {
-            incr routed
-        } else {
-            $net clearGuides
-            incr kept
-        }
-    }
-    puts "nets to route: $routed, nets that keep their wires: $kept"
+# The database keeps every net's guides from the global routing stage, and the detailed router
+# routes every net that has guides. With all of them in place, the first routing's wires were
+# routed again around the changes and left 6,517 markers (test E), and with every wire taken out
+# the clock took new routes that moved its tuned arrivals (test V1). A net that has wires therefore
+# loses its guides, and the router routes only the nets without wires.
+set kept 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    $net clearGuides
+    incr kept
 }
-keep_guides_only
+puts "nets that keep their wires: $kept"
 
-# Route, and route again where a pin lost its access
-# A new or moved cell can take the only access point of a pin, and the router then stops with
-# DRT-1231 (run R: u_response_queue.g_entry[6].header[8] pin SE). The nets of that pin's cell
-# lose their wires, and the routing starts again.
-# The router's messages are kept in a string while it runs, because the log file is not yet
-# flushed when the error returns, and the error itself carries only the message number.
-proc pins_without_access {text} {
-    set pins {}
-    foreach line [split $text \n] {
-        if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} { dict set pins $pin 1 }
-    }
-    return [dict keys $pins]
-}
-# The nets of every cell within reach (um) of one of the router's markers, and the nets that the
-# markers name. Clock nets are left out unless a marker names them, so that the tree keeps its wires.
-proc marker_nets {report reach} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set boxes {}
-    set names {}
-    set file [open $report]
-    foreach line [split [read $file] \n] {
-        if {[regexp {^\s*srcs:} $line]} {
-            foreach {match name} [regexp -all -inline {net:(\S+)} $line] { dict set names $name 1 }
-        } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
-            lappend boxes [lmap v [list [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] [expr {$y1 + $reach}]] {
-                expr {round($v * $dbu)}
-            }]
-        }
-    }
-    close $file
-    foreach inst [$block getInsts] {
-        set box [$inst getBBox]
-        foreach marker $boxes {
-            lassign $marker x0 y0 x1 y1
-            if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
-                dict set names [$net getName] 1
-            }
-            break
-        }
-    }
-    return [dict keys $names]
-}
-
-# Take the wires off the given nets, give them guides again, and add them to the nets to route
-proc unroute {names} {
+# Route the changed nets
+# A new cell can take the only access point of a pin on a net that was not touched, and the router
+# then stops with DRT-1231. That pin's cell loses the wires of all its nets, and the routing starts
+# again. The router's messages are kept in a string, because the error carries only its number.
+proc unroute_pins {text} {
     set block [ord::get_db_block]
     set count 0
-    foreach name $names {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
-        if {$net eq "NULL"} { error "no net $name" }
-        if {[$net isSpecial]} continue
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-        incr count
+    foreach line [split $text \n] {
+        if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} continue
+        set name [string map {\\ {}} [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { error "no instance for pin $pin" }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+            odb::dbWire_destroy [$net getWire]
+            incr count
+        }
     }
-    # A second incremental session writes guides only for the nets whose cells changed, so the
-    # block is routed globally anew, which writes guides for every net (the first trial of this
-    # retry left the unrouted nets with none).
-    global_route -congestion_iterations 30 -allow_congestion -verbose
-    keep_guides_only
     return $count
 }
 
-set drc_report $reports/[file tail $eco_output]_drc.rpt
-for {set attempt 1} {1} {incr attempt} {
-    file delete $drc_report
-    utl::teeStringBegin
-    set failed [catch {detailed_route -droute_end_iter 10 -output_drc $drc_report -verbose 1} message]
-    set output [utl::teeStringEnd]
-    if {$attempt == 4} {
-        if {$failed} { error "detailed routing failed: $message" }
-        break
-    }
-    if {$failed} {
-        if {![string match *DRT-1231* $message]} { error "detailed routing failed: $message" }
-        set pins [pins_without_access $output]
-        if {![llength $pins]} { error "detailed routing stopped on DRT-1231 and named no pin" }
-        set names {}
-        foreach pin $pins {
-            set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-            set inst [$block findInst $name]
-            if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $name]] }
-            if {$inst eq "NULL"} { error "no instance for pin $pin" }
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL"} { lappend names [$net getName] }
-            }
+set drc_report $reports/${stage}_drc.rpt
+file delete $drc_report
+if {[dict size $nets]} {
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -droute_end_iter 20 -output_drc $drc_report -verbose 1} message]
+        set output [utl::teeStringEnd]
+        if {!$failed} break
+        if {$attempt == 3 || ![string match *DRT-1231* $message]} { error "detailed routing failed: $message" }
+        set count [unroute_pins $output]
+        if {!$count} { error "detailed routing stopped on DRT-1231 and no net was unrouted" }
+        puts "DRT-1231: $count nets unrouted, routing again"
+        # Only nets without wires get guides in a new global route, and the others keep none.
+        global_route -congestion_iterations 30 -allow_congestion
+        foreach net [$block getNets] {
+            if {![$net isSpecial] && [$net getWire] ne "NULL"} { $net clearGuides }
         }
-        set count [unroute $names]
-        puts "DRT-1231 on [llength $pins] pins, [join $pins { }]: $count nets of their cells unrouted, routing again"
-        continue
     }
-    # Markers that remain lie beside new cells, where the kept wires leave the router no way out.
-    # Routing only the two nets that a marker names again left the same 56 markers in the first
-    # trial, so the nets of every cell near a marker are routed again, from a wider reach each time.
-    if {![file exists $drc_report] || ![file size $drc_report]} break
-    set reach [expr {1.5 * (1 << ($attempt - 1))}]
-    set names [marker_nets $drc_report $reach]
-    set count [unroute $names]
-    puts "markers left: nets of the cells within $reach um, $count nets unrouted, routing again"
+    if {[file exists $drc_report] && [file size $drc_report]} {
+        error "detailed routing left markers, see $drc_report"
+    }
 }
-save_stage $results/$eco_output.odb
+save_stage $results/route/$stage.odb
 
-# Extract the repaired block, time it, and keep the extraction for the next round
+# Extract the repaired block and time it
 # Extraction drops the router's patches from the block, so the database is written first.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/$eco_output.spef
+write_spef $results/route/$stage.spef
 foreach corner {slow fast} {
-    read_spef -corner $corner $results/$eco_output.spef
+    read_spef -corner $corner $results/route/$stage.spef
 }
-report_stage [file tail $eco_output]
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/[file tail $eco_output]_electrical.rpt
+report_stage $stage
+report_checks -path_delay min -corner fast -fields {slew cap fanout} -digits 1 > $reports/${stage}_worst_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.rpt

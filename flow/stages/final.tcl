@@ -1,7 +1,7 @@
 # Fill and final database
 
 source flow/stages/setup.tcl
-open_stage $results/route/5_2_route.odb 0
+open_stage $results/route/5_3_eco.odb 0
 set block [ord::get_db_block]
 
 # Every signal net with two pins or more must have wires

@@ -31,7 +31,7 @@ Run every command from the repository root. Each tool run uses ``NUM_CORES`` thr
    * - ``make report-cut``
      - Wires and free tracks across the line-macro cut after global routing
    * - ``make eco``
-     - Extraction of the routed block and two rounds of timing repair and routing on it
+     - Extraction of the routed block, then Vt swaps, hold and slew repair and routing on it
    * - ``make final``
      - Fill, ``build/txl/final/6_final.odb`` and timing with extracted parasitics
    * - ``make gds``
@@ -105,12 +105,9 @@ Each stage writes ``build/txl/logs/STAGE.log`` and a one-line summary of cells, 
    * - Extraction of the routed block
      - ``flow/stages/route_extract.tcl``
      - ``route/5_2_route.spef``
-   * - Repair on the routed block, first round
+   * - Repair on the routed block
      - ``flow/stages/eco.tcl``
      - ``route/5_3_eco.odb``, ``.spef``
-   * - Repair on the routed block, second round
-     - ``flow/stages/eco2.tcl``
-     - ``route/5_4_eco.odb``, ``.spef``
    * - Fill and final database
      - ``flow/stages/final.tcl``
      - ``final/6_final.odb``, ``.def``, ``.v``, ``.spef``
@@ -452,26 +449,31 @@ Timing repair on the routed block
 
 ``route_extract.tcl`` extracts the routed database with the platform's OpenRCX rules into ``route/5_2_route.spef``. Extraction drops the router's patches from the block, so that stage saves no database.
 
-The release flow still takes the final database from detailed routing (``make final`` reads ``route/5_2_route.odb``). The repairs before detailed routing (``grt_repair.tcl``) judge the nets by the global-route estimate, which put hold at FF about 15 ps too high on the paths into the SRAMs' write data (run S: +10.0 ps in the estimate, -5.4 ps extracted), and only a repair with extracted parasitics removes that error. The two repair rounds on the routed block (``make eco``: ``eco.tcl``, then ``eco2.tcl``) are meant to do it, but no run has yet taken them to a clean routed block, so they stay outside the release flow (tests V1 to V6 and run U in ``runs/release.rst``).
+The repairs before detailed routing (``grt_repair.tcl``) judge the nets by the global-route estimate, which put hold at FF about 15 ps too high on the paths into the SRAMs' write data (run S: +10.0 ps in the estimate, -5.4 ps extracted). ``eco.tcl`` removes that error with the extracted parasitics, and changes as little as it can, because every changed wire is judged without parasitics that fit it until the next extraction.
 
-``eco.tcl`` reads the routed database with that SPEF at both corners and starts an incremental global routing session with the settings of the routing stages. It repairs slew and capacitance with 20% margins, setup with a margin of 15 ps, and hold with a margin of 10 ps. The ``HB`` delay cells are freed only for the hold repair. Freed earlier in run K, they were taken as wire buffers (an ``HB1xp67`` on a 31 fF net gave 606 ps of slew). Every net that the repair leaves alone keeps its extracted parasitics. A net that it changes is judged without parasitics that fit it, so the repair keeps its margins, and a second round works from the first round's extraction. In test V2, three scan inputs of payload registers, whose other loads the slew repair had put behind new buffers, read as met in the first round and missed hold by up to 12.4 ps at FF once extracted; the likely cause is that their drivers' nets kept the extracted parasitics of the wires to the loads that had moved. Both estimates were tried as the source for changed nets. The global routes of a routed database miss some pins (RSZ-0074), and with the placement estimate the incremental router lost a pin (GRT-0703).
+The stage reads the routed database with ``route/5_2_route.spef`` at both corners and works in three steps:
 
-The stage then locks every unchanged cell, legalizes the new and changed cells, destroys the wires of every net that touches them, and ends the incremental global routing, which gives the changed nets new guides. The database still holds every other net's guides from the global routing stage, and the detailed router routes every net that has a guide, so every net that still has its wires loses its guides, and the router routes only the nets without wires. Three other ways were tried:
+1. Vt swaps. The driver of each pin over the slew limit at SS becomes SLVT, unless its hold slack at FF would fall below 0.5 ps. Each SLVT cell on the data path of a hold miss at FF becomes LVT, if the setup slack through it is at least 30 ps. The two flavours of a cell share the footprint and every pin shape, so the wires stay and the extracted parasitics still hold after the swap. Cells that drive a clock net are left alone, so that the tree keeps its tuned arrivals.
+2. Repair of the rest. ``repair_design`` runs without margins. It leaves the far end of a long two-pin net over the limit while the driver's own slew is well under it (run S: 375 ps at ``_77277_`` pin B, 166 ps at its ``BUFx2`` driver 91 um away), so a ``BUFx4f`` then goes halfway between the driver and each pin still over the limit. ``repair_timing -hold`` then repairs hold with a margin of 3 ps, with the ``HB`` delay cells freed. Freed before ``repair_design`` in run K, they were taken as wire buffers (an ``HB1xp67`` on a 31 fF net gave 606 ps of slew). Setup is not repaired here.
+3. Routing of the changed nets. Every unchanged cell is locked while the new and resized cells are legalized. The wires of every net that touches them are destroyed, and the incremental global routing gives those nets guides. The database still holds every other net's guides from the global routing stage, and the detailed router routes every net that has guides, so every net that keeps its wires loses its guides first. The detailed router then routes only the changed nets, in at most 20 passes.
 
-- Keeping the guides of every net (test E, on run R) left the router with 6,517 markers that its 20 passes did not clear, mostly on the edges of its work regions, most likely because it routed every net again over the wires that it had already.
-- Destroying every signal wire and routing the whole block again (test V1, on run S) routed clean, but the clock nets took new routes: the latest register at SS moved from 350.3 to 360.7 ps and the skew from 78.0 to 83.6 ps, and hold at FF read -31.2 ps on scan inputs whose registers' clocks had moved apart.
-- Destroying every data wire and keeping the clock's (test V5) kept the tuned arrivals and routed with 2 markers, but the data nets' new routes moved hold at FF to -16.1 ps on the SRAM write-data paths, so the repair's extracted parasitics no longer held.
+Every change goes to ``reports/5_3_eco_changes.rpt``. The stage saves ``route/5_3_eco.odb``, extracts it into ``route/5_3_eco.spef``, and reports slack and the slew, capacitance and fanout misses of that extraction in ``reports/5_3_eco.rpt`` and ``5_3_eco_electrical.rpt``.
 
-A new or moved cell can take the only access point of a pin on a net that the round did not touch, and the detailed router then stops with DRT-1231. In run R that was ``u_response_queue.g_entry[6].header[8]`` pin SE. The error that the router returns carries only the message number, and the log file does not yet hold the message when the error returns, so the stage keeps the router's messages in a string while it runs (``utl::teeStringBegin``), reads the pins from it, destroys the wires of every net of their cells, gives those nets guides again, and routes again. It stops with an error if the router stops on DRT-1231 and names no pin.
+The stage stops with an error if the router leaves any marker (seen failing on a copy run with ``-droute_end_iter 1``, at 33 markers), and if it cannot read a line of the slew report (not yet seen failing). A new cell can take the only access point of a pin on a net that the stage did not touch, and the router then stops with DRT-1231 (run R: ``u_response_queue.g_entry[6].header[8]`` pin SE). The error carries only the message number, so the stage keeps the router's messages in a string while it runs (``utl::teeStringBegin``), destroys the wires of every net of each named pin's cell, routes globally again so that those nets get guides, and routes again, at most three times. This path has not been exercised since the stage took its present form. The final stage stops if a signal net with two pins or more has no wires, because the router gives no marker for a net that it did not route (seen failing on a copy of test V2's database with the wires of one net removed).
 
-The router can also end with markers beside the new cells, where the kept wires leave it no way out. In test V2 the routing of the changed nets reached 56 markers in its eighth pass, held there, and rose to 188 in passes 17 to 20. In test V3, which stopped each routing after 10 passes, routing again only the two nets that each marker names left the same 56. The stage therefore stops each routing after 10 passes, and while markers remain it destroys the wires of every net of every cell within 1.5 um of a marker (3 um, then 6 um in later attempts; clock nets only where a marker names them), routes the block globally anew so that those nets get guides, and routes again. The global router writes guides only for nets without wires, and an incremental session only for the nets whose cells changed: in test V4 the second attempt had 4,909 guides for 2,723 unrouted nets and ended at the same 56 markers. The stage makes at most four routing attempts and leaves any markers that remain in ``reports/5_3_eco_drc.rpt`` for the DRC check. The final stage stops if a signal net with two pins or more has no wires, because the router gives no marker for a net that it did not route (seen failing on a copy of test V2's database with the wires of one net removed).
+Earlier rounds repaired setup with a margin of 15 ps and slew with 20% margins, and changed 378 cells. Those rounds never ended on a clean routed block (tests E and V1 to V6 and run U in ``runs/release.rst``):
 
-It saves ``route/5_3_eco.odb``, extracts it into ``route/5_3_eco.spef``, and reports slack and the slew, capacitance and fanout misses of that extraction in ``reports/5_3_eco.rpt`` and ``5_3_eco_electrical.rpt``. ``eco2.tcl`` runs the same round from that extraction and writes ``route/5_4_eco.odb``, ``.spef`` and its reports.
+- Keeping the guides of every net (test E, on run R) left the router with 6,517 markers, most likely because it routed every net again over the wires that it had already.
+- Destroying every signal wire and routing the whole block again (test V1, on run S) routed clean, but the clock nets took new routes: the latest register at SS moved from 350.3 to 360.7 ps, and hold at FF read -31.2 ps.
+- Routing only the 743 changed nets (test V2) kept the clock, but the router held at 56 markers beside the new cells, and retries on the nets of the cells around them (run U) raised the count.
+- Destroying every data wire and keeping the clock's (test V5) routed with 2 markers, but the data nets' new routes moved hold at FF to -16.1 ps.
+
+With 31 new cells and one resize in test W, on run S's routed block, the router went from 323 markers after its first pass to 0 after its sixth. Swapping four drivers to SLVT closed six of the eight slew misses without a new wire.
 
 Final database and GDS
 ----------------------
 
-``final.tcl`` reads the routed database (``route/5_2_route.odb``), fills every free site with ``FILLER`` and ``FILLERxp5`` cells, connects their supplies, and writes ``final/6_final.odb``, ``6_final.def`` and ``6_final.v``. It then extracts parasitics with the platform's OpenRCX rules into ``6_final.spef``, reads them at both corners and reports slack in ``reports/6_final.rpt``. The database is written before extraction, because extraction drops the router's patches from the block. The taps come from the floorplan stage, and the stage fails if there are none. It also fails if a signal net with two pins or more has no wires.
+``final.tcl`` reads the repaired database (``route/5_3_eco.odb``), fills every free site with ``FILLER`` and ``FILLERxp5`` cells, connects their supplies, and writes ``final/6_final.odb``, ``6_final.def`` and ``6_final.v``. It then extracts parasitics with the platform's OpenRCX rules into ``6_final.spef``, reads them at both corners and reports slack in ``reports/6_final.rpt``. The database is written before extraction, because extraction drops the router's patches from the block. The taps come from the floorplan stage, and the stage fails if there are none. It also fails if a signal net with two pins or more has no wires.
 
 ``make gds`` streams ``final/6_final.gds`` from the DEF with KLayout and ORFS's ``def2stream.py``, with the trimmed platform's layer map and the kit's LVT and SLVT cell GDS. The technology file ``final/klayout.lyt`` is written beside the DEF, because KLayout reads its LEF paths relative to the DEF's folder and otherwise drops every via with only a warning. The SRAMs have no layout in the kit, so their cells are empty in the GDS.
 
@@ -555,20 +557,22 @@ OpenROAD's reader aborts the process (signal 6) on a truncated or unreadable dat
 Results
 -------
 
-Run K is the last complete run, on the flow of commit ``12db503`` and the RTL of commit ``c9d90a1``, before the fixed outline, the new grid and the new tree. Run R was built from an empty build folder on commit ``f4875f6`` up to detailed routing, and on commit ``c707179`` from there, with the final database taken from detailed routing and no repair round. Run S is the release run, from an empty build folder on the release commit ``eb4fd6a``, whose global-route step tunes the tree first and then repairs slew, setup and hold in a stage of its own (``runs/release.rst``). Slack is at SS for setup and at FF for hold. Clock figures are at SS on the extracted final block.
+Run K is the last complete run, on the flow of commit ``12db503`` and the RTL of commit ``c9d90a1``, before the fixed outline, the new grid and the new tree. Run R was built from an empty build folder on commit ``f4875f6`` up to detailed routing, and on commit ``c707179`` from there, with the final database taken from detailed routing and no repair round. Run S is the release run of 1.0, from an empty build folder on the commit ``eb4fd6a``, whose global-route step tunes the tree first and then repairs slew, setup and hold in a stage of its own. Run X is the release run of 1.1, from an empty build folder on the commit ``47f8fdc``, which adds the repair stage on the routed block (``runs/release.rst``). Slack is at SS for setup and at FF for hold. Clock figures are at SS on the extracted final block.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 24 16 15 15 15 15
 
    * - Figure
      - Target
      - Run K
      - Run R
      - Run S
+     - Run X
    * - Cells after synthesis
      - about 50,000
      - 48,977
+     - 51,510
      - 51,510
      - 51,510
    * - Die
@@ -576,9 +580,11 @@ Run K is the last complete run, on the flow of commit ``12db503`` and the RTL of
      - 225.072 x 142.29 um
      - 226.368 x 141.48 um
      - 226.368 x 141.48 um
+     - 226.368 x 141.48 um
    * - Utilization at the floorplan
      - within 1 point of 51.8%
      - 51.8%
+     - 52.7%
      - 52.7%
      - 52.7%
    * - Clock insertion, latest and mean
@@ -586,33 +592,40 @@ Run K is the last complete run, on the flow of commit ``12db503`` and the RTL of
      - 365.4 ps and 316.0 ps
      - 347.4 ps and 307.6 ps
      - 350.3 ps and 307.1 ps
+     - 350.2 ps and 307.1 ps
    * - Clock skew
      - 80 ps limit
      - 83.4 ps
      - 73.3 ps
+     - 78.0 ps
      - 78.0 ps
    * - Port registers from the mean
      - 47 ps
      - 33.6 ps
      - 33.2 ps
      - 38.9 ps
+     - 38.9 ps
    * - Setup WNS after global routing and repair
      - 
      - -29.0 ps
      - -12.1 ps
+     - +3.4 ps
      - +3.4 ps
    * - Setup WNS and TNS, extracted
      - met
      - -20.0 ps and -26.0 ps
      - +5.4 ps and 0 ps
      - +12.1 ps and 0 ps
+     - +12.1 ps and 0 ps
    * - Hold WNS, extracted
      - met
      - +3.2 ps
      - -13.2 ps
      - -5.4 ps
+     - +2.5 ps
    * - Global routing overflow
      - none
+     - 0
      - 0
      - 0
      - 0
@@ -621,19 +634,23 @@ Run K is the last complete run, on the flow of commit ``12db503`` and the RTL of
      - 0
      - 0
      - 0
+     - 0 and 0
    * - Cells and cell area, final
      - 
      - 57,088 and 7,852.8 um2
      - 57,088 and 7,850.3 um2
      - 57,877 and 7,948.7 um2
+     - 57,908 and 7,951.7 um2
    * - SLVT share
      - at most 25%
      - 6.7%
      - 5.4%
      - 5.3%
+     - 5.3%
    * - M6 and M7 strap track share
      - at most 30% each
      - 24.1% and 24.1%
+     - 24.2% and 28.1%
      - 24.2% and 28.1%
      - 24.2% and 28.1%
    * - Static IR drop, VDD and VSS, sign-off
@@ -641,9 +658,11 @@ Run K is the last complete run, on the flow of commit ``12db503`` and the RTL of
      - 2.92% and 5.50%
      - 2.05% and 2.08%
      - 2.05% and 2.08%
+     - 2.05% and 2.08%
    * - Scan chains
      - eight, within 10%
      - 961 to 962 flops
+     - 988 to 989 flops
      - 988 to 989 flops
      - 988 to 989 flops
 

@@ -1,9 +1,9 @@
-TXL 1.0 release note
+TXL 1.1 release note
 ====================
 
 TXL 1.0 is the transmit link layer of one coherent-link port, hardened as one flat ASAP7 block with the metal stack trimmed to M1 to M7, at 1.06 GHz with six SRAM macros. The socket places it four times.
 
-The figures are those of run S, the release run, as ``signoff run signoff/txl.toml`` and ``make checks`` report them. The block is not signed off, because hold at FF and slew are still open.
+The figures are those of run X, the release run, as ``signoff run signoff/txl.toml`` and ``make checks`` report them. Release 1.1 closes the hold misses at FF and the slew misses of release 1.0 (run S) with a repair stage on the routed block. Sign-off passes, and one own check, the clock's latest register at SS, misses the block's limit by 0.2 ps.
 
 Release
 -------
@@ -15,17 +15,17 @@ Release
    * - Item
      - Value
    * - Release commit
-     - ``eb4fd6a``. Run S is ``make signoff NUM_CORES=8 ROUTE_CORES=8 SIGNOFF_ARGS=--record`` in a fresh clone of it with an empty build folder, followed by ``signoff run signoff/txl.toml --release`` on the same build (``runs/release.rst``). This note and the run records follow in the next commit.
+     - ``47f8fdc``. Run X is ``make signoff NUM_CORES=8 ROUTE_CORES=8 SIGNOFF_ARGS=--record`` in a fresh clone of it with an empty build folder, followed by ``signoff run signoff/txl.toml --release`` on the same build (``runs/release.rst``). This note and the run records follow in the next commits.
    * - RTL commit
      - ``1a1ddd3``
    * - Sign-off verdict (``signoff run signoff/txl.toml``)
-     - ``SIGNOFF OPEN`` in run S's own run with ``--record`` (27 passed, open slack and electrical; ``record`` is not judged in a recording run), and ``SIGNOFF FAIL`` in the ``--release`` run on the same build (28 passed, failed slack and electrical) (``runs/signoff.rst``).
+     - ``SIGNOFF PASS`` in run X's own run with ``--record`` (29 passed), and ``SIGNOFF PASS`` in the ``--release`` run on the same build (30 passed) (``runs/signoff.rst``).
    * - Own checks (``make checks``)
-     - 7 of 8 passed in run S: SLVT share, strap shares, utilization, GDS layers, LEF pins, scan shift through all eight chains and the four-state run. The clock check failed on the latest register at SS (350.3 ps against 350 ps).
+     - 7 of 8 passed in run X: SLVT share, strap shares, utilization, GDS layers, LEF pins, scan shift through all eight chains and the four-state run. The clock check failed on the latest register at SS (350.2 ps against 350 ps).
    * - Die and core
      - 226.368 x 141.48 um (32,026.5 um2), core 222.048 x 137.7 um (30,576.0 um2)
    * - Cells, placed and routed
-     - 57,877, with 7,948.7 um2 of cell area
+     - 57,908, with 7,951.7 um2 of cell area
 
 Results
 -------
@@ -36,16 +36,16 @@ Results
 
    * - Figure
      - Limit
-     - Run S
+     - Run X
    * - Setup slack at SS, extracted
      - at least 0
      - +12.1 ps
    * - Hold slack at FF, extracted
      - at least 0
-     - -5.4 ps on 12 endpoints (met at SS and TT)
+     - +2.5 ps (+10.0 ps at TT, +12.6 ps at SS)
    * - Clock insertion at SS, latest register
      - at most 350 ps
-     - 350.3 ps (missed by 0.3 ps)
+     - 350.2 ps (missed by 0.2 ps)
    * - Clock skew at SS
      - at most 80 ps
      - 78.0 ps
@@ -54,7 +54,7 @@ Results
      - 2.05% and 2.08%
    * - Power at TT, workload
      - none
-     - 52.6 mW, 36.2 mW of it in the SRAMs
+     - 52.5 mW, 36.2 mW of it in the SRAMs
    * - DRC and LVS
      - clean
      - 0 DRC violations, LVS clean
@@ -101,24 +101,21 @@ You build the views from the release commit with::
 Open items
 ----------
 
-Each open sign-off item stands in ``signoff/pending`` with its figure. Remove a row here when a later run closes it.
+Sign-off has no open item and ``signoff/pending`` is gone. The items below are open in the block's own checks and budgets.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 22 48
 
    * - Item
-     - Run S
+     - Run X
      - Effect on the socket
-   * - Hold at FF
-     - -5.4 ps on 12 endpoints (TNS -27.2 ps), in both modes; met at SS (+12.6 ps) and TT (+9.2 ps)
-     - The misses lie inside the block, on write data into the response-line SRAMs, so the socket cannot make them up. The stage before detailed routing repairs hold to +10.0 ps in its global-route estimate, and extraction takes about 15 ps of it.
-   * - Slew at SS, TT and FF
-     - 8, 1 and 1 pins over 0.32 ns, worst 0.410 ns at SS
-     - Delays at those pins lie outside the cells' tables, so the block's timing figures near them are extrapolated. The worst is at the output of a hold delay cell driving a long wire.
    * - Clock insertion at SS (own check)
-     - 350.3 ps latest against 350 ps
+     - 350.2 ps latest against 350 ps
      - Your clock spine balances to the block's Liberty insertion delays, which include it. The design budgets of 330 ps latest and 55 ps skew at SS are missed as well.
+   * - Hold margin at FF
+     - +2.5 ps on the SRAM write data (``u_rsp_beat0`` ``wd_in[222]``)
+     - None at the socket, since the path lies inside the block. It is the smallest hold margin of the block, after the 8 ps hold uncertainty.
    * - Scan order after the tree
-     - 34 scan inputs more than 50 um from the cell that drives them, one more than 100 um (126.6 um)
-     - None at the socket; long scan nets cost repair buffers and slew inside the block.
+     - not ordered again after the tree
+     - None at the socket; long scan nets cost repair buffers inside the block.

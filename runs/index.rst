@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is a flow run that decided something. Figures are at SS (0.63 V, 100 C) with 30 ps setup uncertainty and 5% OCV unless marked. Cells count everything placed but the six macros. Runs B to F used ``make`` at 4 threads, runs J and K at 8. Runs K and R are extracted and their hold and cell figures are signoff's own. Run R is recorded in ``baseline.rst``, tests T and F2 and the release run S in ``release.rst``.
+Each row is a flow run that decided something. Figures are at SS (0.63 V, 100 C) with 30 ps setup uncertainty and 5% OCV unless marked. Cells count everything placed but the six macros. Runs B to F used ``make`` at 4 threads, runs J and K at 8. Runs K and R are extracted and their hold and cell figures are signoff's own. Run R is recorded in ``baseline.rst``, tests T, F2 and W and the release runs S and X in ``release.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -187,6 +187,26 @@ Each row is a flow run that decided something. Figures are at SS (0.63 V, 100 C)
      - 0 router markers, 0 DRC
      - 57,877
      - 7,948.7
+   * - W
+     - 47f8fdc repair stage, on run S's routed block
+     - repaired routed block, final database, views
+     - +12.1 extracted
+     - 0
+     - +2.5 (FF)
+     - 0
+     - 0 router markers
+     - 57,908
+     - 7,951.7
+   * - X
+     - 47f8fdc on 1a1ddd3, clean checkout (release run)
+     - filled GDS, views, whole sign-off (SIGNOFF PASS recorded and with --release; own clock check fails by 0.2 ps)
+     - +12.1 extracted (+3.4 at global route)
+     - 0
+     - +2.5 (FF)
+     - 0
+     - 0 router markers, 0 DRC
+     - 57,908
+     - 7,951.7
    * - LA2, LA3
      - 442e7d3 at ``LOOKAHEAD`` 2 and 3
      - placement

@@ -404,3 +404,136 @@ Open after tests V1 to V6 and run U:
 
 - The markers of the first routing lie beside new cells, mostly M2 shorts between a new net and an old one, with the old nets' wires held; padding the new cells (test V6) and routing again the nets of the cells around them (run U) did not clear them. Not tried: more passes for the later attempts, and routing again every net of a wider window around each new cell before the first routing.
 - The hold misses at FF of run S (-5.4 ps) and its 8 slew misses at SS stay as they were, since the release flow still ends at detailed routing.
+
+Test W: a narrow repair round
+-----------------------------
+
+Test W ran the present ``eco.tcl`` on a copy of run S's routed block with run U's extraction of it (equal to run S's block byte for byte), at 8 threads. The round now changes as little as it can: Vt swaps first, since they keep every wire, then ``repair_design`` without margins, a buffer halfway along each net still over the slew limit, and a hold repair with a margin of 3 ps. Setup is not repaired. The changes, from ``reports/5_3_eco_changes.rpt``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - Cells
+   * - LVT to SLVT for slew
+     - ``hold14692``, ``place5808``, ``u_writeback_queue.g_entry[10].header[33]``, ``_90687_``
+   * - SLVT to LVT for hold
+     - ``_77030_``, ``_84530_``, ``_84414_``
+   * - Resized by ``repair_design``
+     - ``hold14692`` (``HB4xp67`` to ``BUFx2``)
+   * - New cells
+     - 6 wire buffers (``repair_design``), 1 buffer halfway along the net into ``_77277_`` pin B, 24 hold buffers
+
+The swaps took six of the eight slew misses under the limit and hold at FF from -5.4 to -5.1 ps, with no wire changed. The six wire buffers of ``repair_design`` then took the worst hold at FF to -22.1 ps in the repair's view (``u_rsp_beat0`` ``wd_in[245]``), since a new net carries no parasitics until the next extraction, and the hold repair brought 25 endpoints to +3.2 ps with 24 buffers. The 32 new and resized cells touched 62 nets, which alone were routed again. The router went from 323 markers after its first pass to 33, 18, 1, 1 and 0. Extracted:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Run S
+     - Test W
+   * - Setup at SS
+     - +12.1 ps
+     - +12.1 ps
+   * - Hold at SS and FF (flow's extraction)
+     - +12.6 and -5.4 ps
+     - +12.6 and +2.5 ps
+   * - Hold at TT and FF (views' extraction)
+     - +9.2 and -5.4 ps
+     - +10.0 and +2.2 ps
+   * - Slew misses at SS, TT and FF
+     - 8, 1 and 1
+     - 0, 0 and 0
+   * - Router markers
+     - 0
+     - 0
+   * - Cells
+     - 57,877
+     - 57,908
+   * - Clock latest and skew at SS (``make check-clock``)
+     - 350.3 and 78.0 ps
+     - 350.2 and 78.0 ps
+
+The worst hold path at FF is now ``u_response_line.hold_data[222]`` into ``u_rsp_beat0`` ``wd_in[222]`` (+2.5 ps). The clock kept every wire, and its latest register moved by 0.1 ps. The round went into the release flow, and the final stage reads its database.
+
+The guard that stops the stage on router markers was seen to fail once, on a copy of the stage run with ``-droute_end_iter 1``, whose router stopped at 33 markers after two passes. The DRT-1231 retry has not run since the stage took this form.
+
+Clock latest at SS: sizing on the extracted block
+-------------------------------------------------
+
+Test W leaves the latest register at SS at 350.2 ps, 0.2 ps over the 350 ps limit of ``make check-clock``. The latest registers are ``u_response_line.staging_low``, on the leaves ``clkleaf_r5_493`` and ``clkleaf_r5_494`` (``BUFx10``) of the clock gate ``u_response_line.u_low_gate.u_icg`` (``ICGx8DC``, the largest gate of the kit), which drives 16 leaves over 46 um. Resizing cells on the extracted run S block, with its parasitics kept (an estimate, since a resize moves the pins), gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Change
+     - Latest register at SS
+   * - None
+     - 350.3 ps
+   * - ``clkleaf_r5_493``, ``_494`` and ``_496`` to ``BUFx12f``
+     - 351.1 to 351.7 ps
+   * - ``clkleaf_r5_493`` to ``BUFx8``
+     - 353.6 ps
+   * - Five other leaves of the gate to ``BUFx8``
+     - 0.2 ps earlier each
+   * - The tap ``clktap_r5_19`` to ``BUFx24``
+     - 356.3 ps
+
+A larger leaf loads the gate more than it gains, and a larger tap loads the quadrant buffer. The sizes are at their best for this tree, so the 0.2 ps are left open. The attempts on this miss are the tree's tuning against the global routes (run S), splitting the gates with more than eleven leaves at the tree stage (no gain in the placement estimate), and this sizing.
+
+Run X: the release run of 1.1
+-----------------------------
+
+Run X is ``make signoff NUM_CORES=8 ROUTE_CORES=8 SIGNOFF_ARGS=--record`` in a fresh clone of the release commit ``47f8fdc`` with an empty build folder, followed by ``signoff run signoff/txl.toml --release`` on its build. The commit adds the repair stage on the routed block of test W to the release flow and the views that test W built.
+
+Every stage report up to detailed routing equals run S's, and the repair stage repeated test W exactly (the same 32 new and resized cells, 62 nets routed again, 323, 33, 18, 1, 1 and 0 router markers). The committed views equal the built ones (``rebuilt`` passes). Its recording sign-off ended in ``SIGNOFF PASS`` with 29 checks passed, and the ``--release`` run in ``SIGNOFF PASS`` with 30 (``runs/signoff.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Run S
+     - Run X
+   * - Setup at SS, extracted
+     - +12.1 ps
+     - +12.1 ps
+   * - Hold at SS, TT and FF, extracted
+     - +12.6, +9.2 and -5.4 ps (12 endpoints at FF)
+     - +12.6, +10.0 and +2.5 ps
+   * - Slew misses at SS, TT and FF
+     - 8, 1 and 1 (worst 0.410 ns)
+     - 0, 0 and 0 (worst 0.315 ns)
+   * - Clock latest, skew at SS, extracted
+     - 350.3 and 78.0 ps
+     - 350.2 and 78.0 ps
+   * - Clock-pin slew at TT
+     - 50.6 ps
+     - 50.6 ps
+   * - Static IR drop, VDD and VSS
+     - 2.05% and 2.08%
+     - 2.05% and 2.08%
+   * - Power at TT, workload
+     - 52.6 mW
+     - 52.5 mW
+   * - Cells, cell area
+     - 57,877 and 7,948.7 um2
+     - 57,908 and 7,951.7 um2
+   * - Router markers, DRC, LVS
+     - 0, 0, clean
+     - 0, 0, clean
+   * - Run time, flow to own checks
+     - 1 hour 49 minutes
+     - 1 hour 40 minutes
+
+Only the own clock check failed, on the latest register at SS (350.2 ps against 350 ps). The scan chains are still not ordered again after the tree: the scan input of ``u_writeback_line.hold_address[1]``, which missed slew in run S, now meets it because its driver became SLVT, not because the hop is shorter.
+
+Open after run X, with the attempts made on each:
+
+- The latest register at SS, 350.2 ps against the 350 ps limit of ``make check-clock``: the tree's tuning against the global routes (runs R and S), six loads a tap (test T, worse at global route), splitting the clock gates with more than eleven leaves at the tree stage (no gain in the placement estimate), and sizing leaves and taps on the extracted block (above, every change later). The tree's design budgets at SS (330 ps latest, 55 ps skew, judged at global route) are missed as well.
+- The scan chains are not ordered again after the tree. Not tried.
+- Hold at FF holds by +2.5 ps, after the 8 ps hold uncertainty, on the SRAM write data. The hold repair ended at +3.2 ps with the changed nets unextracted, and extraction took 0.7 ps of it.
+- The DRT-1231 retry of the repair stage has not run since the stage took its present form.

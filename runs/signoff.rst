@@ -1,3 +1,50 @@
+Sign-off of release 1.1 (run X)
+===============================
+
+Run X (``runs/release.rst``) is ``make signoff NUM_CORES=8 ROUTE_CORES=8 SIGNOFF_ARGS=--record`` in a fresh clone of the release commit 47f8fdc with an empty build folder. It rebuilt every stage, the repair stage on the routed block included, the GDS and the views, and ran the whole signoff configuration and the own checks in 1 hour 40 minutes. ``signoff run signoff/txl.toml --release`` ran on the same build after it.
+
+``signoff run signoff/txl.toml --record`` (within ``make signoff``, renews ``runs/signoff.csv``)::
+
+    SIGNOFF PASS txl: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+``signoff run signoff/txl.toml --release``::
+
+    SIGNOFF PASS txl: 30 passed; not applicable: frozen, antenna, levels, faults
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Check
+     - Result
+     - Figure
+   * - rebuilt
+     - pass
+     - the committed LEF and Liberty (built in test W at the same thread counts) equal the views that run X built, byte for byte
+   * - rtl, equiv, gatesim
+     - pass
+     - every output, register and macro input of the final netlist proved equal to the synthesized netlist
+   * - slack
+     - pass
+     - setup +12.1 ps at SS; hold +12.6 ps at SS, +10.0 ps at TT, +2.5 ps at FF (``u_response_line.hold_data[222]`` to ``u_rsp_beat0`` ``wd_in[222]``), both modes
+   * - electrical
+     - pass
+     - no slew or capacitance miss at any corner; worst slew 0.315 ns at SS (``place6393`` A)
+   * - clocks
+     - pass
+     - clock-pin slew 50.6 ps at TT, port registers within 41.4 ps of the mean
+   * - ir
+     - pass
+     - 2.05% on VDD, 2.08% on VSS
+   * - drc, lvs, routing
+     - pass
+     - 0 violations, clean, 0 router markers
+   * - power
+     - pass
+     - 52.55 mW at TT on the workload
+
+The own checks of ``make signoff`` passed for the SLVT share (5.3%), the strap shares (24.2% and 28.1%), utilization (55.9%), GDS layers, LEF pins, scan shift (eight chains of 988 to 989 flops) and the four-state run. ``make check-clock`` failed on the latest register at SS, 350.2 ps against 350 ps, so ``make signoff`` exited with status 2.
+
 Sign-off of release 1.0 (run S)
 ===============================
 

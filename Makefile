@@ -309,7 +309,9 @@ VIEW_TIMING := $(VIEW_LIBS) $(foreach mode,$(VIEW_MODES),$(VIEWS)/txl_$(mode).sd
 VIEWS_ENV = PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_DB=$(FINAL_DB) VIEWS_DIR=$(VIEWS) NUM_CORES=$(NUM_CORES)
 
 # Abstract, both netlists and the extraction
-$(VIEW_LAYOUT) &: $(FINAL_DB) scripts/views_layout.tcl $(PLATFORM_DIR)/TRIMMED
+$(STAMPS)/views_layout.hash: $(FINAL_DB) FORCE
+	@$(STAMP) $@ $(FINAL_DB) scripts/views_layout.tcl $(PLATFORM_DIR)/TRIMMED
+$(VIEW_LAYOUT) &: $(STAMPS)/views_layout.hash
 	@mkdir -p $(VIEWS) $(LOGS)
 	@echo "views layout"
 	@$(VIEWS_ENV) $(OPENROAD) -no_init -exit -threads $(NUM_CORES) -log $(LOGS)/views_layout.log \
@@ -323,7 +325,9 @@ views_session = $(VIEWS_ENV) VIEWS_KIND=$(1) VIEWS_MODE=$(2) VIEWS_SDC=constrain
 # Each corner's Liberty is written in a session of its own, because with several corners loaded the
 # fast model gets the slow clock-to-output. Each mode's SDC is read at all three corners, so its
 # reference register is the one nearest the mean arrival at every corner.
-$(VIEW_TIMING) &: $(VIEW_LAYOUT) scripts/views_timing.tcl $(SDC_FILES) constraints/txl_shift.sdc /opt/signoff/sdc.tcl
+$(STAMPS)/views_timing.hash: $(VIEW_LAYOUT) FORCE
+	@$(STAMP) $@ $(VIEW_LAYOUT) scripts/views_timing.tcl $(SDC_FILES) constraints/txl_shift.sdc /opt/signoff/sdc.tcl
+$(VIEW_TIMING) &: $(STAMPS)/views_timing.hash
 	@echo "views timing"
 	@jobs=""; \
 	$(call views_session,liberty,func,SS,views_ss); \

@@ -55,7 +55,7 @@ Run every command from the repository root. Each tool run uses ``NUM_CORES`` thr
    * - ``make clean-flow``
      - Removes ``build/txl``
 
-A stage is rerun only when the content of one of its inputs changes. ``flow/stamp.py`` keeps a hash of each stage's script, the shared set-up, the constraints, the trimmed platform and the previous database in ``build/txl/stamps``, and rewrites it only when the hash differs, so touching a file does not rebuild anything. Synthesis is not rerun for a constraint change, because the netlist does not depend on the SDC.
+A stage is rerun only when the content of one of its inputs changes. ``flow/stamp.py`` keeps a hash of each stage's script, the shared set-up, the constraints, the trimmed platform and the previous database in ``build/txl/stamps``, and rewrites it only when the hash differs, so touching a file does not rebuild anything. The views are stamped the same way. A file inside the checkout enters the hash by its path within the checkout, so a checkout laid at another path over the same build folder reruns nothing. Synthesis is not rerun for a constraint change, because the netlist does not depend on the SDC.
 
 Each stage writes ``build/txl/logs/STAGE.log`` and a one-line summary of cells, area, SLVT share and slack at both corners in ``build/txl/reports``.
 

@@ -7,10 +7,18 @@ import os
 import sys
 
 
+# Name a file by its path inside the checkout where it lies there, so that a checkout laid at
+# another path keeps its stamps
+def name_of(path):
+    full = os.path.abspath(path)
+    inside = os.path.relpath(full, os.getcwd())
+    return full if inside.startswith("..") else inside
+
+
 def digest(files, values):
     sha = hashlib.sha256()
     for path in files:
-        sha.update(path.encode() + b"\0")
+        sha.update(name_of(path).encode() + b"\0")
         if not os.path.isfile(path):
             sha.update(b"<missing>")
             continue

@@ -482,7 +482,9 @@ Test W leaves the latest register at SS at 350.2 ps, 0.2 ps over the 350 ps limi
    * - The tap ``clktap_r5_19`` to ``BUFx24``
      - 356.3 ps
 
-A larger leaf loads the gate more than it gains, and a larger tap loads the quadrant buffer. The sizes are at their best for this tree, so the 0.2 ps are left open. The attempts on this miss are the tree's tuning against the global routes (run S), splitting the gates with more than eleven leaves at the tree stage (no gain in the placement estimate), and this sizing.
+A larger leaf loads the gate more than it gains, and a larger tap loads the quadrant buffer. The sizes are at their best for this tree, so the 0.2 ps are left open.
+
+The cause lies in the routed clock wires of this branch. On run X's final database, ``u_response_line.staging_low[165]`` reads 296.3 ps in the placement estimate that the tree stage builds and balances with (clock wires at M5's resistance), 351.6 ps in the global-route estimate after repair, and 350.2 ps extracted. ``u_retry.read_data[198]``, the latest register in the placement estimate, reads 325.8, 335.1 and 307.8 ps. The gate's net (``u_response_line.low_gated_clk``) runs 48.5 um on M4 and 17.7 um on M5, and its sixteen leaf nets run only on M2 and M3 (``clkleaf_r5_493``: 14.0 um of M2 and 7.7 um of M3), from the DEF of run X. The likely cause is that the tree assumes faster wires in the staging band than the router gives it: about 55 ps on this branch, between the placement estimate and the extraction. Holding the clock's leaf nets to M4 and above, or building the tree with the layers that the router takes, was not tried; either changes the tree and needs a full run. The attempts on this miss are the tree's tuning against the global routes (run S), splitting the gates with more than eleven leaves at the tree stage (no gain in the placement estimate), and this sizing.
 
 Run X: the release run of 1.1
 -----------------------------
@@ -533,7 +535,12 @@ Only the own clock check failed, on the latest register at SS (350.2 ps against 
 
 Open after run X, with the attempts made on each:
 
-- The latest register at SS, 350.2 ps against the 350 ps limit of ``make check-clock``: the tree's tuning against the global routes (runs R and S), six loads a tap (test T, worse at global route), splitting the clock gates with more than eleven leaves at the tree stage (no gain in the placement estimate), and sizing leaves and taps on the extracted block (above, every change later). The tree's design budgets at SS (330 ps latest, 55 ps skew, judged at global route) are missed as well.
+- The latest register at SS, 350.2 ps against the 350 ps limit of ``make check-clock``: the tree's tuning against the global routes (runs R and S), six loads a tap (test T, worse at global route), splitting the clock gates with more than eleven leaves at the tree stage (no gain in the placement estimate), and sizing leaves and taps on the extracted block (above, every change later). The branch's clock wires run on M2 to M4, about 55 ps slower than the tree's placement estimate takes them. The tree's design budgets at SS (330 ps latest, 55 ps skew, judged at global route) are missed as well.
 - The scan chains are not ordered again after the tree. Not tried.
 - Hold at FF holds by +2.5 ps, after the 8 ps hold uncertainty, on the SRAM write data. The hold repair ended at +3.2 ps with the changed nets unextracted, and extraction took 0.7 ps of it.
 - The DRT-1231 retry of the repair stage has not run since the stage took its present form.
+
+Run Y: stamps by content, from another path
+-------------------------------------------
+
+Run Y is ``make views NUM_CORES=8 ROUTE_CORES=8`` in a fresh clone of ``acaee9e`` with an empty build folder, at another path than run X's checkout. That commit stamps the views by content like the stages, and names each stamped file inside the checkout by its path within it. Every database from detailed routing on, the final database and the committed LEF and Liberty equal run X's byte for byte. The GDS differs from run X's only in 984 bytes of its structures' dates. A second ``make views`` in the same checkout reran nothing (5 s), and neither did ``make views`` in a third clone at yet another path over run Y's build folder. Sign-off was not run on run Y.

@@ -131,8 +131,8 @@ $(eval $(call stage,global_place,$(BUILD)/place/3_1_global_place.odb,$(BUILD)/fl
 $(eval $(call stage,scan_stitch,$(BUILD)/place/3_2_scan_stitch.odb,$(BUILD)/place/3_1_global_place.odb))
 $(eval $(call stage,resize,$(BUILD)/place/3_3_place.odb,$(BUILD)/place/3_2_scan_stitch.odb))
 $(eval $(call stage,cts,$(BUILD)/cts/4_cts.odb,$(BUILD)/place/3_3_place.odb))
-
-$(eval $(call stage,cts_repair,$(BUILD)/cts/4_2_cts_repair.odb,$(BUILD)/cts/4_cts.odb))
+$(eval $(call stage,scan_order,$(BUILD)/cts/4_1_scan_order.odb,$(BUILD)/cts/4_cts.odb))
+$(eval $(call stage,cts_repair,$(BUILD)/cts/4_2_cts_repair.odb,$(BUILD)/cts/4_1_scan_order.odb))
 $(eval $(call stage,global_route,$(BUILD)/route/5_1_tuned.odb,$(BUILD)/cts/4_2_cts_repair.odb))
 $(eval $(call stage,grt_repair,$(BUILD)/route/5_1_global_route.odb,$(BUILD)/route/5_1_tuned.odb))
 # Detailed routing may take more threads than the other stages (make route ROUTE_CORES=8).
@@ -256,7 +256,7 @@ report-cut: $(BUILD)/route/5_1_global_route.odb
 
 # Gate-level simulations of a netlist: make check-scan NETLIST=... SIM_DIR=...
 NETLIST ?= $(BUILD)/final/6_final.v
-SCAN_CHAINS ?= $(BUILD)/place/scan_chains.txt
+SCAN_CHAINS ?= $(BUILD)/cts/scan_chains.txt
 SIM_DIR ?= $(BUILD)/gate_sim
 
 .PHONY: check-scan check-four-state test-sim-checks

@@ -15,7 +15,7 @@ import gate_sim  # noqa: E402
 import scan_shift_sim  # noqa: E402
 
 NETLIST = Path(os.environ.get("NETLIST", ROOT / "build" / "txl" / "final" / "6_final.v"))
-CHAINS = Path(os.environ.get("SCAN_CHAINS", ROOT / "build" / "txl" / "place" / "scan_chains.txt"))
+CHAINS = Path(os.environ.get("SCAN_CHAINS", ROOT / "build" / "txl" / "cts" / "scan_chains.txt"))
 WORK = os.environ.get("GATE_SIM_WORK")
 
 

@@ -157,8 +157,12 @@ proc input_pin {name} {
 
 # Clone each clock gate once per region of its registers
 # A group of fewer than min_group registers joins the gate's nearest larger group. A clone with
-# one small leaf arrives well before the loaded ones, even as the smallest cell.
+# one small leaf arrives well before the loaded ones, even as the smallest cell. A group of more
+# than gate_sinks registers is cut into compact halves with a clone each, because a gate with
+# sixteen leaves spread over 46 um needs the largest cell and still arrived 55 ps later on the
+# routed wires than in the placement estimate, with no larger cell left to tune it with.
 set min_group 24
+set gate_sinks 128
 set branches {}
 foreach gate $gates {
     set groups {}
@@ -186,14 +190,23 @@ foreach gate $gates {
         }
         dict lappend merged [lindex $best 1] {*}$pins
     }
+    set parts {}
+    dict for {region pins} $merged {
+        set part 0
+        foreach cluster [split_sinks [lmap pin $pins {list $pin [pin_xy $pin]}] $gate_sinks] {
+            lappend parts [list $region $part [lmap item $cluster {lindex $item 0}]]
+            incr part
+        }
+    }
     set first 1
     set gate_name [$gate getName]
-    dict for {region pins} $merged {
+    foreach item $parts {
+        lassign $item region part pins
         if {$first} {
             set clone $gate
             set first 0
         } else {
-            set clone_name ${gate_name}_r$region
+            set clone_name ${gate_name}_r$region[expr {$part ? "_$part" : ""}]
             place_inst -name $clone_name -cell [[$gate getMaster] getName] -location [centroid [lmap pin $pins {pin_xy $pin}]] -status PLACED
             set clone [$block findInst $clone_name]
             foreach pin {ENA SE CLK} {

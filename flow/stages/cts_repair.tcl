@@ -1,7 +1,7 @@
 # Timing repair after the clock tree
 
 source flow/stages/setup.tcl
-open_stage $results/cts/4_cts.odb 0
+open_stage $results/cts/4_1_scan_order.odb 0
 
 # Read the constraints against the built tree
 set ::clock_tree_built 1

@@ -90,6 +90,9 @@ Each stage writes ``build/txl/logs/STAGE.log`` and a one-line summary of cells, 
    * - Clock tree
      - ``flow/stages/cts.tcl``
      - ``cts/4_cts.odb``
+   * - Scan chain order
+     - ``flow/stages/scan_order.tcl``
+     - ``cts/4_1_scan_order.odb``, ``cts/scan_chains.txt``
    * - Repair after the tree
      - ``flow/stages/cts_repair.tcl``
      - ``cts/4_2_cts_repair.odb``
@@ -341,7 +344,33 @@ Scan
 
 ``scan_swap.tcl`` rebuilds every ``DFFHQN`` as an ``SDFH`` under its own name, with ``SE`` on ``scan_en``, because ``swapMaster`` refuses a master with more pins. It stops on any flop or latch that has no scan twin.
 
-``scan_stitch.tcl`` runs after global placement. It sorts the flops by clock domain (``all_registers -clock``), keeps each flop next to the flop that only its output feeds, so a synchronizer's first stage is always followed by its second stage and no chain ends on a first stage, and orders the rest along a serpentine of 16 horizontal stripes. The clk flops are cut into eight chains of equal length, and the pclk flops are inserted as one run in the middle of the chain that passes nearest to them, so every chain starts and ends on clk. Where a chain changes clock domain a ``DLLx1`` lockup latch, clocked like the flop before it, is inserted (``scan_lockup_N``). Each ``SDFH`` drives the next stage from ``QN``, so every stage inverts the bit. ``place/scan_chains.txt`` lists every chain in order for the scan shift simulation.
+``scan_stitch.tcl`` runs after global placement. It sorts the flops by clock domain (``all_registers -clock``), keeps each flop next to the flop that only its output feeds, so a synchronizer's first stage is always followed by its second stage and no chain ends on a first stage, and orders the rest along a serpentine of 16 horizontal stripes. The clk flops are cut into eight chains of equal length, and the pclk flops are inserted as one run in the middle of the chain that passes nearest to them, so every chain starts and ends on clk. Where a chain changes clock domain a ``DLLx1`` lockup latch, clocked like the flop before it, is inserted (``scan_lockup_N``). Each ``SDFH`` drives the next stage from ``QN``, so every stage inverts the bit. ``place/scan_chains.txt`` lists every chain in order. CI checks these chains on the placed block.
+
+``scan_order.tcl`` runs after the clock tree and sets the order that the block keeps. It reads the chains of the stitching stage, takes them apart, and forms the same units of flops again from the netlist, now looking through buffers as well as one inverter. The core is then cut into eight compact regions of equal flop count, each cut at the median along the longer side, with the pclk flops standing in as one point at their centre, so they stay in one region as one run. Each chain takes the free region nearest its ``scan_in`` pin and orders its units as a short open path from the unit nearest that pin: nearest neighbour first, then 2-opt moves and single-unit moves among each unit's ten nearest. The lockup latches are inserted again where the chain changes domain, and the latches are legalized. The stage stops on a flop missing from the chains, a chain that does not end on its ``scan_out`` path, a loop of sole loads or chains more than 10% apart. ``cts/scan_chains.txt`` lists the final chains for the scan shift simulation.
+
+The serpentine of the stitching stage gave long steps where a stripe crosses a macro or the pclk run, and these nets took slew repair. On run Y's placement with the split clock gates (test Z2), the steps between units are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Scan steps between units
+     - Stitched order
+     - After the tree
+   * - Total length
+     - 30,295 um
+     - 10,780 um
+   * - Steps over 20 um
+     - 174
+     - 6
+   * - Steps over 40 um
+     - 77
+     - 3
+   * - Longest step
+     - 123.3 um
+     - 73.7 um
+
+A step inside a unit adds no wire, because the ``SI`` pin shares the net of the ``D`` pin beside it, so those steps are not counted. The stage found no buffer that served only a scan connection at this point of the flow.
 
 Constraints
 -----------
@@ -375,7 +404,7 @@ Clock tree
 
 #. It collects the sinks on the port net of ``clk``: the ungated registers, about 80 clock gates and the six SRAM clock pins.
 #. It finds the port registers, which end a path from an input or start a path to an output. They get leaves of their own, so that their arrival can be set apart from the rest.
-#. It divides the core into 4 x 4 regions and clones each clock gate once for every region that holds its registers. A group of fewer than 24 registers joins the gate's nearest larger group, because a clone with one small leaf arrives well before the loaded ones, even as the smallest cell. Each clone is placed at the centre of its registers.
+#. It divides the core into 4 x 4 regions and clones each clock gate once for every region that holds its registers. A group of fewer than 24 registers joins the gate's nearest larger group, because a clone with one small leaf arrives well before the loaded ones, even as the smallest cell. A group of more than 128 registers is cut into compact halves at the median, with a clone for each. Each clone is placed at the centre of its registers.
 #. It splits the registers of each branch into clusters of at most 16, cutting at the median along the longer side of each cluster until every cluster is small enough. Port registers are clustered apart from the others. A leaf buffer (``BUFx4f`` to start) is placed at the centre of each cluster, and each SRAM clock pin gets a leaf buffer of its own beside the pin.
 #. The leaves of the ungated registers and the SRAM leaves of each region hang on a branch buffer. Each gate clone and each branch buffer is sized by the number of leaves that it drives, from the ICG and BUF tables in the script.
 #. A tap buffer (``BUFx12f``) drives at most 10 branch drivers and is placed at the centre of its group. A region with more branch drivers gets several taps, so every branch keeps the same number of stages.
@@ -543,7 +572,7 @@ The final layout and netlist have checks of their own. Each prints its progress,
      - Every pin of the abstract on its planned edge and layer, with the counts of the specification's pin table, ``clk`` and ``rst_n`` within one track of 1.5 and 3.0 um from the west core edge, the APB pins west of the scan pins and both east of the middle, ``VDD`` and ``VSS`` on M7 alone, obstructions on M1 to M7, and no layer above M7
    * - ``make check-scan``
      - ``scripts/scan_shift_sim.py``
-     - Every chain of ``NETLIST`` traced stage for stage as ``place/scan_chains.txt`` lists it, ``SE`` of every clock gate on ``scan_en``, and each ``scan_out`` repeating its ``scan_in`` after exactly the chain's number of flops in a zero-delay shift with both clocks on one edge
+     - Every chain of ``NETLIST`` traced stage for stage as ``cts/scan_chains.txt`` lists it, ``SE`` of every clock gate on ``scan_en``, and each ``scan_out`` repeating its ``scan_in`` after exactly the chain's number of flops in a zero-delay shift with both clocks on one edge
    * - ``make check-four-state``
      - ``scripts/four_state_sim.py``
      - No X or Z on a control output of ``NETLIST`` in the 600 ``clk`` cycles after both resets, and ``ID`` read back, in a four-state Icarus run

@@ -438,7 +438,7 @@ The clock enters at the northwest corner, and the farthest sinks, in the retry a
 - an H from the root to the centres of the two halves and then of the four quadrants,
 - in each of 4 x 4 regions, taps, branch drivers and leaves.
 
-A branch driver is either a clone of a clock gate or a buffer for the ungated registers of its region. Each clock gate is cloned once for every region that holds enough of its registers, so a gated branch does not spread across the core. Each SRAM clock pin has a leaf buffer of its own and hangs on the ungated branch of its region, so each macro is balanced against the registers around it. Port registers have leaves of their own, so their arrival can be held near the mean. No net of the H is longer than about 60 um. With routed wires, a root net with four 90 um arms put 200 ps of slew on the quadrant buffers. The small ``pclk`` domain gets the tree builder's own tree.
+A branch driver is either a clone of a clock gate or a buffer for the ungated registers of its region. Each clock gate is cloned once for every region that holds enough of its registers, so a gated branch does not spread across the core. A group of more than 128 registers (eight full leaves) is cut in two with a clone each. A gate with sixteen leaves over 46 um arrived 55 ps later on routed wires than in the placement estimate, and as the largest ICG it had no step left for the tuning. Each SRAM clock pin has a leaf buffer of its own and hangs on the ungated branch of its region, so each macro is balanced against the registers around it. Port registers have leaves of their own, so their arrival can be held near the mean. No net of the H is longer than about 60 um. With routed wires, a root net with four 90 um arms put 200 ps of slew on the quadrant buffers. The small ``pclk`` domain gets the tree builder's own tree.
 
 The tree is tuned by resizing only. Taps, branch drivers and leaves move one size step toward the mean arrival of the domain, first with the placement estimate and again with global-route parasitics. The budgets are set for global-route parasitics, because on run K those came within 0.5 ps of the extracted arrivals on average, while the placement estimate read 16.7 ps early.
 

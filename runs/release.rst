@@ -544,3 +544,55 @@ Run Y: stamps by content, from another path
 -------------------------------------------
 
 Run Y is ``make views NUM_CORES=8 ROUTE_CORES=8`` in a fresh clone of ``acaee9e`` with an empty build folder, at another path than run X's checkout. That commit stamps the views by content like the stages, and names each stamped file inside the checkout by its path within it. Every database from detailed routing on, the final database and the committed LEF and Liberty equal run X's byte for byte. The GDS differs from run X's only in 984 bytes of its structures' dates. A second ``make views`` in the same checkout reran nothing (5 s), and neither did ``make views`` in a third clone at yet another path over run Y's build folder. Sign-off was not run on run Y.
+
+Tests Z1 and Z2: split clock gates and scan order after the tree
+----------------------------------------------------------------
+
+The late branch of run X hangs on ``u_response_line.u_low_gate.u_icg``, an ``ICGx8DC`` with sixteen leaves over 46 um. Its registers arrive about 55 ps later on routed wires than in the placement estimate that the tree is built with, and the global-route tuning could not speed the branch up, because the gate was already the largest cell of its ladder. Splitting such gates was tried before only at the tree stage, where the placement estimate shows no late branch and so no gain. Tests Z1 and Z2 judge the split at global route instead.
+
+Both tests start from run Y's placed database and run the stages from the clock tree to the repair with global-route parasitics. In test Z1 the tree stage cuts every gate group of more than 128 registers into compact halves at the median, with a clone for each, so no clone drives more than eight full leaves. Seven gates split: the two staging-band gates and the low and high gates of both line buffers into two clones each, and the two hold gates into four. Test Z2 adds the scan order stage after the tree (``doc/flow.rst``, Scan). Both ran stage by stage at 8 and 7 threads respectively.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - At global route, after repair
+     - Run Y
+     - Test Z1
+     - Test Z2
+   * - Clock latest at SS, TT, FF
+     - 351.8, 292.9, 263.4 ps
+     - 340.4, 278.7, 249.0 ps
+     - 337.0, 273.6, 242.5 ps
+   * - Clock skew at SS
+     - 67.2 ps
+     - 58.1 ps
+     - 61.8 ps
+   * - Port registers from the mean at SS
+     - 32.5 ps
+     - 29.4 ps
+     - 29.0 ps
+   * - Setup at SS
+     - +3.4 ps
+     - +3.3 ps
+     - +1.6 ps
+   * - Hold at SS and FF
+     - +14.3 and +10.0 ps
+     - +24.6 and +10.0 ps
+     - +27.0 and +10.0 ps
+   * - Overflow
+     - 0
+     - 0
+     - 0
+   * - Wire length
+     - 741,385 um
+     - not read
+     - 716,515 um
+   * - Cells
+     - 57,877
+     - 57,186
+     - 57,078
+
+The clock figures are those of ``scripts/check_clock_tree.tcl`` on each ``5_1_global_route.odb`` with its SS parasitics. In test Z2 the former late gate is two clones of 82 registers each (``ICGx5`` and ``ICGx3`` after tuning), and the tuning has steps left on both. The scan order cut the length of the scan steps between units from 30,295 um to 10,780 um and the steps over 20 um from 174 to 6, which shortened the routed wire by 3.4%. The scan order stage was run once on a chain file with one flop taken out, and it stopped with ``u_core_regs.ack_timeout[15] ... is in no chain``. The reordered netlist of run Y's tree passed the scan shift simulation (``scripts/scan_shift_sim.py``, eight chains) and the chain checks of ``scripts/check_floorplan.py``.
+
+Both changes were taken into the flow together in commit ``6822d71``.

@@ -273,6 +273,11 @@ test-sim-checks:
 	NETLIST=$(NETLIST) SCAN_CHAINS=$(SCAN_CHAINS) GATE_SIM_WORK=$(SIM_DIR)/broken \
 		$(PYTHON) tests/test_gate_sims.py
 
+# Parsers of the repair stage on the routed block, fed bad lines
+.PHONY: test-eco-procs
+test-eco-procs: $(BUILD)/route/5_3_eco.odb
+	ECO_DB=$< $(OPENROAD) -no_init -exit tests/eco_procs.tcl
+
 # Layout checks on good and broken copies: make test-layout-checks LAYOUT_DB=... LAYOUT_GDS=...
 # An empty LAYOUT_GDS has the test draw a small GDS of its own.
 LAYOUT_DB ?= $(FINAL_DB)

@@ -221,8 +221,8 @@ proc unroute_pins {text} {
     set count 0
     foreach line [split $text \n] {
         if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} continue
-        set name [string map {\\ {}} [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-        set inst [$block findInst $name]
+        # The router prints the database name, with the brackets of a register escaped.
+        set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
         if {$inst eq "NULL"} { error "no instance for pin $pin" }
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]

@@ -110,8 +110,8 @@ The plan was reviewed from the requirements and the plan alone, by working concr
    * - A1
      - A clock gate as the only leaf driver of a wide group: ICGx8DC reaches 55 ps of slew at TT at about 62 fF, and the 192-flop payload group has 94 fF of clock pins, over the gate's 92 fF limit.
      - serious
-     - Every branch below a tap has two stages, a gate or a buffer and then leaf buffers of at most 16 registers. Gates are cloned per region and sized by their leaf count.
-     - tree stage and ``make clock-table`` (latest, skew, clock-pin slew at SS, TT and FF); signoff ``clocks``
+     - Every branch below a tap has two stages, a gate or a buffer and then leaf buffers of at most 16 registers. Gates are cloned per region and sized by their leaf count, and a group of more than 128 registers is cut in two with a clone each.
+     - tree stage and ``make clock-table`` (latest, skew, clock-pin slew at SS, TT and FF); signoff ``clocks``; tests Z1 and Z2 and run Z4 (``runs/release.rst``)
    * - A2
      - The trial grid and the array-mapped netlist were routed together only once, so a loss of setup could not be laid on either.
      - serious

@@ -488,7 +488,7 @@ The stage reads the routed database with ``route/5_2_route.spef`` at both corner
 
 Every change goes to ``reports/5_3_eco_changes.rpt``. The stage saves ``route/5_3_eco.odb``, extracts it into ``route/5_3_eco.spef``, and reports slack and the slew, capacitance and fanout misses of that extraction in ``reports/5_3_eco.rpt`` and ``5_3_eco_electrical.rpt``.
 
-The stage stops with an error if the router leaves any marker (seen failing on a copy run with ``-droute_end_iter 1``, at 33 markers), and if it cannot read a line of the slew report (not yet seen failing). A new cell can take the only access point of a pin on a net that the stage did not touch, and the router then stops with DRT-1231 (run R: ``u_response_queue.g_entry[6].header[8]`` pin SE). The error carries only the message number, so the stage keeps the router's messages in a string while it runs (``utl::teeStringBegin``), destroys the wires of every net of each named pin's cell, routes globally again so that those nets get guides, and routes again, at most three times. This path has not been exercised since the stage took its present form. The final stage stops if a signal net with two pins or more has no wires, because the router gives no marker for a net that it did not route (seen failing on a copy of test V2's database with the wires of one net removed).
+The stage stops with an error if the router leaves any marker (seen failing on a copy run with ``-droute_end_iter 1``, at 33 markers), and if it cannot read a line of the slew report. A new cell can take the only access point of a pin on a net that the stage did not touch, and the router then stops with DRT-1231 (run R: ``u_response_queue.g_entry[6].header[8]`` pin SE). The error carries only the message number, so the stage keeps the router's messages in a string while it runs (``utl::teeStringBegin``), destroys the wires of every net of each named pin's cell, routes globally again so that those nets get guides, and routes again, at most three times. The router names the pin by its database name, with a register's brackets escaped, and the stage looks the cell up by that name. ``make test-eco-procs`` (``tests/eco_procs.tcl``) feeds the slew parser a good line and one without its figures, and the DRT-1231 handler a register pin of the routed block and a pin of no cell. Each bad line must stop the stage. The test found that the handler stripped the escapes and so could not find a register, which commit ``00f7e69`` fixed. The whole retry, with its second global and detailed route, has not run since the stage took its present form. The final stage stops if a signal net with two pins or more has no wires, because the router gives no marker for a net that it did not route (seen failing on a copy of test V2's database with the wires of one net removed).
 
 Earlier rounds repaired setup with a margin of 15 ps and slew with 20% margins, and changed 378 cells. Those rounds never ended on a clean routed block (tests E and V1 to V6 and run U in ``runs/release.rst``):
 
@@ -579,18 +579,18 @@ The final layout and netlist have checks of their own. Each prints its progress,
 
 ``make checks`` runs all eight and fails if any fails. ``make check-lef`` reads only the abstract, which it builds first if needed, and ``make check-lef CHECK_LEF=...`` checks another file. ``make signoff`` builds everything to the GDS and then the views (``make views``), because sign-off's ``rebuilt`` entries compare the built views with the committed LEF and Liberty. It then runs ``signoff run signoff/txl.toml`` and the own checks, and fails if either fails. ``make signoff SIGNOFF_ARGS=--record`` also renews ``runs/signoff.csv``. TXL is one flat level with no hardened partition, so its flat timing is the timing that ``signoff`` reports, and no own script for flat timing across a hierarchy is needed. The two simulations are described in the TXL verification, section Gate-level simulations.
 
-``make test-lef-check`` runs the LEF check on a good abstract that the test writes itself and on the built one if it exists, on broken copies (a pin on the wrong edge or layer, ``clk`` away from the corner, an APB pin among the scan pins, an unplanned pin, supplies off M7, a shape on M8 or V7) and on a missing, truncated or unparsable file. It needs no build and takes about a second. ``make test-sim-checks`` and ``make test-layout-checks`` run the checks on a good input, on broken copies and on missing inputs, and pass only when every broken copy fails and every missing input stops the check. The broken layout copies are written under ``LAYOUT_TEST_DIR`` from ``LAYOUT_DB`` and ``LAYOUT_GDS`` (the final database and GDS unless you give others). They hold SLVT cells over 25%, extra M6 and M7 straps, a shrunk core, a buffer chain at the clock root, a shape on M8, and no shape on M1 to M7. On the final database of run K the layout test passes 9 of its 10 cases. The clock check's good case fails, because the final database itself misses the insertion and skew limits (365.4 ps and 83.4 ps at SS), and it stays a listed miss until the tree meets them.
+``make test-lef-check`` runs the LEF check on a good abstract that the test writes itself and on the built one if it exists, on broken copies (a pin on the wrong edge or layer, ``clk`` away from the corner, an APB pin among the scan pins, an unplanned pin, supplies off M7, a shape on M8 or V7) and on a missing, truncated or unparsable file. It needs no build and takes about a second. ``make test-sim-checks`` and ``make test-layout-checks`` run the checks on a good input, on broken copies and on missing inputs, and pass only when every broken copy fails and every missing input stops the check. The broken layout copies are written under ``LAYOUT_TEST_DIR`` from ``LAYOUT_DB`` and ``LAYOUT_GDS`` (the final database and GDS unless you give others). They hold SLVT cells over 25%, extra M6 and M7 straps, a shrunk core, a buffer chain at the clock root, a shape on M8, and no shape on M1 to M7. On the final database of run Z4 the layout test passes all 10 cases, the clock check's among them (331.4 ps latest at SS on the good database, 429.0 ps on the copy with a buffer chain at the root). Until the tree met its limits the good clock case could not pass, and it had not noticed that it still read an older summary line of the check and counted six items instead of nine. Both were corrected when it first ran on a tree within the limits.
 
 OpenROAD's reader aborts the process (signal 6) on a truncated or unreadable database instead of raising an error. The Python checks therefore do their work in a child process, and a check whose child is killed by a signal exits with status 2. The layout test requires status 2 for a truncated copy from ``check_vt_share.py``, ``check_strap_share.py``, ``check_utilisation.py`` and the clock check.
 
 Results
 -------
 
-Run K is the last complete run, on the flow of commit ``12db503`` and the RTL of commit ``c9d90a1``, before the fixed outline, the new grid and the new tree. Run R was built from an empty build folder on commit ``f4875f6`` up to detailed routing, and on commit ``c707179`` from there, with the final database taken from detailed routing and no repair round. Run S is the release run of 1.0, from an empty build folder on the commit ``eb4fd6a``, whose global-route step tunes the tree first and then repairs slew, setup and hold in a stage of its own. Run X is the release run of 1.1, from an empty build folder on the commit ``47f8fdc``, which adds the repair stage on the routed block (``runs/release.rst``). Slack is at SS for setup and at FF for hold. Clock figures are at SS on the extracted final block.
+Run K is the last complete run, on the flow of commit ``12db503`` and the RTL of commit ``c9d90a1``, before the fixed outline, the new grid and the new tree. Run R was built from an empty build folder on commit ``f4875f6`` up to detailed routing, and on commit ``c707179`` from there, with the final database taken from detailed routing and no repair round. Run S is the release run of 1.0, from an empty build folder on the commit ``eb4fd6a``, whose global-route step tunes the tree first and then repairs slew, setup and hold in a stage of its own. Run X is the release run of 1.1, from an empty build folder on the commit ``47f8fdc``, which adds the repair stage on the routed block. Run Z4 is the release run of 1.2, from an empty build folder on the commit ``6ad569f``, which cuts the larger clock-gate groups in two and orders the scan chains after the tree (``runs/release.rst``). Slack is at SS for setup and at FF for hold. Clock figures are at SS on the extracted final block.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 16 15 15 15 15
+   :widths: 22 14 13 13 13 13 12
 
    * - Figure
      - Target
@@ -598,9 +598,11 @@ Run K is the last complete run, on the flow of commit ``12db503`` and the RTL of
      - Run R
      - Run S
      - Run X
+     - Run Z4
    * - Cells after synthesis
      - about 50,000
      - 48,977
+     - 51,510
      - 51,510
      - 51,510
      - 51,510
@@ -610,9 +612,11 @@ Run K is the last complete run, on the flow of commit ``12db503`` and the RTL of
      - 226.368 x 141.48 um
      - 226.368 x 141.48 um
      - 226.368 x 141.48 um
+     - 226.368 x 141.48 um
    * - Utilization at the floorplan
      - within 1 point of 51.8%
      - 51.8%
+     - 52.7%
      - 52.7%
      - 52.7%
      - 52.7%
@@ -622,38 +626,45 @@ Run K is the last complete run, on the flow of commit ``12db503`` and the RTL of
      - 347.4 ps and 307.6 ps
      - 350.3 ps and 307.1 ps
      - 350.2 ps and 307.1 ps
+     - 331.4 ps and 298.5 ps
    * - Clock skew
      - 80 ps limit
      - 83.4 ps
      - 73.3 ps
      - 78.0 ps
      - 78.0 ps
+     - 63.3 ps
    * - Port registers from the mean
      - 47 ps
      - 33.6 ps
      - 33.2 ps
      - 38.9 ps
      - 38.9 ps
+     - 30.4 ps
    * - Setup WNS after global routing and repair
      - 
      - -29.0 ps
      - -12.1 ps
      - +3.4 ps
      - +3.4 ps
+     - +1.6 ps
    * - Setup WNS and TNS, extracted
      - met
      - -20.0 ps and -26.0 ps
      - +5.4 ps and 0 ps
      - +12.1 ps and 0 ps
      - +12.1 ps and 0 ps
+     - +18.9 ps and 0 ps
    * - Hold WNS, extracted
      - met
      - +3.2 ps
      - -13.2 ps
      - -5.4 ps
      - +2.5 ps
+     - +3.3 ps
    * - Global routing overflow
      - none
+     - 0
      - 0
      - 0
      - 0
@@ -664,21 +675,25 @@ Run K is the last complete run, on the flow of commit ``12db503`` and the RTL of
      - 0
      - 0
      - 0 and 0
+     - 0 and 0
    * - Cells and cell area, final
      - 
      - 57,088 and 7,852.8 um2
      - 57,088 and 7,850.3 um2
      - 57,877 and 7,948.7 um2
      - 57,908 and 7,951.7 um2
+     - 57,084 and 7,863.9 um2
    * - SLVT share
      - at most 25%
      - 6.7%
      - 5.4%
      - 5.3%
      - 5.3%
+     - 5.6%
    * - M6 and M7 strap track share
      - at most 30% each
      - 24.1% and 24.1%
+     - 24.2% and 28.1%
      - 24.2% and 28.1%
      - 24.2% and 28.1%
      - 24.2% and 28.1%
@@ -688,9 +703,11 @@ Run K is the last complete run, on the flow of commit ``12db503`` and the RTL of
      - 2.05% and 2.08%
      - 2.05% and 2.08%
      - 2.05% and 2.08%
+     - 2.03% and 2.06%
    * - Scan chains
      - eight, within 10%
      - 961 to 962 flops
+     - 988 to 989 flops
      - 988 to 989 flops
      - 988 to 989 flops
      - 988 to 989 flops

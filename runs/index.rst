@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is a flow run that decided something. Figures are at SS (0.63 V, 100 C) with 30 ps setup uncertainty and 5% OCV unless marked. Cells count everything placed but the six macros. Runs B to F used ``make`` at 4 threads, runs J and K at 8. Runs K and R are extracted and their hold and cell figures are signoff's own. Run R is recorded in ``baseline.rst``, tests T, F2 and W and the release runs S and X in ``release.rst``.
+Each row is a flow run that decided something. Figures are at SS (0.63 V, 100 C) with 30 ps setup uncertainty and 5% OCV unless marked. Cells count everything placed but the six macros. Runs B to F used ``make`` at 4 threads, runs J and K at 8. Runs K and R are extracted and their hold and cell figures are signoff's own. Run R is recorded in ``baseline.rst``, tests T, F2, W, Z1 and Z2 and the release runs S, X and Z4 in ``release.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -207,6 +207,36 @@ Each row is a flow run that decided something. Figures are at SS (0.63 V, 100 C)
      - 0 router markers, 0 DRC
      - 57,908
      - 7,951.7
+   * - Z1
+     - clock gates cut above 128 registers, on run Y's placement
+     - global route and its repair
+     - +3.3 at global route
+     - 0
+     - +10.0 (FF, estimate)
+     - 0
+     - not run
+     - 57,186
+     - 7,876.7
+   * - Z2
+     - as Z1, with the scan order stage (6822d71)
+     - global route and its repair
+     - +1.6 at global route
+     - 0
+     - +10.0 (FF, estimate)
+     - 0
+     - not run
+     - 57,078
+     - 7,863.4
+   * - Z4
+     - 6ad569f on 1a1ddd3, clean checkout (release run)
+     - filled GDS, views, whole sign-off (SIGNOFF PASS recorded and with --release; every own check passes)
+     - +18.9 extracted (+1.6 at global route)
+     - 0
+     - +3.3 (FF)
+     - 0
+     - 0 router markers, 0 DRC
+     - 57,084
+     - 7,863.9
    * - LA2, LA3
      - 442e7d3 at ``LOOKAHEAD`` 2 and 3
      - placement
@@ -227,4 +257,4 @@ Records:
 - ``runs/routing.rst``: the first routed block, the clock tree on extracted wires, routing and the repairs after it (runs J and K)
 - ``runs/signoff.rst``: the whole signoff run on run K, its clean rebuild, and ``runs/signoff.csv``, its recorded figures
 - ``runs/closure.rst``: the array mapping, the trial power grid and the clock tree changes tried after run K (runs L, M and P)
-- ``runs/release.rst``: the repairs moved before detailed routing, the repair round on the routed block, six loads a tap, a wider hold margin, the release run S, and the repair rounds on the routed block taken up again (tests E, G, T, F, F2, H, run S, tests V1 to V6 and run U)
+- ``runs/release.rst``: the repairs moved before detailed routing, the repair round on the routed block, six loads a tap, a wider hold margin, the release run S, the repair rounds on the routed block taken up again, the release run X, the split clock gates and the scan order (tests E, G, T, F, F2, H, run S, tests V1 to V6, run U, test W, runs X and Y, tests Z1 and Z2, runs Z3 and Z4)

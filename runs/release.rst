@@ -596,3 +596,147 @@ Both tests start from run Y's placed database and run the stages from the clock 
 The clock figures are those of ``scripts/check_clock_tree.tcl`` on each ``5_1_global_route.odb`` with its SS parasitics. In test Z2 the former late gate is two clones of 82 registers each (``ICGx5`` and ``ICGx3`` after tuning), and the tuning has steps left on both. The scan order cut the length of the scan steps between units from 30,295 um to 10,780 um and the steps over 20 um from 174 to 6, which shortened the routed wire by 3.4%. The scan order stage was run once on a chain file with one flop taken out, and it stopped with ``u_core_regs.ack_timeout[15] ... is in no chain``. The reordered netlist of run Y's tree passed the scan shift simulation (``scripts/scan_shift_sim.py``, eight chains) and the chain checks of ``scripts/check_floorplan.py``.
 
 Both changes were taken into the flow together in commit ``6822d71``.
+
+Runs Z3 and Z4: the release run of 1.2
+--------------------------------------
+
+Run Z3 is ``make views NUM_CORES=8 ROUTE_CORES=8`` on commit ``6822d71`` in the checkout that held run Y's build, so the stages from the tree on ran again at 8 threads and the views were rebuilt. Its LEF and Liberty files were committed in the release commit ``6ad569f``. Run Z4 is ``make signoff NUM_CORES=8 ROUTE_CORES=8 SIGNOFF_ARGS=--record`` in a fresh clone of ``6ad569f`` with an empty build folder, followed by ``signoff run signoff/txl.toml --release`` on its build. Every stage database of run Z4 from the tree on, its final netlist and database, its LEF and its Liberty files equal run Z3's byte for byte (the extracted SPEF differs only in its date line), so the committed views passed ``rebuilt``. Its recording sign-off ended in ``SIGNOFF PASS`` with 29 checks passed, its own checks all passed, and the ``--release`` run ended in ``SIGNOFF PASS`` with 30 (``runs/signoff.rst``).
+
+The repair stage on the routed block made 3 Vt swaps to SLVT for slew, one resize and 6 new cells, and the router went 117, 14, 8 and 0 markers. Hold at FF after it is +3.3 ps on the write data of ``u_rsp_beat1`` (``wd_in[6]``), and hold at SS and TT is now smallest on a scan path (``u_snoop_queue.g_entry[2].header[56]`` to the ``SI`` of ``g_entry[1].header[56]``, +21.4 and +12.3 ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Run X
+     - Run Z4
+   * - Setup at SS, at global route after repair
+     - +3.4 ps
+     - +1.6 ps
+   * - Setup at SS, extracted
+     - +12.1 ps
+     - +18.9 ps
+   * - Hold at SS, TT and FF, extracted
+     - +12.6, +10.0 and +2.5 ps
+     - +21.4, +12.3 and +3.3 ps
+   * - Slew misses, worst slew
+     - 0 (worst 0.315 ns)
+     - 0 (worst 0.310 ns)
+   * - Clock latest and skew at SS, extracted
+     - 350.2 and 78.0 ps
+     - 331.4 and 63.3 ps
+   * - Clock-pin slew at TT
+     - 50.6 ps
+     - 56.5 ps
+   * - Static IR drop, VDD and VSS
+     - 2.05% and 2.08%
+     - 2.03% and 2.06%
+   * - Power at TT, workload
+     - 52.5 mW
+     - 52.2 mW
+   * - Cells, cell area
+     - 57,908 and 7,951.7 um2
+     - 57,084 and 7,863.9 um2
+   * - Signal wire length (signoff ``record``)
+     - 626,506 um
+     - 603,498 um
+   * - Router markers, DRC, LVS
+     - 0, 0, clean
+     - 0, 0, clean
+   * - Run time, flow to own checks
+     - 1 hour 40 minutes
+     - 1 hour 31 minutes
+
+The clock arrivals from ``scripts/check_clock_tree.tcl`` (``make clock-table``) after the tree, at global route after its repair and on the extracted block (ps; port spread is the furthest port register from the mean, pin slew the worst register clock pin):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 12 12 12 12 12 14
+
+   * - Point
+     - Corner
+     - Mean
+     - Earliest
+     - Latest
+     - Skew
+     - Port spread
+     - Pin slew
+   * - Tree
+     - SS
+     - 298.9
+     - 272.0
+     - 342.0
+     - 70.0
+     - 25.9
+     - 63.3
+   * - Tree
+     - TT
+     - 238.7
+     - 215.9
+     - 278.0
+     - 62.1
+     - 21.8
+     - 59.6
+   * - Tree
+     - FF
+     - 206.7
+     - 185.7
+     - 244.0
+     - 58.3
+     - 19.9
+     - 58.8
+   * - Global route
+     - SS
+     - 304.2
+     - 275.2
+     - 337.0
+     - 61.8
+     - 29.0
+     - 77.4
+   * - Global route
+     - TT
+     - 244.1
+     - 217.8
+     - 273.6
+     - 55.8
+     - 26.0
+     - 75.0
+   * - Global route
+     - FF
+     - 212.4
+     - 186.3
+     - 242.5
+     - 56.2
+     - 25.3
+     - 75.1
+   * - Extracted
+     - SS
+     - 298.5
+     - 268.0
+     - 331.4
+     - 63.3
+     - 30.4
+     - 59.7
+   * - Extracted
+     - TT
+     - 239.6
+     - 213.0
+     - 268.1
+     - 55.1
+     - 26.5
+     - 56.5
+   * - Extracted
+     - FF
+     - 208.5
+     - 183.3
+     - 237.3
+     - 54.0
+     - 25.2
+     - 56.2
+
+The tree meets its limits of 350 ps and 80 ps at every corner and passes ``make check-clock``. It still misses the design budgets at SS of 330 ps latest and 55 ps skew, at global route (337.0 and 61.8 ps) and extracted (331.4 and 63.3 ps), and the clock-pin slew budget of 55 ps at TT extracted (56.5 ps, limit 60 ps). The global-route pin slew of about 75 ps is on ``u_retry.read_data[198]`` and falls to 56.5 ps extracted. The latest registers are now the packer's response window (``u_packer.u_response_window.g_slot[2].header``), and the staging band no longer sets the latest arrival. The check leaves out the SRAM clock pins. Of those, ``u_wb_beat1`` arrives at 354.3 ps at SS (352.8 ps in run X), with its timing judged by signoff's ``slack``; it likely sets the 348.7 ps latest of the SS Liberty view.
+
+The attempts on the design budgets are those listed for run X, and now the gate split. Each leaves the tree within its limits, and none brought the latest register at SS under 330 ps.
+
+Two tests of checks written for the flow were corrected on run Z4's final database. ``make test-layout-checks`` had never seen its good clock case pass, because every earlier final database missed the insertion limit. On run Z4 it passed the check (9 of 9) but then failed itself, as it still expected six items and read an older summary line of the check. With both brought up to the check's present output, the test passes all 10 cases (the copy with a buffer chain at the clock root reads 429.0 ps and fails the check). ``make test-eco-procs`` is new: it feeds the repair stage's slew parser and DRT-1231 handler bad lines. It failed on the handler of ``6ad569f``, which stripped the escapes from a register's name and so could not find the cell that the router names, and it passes on the fix (commit ``00f7e69``). The repair stage of the fix, run at 4 threads on run Z3's routed block, wrote a database byte-equal to run Z4's, because the retry path was not taken. The whole retry, with its second global and detailed route, has still not run.

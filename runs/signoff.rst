@@ -1,3 +1,50 @@
+Sign-off of release 1.2 (run Z4)
+================================
+
+Run Z4 (``runs/release.rst``) is ``make signoff NUM_CORES=8 ROUTE_CORES=8 SIGNOFF_ARGS=--record`` in a fresh clone of the release commit 6ad569f with an empty build folder. It rebuilt every stage, the scan order and the repair on the routed block included, the GDS and the views, and ran the whole signoff configuration and the own checks in 1 hour 31 minutes. ``signoff run signoff/txl.toml --release`` ran on the same build after it, in 12 minutes.
+
+``signoff run signoff/txl.toml --record`` (within ``make signoff``, renews ``runs/signoff.csv``)::
+
+    SIGNOFF PASS txl: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+``signoff run signoff/txl.toml --release``::
+
+    SIGNOFF PASS txl: 30 passed; not applicable: frozen, antenna, levels, faults
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Check
+     - Result
+     - Figure
+   * - rebuilt
+     - pass
+     - the committed LEF and Liberty (built in run Z3 at the same thread counts) equal the views that run Z4 built, byte for byte
+   * - rtl, equiv, gatesim
+     - pass
+     - every output, register and macro input of the final netlist, with its 49 gate clones, proved equal to the synthesized netlist; ``rtl`` rests on 20,000 random cycles for 684 of 25,355 compare points (the first named are write-data inputs of ``u_retry_lo``), as its note says
+   * - slack
+     - pass
+     - setup +18.9 ps at SS; hold +21.4 ps at SS, +12.3 ps at TT (a scan path in ``u_snoop_queue``), +3.3 ps at FF (``u_response_line.hold_data[6]`` to ``u_rsp_beat1`` ``wd_in[6]``), both modes
+   * - electrical
+     - pass
+     - no slew or capacitance miss at any corner; worst slew 0.310 ns at SS (``place6391`` A)
+   * - clocks
+     - pass
+     - clock-pin slew 56.5 ps at TT, port registers within 30.4 ps of the mean
+   * - ir
+     - pass
+     - 2.03% on VDD, 2.06% on VSS
+   * - drc, lvs, routing
+     - pass
+     - 0 violations, clean, 0 router markers
+   * - power
+     - pass
+     - 52.19 mW at TT on the workload
+
+Every own check of ``make signoff`` passed: the clock tree (331.4 ps latest and 63.3 ps skew at SS, within 350 ps and 80 ps at every corner), the SLVT share (5.6%), the strap shares (24.2% and 28.1%), utilization (55.6%), GDS layers, LEF pins, scan shift (eight chains of 988 to 989 flops, in the order of the scan order stage) and the four-state run. ``make signoff`` exited with status 0.
+
 Sign-off of release 1.1 (run X)
 ===============================
 

@@ -170,7 +170,8 @@ def test_utilisation_check_cannot_run():
 # Clock tree
 
 def latest_insertion(output, corner):
-    found = re.search(rf"^{corner} +registers \d+ +insertion mean \S+ earliest \S+ latest (\S+) ps", output, re.M)
+    # corner, registers, mean, earliest, latest, ... as the check's table prints them
+    found = re.search(rf"^{corner} +\d+ +[\d.]+ +[\d.]+ +([\d.]+) ", output, re.M)
     assert found, f"no {corner} summary"
     return float(found.group(1))
 
@@ -178,7 +179,7 @@ def latest_insertion(output, corner):
 def test_clock_check_fails_on_late_tree():
     work = work_folder("clock")
     status, output = run_clock_check(good_database(), work)
-    assert status == 0 and "check_clock_tree: 6 passed, 0 failed" in output
+    assert status == 0 and "check_clock_tree: 9 passed, 0 failed" in output
     latest = latest_insertion(output, "slow")
 
     # The broken copy is timed with the placement estimate, because the final stage's parasitics do not

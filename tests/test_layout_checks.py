@@ -24,6 +24,7 @@ KIT_LYT = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "a
 
 CLOCK_CHAIN_BUFFER = "BUFx4_ASAP7_75t_L"
 CLOCK_CHAIN_LENGTH = 4
+CLOCK_SRAM = "u_wb_beat1.u_macro"
 CORE_SHRINK = 0.8
 METAL = re.compile(r"^(M[1-7]|V[0-6])(\.|$)")
 
@@ -169,27 +170,40 @@ def test_utilisation_check_cannot_run():
 
 # Clock tree
 
-def latest_insertion(output, corner):
-    # corner, registers, mean, earliest, latest, ... as the check's table prints them
-    found = re.search(rf"^{corner} +\d+ +[\d.]+ +[\d.]+ +([\d.]+) ", output, re.M)
+CLOCK_COLUMNS = ("sinks", "SRAMs", "reg mean", "earliest", "latest", "reg latest", "skew", "port spread", "pin slew")
+
+
+def clock_summary(output, corner):
+    header = re.search(r"^corner +sinks +SRAMs +reg mean +earliest +latest +reg latest +skew +port spread +pin slew *$",
+                       output, re.M)
+    assert header, "no clock summary header"
+    found = re.search(rf"^{corner}((?: +[\d.]+){{{len(CLOCK_COLUMNS)}}}) *$", output, re.M)
     assert found, f"no {corner} summary"
-    return float(found.group(1))
+    return dict(zip(CLOCK_COLUMNS, map(float, found.group(1).split())))
 
 
 def test_clock_check_fails_on_late_tree():
     work = work_folder("clock")
     status, output = run_clock_check(good_database(), work)
     assert status == 0 and "check_clock_tree: 9 passed, 0 failed" in output
-    latest = latest_insertion(output, "slow")
+    latest = clock_summary(output, "slow")["latest"]
 
     # The broken copy is timed with the placement estimate, because the final stage's parasitics do not
     # cover the nets of the inserted buffers.
     broken = edit("clock", good_database(), work / "late_clock.odb")
     status, output = run_clock_check(broken, work)
-    late_latest = latest_insertion(output, "slow")
-    print(f"slow latest insertion {latest:.1f} ps before and {late_latest:.1f} ps after the buffer chain")
-    assert status == 1 and re.search(r"FAIL  slow latest insertion \S+ ps, limit 350 ps", output)
+    late_latest = clock_summary(output, "slow")["latest"]
+    print(f"slow latest sink {latest:.1f} ps before and {late_latest:.1f} ps after the buffer chain")
+    assert status == 1 and re.search(r"FAIL  slow latest sink \S+ ps, limit 350 ps", output)
     assert late_latest > 350
+
+
+def test_clock_check_stops_on_sram_without_clock():
+    work = work_folder("clock_sram")
+    broken = edit("sram-clock", good_database(), work / "sram_clock.odb")
+    status, output = run_clock_check(broken, work)
+    found = re.search(r"FAIL: (\d+) SRAM clock pins carry a clk arrival, the block holds (\d+) SRAMs", output)
+    assert status == 2 and found and int(found.group(1)) == int(found.group(2)) - 1
 
 
 def test_clock_check_cannot_run():
@@ -316,6 +330,15 @@ def edit_database(kind, source, target):
             iterm.disconnect()
             iterm.connect(net)
         print(f"inserted {CLOCK_CHAIN_LENGTH} {CLOCK_CHAIN_BUFFER} ahead of {len(loads)} loads of {root.getName()}")
+
+    elif kind == "sram-clock":
+        # Disconnect the clock pin of one SRAM
+        inst = block.findInst(CLOCK_SRAM)
+        pin = inst.findITerm("clk")
+        net = pin.getNet()
+        assert net is not None, f"{CLOCK_SRAM}/clk has no net"
+        pin.disconnect()
+        print(f"disconnected {CLOCK_SRAM}/clk from {net.getName()}")
 
     else:
         raise ValueError(f"no edit {kind}")

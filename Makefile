@@ -27,6 +27,8 @@ help:
 	@echo "make update-views copy the built LEF and Liberty into views/"
 	@echo "make estimate-ir  static IR drop of IR_DATABASE (after the clock tree) against a 2.3% budget per rail"
 	@echo "make clock-table  clock arrivals at SS, TT and FF after the tree, after global routing and extracted"
+	@echo "make sram-paths   setup and hold of every SRAM input path of SRAM_DB, with its hold padding"
+	@echo "make count-hold   hold cells of HOLD_DB by the kind of endpoint they reach (final database by default)"
 	@echo "make checks       clock tree, SLVT, strap, utilisation, GDS layer, LEF, scan and four-state checks on the final layout"
 	@echo "make signoff      everything to GDS, then signoff and the own checks"
 	@echo "make check-floorplan   hold the placed design to the floorplan and scan targets"
@@ -229,8 +231,25 @@ clock-table: $(BUILD)/cts/4_cts.odb $(BUILD)/route/5_1_global_route.odb $(FINAL_
 		$(STAGE_ENV) CHECK_DB=$$1 CHECK_SPEF=$$2 $(OPENROAD) -no_init -exit -threads $(NUM_CORES) scripts/check_clock_tree.tcl \
 			> $(REPORTS)/clock_table.log 2>&1; \
 		if [ $$? -gt 1 ]; then tail -5 $(REPORTS)/clock_table.log; status=1; fi; \
-		grep -A4 "^clk arrivals\|^corner" $(REPORTS)/clock_table.log | grep -v "^--" >> $(REPORTS)/clock_table.rpt; \
+		sed -n '/^clk arrivals/,/^check_clock_tree:/p' $(REPORTS)/clock_table.log | grep -v "^  ok\|^  FAIL\|^check_clock_tree:" >> $(REPORTS)/clock_table.rpt; \
 	done; cat $(REPORTS)/clock_table.rpt; exit $$status
+
+# Setup and hold of every SRAM input path, with the padding on each, for SRAM_DB (the final
+# database and its extraction by default, or SRAM_SPEF)
+SRAM_DB ?= $(FINAL_DB)
+.PHONY: sram-paths
+sram-paths:
+	@$(STAGE_ENV) SRAM_DB=$(SRAM_DB) SRAM_SPEF=$(SRAM_SPEF) $(OPENROAD) -no_init -exit -threads $(NUM_CORES) \
+		scripts/report_sram_paths.tcl 2>&1 | grep -v "^\[WARNING STA-1140\]\|^\[WARNING STA-1010\]" | \
+		tee $(REPORTS)/sram_paths_$(basename $(notdir $(SRAM_DB))).rpt ; exit $${PIPESTATUS[0]}
+
+# Hold cells by endpoint kind, in a report named after the database
+HOLD_DB ?= $(FINAL_DB)
+.PHONY: count-hold
+count-hold:
+	@$(STAGE_ENV) HOLD_DB=$(HOLD_DB) HOLD_REPORT=$(REPORTS)/hold_cells_$(basename $(notdir $(HOLD_DB))).rpt \
+		$(OPENROAD) -no_init -exit -threads $(NUM_CORES) scripts/count_hold_cells.tcl \
+		2>&1 | grep -v "^\[WARNING STA-1140\]" ; exit $${PIPESTATUS[0]}
 
 check-vt: $(FINAL_DB)
 	@echo "check SLVT share"

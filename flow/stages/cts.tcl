@@ -289,6 +289,7 @@ dict for {region list} $branches {
 
 # Leaves and a branch buffer for the ungated sinks of each region
 set clock_name [$clock_net getName]
+set sram_leaves {}
 for {set region 0} {$region < $columns * $rows} {incr region} {
     set leaves {}
     if {[dict exists $ungated $region]} {
@@ -298,7 +299,7 @@ for {set region 0} {$region < $columns * $rows} {incr region} {
         foreach iterm [dict get $ungated_srams $region] {
             set box [$iterm getBBox]
             set point [placeable [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]]
-            lappend leaves [drive $sram_leaf_cell $clock_name [sta_pin $iterm] $point clkleaf_sram_$leaf_count]
+            dict lappend sram_leaves $region [drive $sram_leaf_cell $clock_name [sta_pin $iterm] $point clkleaf_sram_$leaf_count]
             incr leaf_count
         }
     }
@@ -319,6 +320,19 @@ dict for {region loads} $region_loads {
     foreach group [split_sinks $loads $tap_loads] {
         set point [placeable [centroid [lmap load $group {lindex $load 1}]]]
         dict set taps [drive $tap_cell $clock_name [lmap load $group {lindex $load 0}] $point clktap_r${region}_$tap_count] $point
+        incr tap_count
+    }
+}
+
+# SRAM taps
+# Each SRAM leaf gets a tap of its own beside it, so that its pin arrives one branch stage and
+# part of a loaded tap ahead of the registers, and the tap and the leaf give the tuning two
+# ladders. The fakeram needs 50 ps of hold on every input, and the pins are scheduled ahead of
+# the registers that write them.
+dict for {region leaves} $sram_leaves {
+    foreach leaf $leaves {
+        set point [placeable [pin_xy [[$block findInst $leaf] findITerm A]]]
+        dict set taps [drive $tap_cell $clock_name [input_pin $leaf] $point clktap_sram_r${region}_$tap_count] $point
         incr tap_count
     }
 }
@@ -377,7 +391,8 @@ for {set index [expr {$segments - 1}]} {$index >= 0} {incr index -1} {
 puts "trunk of $segments buffers, [format %.1f $length] um"
 
 # Build the pclk tree with the tree builder
-# The APB domain is small and sits in one corner, so the builder's own tree serves it.
+# The APB domain is small and sits in one corner, so the builder's own tree serves it. Its dummy
+# loads, which only slow its early branches, are left out.
 set pclk_nets [list [[[$block findBTerm pclk] getNet] getName]]
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
@@ -385,7 +400,7 @@ foreach inst [$block getInsts] {
     if {[$clock_pin_net getName] eq [lindex $pclk_nets 0]} { lappend pclk_nets [[[$inst findITerm GCLK] getNet] getName] }
 }
 clock_tree_synthesis -clk_nets $pclk_nets -root_buf BUFx12f_ASAP7_75t_SL \
-    -buf_list {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL} -sink_clustering_enable
+    -buf_list {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL} -sink_clustering_enable -dont_use_dummy_load
 
 # Legalize the tree
 global_connect

@@ -44,4 +44,15 @@ legalize 0
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_clock_tuning.rpt
 check_placement -verbose
 
+# Route again and tune once more
+# The repair stage routes the whole block again, and on routes built after the first tuning
+# some taps arrived 15 ps later than that tuning saw, so the tuning is repeated on fresh routes.
+global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $reports/5_1_congestion_retune.rpt
+estimate_parasitics -global_routing
+global_route -start_incremental
+tune_clock_tree -global_routing
+legalize 0
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_clock_retuning.rpt
+check_placement -verbose
+
 save_stage $results/route/5_1_tuned.odb

@@ -53,6 +53,36 @@ foreach flop $flops {
     if {![dict exists $listed [$flop getName]]} { error "[$flop getName] is in no chain" }
 }
 
+# Find each flop's clock leaf and the leaf's arrival at the slow corner
+# A leaf's arrival is the mean over its flops' clock pins, midway between early and late, on the
+# placement estimate.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+estimate_parasitics -placement
+set pin_arrival {}
+dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $pins {
+        dict set pin_arrival [[sta::sta_to_db_inst [$pin instance]] getName] [dict get $corners slow]
+    }
+}
+set leaf {}
+set leaf_times {}
+foreach flop $flops {
+    set driver [driver_of [[$flop findITerm CLK] getNet]]
+    if {$driver eq ""} { error "[$flop getName] has no clock driver" }
+    if {![dict exists $pin_arrival [$flop getName]]} { error "[$flop getName] has no clock arrival" }
+    dict set leaf [$flop getName] [[$driver getInst] getName]
+    dict lappend leaf_times [[$driver getInst] getName] [dict get $pin_arrival [$flop getName]]
+}
+set leaf_arrival [dict map {name times} $leaf_times {expr {1e12 * [tcl::mathop::+ {*}$times] / [llength $times]}}]
+set times [dict values $leaf_arrival]
+puts [format "%d clock leaves, arrival %.1f to %.1f ps at the slow corner" [dict size $leaf_arrival] \
+          [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+
 # Measure the steps of a chain order in um
 proc location {inst} {
     global dbu
@@ -83,18 +113,42 @@ proc step_summary {chains} {
                 [llength [lmap step $steps {if {$step > 20.0} {set step} else continue}]] \
                 [llength [lmap step $steps {if {$step > 40.0} {set step} else continue}]] [tcl::mathop::+ {*}$steps]]
 }
+
+# Count the leaf changes along the chains and the arrival rises at them
+# A rise lets the capturing flop's clock arrive after the launching one's. Steps through a
+# lockup latch change clock domain and are left out.
+proc leaf_summary {chains} {
+    global leaf leaf_arrival domain
+    set changes 0
+    set falls 0
+    set rises {}
+    foreach chain $chains {
+        set previous ""
+        foreach inst $chain {
+            if {![dict exists $leaf [$inst getName]]} continue
+            set here [dict get $leaf [$inst getName]]
+            if {$previous ne "" && $here ne [dict get $leaf [$previous getName]] && \
+                    [dict get $domain [$inst getName]] eq [dict get $domain [$previous getName]]} {
+                incr changes
+                set rise [expr {[dict get $leaf_arrival $here] - [dict get $leaf_arrival [dict get $leaf [$previous getName]]]}]
+                if {$rise > 0} {
+                    lappend rises $rise
+                } else {
+                    incr falls
+                }
+            }
+            set previous $inst
+        }
+    }
+    return [format "%d leaf changes, %d to an earlier or equal leaf, %d to a later one, rises %.0f ps in all, worst %.1f ps" \
+                $changes $falls [llength $rises] [tcl::mathop::+ 0 {*}$rises] [tcl::mathfunc::max 0 {*}$rises]]
+}
 set old_flops [lmap chain $old_chains {lmap inst $chain {if {[string match SDFH* [[$inst getMaster] getName]]} {set inst} else continue}}]
 
 # Find the sink that each chain's last stage drives toward scan_out
 # Port and repair buffers in between stay with the port.
 proc buffer_like {inst} {
     return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
-}
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return $iterm }
-    }
-    return ""
 }
 set tails {}
 set heads {}
@@ -212,6 +266,7 @@ foreach flop $flops {
 if {[dict size $visited] != [llength $flops]} { error "a loop of sole loads holds [expr {[llength $flops] - [dict size $visited]}] flops" }
 puts "[llength $units] units, [expr {[llength $flops] - [llength $units]}] flops held behind another"
 puts "stitched order: [step_summary $old_flops]"
+puts "stitched order: [leaf_summary $old_flops]"
 
 # Place each unit at the centre of its flops
 set unit_x {}
@@ -277,13 +332,13 @@ for {set index 0} {$index < $chain_count} {incr index} {
 
 # Order a set of points as a short open path
 # Nearest neighbour from the given start, then 2-opt moves among each point's ten nearest,
-# with the start held.
+# with the start held, and the end too where one is given.
 proc distance {a b} {
     upvar #0 point_x x point_y y
     expr {abs([dict get $x $a] - [dict get $x $b]) + abs([dict get $y $a] - [dict get $y $b])}
 }
-proc short_path {items start} {
-    set remaining [lsearch -all -inline -not -exact $items $start]
+proc short_path {items start {end ""}} {
+    set remaining [lsearch -all -inline -not -exact [lsearch -all -inline -not -exact $items $start] $end]
     set path [list $start]
     set current $start
     while {[llength $remaining]} {
@@ -302,6 +357,7 @@ proc short_path {items start} {
         set remaining [lreplace $remaining $best_index $best_index]
         lappend path $current
     }
+    if {$end ne ""} { lappend path $end }
     set count [llength $path]
     if {$count < 4} { return $path }
     set neighbours {}
@@ -327,7 +383,7 @@ proc short_path {items start} {
                 set added [distance $a $c]
                 if {$added >= $removed} break
                 set j [dict get $position $c]
-                if {$j <= $i + 1} continue
+                if {$j <= $i + 1 || ($end ne "" && $j == $count - 1)} continue
                 if {$j == $count - 1} {
                     set gain [expr {$removed - $added}]
                 } else {
@@ -350,6 +406,7 @@ proc short_path {items start} {
         # Move a single point next to one of its neighbours where that shortens the path
         for {set i 1} {$i < $count} {incr i} {
             set v [lindex $path $i]
+            if {$v eq $end} continue
             set before [lindex $path [expr {$i - 1}]]
             if {$i == $count - 1} {
                 set saved [distance $before $v]
@@ -362,7 +419,7 @@ proc short_path {items start} {
             foreach c [dict get $neighbours $v] {
                 set j [lsearch -exact $rest $c]
                 foreach k [list $j [expr {$j + 1}]] {
-                    if {$k == 0} continue
+                    if {$k == 0 || ($end ne "" && $k == [llength $rest])} continue
                     set left [lindex $rest [expr {$k - 1}]]
                     if {$k == [llength $rest]} {
                         set cost [distance $left $v]
@@ -379,6 +436,163 @@ proc short_path {items start} {
             }
         }
         if {!$improved} break
+    }
+    return $path
+}
+
+# Price a step from one leaf group to the next
+# A step costs its distance in um plus rise_penalty for each ps by which the next leaf's clock
+# arrives later. A step to an earlier leaf, or one into or out of the entry or the APB run,
+# costs its distance only. At 2 um a ps the rises at leaf changes drop by about a third against
+# ordering by distance alone, for about 0.5% more scan wire. A larger penalty gains little more,
+# because most rises are a few ps between neighbouring leaves.
+set rise_penalty 2.0
+set group_arrival {}
+proc step_cost {from to} {
+    global group_arrival rise_penalty
+    set cost [distance $from $to]
+    if {[dict exists $group_arrival $from] && [dict exists $group_arrival $to]} {
+        set rise [expr {[dict get $group_arrival $to] - [dict get $group_arrival $from]}]
+        if {$rise > 0} { set cost [expr {$cost + $rise_penalty * $rise}] }
+    }
+    return $cost
+}
+
+# Sum a path's step costs both ways round, from its start to each position
+proc running_costs {path costs} {
+    upvar $costs cost
+    set forward [list 0.0]
+    set backward [list 0.0]
+    foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+        lappend forward [expr {[lindex $forward end] + $cost($a,$b)}]
+        lappend backward [expr {[lindex $backward end] + $cost($b,$a)}]
+    }
+    return [list $forward $backward]
+}
+
+# Order leaf groups as a cheap open path from the entry
+# Cheapest next step first, then stretch reversals and moves of one to three groups. The cost
+# depends on the direction of a step, so a reversed stretch is priced the other way round.
+proc leaf_path {groups entry} {
+    set nodes [concat [list $entry] $groups]
+    set count [llength $nodes]
+    for {set i 0} {$i < $count} {incr i} {
+        for {set j 0} {$j < $count} {incr j} {
+            if {$i != $j} { set cost($i,$j) [step_cost [lindex $nodes $i] [lindex $nodes $j]] }
+        }
+    }
+
+    # Take the cheapest next step
+    set path 0
+    set remaining {}
+    for {set node 1} {$node < $count} {incr node} { lappend remaining $node }
+    while {[llength $remaining]} {
+        set current [lindex $path end]
+        set best [lindex $remaining 0]
+        foreach node $remaining {
+            if {$cost($current,$node) < $cost($current,$best)} { set best $node }
+        }
+        lappend path $best
+        set remaining [lsearch -all -inline -not -exact $remaining $best]
+    }
+
+    for {set pass 0} {$pass < 50} {incr pass} {
+        set improved 0
+
+        # Reverse a stretch where that lowers the cost
+        lassign [running_costs $path cost] forward backward
+        for {set i 0} {$i < $count - 2} {incr i} {
+            for {set j [expr {$i + 2}]} {$j < $count} {incr j} {
+                set a [lindex $path $i]
+                set b [lindex $path [expr {$i + 1}]]
+                set c [lindex $path $j]
+                set old [expr {$cost($a,$b) + [lindex $forward $j] - [lindex $forward [expr {$i + 1}]]}]
+                set new [expr {$cost($a,$c) + [lindex $backward $j] - [lindex $backward [expr {$i + 1}]]}]
+                if {$j < $count - 1} {
+                    set d [lindex $path [expr {$j + 1}]]
+                    set old [expr {$old + $cost($c,$d)}]
+                    set new [expr {$new + $cost($b,$d)}]
+                }
+                if {$new < $old - 1e-6} {
+                    set path [concat [lrange $path 0 $i] [lreverse [lrange $path [expr {$i + 1}] $j]] [lrange $path [expr {$j + 1}] end]]
+                    lassign [running_costs $path cost] forward backward
+                    set improved 1
+                }
+            }
+        }
+
+        # Move a stretch of one to three groups elsewhere, either way round, where that lowers the cost
+        for {set length 1} {$length <= 3} {incr length} {
+            for {set i 1} {$i + $length <= $count} {incr i} {
+                set last [expr {$i + $length - 1}]
+                set head [lindex $path $i]
+                set tail [lindex $path $last]
+                set before [lindex $path [expr {$i - 1}]]
+                set saved $cost($before,$head)
+                if {$last < $count - 1} {
+                    set after [lindex $path [expr {$last + 1}]]
+                    set saved [expr {$saved + $cost($tail,$after) - $cost($before,$after)}]
+                }
+                set turn [expr {[lindex $backward $last] - [lindex $backward $i] - [lindex $forward $last] + [lindex $forward $i]}]
+                set rest [lreplace $path $i $last]
+                set best ""
+                for {set k 1} {$k <= [llength $rest]} {incr k} {
+                    if {$k == $i} continue
+                    set left [lindex $rest [expr {$k - 1}]]
+                    foreach {first final extra turned} [list $head $tail 0.0 0 $tail $head $turn 1] {
+                        set added [expr {$cost($left,$first) + $extra}]
+                        if {$k < [llength $rest]} {
+                            set right [lindex $rest $k]
+                            set added [expr {$added + $cost($final,$right) - $cost($left,$right)}]
+                        }
+                        if {$added < $saved - 1e-6 && ($best eq "" || $added < [lindex $best 0])} {
+                            set best [list $added $k $turned]
+                        }
+                    }
+                }
+                if {$best ne ""} {
+                    set stretch [lrange $path $i $last]
+                    if {[lindex $best 2]} { set stretch [lreverse $stretch] }
+                    set path [linsert $rest [lindex $best 1] {*}$stretch]
+                    lassign [running_costs $path cost] forward backward
+                    set improved 1
+                }
+            }
+        }
+        if {!$improved} break
+    }
+    return [lmap node [lrange $path 1 end] {lindex $nodes $node}]
+}
+
+# Order units by the clock leaf of their first flop
+# Each leaf's units run as a short path from the previous unit toward the next leaf, or toward the
+# exit point after the last leaf. The APB point forms a group of its own and is kept off both
+# ends of the path, as its lockup latches need a clk flop on either side.
+proc leaf_order {items entry {exit ""}} {
+    global units leaf leaf_arrival point_x point_y group_arrival
+    set members {}
+    foreach item $items {
+        dict lappend members [expr {$item eq "apb" ? "apb" : "leaf:[dict get $leaf [[lindex $units $item 0] getName]]"}] $item
+    }
+    dict for {key group} $members {
+        dict set point_x $key [expr {[tcl::mathop::+ {*}[lmap item $group {dict get $point_x $item}]] / [llength $group]}]
+        dict set point_y $key [expr {[tcl::mathop::+ {*}[lmap item $group {dict get $point_y $item}]] / [llength $group]}]
+        if {$key ne "apb"} { dict set group_arrival $key [dict get $leaf_arrival [string range $key 5 end]] }
+    }
+    set groups [leaf_path [dict keys $members] $entry]
+    if {[llength $groups] > 2} {
+        if {[lindex $groups 0] eq "apb"} { set groups [linsert [lrange $groups 1 end] 1 apb] }
+        if {[lindex $groups end] eq "apb"} { set groups [linsert [lrange $groups 0 end-1] end-1 apb] }
+    }
+
+    # Run through each leaf
+    set path {}
+    set current $entry
+    foreach key $groups toward [concat [lrange $groups 1 end] [list $exit]] {
+        set run [lrange [short_path [concat [list $current] [dict get $members $key]] $current $toward] 1 end]
+        if {$toward ne ""} { set run [lrange $run 0 end-1] }
+        lappend path {*}$run
+        set current [lindex $run end]
     }
     return $path
 }
@@ -407,23 +621,20 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set free [lsearch -all -inline -not -exact $free $region]
     set items [lindex $regions $region]
 
-    # Start at the unit nearest the scan_in pin
+    # Order the region by leaf from the scan_in pin
     dict set point_x pin $pin_x
     dict set point_y pin $pin_y
-    set start [lindex [lsort -real -index 0 [lmap item $items {list [distance pin $item] $item}]] 0 1]
     if {$region == $apb_region} { lappend items apb }
-    set path [short_path $items $start]
+    set path [leaf_order $items pin]
 
-    # Keep the APB run off the end of the chain
-    if {[lindex $path end] eq "apb"} {
-        set path [linsert [lrange $path 0 end-1] end-1 apb]
-    }
-    if {[lsearch -exact $path apb] >= 0} {
-        set at [lsearch -exact $path apb]
-        dict set point_x entry [dict get $point_x [lindex $path [expr {$at - 1}]]]
-        dict set point_y entry [dict get $point_y [lindex $path [expr {$at - 1}]]]
-        set first [lindex [lsort -real -index 0 [lmap item $apb_units {list [distance entry $item] $item}]] 0 1]
-        set path [lreplace $path $at $at {*}[short_path $apb_units $first]]
+    # Order the APB run by leaf too, from the unit before it toward the one after it
+    set at [lsearch -exact $path apb]
+    if {$at >= 0} {
+        foreach {name offset} {entry -1 exit 1} {
+            dict set point_x $name [dict get $point_x [lindex $path [expr {$at + $offset}]]]
+            dict set point_y $name [dict get $point_y [lindex $path [expr {$at + $offset}]]]
+        }
+        set path [lreplace $path $at $at {*}[leaf_order $apb_units entry exit]]
     }
     lappend orders [concat {*}[lmap item $path {lindex $units $item}]]
 }
@@ -436,6 +647,27 @@ if {[tcl::mathfunc::max {*}$lengths] > 1.1 * [tcl::mathfunc::min {*}$lengths]} {
 }
 if {[tcl::mathop::+ {*}$lengths] != [llength $flops]} {
     error "chains hold [tcl::mathop::+ {*}$lengths] of [llength $flops] flops"
+}
+
+# Check that each chain passes through a leaf only once
+# A unit counts under the leaf of its first flop.
+set unit_leaf {}
+foreach unit $units {
+    foreach member $unit { dict set unit_leaf [$member getName] [dict get $leaf [[lindex $unit 0] getName]] }
+}
+set chain 0
+foreach order $orders {
+    set entered {}
+    set previous ""
+    foreach flop $order {
+        set here [dict get $unit_leaf [$flop getName]]
+        if {$here ne $previous} {
+            if {[dict exists $entered $here]} { error "chain $chain enters leaf $here twice" }
+            dict set entered $here 1
+            set previous $here
+        }
+    }
+    incr chain
 }
 
 # Stitch each chain
@@ -492,6 +724,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 close $definition
 puts "stitched $chain_count chains with $latch_count lockup latches"
 puts "ordered: [step_summary $new_chains]"
+puts "ordered: [leaf_summary $new_chains]"
 global_connect
 
 # Legalize the lockup latches

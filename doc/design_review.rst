@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed from the requirements and the plan alone, by working concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. Rows R1 to R10 come from the first review of the plan, rows S1 to S5 from a second one, and rows D1 to D4 from reviewing the specification while it was written. Rows A1 to A5 come from the review of the plan's revision at RTL freeze, and row W1 from a scan of workload seeds after freeze. The state of each test is in the verification plan (TXL verification) and in ``signoff/pending``.
+The plan was reviewed from the requirements and the plan alone, by working concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. Rows R1 to R10 come from the first review of the plan, rows S1 to S5 from a second one, and rows D1 to D4 from reviewing the specification while it was written. Rows A1 to A5 come from the review of the plan's revision at RTL freeze, row W1 from a scan of workload seeds after freeze, and rows C1 to C6 from the review of the clock schedule after release 1.2. The state of each test is in the verification plan (TXL verification) and in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -137,3 +137,33 @@ The plan was reviewed from the requirements and the plan alone, by working concr
      - moderate
      - The refill adds back the registered pops, and each window holds ``LOOKAHEAD`` + 1 headers, of which format selection reads the first ``LOOKAHEAD``.
      - bench ``workload`` seeds 61 and 216 with the lost-cycle check; scan of seeds 1 to 300 (TXL verification)
+   * - C1
+     - Registers allowed up to 330 ps and an SRAM target of 265 ps with 10 ps of tolerance give 75 ps of skew over every sink in the estimate, which leaves nothing of the 80 ps limit for the 7.3 ps of scatter per register. One register leaf two deviations late against a pin at 255 ps reads 89.6 ps.
+     - serious
+     - Every SRAM target lies 60 ps after the latest register at SS in the stage's own estimate, and each pin is tuned to within 5 ps of it, so the skew over every sink stays within 65 ps in the global-route estimate. Extracted, 5 ps to spare on both limits.
+     - ``make check-clock`` and ``make clock-table`` over every sink at SS, TT and FF, at global route and extracted (tests N1 to N5 and run N7 in ``runs/release.rst``)
+   * - C2
+     - The gap was set at SS, but hold is checked at FF, where clock differences are about 0.85 of those at SS. SRAM pins at 265 to 275 ps with writers at the mean leave 16.5 to 25 ps of padding on every write input.
+     - serious
+     - Each macro's no-padding target is derived from its worst unpadded hold slack at FF and the measured ratio of 0.85, and the padding left on each macro's inputs is budgeted (TXL specification, Clock schedule for hold).
+     - ``make sram-paths`` (hold at FF of every SRAM input path, with and without its padding) and ``make count-hold`` on the global-route database of test N5 and on run N7
+   * - C3
+     - The beats captured from ``agt_dat_data`` write the line macros. Moving them later to widen the gap adds a picosecond of hold need on each of about 260 ``agt_dat`` inputs for each picosecond of move.
+     - serious
+     - Port registers stay at the mean and only the SRAM side moves.
+     - signoff ``clocks`` (port registers from the mean) and signoff ``slack`` (hold at FF on the ``agt_dat`` inputs) on run N7
+   * - C4
+     - The retry pair is written from register copies through the SEC-DED encoder, whose data bits pass straight through, so a later writer leaf takes about 21 ps of hold need onto about 208 D inputs.
+     - moderate
+     - No writer moves. The registers that write the macros keep the leaves that the tuning gives them.
+     - ``make count-hold`` by kind (other data inputs) against run Z4 on test N5 and run N7
+   * - C5
+     - The first figure used the register window of release 1.2 (63.4 ps, latest 331.4 ps), which misses the register budgets that the same paragraph keeps.
+     - moderate
+     - The targets are computed from the registers' window in each stage's own estimate, not from a fixed figure, and the specification states that release 1.2 missed the register budgets.
+     - ``make clock-table`` after global routing (tests N1 to N5, run N7)
+   * - C6
+     - The 45 ps hold need and the targets rest on the fakeram Liberty, one table for every corner, and were not marked as estimates.
+     - moderate
+     - The specification marks the derivation and the padding table as estimates on the abstract SRAM model.
+     - TXL specification, Clock schedule for hold

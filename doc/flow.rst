@@ -50,6 +50,10 @@ Run every command from the repository root. Each tool run uses ``NUM_CORES`` thr
      - The feed points of both rails for ``signoff/txl.toml``, from the grid database
    * - ``make clock-table``
      - Clock arrivals at SS, TT and FF after the tree, after global routing and on the final block
+   * - ``make sram-paths``
+     - Setup and hold of every SRAM input path, with the hold padding on each (see Reports)
+   * - ``make count-hold``
+     - The hold cells of a database by the kind of endpoint they reach (see Reports)
    * - ``make ci-flow``
      - The flow through scan stitching and its checks, as CI runs it
    * - ``make clean-flow``
@@ -346,7 +350,7 @@ Scan
 
 ``scan_stitch.tcl`` runs after global placement. It sorts the flops by clock domain (``all_registers -clock``), keeps each flop next to the flop that only its output feeds, so a synchronizer's first stage is always followed by its second stage and no chain ends on a first stage, and orders the rest along a serpentine of 16 horizontal stripes. The clk flops are cut into eight chains of equal length, and the pclk flops are inserted as one run in the middle of the chain that passes nearest to them, so every chain starts and ends on clk. Where a chain changes clock domain a ``DLLx1`` lockup latch, clocked like the flop before it, is inserted (``scan_lockup_N``). Each ``SDFH`` drives the next stage from ``QN``, so every stage inverts the bit. ``place/scan_chains.txt`` lists every chain in order. CI checks these chains on the placed block.
 
-``scan_order.tcl`` runs after the clock tree and sets the order that the block keeps. It reads the chains of the stitching stage, takes them apart, and forms the same units of flops again from the netlist, now looking through buffers as well as one inverter. The core is then cut into eight compact regions of equal flop count, each cut at the median along the longer side, with the pclk flops standing in as one point at their centre, so they stay in one region as one run. Each chain takes the free region nearest its ``scan_in`` pin and orders its units as a short open path from the unit nearest that pin: nearest neighbour first, then 2-opt moves and single-unit moves among each unit's ten nearest. The lockup latches are inserted again where the chain changes domain, and the latches are legalized. The stage stops on a flop missing from the chains, a chain that does not end on its ``scan_out`` path, a loop of sole loads or chains more than 10% apart. ``cts/scan_chains.txt`` lists the final chains for the scan shift simulation.
+``scan_order.tcl`` runs after the clock tree and sets the order that the block keeps. It reads the chains of the stitching stage, takes them apart, and forms the same units of flops again from the netlist, now looking through buffers as well as one inverter. The core is then cut into eight compact regions of equal flop count, each cut at the median along the longer side, with the pclk flops standing in as one point at their centre, so they stay in one region as one run. Each chain takes the free region nearest its ``scan_in`` pin and orders its units by clock leaf. The units of one leaf (the cell that drives the clock pin of the unit's first flop) are consecutive. The leaves follow each other as a cheap open path from the pin, where a step costs its length in um plus 2 um for each ps by which the next leaf's clock arrives later at SS in the placement estimate. A step to an earlier leaf costs its length only, because there the capturing flop's clock arrives before the launching one's and the step needs no hold padding. The path starts from the cheapest next step and is then improved by reversing stretches and moving stretches of one to three leaves, each priced in its own direction. Inside a leaf, the units run as a short path from the previous unit toward the next leaf: nearest neighbour first, then 2-opt moves and single-unit moves among each unit's ten nearest. The pclk run is ordered the same way between its neighbours and is kept off both ends of the chain. The lockup latches are inserted again where the chain changes domain, and the latches are legalized. The stage stops on a flop missing from the chains, a flop without a clock driver or arrival, a chain that enters a leaf twice, a chain that does not end on its ``scan_out`` path, a loop of sole loads or chains more than 10% apart. It prints the step lengths and the leaf changes, with the rises among them, for the stitched and the final order. ``cts/scan_chains.txt`` lists the final chains for the scan shift simulation.
 
 The serpentine of the stitching stage gave long steps where a stripe crosses a macro or the pclk run, and these nets took slew repair. On run Y's placement with the split clock gates (test Z2), the steps between units are:
 
@@ -406,20 +410,21 @@ Clock tree
 #. It finds the port registers, which end a path from an input or start a path to an output. They get leaves of their own, so that their arrival can be set apart from the rest.
 #. It divides the core into 4 x 4 regions and clones each clock gate once for every region that holds its registers. A group of fewer than 24 registers joins the gate's nearest larger group, because a clone with one small leaf arrives well before the loaded ones, even as the smallest cell. A group of more than 128 registers is cut into compact halves at the median, with a clone for each. Each clone is placed at the centre of its registers.
 #. It splits the registers of each branch into clusters of at most 16, cutting at the median along the longer side of each cluster until every cluster is small enough. Port registers are clustered apart from the others. A leaf buffer (``BUFx4f`` to start) is placed at the centre of each cluster, and each SRAM clock pin gets a leaf buffer of its own beside the pin.
-#. The leaves of the ungated registers and the SRAM leaves of each region hang on a branch buffer. Each gate clone and each branch buffer is sized by the number of leaves that it drives, from the ICG and BUF tables in the script.
+#. The leaves of the ungated registers of each region hang on a branch buffer. Each gate clone and each branch buffer is sized by the number of leaves that it drives, from the ICG and BUF tables in the script.
 #. A tap buffer (``BUFx12f``) drives at most 10 branch drivers and is placed at the centre of its group. A region with more branch drivers gets several taps, so every branch keeps the same number of stages.
+#. Each SRAM leaf gets a tap of its own (``clktap_sram_*``) beside it, so the SRAM pin has one stage fewer than the registers and no share of a loaded tap, and the tuning has two cells to size for it. This lets the tuning schedule the pin ahead of the registers that write the macro (TXL specification, Clock schedule for hold). A tap beside the region's first tap (test N2) left long wires, and one halfway to the quadrant buffer (test N3) gave the tuning no stable estimate.
 #. Quadrant buffers (``BUFx16f``) are placed at the centres of the four quadrants, half buffers (``BUFx24``) at the centres of the west and east halves, and the root (``BUFx24``) at the centre of the core.
 #. The trunk runs from the pin south through the west band and then east to the root, with a ``BUFx24`` beside the pin and further ones at equal steps of at most 90 um.
-#. ``clock_tree_synthesis -clk_nets`` builds the ``pclk`` tree on the port net of ``pclk`` and the output nets of its clock gates.
+#. ``clock_tree_synthesis -clk_nets`` builds the ``pclk`` tree on the port net of ``pclk`` and the output nets of its clock gates, with ``-dont_use_dummy_load``. The builder otherwise adds dummy loads to even out its early branches. On the 103 pclk registers its tree reads 3.6 ps of skew at SS in the placement estimate without them, against 2.2 ps with six of them, so they buy nothing that the 80 ps limit needs.
 
 A buffer whose point falls on a macro or within 3 um of it is moved to the nearest free point, and the stage then legalizes the tree. All ``clk`` tree cells are SLVT, apart from the smallest steps of the tuning. Next the stage sets ``::clock_tree_built`` to 1, reads the SDC again, and tunes the tree with the placement estimate.
 
 Tuning
 ~~~~~~
 
-``clock_tune.tcl`` tunes the taps first, then the branch drivers, then the leaves. For each driver it takes the mean SS arrival of the registers behind it. When that mean is more than 5 ps later than the mean of the whole domain, the driver gets the next larger cell of its ladder, and when it is more than 5 ps earlier, the next smaller one. The ladders are in the script. Their smallest steps are LVT, for small groups that arrive early even on the smallest SLVT cell. A cell moves at most three times, so the passes settle. Parasitics are estimated again before every pass, because ``replace_cell`` drops the parasitics of the nets that it touches. Last, any driver with more than 55 ps of slew at one of its loads at SS (about 44 ps at TT) is sized up one step, in up to three passes. The tuning adds and removes no buffer.
+``clock_tune.tcl`` tunes the taps first, then the branch drivers, then the leaves. For each driver it takes the mean SS arrival of the registers behind it. When that mean is more than 5 ps later than the mean of the whole domain, the driver gets the next larger cell of its ladder, and when it is more than 5 ps earlier, the next smaller one. The ladders are in the script. Their smallest steps are LVT, for small groups that arrive early even on the smallest SLVT cell. A cell moves at most three times, so the passes settle. Parasitics are estimated again before every pass, because ``replace_cell`` drops the parasitics of the nets that it touches. Then any driver with more than 55 ps of slew at one of its loads at SS (about 44 ps at TT) is sized up one step, in up to three passes. A leaf that is still late on the largest buffer steps its branch driver up instead, once a pass for each branch, because a leaf far from its gate clone can be late while the gate's other leaves are on time. Last, each SRAM pin is tuned toward its target, 60 ps before the latest register at SS in the same estimate, until it is within 2.5 ps of it. Its leaf steps along the buffer ladder, and where the leaf has no step left or a smaller leaf would put more than 55 ps of slew on the pin, the pin's own tap steps instead. When a pair of sizes comes round again, the best pair seen within the slew limit is kept. The tuning adds and removes no buffer.
 
-The tree stage tunes with the placement estimate. The global-route stage tunes again with the global-route estimate before its timing repair (see Routing).
+The tree stage tunes with the placement estimate. The global-route stage tunes again with the global-route estimate before its timing repair (see Routing), then routes the whole block again and tunes a second time. In test N5 the first tuning ended with the register mean at 344.8 ps at SS in its estimate, while the fresh routes gave 314.8 ps. The second tuning's latest register, 332.3 ps, came within 1.1 ps of the figure after the repair stage (333.4 ps).
 
 Reports
 ~~~~~~~
@@ -443,6 +448,10 @@ The tree stage writes the mean, earliest and latest register arrival, the skew a
 
 It writes the table to ``reports/clock_table.rpt`` as well. It only prints the figures and does not fail on a miss. ``make check-clock`` holds the final block to the limits.
 
+``make sram-paths`` reports every SRAM input path of ``SRAM_DB`` (the final database and its extraction by default, or the parasitics in ``SRAM_SPEF``): for each macro and each kind of input (data, address, control), the worst setup slack at SS, the worst hold slack at FF with and without the delay of the hold cells on the path, the mean padding per pin, the number of hold cells, the launch and capture clock at FF and the reconvergence credit. It lists the registers that write each macro with their launch clock, and the worst setup slack from the macro's outputs. It stops on a path report that it cannot read. The table goes to ``reports/sram_paths_NAME.rpt``.
+
+``make count-hold`` counts the hold cells of ``HOLD_DB`` (the final database by default), the instances named ``hold*``, by what each one drives. The trace runs forward through buffers, inverters and other single-input cells and stops at the first register, SRAM, output port or multi-input gate. A cell is counted as a scan input (``SI`` of an ``SDFH`` flop), an SRAM input (by SRAM), another data input (by pin), logic or port. A cell that reaches several kinds is counted under each, so the kinds can add up to more than the total. The column "past logic" traces on through the gates to the first register, SRAM or port, which is where most cells counted as logic end. The table goes to ``reports/hold_cells_NAME.rpt``. The count fails with exit 2 on a missing or unreadable database and on one without any register, and prints zeros for a database without hold cells.
+
 Timing repair after the tree
 ----------------------------
 
@@ -453,7 +462,7 @@ Routing
 
 ``global_route.tcl`` first takes the tree builder's non-default rules off the clock nets. With them, incremental routing during the repair stopped on a gated clock root (GRT-0183, heap underflow during 3D maze routing). It then routes signals on M2 to M7 and clocks on M4 to M7, with every layer's capacity derated by 0.20 and 2 um of extra keep-out around the macros. The router runs at most 30 congestion iterations and keeps whatever overflow they leave, and it writes the congested gcells to ``reports/5_1_congestion_tuning.rpt``. Check the overflow in the stage log before you accept a routed database.
 
-Routed wires are slower than the placement estimate, so the stage tunes the clock tree again with the global-route estimate (see Clock tree), legalizes the resized clock cells and routes their nets again incrementally, and saves ``route/5_1_tuned.odb``. The tuning comes before every repair of this step, so that the repairs work against the clock that the block keeps. In run R the tuning came after the setup and hold repairs, and it moved the arrivals enough to leave hold at -30.1 ps at FF in the global-route estimate and -13.2 ps extracted.
+Routed wires are slower than the placement estimate, so the stage tunes the clock tree again with the global-route estimate (see Clock tree), legalizes the resized clock cells and routes their nets again incrementally. It then routes the whole block again, as the repair stage will, tunes once more on those routes, legalizes and routes the changed nets, and saves ``route/5_1_tuned.odb``. The tuning comes before every repair of this step, so that the repairs work against the clock that the block keeps. In run R the tuning came after the setup and hold repairs, and it moved the arrivals enough to leave hold at -30.1 ps at FF in the global-route estimate and -13.2 ps extracted.
 
 ``grt_repair.tcl`` does the repairs in a session of its own, because in the tuning's session ``repair_timing`` stops on EST-0104 (inconsistent parasitics state) after the tuning's resizes. That was seen inside and outside an incremental routing session, and with a fresh ``estimate_parasitics -global_routing`` before the repair. The stage routes the tuned database again with the same settings and then repairs, with the global-route estimate:
 
@@ -554,7 +563,7 @@ The final layout and netlist have checks of their own. Each prints its progress,
      - Holds
    * - ``make check-clock``
      - ``scripts/check_clock_tree.tcl``
-     - Latest insertion at most 350 ps, skew at most 80 ps and port registers within 47 ps of the mean, at SS, TT and FF, with the extraction beside the database, the file in ``CHECK_SPEF``, or else the placement estimate. It also prints the worst clock-pin slew at each corner.
+     - Latest sink at most 350 ps and skew at most 80 ps over every ``clk`` sink, registers and the six SRAM clock pins, and port registers within 47 ps of the registers' mean, at SS, TT and FF, with the extraction beside the database, the file in ``CHECK_SPEF``, or else the placement estimate. It prints each SRAM pin's arrival, the register figures alone and the worst register clock-pin slew at each corner, and stops when an SRAM clock pin carries no ``clk`` arrival.
    * - ``make check-vt``
      - ``scripts/check_vt_share.py``
      - SLVT at most 25% of the standard cells (taps and fill left out)

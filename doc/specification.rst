@@ -438,9 +438,9 @@ The clock enters at the northwest corner, and the farthest sinks, in the retry a
 - an H from the root to the centres of the two halves and then of the four quadrants,
 - in each of 4 x 4 regions, taps, branch drivers and leaves.
 
-A branch driver is either a clone of a clock gate or a buffer for the ungated registers of its region. Each clock gate is cloned once for every region that holds enough of its registers, so a gated branch does not spread across the core. A group of more than 128 registers (eight full leaves) is cut in two with a clone each. A gate with sixteen leaves over 46 um arrived 55 ps later on routed wires than in the placement estimate, and as the largest ICG it had no step left for the tuning. Each SRAM clock pin has a leaf buffer of its own and hangs on the ungated branch of its region, so each macro is balanced against the registers around it. Port registers have leaves of their own, so their arrival can be held near the mean. No net of the H is longer than about 60 um. With routed wires, a root net with four 90 um arms put 200 ps of slew on the quadrant buffers. The small ``pclk`` domain gets the tree builder's own tree.
+A branch driver is either a clone of a clock gate or a buffer for the ungated registers of its region. Each clock gate is cloned once for every region that holds enough of its registers, so a gated branch does not spread across the core. A group of more than 128 registers (eight full leaves) is cut in two with a clone each. A gate with sixteen leaves over 46 um arrived 55 ps later on routed wires than in the placement estimate, and as the largest ICG it had no step left for the tuning. Each SRAM clock pin has a leaf buffer of its own beside the pin and a tap of its own beside the leaf, driven from the quadrant buffer, so the pin has one stage fewer than the registers and no share of a loaded tap, and can be scheduled early for hold (see Clock schedule for hold). Port registers have leaves of their own, so their arrival can be held near the mean. No net of the H is longer than about 60 um. With routed wires, a root net with four 90 um arms put 200 ps of slew on the quadrant buffers. The small ``pclk`` domain gets the tree builder's own tree.
 
-The tree is tuned by resizing only. Taps, branch drivers and leaves move one size step toward the mean arrival of the domain, first with the placement estimate and again with global-route parasitics. The budgets are set for global-route parasitics, because on run K those came within 0.5 ps of the extracted arrivals on average, while the placement estimate read 16.7 ps early.
+The tree is tuned by resizing only. Taps, branch drivers and leaves move one size step toward the mean arrival of the registers, first with the placement estimate and again with global-route parasitics. After them each SRAM pin's leaf and tap step toward the pin's own target. The global-route stage tunes twice, the second time on routes built after the first tuning. The budgets are set for global-route parasitics, because on run K those came within 0.5 ps of the extracted arrivals on average, while the placement estimate read 16.7 ps early.
 
 .. list-table::
    :header-rows: 1
@@ -450,14 +450,26 @@ The tree is tuned by resizing only. Taps, branch drivers and leaves move one siz
      - Budget, global-route parasitics
      - Limit at each corner
      - Checked by
-   * - Latest insertion delay
+   * - Latest insertion delay, registers
      - 330 ps at SS
+     - 
+     - Project script
+   * - Latest insertion delay, every sink
+     - 
      - 350 ps
      - Project script
-   * - Skew
+   * - Skew, registers
      - 55 ps at SS
+     - 
+     - Project script
+   * - Skew, every sink (registers and SRAM clock pins)
+     - 65 ps at SS
      - 80 ps
      - Project script
+   * - SRAM clock pin from its target
+     - 5 ps at SS
+     - 
+     - Tree and global-route stages
    * - Port registers from the mean arrival
      - 30 ps at SS
      - 47 ps (5% of the period)
@@ -505,6 +517,126 @@ Every path from the pin to a register passes the stages below. The cells are SLV
    * - Total
      - 
      - 307.2 ps at this register. The latest register is at 347.4 ps (``make check-clock``), against the 330 ps budget and the 350 ps limit.
+
+Clock schedule for hold
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The fakeram Liberty has one table for every corner: 50 ps of setup and of hold on every input and 218 ps from clock to output. A register clocked together with a macro therefore needs about 45 ps of added delay on each write path at FF, where hold is checked with 8 ps of uncertainty. Release 1.2 hung each SRAM leaf on the branch of its region and never tuned it, so its six pins arrived at 292 to 354 ps at SS, and 1,667 hold cells sat on the paths into them. The SRAM clock pins are now scheduled ahead of the registers that write them.
+
+The hold slack at FF of a path into a macro is the launch (early) plus the register's clock to output and the path delay, less the macro's capture (late) plus 8 ps uncertainty and the 50 ps hold, plus the reconvergence credit for the common part of the two clock paths. The 5% OCV counts only on the part that differs, which runs from the tap or the quadrant buffer down. A pin moved earlier by a given time at SS moves by about 0.85 of it at FF, the ratio of the register skew at FF to that at SS in run Z4 (54.0 ps against 63.3 ps). The target that leaves no padding on a macro is therefore its arrival at SS plus its worst unpadded hold slack at FF divided by 0.85. The unpadded slack is the slack with the delay of the hold cells on the path taken out, read from run Z4's extracted block by ``make sram-paths``. Moving a pin earlier costs the same time on the setup of its inputs, and the setup slack at SS of every input path bounds the move.
+
+.. list-table:: SRAM write paths in run Z4 (extracted; launch and capture at FF; slack in ps)
+   :header-rows: 1
+   :widths: 14 28 8 8 8 9 9 8 8
+
+   * - SRAM
+     - Registers writing data, address and control
+     - Pin at SS
+     - Launch
+     - Capture
+     - Unpadded hold at FF
+     - Setup in at SS
+     - Setup out at SS
+     - No-padding target
+   * - ``u_retry_lo``
+     - ``u_crc.crc_flit``, ``u_retry.inject_armed``, ``u_core_regs.inject_config``; ``u_retry.read_pointer``, ``u_crc.crc_seq``; ``u_crc.crc_valid``
+     - 310.9
+     - 172 to 189
+     - 232.1
+     - -50.6
+     - 174.2
+     - 602.3
+     - 251.4
+   * - ``u_retry_hi``
+     - ``u_crc.crc_flit``, ``u_core_regs.inject_config``; ``u_retry.read_pointer``, ``u_crc.crc_seq``; ``u_crc.crc_valid``
+     - 314.8
+     - 172 to 191
+     - 236.0
+     - -46.8
+     - 123.4
+     - 588.2
+     - 259.7
+   * - ``u_rsp_beat0``
+     - ``u_response_line.hold_data``; ``read_low_line``; ``low_pending``
+     - 296.0
+     - 177 to 187
+     - 221.0
+     - -16.3
+     - 233.6
+     - 506.0
+     - 276.8
+   * - ``u_rsp_beat1``
+     - ``u_response_line.hold_data``; ``hold_address``; ``low_pending``, ``hold_valid``
+     - 292.3
+     - 177 to 187
+     - 217.1
+     - -30.1
+     - 242.4
+     - 508.2
+     - 256.9
+   * - ``u_wb_beat0``
+     - ``u_writeback_line.hold_data``, ``u_ingress.beat_data``; ``hold_address``, ``read_low_line``, ``write_line``; control
+     - 335.5
+     - 176 to 201
+     - 258.1
+     - -56.8
+     - 87.5
+     - 478.8
+     - 268.7
+   * - ``u_wb_beat1``
+     - ``u_writeback_line.hold_data``, ``hold_valid``; ``write_line``, ``read_high_line``; ``read_high_line``, ``dropping``
+     - 354.3
+     - 176 to 192
+     - 277.3
+     - -95.3
+     - 107.9
+     - 517.1
+     - 246.4 (setup bound; 242.2 for hold)
+
+The writers stay where they are. The ``hold_data`` beats of both lines and ``u_ingress.beat_data`` are captured from ``agt_dat_data``, whose minimum input delay is 0, so moving them later would move the padding onto about 260 input ports. The CRC and retry registers that write the retry pair are fed from other registers through the SEC-DED encoder, whose data bits pass straight through, so a later leaf would take about 21 ps of hold need onto as many D inputs as it relieves at the macro.
+
+The skew over every sink sets the other bound. Every target lies at least 60 ps after the latest register at SS, so that a pin within 5 ps of it keeps the skew over every sink within 65 ps in the global-route estimate, which leaves 15 ps of the 80 ps limit for the scatter between estimate and extraction. On run Z4's register window (latest 331.4 ps, bound 271.4 ps) every no-padding target but one lies before that bound. The bound lies 5.4 ps before that of ``u_rsp_beat0``, which costs only setup slack on its inputs, of which they have 233.6 ps. The bound therefore sets every target:
+
+    target = latest register arrival at SS - 60 ps
+
+The tree stage and the global-route stage compute it from the registers' arrivals in their own estimate and step each SRAM leaf, and then its own tap, along the buffer ladder toward it, keeping the pin's slew within 55 ps. The padding that the schedule leaves is the worst unpadded slack at FF less 0.85 of the move. On run Z4's window it is:
+
+.. list-table:: Hold padding left on the SRAM inputs at the worst pin, estimated at FF
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - SRAM
+     - Move at SS
+     - Padding left
+     - Note
+   * - ``u_retry_lo``
+     - 39.5 ps
+     - 17.0 ps
+     - control pins; data 5.4 ps
+   * - ``u_retry_hi``
+     - 43.4 ps
+     - 9.9 ps
+     - data pins
+   * - ``u_rsp_beat0``
+     - 24.6 ps
+     - none
+     - 
+   * - ``u_rsp_beat1``
+     - 20.9 ps
+     - 12.3 ps
+     - data pins
+   * - ``u_wb_beat0``
+     - 64.1 ps
+     - 2.3 ps
+     - data pins
+   * - ``u_wb_beat1``
+     - 82.9 ps
+     - 24.8 ps
+     - data pins
+
+These figures rest on the abstract SRAM model, whose one table serves every corner, and on one run's placement, so they are estimates. The hold repair still sets the padding that the block gets, and ``make count-hold`` counts it by where each cell ends.
+
+The chains are ordered by leaf for the same reason. The flops of one leaf are consecutive in a chain, and where a chain passes to another leaf it goes from the later leaf to the earlier one wherever the order allows, so the capturing flop's clock does not arrive after the launching flop's.
 
 Power grid
 ----------

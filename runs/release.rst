@@ -740,3 +740,156 @@ The tree meets its limits of 350 ps and 80 ps at every corner and passes ``make 
 The attempts on the design budgets are those listed for run X, and now the gate split. Each leaves the tree within its limits, and none brought the latest register at SS under 330 ps.
 
 Two tests of checks written for the flow were corrected on run Z4's final database. ``make test-layout-checks`` had never seen its good clock case pass, because every earlier final database missed the insertion limit. On run Z4 it passed the check (9 of 9) but then failed itself, as it still expected six items and read an older summary line of the check. With both brought up to the check's present output, the test passes all 10 cases (the copy with a buffer chain at the clock root reads 429.0 ps and fails the check). ``make test-eco-procs`` is new: it feeds the repair stage's slew parser and DRT-1231 handler bad lines. It failed on the handler of ``6ad569f``, which stripped the escapes from a register's name and so could not find the cell that the router names, and it passes on the fix (commit ``00f7e69``). The repair stage of the fix, run at 4 threads on run Z3's routed block, wrote a database byte-equal to run Z4's, because the retry path was not taken. The whole retry, with its second global and detailed route, has still not run.
+
+Release 1.3: the clock schedule and the scan order by leaf
+----------------------------------------------------------
+
+Counted with its six SRAM clock pins, release 1.2 misses the clock limits at SS. ``scripts/check_clock_tree.tcl`` now counts every ``clk`` sink, and on run Z4's final database it fails (commit ``2e0c86e``):
+
+.. code-block:: text
+
+   corner    sinks SRAMs  reg mean  earliest    latest reg latest     skew  port spread     pin slew
+   slow       7810     6     298.5     268.0     354.3     331.4     86.2         30.4         59.7
+   typical    7810     6     239.6     213.0     292.1     268.1     79.1         26.5         56.5
+   fast       7810     6     208.5     183.3     259.5     237.3     76.2         25.2         56.2
+     FAIL  slow latest sink 354.3 ps, limit 350 ps
+     FAIL  slow skew over every sink 86.2 ps, limit 80 ps
+   check_clock_tree: 7 passed, 2 failed
+
+Each SRAM leaf hung on the branch buffer of its region, and the tuning read registers only, so the SRAM pins were never tuned. ``u_wb_beat1`` came last at 354.3 ps: its branch buffer drove only the two write-back leaves and took 49 ps, behind a tap of 53 ps. At global route the same tree read 358.4 ps latest and 83.2 ps skew over every sink. The block carries 5,213 hold cells, which ``make count-hold`` sorts by what each reaches: 2,785 scan inputs, 1,667 SRAM inputs past logic (818 of them into ``u_wb_beat1``) and 903 other data inputs. Both large groups come from the clock. The chains, ordered by placement alone, changed leaf at 5,297 of their steps, half of them to a later leaf, and every SRAM pin was clocked after the registers that write it, against the fakeram's 50 ps hold. ``make sram-paths`` on run Z4 gave each macro's hold need with the padding taken out, from which TXL specification, Clock schedule for hold, derives the targets.
+
+Five tests judged the changes at global route, each from run Z4's placed database (byte-equal in this build) through the repair stage with global-route parasitics, at 8 threads. Test N4 (the SRAM leaves on the region tap as in N1, with the scan order by leaf) was stopped in its global-route tuning, whose estimate put the latest register at 362.6 ps.
+
+.. list-table:: At global route after repair, SS unless marked
+   :header-rows: 1
+   :widths: 26 14 12 12 12 12 12
+
+   * - Figure
+     - Run Z4
+     - Test N1
+     - Test N2
+     - Test N3
+     - Test N5
+     - Budget
+   * - SRAM clock pin
+     - on the branch
+     - on the tap
+     - own tap at the region's tap
+     - own tap halfway to the quadrant
+     - own tap beside the leaf
+     - 
+   * - Scan order
+     - placement
+     - placement
+     - by leaf
+     - by leaf
+     - by leaf
+     - 
+   * - Global-route tuning rounds
+     - 1
+     - 1
+     - 1
+     - 1
+     - 2
+     - 
+   * - Latest register
+     - 337.0 ps
+     - 334.9 ps
+     - 352.3 ps
+     - 351.6 ps
+     - 333.4 ps
+     - 330 ps
+   * - Register skew
+     - 61.8 ps
+     - 58.4 ps
+     - 77.7 ps
+     - 74.5 ps
+     - 49.6 ps
+     - 55 ps
+   * - Skew over every sink
+     - 83.2 ps
+     - 63.2 ps
+     - 81.8 ps
+     - 101.5 ps
+     - 74.0 ps
+     - 65 ps
+   * - SRAM pins, earliest to latest
+     - 289.4 to 358.4 ps
+     - 271.7 to 288.7 ps
+     - 270.5 to 292.9 ps
+     - 250.1 to 266.7 ps
+     - 259.4 to 272.3 ps
+     - 
+   * - SRAM pins from target (latest register - 60 ps)
+     - 
+     - -3.2 to +13.8 ps
+     - -21.8 to +0.6 ps
+     - -41.5 to -24.9 ps
+     - -14.0 to -1.1 ps
+     - within 5 ps
+   * - Setup, hold at FF
+     - +1.6, +10.0 ps
+     - +4.0, +10.0 ps
+     - +4.2, +10.0 ps
+     - +2.6, +10.0 ps
+     - +11.1, +10.0 ps
+     - 
+   * - Hold cells
+     - 5,210
+     - 4,652
+     - 2,037
+     - not counted
+     - 1,341
+     - 
+   * - on scan inputs
+     - 2,785
+     - 2,742
+     - 294
+     - 
+     - 279
+     - 
+   * - into SRAMs, past logic
+     - 1,664
+     - 1,061
+     - 817
+     - 
+     - 148
+     - 
+   * - on other data inputs, past logic
+     - 903
+     - 930
+     - 957
+     - 
+     - 930
+     - 
+   * - Cells
+     - 57,078
+     - 56,470
+     - 53,902
+     - 53,340
+     - 53,197
+     - 
+   * - Wire length, global route
+     - 716,515 um
+     - 712,377 um
+     - 731,337 um
+     - not read
+     - 728,809 um
+     - 
+   * - Overflow
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+
+The figures are those of ``scripts/check_clock_tree.tcl`` and ``make count-hold`` on each ``5_1_global_route.odb`` with its SS parasitics. A hold cell that reaches two kinds counts under both, so the kinds add up to a little more than the total.
+
+Test N1, with each SRAM leaf hung straight on its region's tap, shows that one stage fewer than the registers brings the pins close to their targets, except the write-back pair (11.4 and 13.8 ps late). Their leaves lie at the north core edge, 67 and 78 um of wire from taps that also drive four and five clock gates. Tests N2 and N3 gave each SRAM a tap of its own, so two sizes could be tuned. In N2 the tap stood beside the region's first tap, which for the retry pair lies at the south end of the 84 um tall macros while their clock pins are at the north end, so the taps drove 102 and 115 um of wire. In N3 it stood halfway between the leaf and the quadrant buffer, and every SRAM tap ended on the smallest cell with the pins 25 to 42 ps early.
+
+Tests N2 and N3 also lost the registers' latest arrival, each in another branch. In N2 the tuning itself left a leaf 65 um from its ``u_egress.g_entry[2]`` gate clone late on the largest buffer, while the gate's other leaves were on time, so a leaf at the top of its ladder now steps its branch driver up. In N3 the tuning left the latest register at 335.4 ps, but after the repair stage it read 351.6 ps, on the ``clktap_r9_2`` tap that the tuning had sized down to ``BUFx10`` because it read early. The repair stage routes the whole block again, and the tuning had read the stage's first global routes, into which its own resizes were routed only incrementally. In test N5 the first tuning ended with the register mean at 344.8 ps in its estimate, while routes built afresh gave 314.8 ps. The global-route stage therefore now routes the block again and tunes a second time (commit ``6c477b3``). The second tuning's latest register, 332.3 ps, came within 1.1 ps of the figure after the repair.
+
+Test N5 is the flow of commit ``6c477b3``. Its registers meet the 55 ps skew budget at global route for the first time (49.6 ps) and read 333.4 ps latest, 3.6 ps better than run Z4 but still 3.4 ps over the 330 ps budget. The hold cells fell from 5,210 to 1,341, those on scan inputs from 2,785 to 279 and those into the SRAMs from 1,664 to 148. The SRAM pins miss their 5 ps window on the early side: their taps are on the smallest buffer (``BUFx2`` LVT) and their leaves cannot shrink below ``BUFx6f`` without more than 55 ps of slew on the pin, so ``u_retry_lo`` and ``u_rsp_beat1`` stay 14.0 and 13.4 ps early, and the skew over every sink reads 74.0 ps against the 65 ps budget and the 80 ps limit. Early is the safe side for hold, and the window stays open in this release.
+
+The scan order by leaf left 788 leaf changes in the eight chains, 410 of them to an earlier leaf, against 5,297 before, and lengthened the scan steps from 10,780 um to 31,067 um, with the longest step 98.0 um. Keeping each leaf's flops together sets most of that length: the leaves average 14 flops with a median half-perimeter of 20 um, and the wire inside the leaves alone comes to about 26,000 um. The global-route wire grew by 1.7%. The stage was seen to stop on a chain file with one flop taken out and on an order that enters one leaf twice.

@@ -215,7 +215,9 @@ puts "nets that keep their wires: $kept"
 # Route the changed nets
 # A new cell can take the only access point of a pin on a net that was not touched, and the router
 # then stops with DRT-1231. That pin's cell loses the wires of all its nets, and the routing starts
-# again. The router's messages are kept in a string, because the error carries only its number.
+# again. The router's messages are kept in a string, because the error carries only its number. The
+# router stops on the first such pin, and in run N6 three attempts each met another one, so the
+# stage allows ten.
 proc unroute_pins {text} {
     set block [ord::get_db_block]
     set count 0
@@ -242,7 +244,7 @@ if {[dict size $nets]} {
         set failed [catch {detailed_route -droute_end_iter 20 -output_drc $drc_report -verbose 1} message]
         set output [utl::teeStringEnd]
         if {!$failed} break
-        if {$attempt == 3 || ![string match *DRT-1231* $message]} { error "detailed routing failed: $message" }
+        if {$attempt == 10 || ![string match *DRT-1231* $message]} { error "detailed routing failed: $message" }
         set count [unroute_pins $output]
         if {!$count} { error "detailed routing stopped on DRT-1231 and no net was unrouted" }
         puts "DRT-1231: $count nets unrouted, routing again"

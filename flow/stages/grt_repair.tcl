@@ -48,6 +48,17 @@ global_route -start_incremental
 legalize
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_setup.rpt
 
+# Repair slew and capacitance again
+# The repairs above leave some nets over the margin again. In test N5 a 31 fF net of the ingress
+# beats across the staging band read 311 ps at SS against the 267 ps that the margin allows, and
+# 349 ps extracted, and the buffer that the repair on the routed block then added stopped its
+# router on DRT-1231 at a new pin in each of four attempts (run N6).
+estimate_parasitics -global_routing
+repair_design -slew_margin 20 -cap_margin 20
+global_route -start_incremental
+legalize
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_slew.rpt
+
 # Repair hold once more
 # The setup repair does not guard hold: in test T its four resizes took hold at FF from +10.0 to
 # -24.5 ps on a write-back SRAM data input. The hold repair guards setup, so it comes last.

@@ -32,10 +32,12 @@ proc swap_vt {name vt} {
     return $old
 }
 
-# Pins over the slew limit at the slow corner
+# Pins over the slew limit at either corner
+# Run N6 missed by 3.8 ps only at FF, on a 95-load net, so the swaps did not see it and the
+# buffer that repair_design added then stopped the router on DRT-1231.
 proc slew_violators {} {
     utl::teeStringBegin
-    report_check_types -max_slew -corner slow -violators
+    report_check_types -max_slew -violators
     set text [utl::teeStringEnd]
     set pins {}
     foreach line [split $text \n] {
@@ -123,6 +125,13 @@ foreach miss [hold_misses $swap_hold_margin] {
         set old [swap_vt [get_full_name $cell] L]
         puts $log [format "LVT   %-60s %-24s for hold at %s" [get_full_name $cell] $old $endpoint]
     }
+}
+# Read the extraction again
+# replace_cell drops the parasitics of the nets that it touches, and without them the swapped
+# drivers' nets read as wire-load estimates, still over the limit, and got buffers that the swap
+# had made needless (run N6). A swap keeps every wire, so the extraction still holds.
+foreach corner {slow fast} {
+    read_spef -corner $corner $results/route/5_2_route.spef
 }
 report_stage ${stage}_swapped
 

@@ -53,7 +53,12 @@ global_route -end_incremental -congestion_report_file $reports/5_1_congestion_re
 # beats across the staging band read 311 ps at SS against the 267 ps that the margin allows, and
 # 349 ps extracted, and the buffer that the repair on the routed block then added stopped its
 # router on DRT-1231 at a new pin in each of four attempts (run N6).
+#
+# Nets with many loads are split as well. A 95-load select net read 223 ps here and 324 ps at FF
+# extracted (run N6), beyond any margin, and the buffers that the repair on the routed block
+# then added stopped its router on DRT-1231 again.
 estimate_parasitics -global_routing
+set_max_fanout 48 [current_design]
 repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 legalize

@@ -54,11 +54,34 @@ global_route -end_incremental -congestion_report_file $reports/5_1_congestion_re
 # 349 ps extracted, and the buffer that the repair on the routed block then added stopped its
 # router on DRT-1231 at a new pin in each of four attempts (run N6).
 #
-# Nets with many loads are split as well. A 95-load select net read 223 ps here and 324 ps at FF
-# extracted (run N6), beyond any margin, and the buffers that the repair on the routed block
-# then added stopped its router on DRT-1231 again.
+# Every signal net of more than 64 loads is also split: the half of its loads farther from the
+# driver gets a buffer at their centre. A 95-load select net read 223 ps here and 324 ps at FF
+# extracted (run N6), beyond any margin. A global fanout limit of 48 in this repair instead
+# left setup at -583 ps.
 estimate_parasitics -global_routing
-set_max_fanout 48 [current_design]
+set split_count 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
+    }
+    if {$driver eq "" || [llength $loads] <= 64} continue
+    lassign [$driver getAvgXY] - driver_x driver_y
+    set sorted [lsort -integer -index 0 [lmap iterm $loads {
+        lassign [$iterm getAvgXY] - x y
+        list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm $x $y
+    }]]
+    set far [lrange $sorted [expr {[llength $sorted] / 2}] end]
+    set x [expr {[tcl::mathop::+ {*}[lmap item $far {lindex $item 2}]] / double([llength $far]) / [$block getDbUnitsPerMicron]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap item $far {lindex $item 3}]] / double([llength $far]) / [$block getDbUnitsPerMicron]}]
+    set pins [lmap item $far {get_pins "[[[lindex $item 1] getInst] getName]/[[[lindex $item 1] getMTerm] getName]"}]
+    insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx8_ASAP7_75t_L] 0] -net [get_nets -of_objects [lindex $pins 0]] \
+        -load_pins $pins -location [list $x $y] -buffer_name split_wide -net_name split_wide
+    incr split_count
+}
+puts "split $split_count nets of more than 64 loads"
 repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 legalize

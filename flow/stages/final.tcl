@@ -18,6 +18,17 @@ if {[llength $open_nets]} {
     error "[llength $open_nets] nets have no wires: [lrange $open_nets 0 9]"
 }
 
+# Rename each net that shares its name with an instance
+# insert_buffer counts buffer and net names apart, so a buffer and a net can get the same name
+# (split_wide10855 in run N7), and a Verilog reader then refuses the netlist.
+set renamed 0
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] eq "NULL"} continue
+    $net rename [$net getName]_net
+    incr renamed
+}
+puts "nets renamed: $renamed"
+
 # Fill the rows
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose

@@ -634,7 +634,7 @@ The tree stage and the global-route stage compute it from the registers' arrival
      - 24.8 ps
      - data pins
 
-These figures rest on the abstract SRAM model, whose one table serves every corner, and on one run's placement, so they are estimates. The hold repair still sets the padding that the block gets, and ``make count-hold`` counts it by where each cell ends.
+These figures rest on the abstract SRAM model, whose one table serves every corner, and on one run's placement, so they are estimates. The hold repair still sets the padding that the block gets, and ``make count-hold`` counts it by where each cell ends. In test N5 at global route, 148 hold cells remained on the SRAM inputs against 1,664 in run Z4, 146 of them into ``u_wb_beat1``, whose estimate above leaves the most. The other pins arrived up to 14 ps before their targets (``runs/release.rst``), which removed most of the rest.
 
 The chains are ordered by leaf for the same reason. The flops of one leaf are consecutive in a chain, and where a chain passes to another leaf it goes from the later leaf to the earlier one wherever the order allows, so the capturing flop's clock does not arrive after the launching flop's.
 

@@ -237,6 +237,56 @@ Each row is a flow run that decided something. Figures are at SS (0.63 V, 100 C)
      - 0 router markers, 0 DRC
      - 57,084
      - 7,863.9
+   * - N1
+     - SRAM leaves on the region tap, placement scan order
+     - global route and repair
+     - +4.0
+     - 0
+     - +10.0 (FF, estimate)
+     - 0
+     - not run
+     - 56,470
+     - 7,801.4
+   * - N2, N3
+     - SRAM taps of their own (at the region's tap, halfway), scan order by leaf
+     - global route and repair
+     - +4.2, +2.6
+     - 0
+     - +10.0 (FF, estimate)
+     - 0
+     - not run
+     - 53,902, 53,340
+     - 7,548.3, 7,481.6
+   * - N5
+     - 6c477b3 (SRAM taps beside the leaves, second global-route tuning)
+     - global route and repair
+     - +11.1
+     - 0
+     - +10.0 (FF, estimate)
+     - 0
+     - not run
+     - 53,197
+     - 7,485.1
+   * - N6
+     - 6c477b3 to cedc761, the build of test N5
+     - detailed routing; the repair on the routed block stopped on DRT-1231
+     - +4.8 before that repair (extracted)
+     - 0
+     - +5.7 (FF, extracted)
+     - 0
+     - 0 router markers after detailed routing
+     - 53,197
+     - 7,485.1
+   * - N7
+     - 754605a on 1a1ddd3, fresh clone from an empty folder (release run)
+     - filled GDS, views, whole sign-off (SIGNOFF PASS recorded and with --release; every own check passes)
+     - +2.9 extracted (+4.0 at global route)
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0 router markers, 0 DRC
+     - 53,276
+     - 7,498.9
    * - LA2, LA3
      - 442e7d3 at ``LOOKAHEAD`` 2 and 3
      - placement
@@ -257,4 +307,4 @@ Records:
 - ``runs/routing.rst``: the first routed block, the clock tree on extracted wires, routing and the repairs after it (runs J and K)
 - ``runs/signoff.rst``: the whole signoff run on run K, its clean rebuild, and ``runs/signoff.csv``, its recorded figures
 - ``runs/closure.rst``: the array mapping, the trial power grid and the clock tree changes tried after run K (runs L, M and P)
-- ``runs/release.rst``: the repairs moved before detailed routing, the repair round on the routed block, six loads a tap, a wider hold margin, the release run S, the repair rounds on the routed block taken up again, the release run X, the split clock gates and the scan order (tests E, G, T, F, F2, H, run S, tests V1 to V6, run U, test W, runs X and Y, tests Z1 and Z2, runs Z3 and Z4)
+- ``runs/release.rst``: the repairs moved before detailed routing, the repair round on the routed block, six loads a tap, a wider hold margin, the release run S, the repair rounds on the routed block taken up again, the release run X, the split clock gates and the scan order, the SRAM clock schedule and the scan order by leaf (tests E, G, T, F, F2, H, run S, tests V1 to V6, run U, test W, runs X and Y, tests Z1 and Z2, runs Z3 and Z4, tests N1 to N5, runs N6 and N7)

@@ -2,16 +2,16 @@ name,figure,value
 txl,bench_flit_rate,1
 txl,bench_header_latency,5
 txl,bench_slot_fill,2.9931
-txl,cell_area_um2,7863.94
+txl,cell_area_um2,7498.86
 txl,core_area_um2,30576
 txl,die_area_um2,32026.5
 txl,excepted_endpoints,717
 txl,exceptions,18
-txl,hold_slack_ns,0.003294
+txl,hold_slack_ns,0.00498
 txl,max_delays_ns,0.943
 txl,period_ns,0.943
-txl,power_mw,52.1946
-txl,setup_slack_ns,0.018938
+txl,power_mw,52.1217
+txl,setup_slack_ns,0.002946
 txl,synth_cells,51510
 txl,timed_endpoints,34962
-txl,wire_length_um,603498
+txl,wire_length_um,619706

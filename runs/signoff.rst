@@ -1,3 +1,50 @@
+Sign-off of release 1.3 (run N7)
+================================
+
+Run N7 (``runs/release.rst``) is ``make signoff NUM_CORES=8 ROUTE_CORES=8 SIGNOFF_ARGS=--record`` in a fresh clone built from an empty folder. The clone was moved forward twice while it ran, and every stage's last run used the scripts of the release commit 754605a. After the views were built, the clone was moved to 754605a, whose only change was those views, and ``make signoff`` ran again: it found every stage up to date and ran the whole signoff configuration and the own checks. ``signoff run signoff/txl.toml --release`` ran on the same build beside it, in 15 minutes.
+
+``signoff run signoff/txl.toml --record`` (within ``make signoff``, renews ``runs/signoff.csv``)::
+
+    SIGNOFF PASS txl: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+``signoff run signoff/txl.toml --release``::
+
+    SIGNOFF PASS txl: 30 passed; not applicable: frozen, antenna, levels, faults
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Check
+     - Result
+     - Figure
+   * - rebuilt
+     - pass
+     - the committed LEF and Liberty equal the views that run N7 built, byte for byte
+   * - rtl, equiv, gatesim
+     - pass
+     - every output, register and macro input of the final netlist proved equal to the synthesized netlist; ``rtl`` rests on 20,000 random cycles for 684 of 25,359 compare points (write-data inputs of ``u_retry_lo`` first), as its note says
+   * - slack
+     - pass
+     - setup +2.9 ps at SS (``u_packer.response_pops[1]`` to ``u_response_queue.refill_flag[1]``); hold +13.0 ps at SS, +10.6 ps at TT, +5.0 ps at FF (scan paths), both modes
+   * - electrical
+     - pass
+     - no slew or capacitance miss at any corner; worst slew 0.312 ns at SS (``_74822_`` A1)
+   * - clocks
+     - pass
+     - clock-pin slew 48.7 ps at TT, port registers within 25.1 ps of the mean
+   * - ir
+     - pass
+     - 2.06% on VDD, 2.10% on VSS
+   * - drc, lvs, routing
+     - pass
+     - 0 violations, clean, 0 open nets
+   * - power
+     - pass
+     - 52.12 mW at TT on the workload
+
+Every own check of ``make signoff`` passed: the clock tree over every ``clk`` sink, SRAM clock pins included (316.4 ps latest and 68.0 ps skew at SS, within 350 ps and 80 ps at every corner), the SLVT share (5.9%), the strap shares (24.2% and 28.1%), utilization (54.4%), GDS layers, LEF pins, scan shift (eight chains of 988 to 989 flops, in the order of the scan order stage) and the four-state run. ``make signoff`` exited with status 0, in 18 minutes with every stage up to date.
+
 Sign-off of release 1.2 (run Z4)
 ================================
 

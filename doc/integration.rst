@@ -105,7 +105,7 @@ Reach each pin straight from outside on its own layer. Where a bus has to turn a
 Routing over the block
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The abstract obstructs M1 to M7 over the whole outline, apart from the pins, so the socket may not route on those layers over the block. The block uses nothing above M7. M8 and higher layers are free over it for the socket's signals and grid, which reaches the block's supply through V7 on its M7 straps.
+The abstract obstructs M1 to M7 over the whole outline, apart from the pins, so the socket may not route on those layers over the block. The block uses nothing above M7. The stack ends at M7, so no layer is free over the block, and the socket's signals route around it.
 
 Power
 -----
@@ -132,7 +132,7 @@ Power
      - 219.8
      - 4.8
 
-The block's static IR figure is computed with each rail fed only at points on its M7 straps on a 50 um grid, which stands for the bump pitch. Each rail has 15 points, at y 25, 75 and 125 um on five of its straps (``VDD`` at x 23.0, 75.8, 123.8, 176.6 and 219.8 um, ``VSS`` at x 27.16, 75.16, 123.16, 175.96 and 223.96 um). Feed both rails at least that densely, through your grid above the block. If the socket feeds the block more sparsely, the block's figure does not hold.
+The block's static IR figure is computed with each rail fed only at points on its M7 straps on a 50 um grid, which stands for the bump pitch. Each rail has 15 points, at y 25, 75 and 125 um on five of its straps (``VDD`` at x 23.0, 75.8, 123.8, 176.6 and 219.8 um, ``VSS`` at x 27.16, 75.16, 123.16, 175.96 and 223.96 um). Land the socket's feed points on the M7 straps at least that densely. If the socket feeds the block more sparsely, the block's figure does not hold.
 
 The block's own static drop is limited to 2.5% of the supply on each rail, 17.5 mV at the 0.7 V typical supply, measured from those feed points. The socket's own drop from its bumps to the feed points adds to it. The socket grid may therefore drop at most the socket's static budget less the block's share. Run N7 measured 2.06% on VDD and 2.10% on VSS (14.4 and 14.7 mV).
 

@@ -178,7 +178,7 @@ A data fault is any of the following:
 - a beat 0 that is not followed by a beat 1 of the same class in the next cycle,
 - a line that arrives while all 64 buffers of its class and its staging register are full.
 
-A data fault is fatal for line data, because lines are matched to headers only by order. TXL sets ``STATUS.DATA_FAULT``, counts one protocol error, and from the next cycle places no new data-carrying header. A line whose header has already been placed still gets all eight of its data slots, so the receiver's slot framing stays intact. Snoop requests and responses without data go on. Only a core reset clears the fault.
+A data fault is fatal for line data, because lines are matched to headers only by order. TXL sets ``STATUS.DATA_FAULT``, counts one protocol error, and from the next cycle places no new data-carrying header. A line whose header has already been placed still gets all eight of its data slots, so the receiver's slot framing stays intact. They carry the line's data if both of its beats arrived before the fault, and are free otherwise. Credit pulses after a data fault are free until the core reset. Snoop requests and responses without data go on. Only a core reset clears the fault.
 
 Flits
 -----
@@ -200,7 +200,7 @@ Each flit is filled by these rules, in order of precedence:
 1. Data still owed to a line fills the first slots of the flit.
 2. A data-carrying header is placed only when its line is staged, and only when no data of another line is owed after this flit's data slots. It is the last header of its flit.
 3. Every header takes one link credit of its class.
-4. Within a class, headers leave in the order they were accepted. The one exception is a response without data, which may pass older responses with data that rule 2 holds back, if it is among the first ``LOOKAHEAD`` queued responses (4 in this build).
+4. Within a class, headers leave in the order they were accepted. The one exception is a response without data, which passes older responses with data that rule 2 holds back when it is among the first ``LOOKAHEAD`` queued responses (4 in this build).
 5. Responses are placed first. Snoop requests and write-backs then take turns at the next place. A class that has had an eligible header for 16 flits without placing one is placed first in the next flit.
 
 Classes are not ordered against each other, and a testbench must not assume an order between classes. A sustained stream of write-backs takes exactly three flits a line.
@@ -285,7 +285,7 @@ A header accepted on rising edge ``E`` is transferred on edge ``E + 5`` when the
 Link enable
 -----------
 
-``CTRL.LINK_EN`` is set by software once configuration is written. The core sees it through a two-flop synchronizer. On each rise the core copies ``RETRY_LIMIT``, ``ACK_TIMEOUT`` and ``ERR_INJECT`` into its own registers, and on the first rise after a core reset it also loads the link credits. While ``LINK_EN`` is low the packer stops at the next flit boundary. A line whose header has been placed still gets its data slots, replays and acks go on, and the counters keep their values.
+``CTRL.LINK_EN`` is set by software once configuration is written. The core sees it through a two-flop synchronizer. On each rise the core copies ``RETRY_LIMIT``, ``ACK_TIMEOUT`` and ``ERR_INJECT`` into its own registers, and on the first rise after a core reset it also loads the link credits. While ``LINK_EN`` is low the packer stops at the next flit boundary. Headers selected before the core sees ``LINK_EN`` low, in at most five flits, still leave. A line whose header has been placed still gets its data slots, replays and acks go on, and the counters keep their values.
 
 After a core reset the core sends nothing until it has seen ``LINK_EN`` low and then high. When the APB side sees the core in reset it clears ``LINK_EN`` and sets ``STATUS.CORE_RESET_SEEN``, and it refuses writes to ``CTRL`` until the core leaves reset. Software then resets the link partner and enables the link again.
 
@@ -317,7 +317,7 @@ The APB interface is APB3 with 12-bit addresses and 32-bit data. ``apb_paddr[1:0
      - ``STATUS``
      - RO, W1C
      - 0
-     - bit 0 ``LINK_ACTIVE`` (the core is enabled), bit 1 ``CORE_RESET_SEEN`` (write 1 to clear), bit 2 ``CORE_IN_RESET``, bit 3 ``LINK_FAILED``, bit 4 ``DATA_FAULT``
+     - bit 0 ``LINK_ACTIVE`` (the core is enabled, also after the link fails), bit 1 ``CORE_RESET_SEEN`` (write 1 to clear; it reads 1 again while the core is in reset), bit 2 ``CORE_IN_RESET``, bit 3 ``LINK_FAILED``, bit 4 ``DATA_FAULT``
    * - 0x010
      - ``CREDIT_SNP``
      - RW
@@ -367,7 +367,7 @@ The APB interface is APB3 with 12-bit addresses and 32-bit data. ``apb_paddr[1:0
      - ``CNT_TIMEOUT``
      - RO, core
      - 0
-     - bits 15:0, time-out replays
+     - bits 15:0, time-outs, including one that fails the link
    * - 0x050
      - ``CNT_PROTOCOL``
      - RO, core
@@ -436,10 +436,12 @@ Each reset passes through a two-flop synchronizer in its own clock domain. The o
      - Effect of this reset alone
      - Minimum length
    * - ``rst_n``
-     - Empties the header queues, line buffers and retry buffer state, clears the counters, link credits and sequence numbers, and drops the link. ``agt_*_ready``, ``agt_dat_credit_*`` and ``phy_flit_valid`` are low, and ``rxs_*`` and ``agt_dat_valid`` are ignored, from the second edge of ``clk`` after ``rst_n`` falls until the second edge after it rises. The APB side clears ``LINK_EN``. The link partner must also be reset.
+     - Empties the header queues, line buffers and retry buffer state, clears the counters, link credits and sequence numbers, and drops the link. ``agt_*_ready``, ``agt_dat_credit_*`` and ``phy_flit_valid`` are low, and ``rxs_*`` and ``agt_dat_valid`` are ignored, from the second edge of ``clk`` after ``rst_n`` falls until the second edge after it rises. ``agt_*_ready`` is first high on the fourth edge after ``rst_n`` rises. The APB side clears ``LINK_EN``. The link partner must also be reset.
      - 16 cycles of ``clk`` and 4 cycles of ``pclk``, whichever is longer (40 ns at the nominal clocks)
    * - ``presetn``
      - Resets the APB registers, which clears ``LINK_EN``. The packer stops at a flit boundary, and replays, acks and credits go on. A counter access in progress is abandoned on both sides.
      - 4 cycles of ``pclk`` and 16 cycles of ``clk``, whichever is longer
 
 ``rst_n`` must be held long enough for the APB side to see it, because the core waits for ``LINK_EN`` to fall. The agent is reset whenever TXL's core is.
+
+In ``func``, ``clk`` and ``pclk`` may each run below their nominal frequency, with ``pclk`` no faster than ``clk``.

@@ -175,7 +175,7 @@ The line buffer gives a credit back once both halves of a line are in staging, c
 Data faults
 ~~~~~~~~~~~
 
-The ingress register keeps the previous beat. A beat 1 that does not follow a beat 0 of its class, or a beat 0 not followed by a beat 1 of its class, raises an order fault. A beat 0 that arrives when all 64 lines of its class are in use raises an overflow fault, and the line is dropped. Either fault sets the sticky data fault flag on the edge after the faulty beat is seen in the ingress register, and counts one protocol error. The packer reads the flag from that register, so no data-carrying header is selected from the next edge on. A line whose header was already placed still sends eight data slots, whatever the staging register holds.
+The ingress register keeps the previous beat. A beat 1 that does not follow a beat 0 of its class, or a beat 0 not followed by a beat 1 of its class, raises an order fault. A beat 0 that arrives when all 64 lines of its class are in use raises an overflow fault, and the line is dropped. Either fault sets the sticky data fault flag on the edge after the faulty beat is seen in the ingress register, and counts one protocol error. The packer reads the flag from that register, so no data-carrying header is selected from the next edge on. A line whose header was already placed still sends eight data slots. They carry the line if both of its beats arrived before the fault, and are free otherwise.
 
 Sequence numbers and round trip
 -------------------------------

@@ -219,7 +219,7 @@ A reset must last long enough to pass its own synchronizer, clear every register
 
 For ``rst_n`` the core needs 2 ``clk`` edges for its reset synchronizer and 2 more to open the clock gates and clear the pipeline, the skid, the queue and retry pointers and its half of any counter handshake. The APB side needs up to 1 ``pclk`` period for a clean sample, 1 more for the second synchronizer stage, and 1 to clear ``LINK_EN``, set ``CORE_RESET_SEEN`` and abandon a counter access. The core must then see ``LINK_EN`` low through its own synchronizer (2 ``clk`` cycles, 1.9 ns) before it leaves reset, to avoid taking a stale ``LINK_EN`` as a new rise. That gives 3 ``pclk`` cycles plus 1.9 ns, rounded up to 4 ``pclk`` cycles (40 ns). Counted in ``clk`` cycles, the core's own 4 edges and one full ``pclk`` period for the clean sample (10.6 cycles) come to 14.6, rounded up to 16. This term binds only when ``clk`` runs below 400 MHz, as it does in ``shift``.
 
-For ``presetn`` the APB side needs 2 ``pclk`` edges for its synchronizer and 1 to clear its registers, ``LINK_EN`` and its half of a counter handshake, with 1 cycle of margin. The core sees the APB reset through its own two-flop synchronizer, abandons a counter access and drops its acknowledge within 3 ``clk`` cycles, well before the APB side's acknowledge synchronizer leaves reset. The same 16 ``clk`` term applies for a slow ``clk``.
+For ``presetn`` the APB side needs 2 ``pclk`` edges for its synchronizer and 1 to clear its registers, ``LINK_EN`` and its half of a counter handshake, with 1 cycle of margin. The APB reset clears the counter request, which the core sees through its request synchronizer, and the core drops its acknowledge within 3 ``clk`` cycles. The same 16 ``clk`` term applies for a slow ``clk``.
 
 .. list-table::
    :header-rows: 1
@@ -259,14 +259,11 @@ Every path between ``clk`` and ``pclk`` is one of the following. There is no oth
    * - Core reset status
      - ``clk`` to ``pclk``
      - Level through ``txl_sync``
-   * - APB reset status
-     - ``pclk`` to ``clk``
-     - Level through ``txl_sync``
    * - ``LINK_ACTIVE``, ``LINK_FAILED``, ``DATA_FAULT``
      - ``clk`` to ``pclk``
      - Independent levels, each through ``txl_sync``
 
-Each side clears its own half of the counter handshake in its own reset and sees the other side's reset as a status, so a reset of one side alone never leaves the handshake waiting.
+Each side clears its own half of the counter handshake in its own reset. The APB side sees the core reset as a status and the core sees the APB reset as a falling request, so a reset of one side alone never leaves the handshake waiting.
 
 Test
 ~~~~

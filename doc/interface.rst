@@ -260,7 +260,7 @@ A time-out counter runs while the oldest outstanding flit has been sent and ``ph
 Retry limit
 ~~~~~~~~~~~
 
-A replay is counted against the oldest outstanding number once its first flit has been sent. The count clears when the oldest outstanding number changes. When a nack or a time-out calls for a replay and the count already equals ``RETRY_LIMIT``, the link fails instead. A failed link sends nothing more, sets ``STATUS.LINK_FAILED``, and stays failed until a core reset.
+A replay is counted against the oldest outstanding number once its first flit has been sent. A first flit that is sent after an ack or a nack has freed its number counts against no number, as when it is held under ``phy_stall`` while a nack restarts the replay from a later number. The count clears when the oldest outstanding number changes. When a nack or a time-out calls for a replay and the count already equals ``RETRY_LIMIT``, the link fails instead. A failed link sends nothing more, sets ``STATUS.LINK_FAILED``, and stays failed until a core reset.
 
 SEC-DED
 ~~~~~~~

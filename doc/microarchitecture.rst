@@ -236,7 +236,7 @@ During ``DRAIN`` and ``READ`` the payload register holds and no new number is gi
 
 A read is issued only when its data can be taken two edges later. That is, the read data register will be empty, or the egress will still have room after pushing the register's current flit even if no flit leaves. This keeps a replay at one flit a cycle while ``phy_stall`` is low and holds it with the stall. An uncorrectable read pushes nothing, counts one uncorrected error and fails the link. A read corrected in either half counts one corrected flit.
 
-The egress reports every transfer through registered copies (``sent_valid``, ``sent_seq``, ``sent_first``). The retry unit keeps a sent pointer, the next number of the current pass. The oldest flit has been sent when the sent pointer differs from the oldest number. The time-out counter runs while that holds, the registered stall is low and ``ACK_TIMEOUT`` is not 0. It restarts when the oldest number changes, when the oldest flit is sent again and when a replay starts. The restart and the compare are registered to keep the ack path short, so the counter clears one cycle after its cause and the replay starts one cycle after the counter reaches ``ACK_TIMEOUT``. A pending restart, a nack, or an ack that moves the oldest number cancels the time-out. The retry count increments when the first flit of a replay is transferred.
+The egress reports every transfer through registered copies (``sent_valid``, ``sent_seq``, ``sent_first``). The retry unit keeps a sent pointer, the next number of the current pass. The oldest flit has been sent when the sent pointer differs from the oldest number. The time-out counter runs while that holds, the registered stall is low and ``ACK_TIMEOUT`` is not 0. It restarts when the oldest number changes, when the oldest flit is sent again and when a replay starts. The restart and the compare are registered to keep the ack path short, so the counter clears one cycle after its cause and the replay starts one cycle after the counter reaches ``ACK_TIMEOUT``. A pending restart, a nack, or an ack that moves the oldest number cancels the time-out. The retry count increments when the first flit of a replay is transferred and its number is still the oldest. The egress keeps the first flag of a flit held on the port through a flush, and this compare keeps that flit from being charged to the number of a newer replay.
 
 A failed link empties the egress and stops the packer and the replay. It stays failed until a core reset.
 

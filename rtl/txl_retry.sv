@@ -149,6 +149,7 @@ module txl_retry (
 
   logic         timer_restart;
   logic         timer_run;
+  logic         sent_oldest;
   logic [7:0]   sent_advance;
 
   // receive-side input registers
@@ -382,11 +383,13 @@ module txl_retry (
   // time-out and retry count
   // The restart is registered to keep the ack path off the timer. The
   // time-out is therefore judged one cycle after the oldest number moves.
+  assign sent_oldest = sent_valid & (sent_seq == oldest);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       timer_restart <= 1'b1;
     end else begin
-      timer_restart <= oldest_moves | (sent_valid & (sent_seq == oldest)) | start;
+      timer_restart <= oldest_moves | sent_oldest | start;
     end
   end
 
@@ -443,9 +446,12 @@ module txl_retry (
       end else begin
         sent_pointer <= sent_advance;
       end
+      // Charge a replay only when its first flit carries the oldest number. A
+      // first flit sent after a nack or an ack moved the oldest number on
+      // charges nothing.
       if (oldest_moves) begin
         retry_count <= 8'd0;
-      end else if (sent_valid && sent_first && retry_count != 8'hFF) begin
+      end else if (sent_oldest && sent_first && retry_count != 8'hFF) begin
         retry_count <= retry_count + 8'd1;
       end
     end

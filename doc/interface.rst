@@ -201,7 +201,7 @@ Each flit is filled by these rules, in order of precedence:
 2. A data-carrying header is placed only when its line is staged, and only when no data of another line is owed after this flit's data slots. It is the last header of its flit.
 3. Every header takes one link credit of its class.
 4. Within a class, headers leave in the order they were accepted. The one exception is a response without data, which may pass older responses with data that rule 2 holds back, if it is among the first ``LOOKAHEAD`` queued responses (4 in this build).
-5. Responses are placed first. Snoop requests and write-backs then take turns at the next place. A class that has had an eligible header for 16 flits without placing one is placed first in the next flit.
+5. Responses are placed first. Snoop requests and write-backs then take turns at the next place. A class that has had an eligible header for 16 flits without placing one is placed first in the next flit. An eligible header is the class's next header, with a link credit of its class and, if it carries data, its line staged. Owed data does not make a header ineligible.
 
 Classes are not ordered against each other, and a testbench must not assume an order between classes. A sustained stream of write-backs takes exactly three flits a line.
 

@@ -126,7 +126,7 @@ After the walk the packer updates its state on the payload edge:
    * - Link credits
      - Each class loses its placed headers and gains its registered return. The result is limited to the loaded value, and a return beyond it counts one protocol error. Because the return is added before the limit, a placement and a return on one class in one cycle are judged together.
    * - Starvation counters
-     - A class with an eligible header that placed none counts one more flit, up to 16. Placing a header, or having none eligible, clears the counter.
+     - A class that placed no header counts one more flit, up to 16, when its next header is eligible. The header needs a credit and, if it carries data, a staged line and no data fault. For responses it is the first header that the window could place, so a response without data behind a held data response counts. Owed data is not part of the test. Placing a header, or an empty window, clears the counter, and an ineligible header leaves it unchanged.
    * - Turn bit
      - A placed write-back gives the next turn to snoop requests. Otherwise a placed snoop request gives it to write-backs.
 

@@ -97,6 +97,9 @@ module txl_packer #(
   logic [3:1]   credit_ge    [3];
   logic [1:0]   credit_return [3];
   logic [4:0]   starve_count [3];
+  logic [2:0]   queued;
+  logic [2:0]   eligible;
+  logic [1:0]   line_ready;
   logic         turn;
 
   logic         go;
@@ -247,6 +250,18 @@ module txl_packer #(
     run[RESPONSE]       = count & {credit_ge[RESPONSE][3], credit_ge[RESPONSE][2], credit_ge[RESPONSE][1]};
     run_data[SNOOP]     = 1'b0;
     run_data[WRITEBACK] = 1'b1;
+  end
+
+  // Judge starvation from the next header alone: a credit and, for a data
+  // header, a staged line. Owed data is left out, because it keeps a
+  // write-back out of its run in two flits of every three.
+  assign line_ready = line_staged & {2{~data_fault}};
+  assign queued     = {writeback_valid[0], response_valid[0], snoop_valid[0]};
+
+  always_comb begin
+    eligible[SNOOP]     = snoop_valid[0] & credit_ge[SNOOP][1];
+    eligible[RESPONSE]  = credit_ge[RESPONSE][1] & (line_ready[0] ? response_stop_count[0] : response_pass_count[0]);
+    eligible[WRITEBACK] = writeback_valid[0] & credit_ge[WRITEBACK][1] & line_ready[1];
   end
 
   // Order the classes: starved classes first, then responses, then snoops
@@ -508,9 +523,9 @@ module txl_packer #(
           turn <= 1'b1;
         end
         for (int class_index = 0; class_index < 3; class_index++) begin
-          if (placed[class_index][0] || !run[class_index][0]) begin
+          if (placed[class_index][0] || !queued[class_index]) begin
             starve_count[class_index] <= 5'd0;
-          end else if (!starve_count[class_index][4]) begin
+          end else if (eligible[class_index] && !starve_count[class_index][4]) begin
             starve_count[class_index] <= starve_count[class_index] + 5'd1;
           end
         end

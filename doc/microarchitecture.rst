@@ -212,6 +212,8 @@ Acks and nacks
 
 An ack is in range when ``ack_seq - oldest`` is less than ``next_seq - oldest`` (modulo 256). The nack is judged against the range left by the ack. To keep the path short, both versions of the nack check are computed side by side and the ack result selects one. Each check is built from magnitude compares of the numbers against ``oldest`` and ``next_seq``, split on whether the outstanding range wraps past 255, rather than from a subtraction followed by a compare. An ack in range always moves the oldest number, so only the nack needs an equality compare to decide whether the oldest number moves, and the retry limit is compared with both 0 and the retry count before the ack is judged. A nack is in range when ``nack_seq - oldest`` is at most ``next_seq - oldest``, which includes the newest number plus one. ``CNT_NACK`` counts every nack in range, including one of the newest number plus one.
 
+A link credit over-return is judged in the packer one cycle after it is sampled, and ack, nack and data faults are judged straight from their input registers. The counter block therefore delays the ack, nack and data fault events by one register, so that every protocol error of one input edge reaches ``CNT_PROTOCOL`` in the same cycle and counts once.
+
 Replay
 ------
 

@@ -51,6 +51,7 @@ module txl_core_regs (
   logic        snapshot_load;
   logic        clear_now;
   logic [4:0]  event_flag;
+  logic        protocol_delayed;
   logic [15:0] counter [5];
 
   // link enable
@@ -112,12 +113,16 @@ module txl_core_regs (
   end
 
   // counter events
+  // Delay ack, nack and data faults one cycle, so that they meet a link
+  // credit over-return of the same input edge and that edge counts once.
   always_ff @(posedge clk) begin
     if (rst) begin
-      event_flag <= 5'd0;
+      protocol_delayed <= 1'b0;
+      event_flag       <= 5'd0;
     end else begin
-      event_flag <= {event_protocol | credit_error | order_fault | (|overflow_fault),
-                     event_timeout, event_nack, event_uncorrected, event_corrected};
+      protocol_delayed <= event_protocol | order_fault | (|overflow_fault);
+      event_flag       <= {protocol_delayed | credit_error,
+                           event_timeout, event_nack, event_uncorrected, event_corrected};
     end
   end
 

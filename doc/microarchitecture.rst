@@ -274,7 +274,7 @@ The code is a Hsiao code. Data bit ``i`` has an 8-bit column ``h[i]``. For ``i``
 
 The decoder recomputes the check bits and forms the syndrome ``s = c' ^ c``. A syndrome equal to a column ``h[i]`` flips data bit ``i``. A syndrome with one bit set is an error in a check bit and leaves the data as read. Both cases count as corrected. Any other nonzero syndrome is uncorrectable.
 
-For ``ERR_INJECT``, a rise of ``LINK_EN`` with a nonzero kind arms the injection, and the next retry-buffer write flips codeword bit ``p`` of the selected half. Kind 2 also flips bit ``(p + 1) mod 112``, and kind 3 acts as kind 1. A position of 112 or more flips nothing.
+For ``ERR_INJECT``, a rise of ``LINK_EN`` with a nonzero kind arms the injection, and the next retry-buffer write flips codeword bit ``p`` of the selected half. Kind 2 also flips bit ``(p + 1) mod 112``, and kind 3 acts as kind 1. A position of 112 or more flips nothing. The flip mask compares ``p`` with each codeword bit and, for kind 2, with the bit below it (111 for bit 0), so no sum of ``p`` is formed that could wrap.
 
 Clock gates
 -----------

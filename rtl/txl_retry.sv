@@ -134,7 +134,6 @@ module txl_retry (
   logic [7:0]   high_check;
   logic [111:0] flip_mask;
   logic [6:0]   inject_position;
-  logic [6:0]   inject_neighbour;
   logic [111:0] low_codeword;
   logic [111:0] high_codeword;
 
@@ -346,14 +345,15 @@ module txl_retry (
   );
 
   // error injection
-  assign inject_position  = inject_config[14:8];
-  assign inject_neighbour = (inject_position == 7'd111) ? 7'd0 : inject_position + 7'd1;
+  // Kind 2 flips each bit whose lower neighbour is the position, and bit 0
+  // for position 111, so a position of 112 or more flips no bit.
+  assign inject_position = inject_config[14:8];
 
   always_comb begin
     for (int codeword_bit = 0; codeword_bit < 112; codeword_bit++) begin
       flip_mask[codeword_bit] = inject_armed
                               & (((inject_config[1:0] != 2'd0) & (inject_position == 7'(codeword_bit)))
-                              | ((inject_config[1:0] == 2'd2) & (inject_neighbour == 7'(codeword_bit))));
+                              | ((inject_config[1:0] == 2'd2) & (inject_position == 7'((codeword_bit + 111) % 112))));
     end
   end
 

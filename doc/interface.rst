@@ -255,12 +255,12 @@ On a replay the packer stops at a flit boundary and numbers no new flit. Flits a
 Time-out
 ~~~~~~~~
 
-A time-out counter runs while the oldest outstanding flit has been sent and ``phy_stall`` is low. It restarts each time that flit is sent again and whenever the oldest outstanding number changes. When it reaches ``ACK_TIMEOUT``, TXL counts a time-out and replays from the oldest outstanding number. An ``ACK_TIMEOUT`` of 0 turns the time-out off.
+A time-out counter runs while the oldest outstanding flit has been sent and ``phy_stall`` is low. It restarts each time that flit is sent again and whenever the oldest outstanding number changes. When it is at or above ``ACK_TIMEOUT``, TXL counts a time-out and replays from the oldest outstanding number. An ``ACK_TIMEOUT`` of 0 turns the time-out off.
 
 Retry limit
 ~~~~~~~~~~~
 
-A replay is counted against the oldest outstanding number once its first flit has been sent. A first flit that is sent after an ack or a nack has freed its number counts against no number, as when it is held under ``phy_stall`` while a nack restarts the replay from a later number. The count clears when the oldest outstanding number changes. When a nack or a time-out calls for a replay and the count already equals ``RETRY_LIMIT``, the link fails instead. A failed link sends nothing more, sets ``STATUS.LINK_FAILED``, and stays failed until a core reset.
+A replay is counted against the oldest outstanding number once its first flit has been sent. A first flit that is sent after an ack or a nack has freed its number counts against no number, as when it is held under ``phy_stall`` while a nack restarts the replay from a later number. The count clears when the oldest outstanding number changes. When a nack or a time-out calls for a replay and the count is already at or above ``RETRY_LIMIT``, the link fails instead. A failed link sends nothing more, sets ``STATUS.LINK_FAILED``, and stays failed until a core reset.
 
 SEC-DED
 ~~~~~~~

@@ -232,13 +232,13 @@ The replay state machine has three states.
    * - ``READ``
      - Reads from the replay number up to ``next_seq - 1``, one a cycle. Read data is captured in the read data register, corrected, and pushed into the egress. The state returns to ``IDLE`` when the last read has been pushed.
 
-A replay starts on a nack in range whose number is not the newest plus one, and on a time-out. A nack of the newest number plus one during a replay ends the replay. A replay request while the retry count equals the retry limit fails the link instead. The retry count clears when the oldest number changes, and this is applied before the check.
+A replay starts on a nack in range whose number is not the newest plus one, and on a time-out. A nack of the newest number plus one during a replay ends the replay. A replay request while the retry count is at or above the retry limit fails the link instead. The retry count clears when the oldest number changes, and this is applied before the check.
 
 During ``DRAIN`` and ``READ`` the payload register holds and no new number is given. The retry macros are written only in ``IDLE`` and ``DRAIN`` and read only in ``READ``. The macro output is used only on the edge after a read.
 
 A read is issued only when its data can be taken two edges later. That is, the read data register will be empty, or the egress will still have room after pushing the register's current flit even if no flit leaves. This keeps a replay at one flit a cycle while ``phy_stall`` is low and holds it with the stall. An uncorrectable read pushes nothing, counts one uncorrected error and fails the link. A read corrected in either half counts one corrected flit.
 
-The egress reports every transfer through registered copies (``sent_valid``, ``sent_seq``, ``sent_first``). The retry unit keeps a sent pointer, the next number of the current pass. The oldest flit has been sent when the sent pointer differs from the oldest number. The time-out counter runs while that holds, the registered stall is low and ``ACK_TIMEOUT`` is not 0. It restarts when the oldest number changes, when the oldest flit is sent again and when a replay starts. The restart and the compare are registered to keep the ack path short, so the counter clears one cycle after its cause and the replay starts one cycle after the counter reaches ``ACK_TIMEOUT``. A pending restart, a nack, or an ack that moves the oldest number cancels the time-out. The retry count increments when the first flit of a replay is transferred and its number is still the oldest. The egress keeps the first flag of a flit held on the port through a flush, and this compare keeps that flit from being charged to the number of a newer replay.
+The egress reports every transfer through registered copies (``sent_valid``, ``sent_seq``, ``sent_first``). The retry unit keeps a sent pointer, the next number of the current pass. The oldest flit has been sent when the sent pointer differs from the oldest number. The time-out counter runs while that holds, the registered stall is low and ``ACK_TIMEOUT`` is not 0. It restarts when the oldest number changes, when the oldest flit is sent again and when a replay starts. The restart and the compare are registered to keep the ack path short, so the counter clears one cycle after its cause and the replay starts one cycle after the counter is at or above ``ACK_TIMEOUT``. A pending restart, a nack, or an ack that moves the oldest number cancels the time-out. The retry count increments when the first flit of a replay is transferred and its number is still the oldest. The egress keeps the first flag of a flit held on the port through a flush, and this compare keeps that flit from being charged to the number of a newer replay.
 
 A failed link empties the egress and stops the packer and the replay. It stays failed until a core reset.
 

@@ -134,7 +134,7 @@ On a nack or a time-out the packer stops at a flit boundary. A replay reads the 
 
 The time-out counter runs only while the oldest outstanding flit has been sent and ``phy_stall`` is low. A flit stalled at the egress is therefore never timed out, however long the stall lasts. The default ``ACK_TIMEOUT`` of 1,024 cycles is about four times the longest round trip allowed.
 
-A replay counts against ``RETRY_LIMIT`` only once its first flit has been sent, and the count clears when the oldest outstanding number moves. The link fails when a replay is called for and the count is already at the limit. An uncorrectable SEC-DED error on a replay read also fails the link, because the stored flit cannot be rebuilt.
+A replay counts against ``RETRY_LIMIT`` only once its first flit has been sent, and the count clears when the oldest outstanding number moves. The link fails when a replay is called for and the count is already at or above the limit. An uncorrectable SEC-DED error on a replay read also fails the link, because the stored flit cannot be rebuilt.
 
 Receive-side rules
 ~~~~~~~~~~~~~~~~~~

@@ -236,7 +236,7 @@ module txl_retry (
   assign timeout_fire   = timer_expired & ~timer_restart & ~ack_ok & ~nack_ok & ~link_failed;
   assign replay_request = (nack_replay | timeout_fire) & ~link_failed;
   assign limit_zero     = retry_limit == 8'd0;
-  assign count_at_limit = retry_count == retry_limit;
+  assign count_at_limit = retry_count >= retry_limit;
   assign limit_reached  = oldest_moves ? limit_zero : count_at_limit;
   assign fail_now       = (replay_request & limit_reached) | (consume & uncorrectable);
   assign start          = (replay_request | nack_stop) & ~fail_now & ~link_failed;
@@ -404,7 +404,7 @@ module txl_retry (
       timer_expired <= 1'b0;
     end else if (timer_run) begin
       timer         <= timer + 16'd1;
-      timer_expired <= (timer + 16'd1) == ack_timeout;
+      timer_expired <= (timer + 16'd1) >= ack_timeout;
     end else begin
       timer_expired <= 1'b0;
     end

@@ -83,7 +83,7 @@ Link
 
 The tests cover the review cases. A nack of the newest number plus one frees everything and replays nothing. One damaged flit with a partner that nacks once is recovered with ``RETRY_LIMIT`` 1, while a partner that nacks every dropped flit fails the link. A second rise of ``LINK_EN`` keeps the credits and their limits.
 
-To see a test fail, change the nack range check in ``LinkTx.nack`` from ``>`` to ``>=``. The run then ends with ``1 failed, 49 passed`` and the failing test is ``test_nack_of_newest_plus_one_frees_all``.
+To see a test fail, change the nack range check in ``LinkTx.nack`` from ``>`` to ``>=``. The run then ends with ``1 failed, 51 passed`` and the failing test is ``test_nack_of_newest_plus_one_frees_all``.
 
 Model figures
 ~~~~~~~~~~~~~

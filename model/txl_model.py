@@ -462,9 +462,11 @@ class LinkTx:
         halves = list(store_flit(flit))
         if self.inject & 3:
             kind, half, bit = self.inject & 3, self.inject >> 2 & 1, self.inject >> 8 & 0x7F
-            halves[half] ^= 1 << bit
-            if kind == 2:
-                halves[half] ^= 1 << ((bit + 1) % CODE_BITS)
+            # a position past the codeword flips nothing, and neither does its neighbour
+            if bit < CODE_BITS:
+                halves[half] ^= 1 << bit
+                if kind == 2:
+                    halves[half] ^= 1 << ((bit + 1) % CODE_BITS)
             self.inject = 0
         self.store[seq] = tuple(halves)
         self.sent[seq] = False
@@ -526,10 +528,14 @@ class LinkTx:
     def cycle(self, new_payload=None, stall=False, ack=None, nack=None):
         """Return (seq, flit, replayed) for a flit sent on this edge, or None."""
         nack_taken = False
+        protocol_before = self.counters["protocol"]
         if ack is not None:
             self.ack(ack)
         if nack is not None:
             nack_taken = self.nack(nack)
+
+        # CNT_PROTOCOL counts cycles, so an ack and a nack both out of range count once
+        self.counters["protocol"] = min(self.counters["protocol"], protocol_before + 1)
         if self.failed:
             return None
 

@@ -298,6 +298,13 @@ def test_nack_of_newest_plus_one_frees_all():
     assert link.cycle(9)[0] == 5
 
 
+def test_ack_and_nack_out_of_range_in_one_cycle_count_once():
+    link = enabled_link()
+    send(link, 3)
+    link.cycle(None, ack=5, nack=7)
+    assert link.counters["protocol"] == 1 and link.outstanding() == 3
+
+
 def test_nack_out_of_range_is_an_error():
     link = enabled_link()
     send(link, 5)
@@ -417,6 +424,19 @@ def test_error_injection_one_bit_corrected_on_replay():
     again = link.cycle(None, nack=0)
     assert again[1] == first[0][1]
     assert link.counters["corrected"] == 1 and not link.failed
+
+
+def test_error_injection_past_the_codeword_flips_nothing():
+    for kind in (1, 2, 3):
+        for position in (112, 126, 127):
+            link = m.LinkTx()
+            link.config["ERR_INJECT"] = kind | (1 << 2) | (position << 8)
+            link.set_link_en(False)
+            link.set_link_en(True)
+            first = [link.cycle(k + 1) for k in range(2)]
+            again = link.cycle(None, nack=0)
+            assert again[1] == first[0][1]
+            assert link.counters["corrected"] == 0 and link.counters["uncorrected"] == 0 and not link.failed
 
 
 def test_error_injection_two_bits_fails_link():

@@ -201,7 +201,7 @@ Each flit is filled by these rules, in order of precedence:
 2. A data-carrying header is placed only when its line is staged, and only when no data of another line is owed after this flit's data slots. It is the last header of its flit.
 3. Every header takes one link credit of its class.
 4. Within a class, headers leave in the order they were accepted. The one exception is a response without data, which passes older responses with data that rule 2 holds back when it is among the first ``LOOKAHEAD`` queued responses (4 in this build).
-5. Responses are placed first. Snoop requests and write-backs then take turns at the next place. A class that has had an eligible header for 16 flits without placing one is placed first in the next flit.
+5. Responses are placed first. Snoop requests and write-backs then take turns at the next place. A class that has had an eligible header for 16 flits without placing one is placed first in the next flit. An eligible header is the class's next header, with a link credit of its class and, if it carries data, its line staged. Owed data does not make a header ineligible.
 
 Classes are not ordered against each other, and a testbench must not assume an order between classes. A sustained stream of write-backs takes exactly three flits a line.
 
@@ -255,12 +255,12 @@ On a replay the packer stops at a flit boundary and numbers no new flit. Flits a
 Time-out
 ~~~~~~~~
 
-A time-out counter runs while the oldest outstanding flit has been sent and ``phy_stall`` is low. It restarts each time that flit is sent again and whenever the oldest outstanding number changes. When it reaches ``ACK_TIMEOUT``, TXL counts a time-out and replays from the oldest outstanding number. An ``ACK_TIMEOUT`` of 0 turns the time-out off.
+A time-out counter runs while the oldest outstanding flit has been sent and ``phy_stall`` is low. It restarts each time that flit is sent again and whenever the oldest outstanding number changes. When it is at or above ``ACK_TIMEOUT``, TXL counts a time-out and replays from the oldest outstanding number. An ``ACK_TIMEOUT`` of 0 turns the time-out off.
 
 Retry limit
 ~~~~~~~~~~~
 
-A replay is counted against the oldest outstanding number once its first flit has been sent. The count clears when the oldest outstanding number changes. When a nack or a time-out calls for a replay and the count already equals ``RETRY_LIMIT``, the link fails instead. A failed link sends nothing more, sets ``STATUS.LINK_FAILED``, and stays failed until a core reset.
+A replay is counted against the oldest outstanding number once its first flit has been sent. A first flit that is sent after an ack or a nack has freed its number counts against no number, as when it is held under ``phy_stall`` while a nack restarts the replay from a later number. The count clears when the oldest outstanding number changes. When a nack or a time-out calls for a replay and the count is already at or above ``RETRY_LIMIT``, the link fails instead. A failed link sends nothing more, sets ``STATUS.LINK_FAILED``, and stays failed until a core reset.
 
 SEC-DED
 ~~~~~~~

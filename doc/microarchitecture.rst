@@ -126,7 +126,7 @@ After the walk the packer updates its state on the payload edge:
    * - Link credits
      - Each class loses its placed headers and gains its registered return. The result is limited to the loaded value, and a return beyond it counts one protocol error. Because the return is added before the limit, a placement and a return on one class in one cycle are judged together.
    * - Starvation counters
-     - A class with an eligible header that placed none counts one more flit, up to 16. Placing a header, or having none eligible, clears the counter.
+     - A class that placed no header counts one more flit, up to 16, when its next header is eligible. The header needs a credit and, if it carries data, a staged line and no data fault. For responses it is the first header that the window could place, so a response without data behind a held data response counts. Owed data is not part of the test. Placing a header, or an empty window, clears the counter, and an ineligible header leaves it unchanged.
    * - Turn bit
      - A placed write-back gives the next turn to snoop requests. Otherwise a placed snoop request gives it to write-backs.
 
@@ -212,6 +212,8 @@ Acks and nacks
 
 An ack is in range when ``ack_seq - oldest`` is less than ``next_seq - oldest`` (modulo 256). The nack is judged against the range left by the ack. To keep the path short, both versions of the nack check are computed side by side and the ack result selects one. Each check is built from magnitude compares of the numbers against ``oldest`` and ``next_seq``, split on whether the outstanding range wraps past 255, rather than from a subtraction followed by a compare. An ack in range always moves the oldest number, so only the nack needs an equality compare to decide whether the oldest number moves, and the retry limit is compared with both 0 and the retry count before the ack is judged. A nack is in range when ``nack_seq - oldest`` is at most ``next_seq - oldest``, which includes the newest number plus one. ``CNT_NACK`` counts every nack in range, including one of the newest number plus one.
 
+A link credit over-return is judged in the packer one cycle after it is sampled, and ack, nack and data faults are judged straight from their input registers. The counter block therefore delays the ack, nack and data fault events by one register, so that every protocol error of one input edge reaches ``CNT_PROTOCOL`` in the same cycle and counts once.
+
 Replay
 ------
 
@@ -230,13 +232,13 @@ The replay state machine has three states.
    * - ``READ``
      - Reads from the replay number up to ``next_seq - 1``, one a cycle. Read data is captured in the read data register, corrected, and pushed into the egress. The state returns to ``IDLE`` when the last read has been pushed.
 
-A replay starts on a nack in range whose number is not the newest plus one, and on a time-out. A nack of the newest number plus one during a replay ends the replay. A replay request while the retry count equals the retry limit fails the link instead. The retry count clears when the oldest number changes, and this is applied before the check.
+A replay starts on a nack in range whose number is not the newest plus one, and on a time-out. A nack of the newest number plus one during a replay ends the replay. A replay request while the retry count is at or above the retry limit fails the link instead. The retry count clears when the oldest number changes, and this is applied before the check.
 
 During ``DRAIN`` and ``READ`` the payload register holds and no new number is given. The retry macros are written only in ``IDLE`` and ``DRAIN`` and read only in ``READ``. The macro output is used only on the edge after a read.
 
 A read is issued only when its data can be taken two edges later. That is, the read data register will be empty, or the egress will still have room after pushing the register's current flit even if no flit leaves. This keeps a replay at one flit a cycle while ``phy_stall`` is low and holds it with the stall. An uncorrectable read pushes nothing, counts one uncorrected error and fails the link. A read corrected in either half counts one corrected flit.
 
-The egress reports every transfer through registered copies (``sent_valid``, ``sent_seq``, ``sent_first``). The retry unit keeps a sent pointer, the next number of the current pass. The oldest flit has been sent when the sent pointer differs from the oldest number. The time-out counter runs while that holds, the registered stall is low and ``ACK_TIMEOUT`` is not 0. It restarts when the oldest number changes, when the oldest flit is sent again and when a replay starts. The restart and the compare are registered to keep the ack path short, so the counter clears one cycle after its cause and the replay starts one cycle after the counter reaches ``ACK_TIMEOUT``. A pending restart, a nack, or an ack that moves the oldest number cancels the time-out. The retry count increments when the first flit of a replay is transferred.
+The egress reports every transfer through registered copies (``sent_valid``, ``sent_seq``, ``sent_first``). The retry unit keeps a sent pointer, the next number of the current pass. The oldest flit has been sent when the sent pointer differs from the oldest number. The time-out counter runs while that holds, the registered stall is low and ``ACK_TIMEOUT`` is not 0. It restarts when the oldest number changes, when the oldest flit is sent again and when a replay starts. The restart and the compare are registered to keep the ack path short, so the counter clears one cycle after its cause and the replay starts one cycle after the counter is at or above ``ACK_TIMEOUT``. A pending restart, a nack, or an ack that moves the oldest number cancels the time-out. The retry count increments when the first flit of a replay is transferred and its number is still the oldest. The egress keeps the first flag of a flit held on the port through a flush, and this compare keeps that flit from being charged to the number of a newer replay.
 
 A failed link empties the egress and stops the packer and the replay. It stays failed until a core reset.
 
@@ -272,7 +274,7 @@ The code is a Hsiao code. Data bit ``i`` has an 8-bit column ``h[i]``. For ``i``
 
 The decoder recomputes the check bits and forms the syndrome ``s = c' ^ c``. A syndrome equal to a column ``h[i]`` flips data bit ``i``. A syndrome with one bit set is an error in a check bit and leaves the data as read. Both cases count as corrected. Any other nonzero syndrome is uncorrectable.
 
-For ``ERR_INJECT``, a rise of ``LINK_EN`` with a nonzero kind arms the injection, and the next retry-buffer write flips codeword bit ``p`` of the selected half. Kind 2 also flips bit ``(p + 1) mod 112``, and kind 3 acts as kind 1. A position of 112 or more flips nothing.
+For ``ERR_INJECT``, a rise of ``LINK_EN`` with a nonzero kind arms the injection, and the next retry-buffer write flips codeword bit ``p`` of the selected half. Kind 2 also flips bit ``(p + 1) mod 112``, and kind 3 acts as kind 1. A position of 112 or more flips nothing. The flip mask compares ``p`` with each codeword bit and, for kind 2, with the bit below it (111 for bit 0), so no sum of ``p`` is formed that could wrap.
 
 Clock gates
 -----------

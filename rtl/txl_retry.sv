@@ -134,7 +134,6 @@ module txl_retry (
   logic [7:0]   high_check;
   logic [111:0] flip_mask;
   logic [6:0]   inject_position;
-  logic [6:0]   inject_neighbour;
   logic [111:0] low_codeword;
   logic [111:0] high_codeword;
 
@@ -149,6 +148,7 @@ module txl_retry (
 
   logic         timer_restart;
   logic         timer_run;
+  logic         sent_oldest;
   logic [7:0]   sent_advance;
 
   // receive-side input registers
@@ -236,7 +236,7 @@ module txl_retry (
   assign timeout_fire   = timer_expired & ~timer_restart & ~ack_ok & ~nack_ok & ~link_failed;
   assign replay_request = (nack_replay | timeout_fire) & ~link_failed;
   assign limit_zero     = retry_limit == 8'd0;
-  assign count_at_limit = retry_count == retry_limit;
+  assign count_at_limit = retry_count >= retry_limit;
   assign limit_reached  = oldest_moves ? limit_zero : count_at_limit;
   assign fail_now       = (replay_request & limit_reached) | (consume & uncorrectable);
   assign start          = (replay_request | nack_stop) & ~fail_now & ~link_failed;
@@ -345,14 +345,15 @@ module txl_retry (
   );
 
   // error injection
-  assign inject_position  = inject_config[14:8];
-  assign inject_neighbour = (inject_position == 7'd111) ? 7'd0 : inject_position + 7'd1;
+  // Kind 2 flips each bit whose lower neighbour is the position, and bit 0
+  // for position 111, so a position of 112 or more flips no bit.
+  assign inject_position = inject_config[14:8];
 
   always_comb begin
     for (int codeword_bit = 0; codeword_bit < 112; codeword_bit++) begin
       flip_mask[codeword_bit] = inject_armed
                               & (((inject_config[1:0] != 2'd0) & (inject_position == 7'(codeword_bit)))
-                              | ((inject_config[1:0] == 2'd2) & (inject_neighbour == 7'(codeword_bit))));
+                              | ((inject_config[1:0] == 2'd2) & (inject_position == 7'((codeword_bit + 111) % 112))));
     end
   end
 
@@ -382,11 +383,13 @@ module txl_retry (
   // time-out and retry count
   // The restart is registered to keep the ack path off the timer. The
   // time-out is therefore judged one cycle after the oldest number moves.
+  assign sent_oldest = sent_valid & (sent_seq == oldest);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       timer_restart <= 1'b1;
     end else begin
-      timer_restart <= oldest_moves | (sent_valid & (sent_seq == oldest)) | start;
+      timer_restart <= oldest_moves | sent_oldest | start;
     end
   end
 
@@ -401,7 +404,7 @@ module txl_retry (
       timer_expired <= 1'b0;
     end else if (timer_run) begin
       timer         <= timer + 16'd1;
-      timer_expired <= (timer + 16'd1) == ack_timeout;
+      timer_expired <= (timer + 16'd1) >= ack_timeout;
     end else begin
       timer_expired <= 1'b0;
     end
@@ -443,9 +446,12 @@ module txl_retry (
       end else begin
         sent_pointer <= sent_advance;
       end
+      // Charge a replay only when its first flit carries the oldest number. A
+      // first flit sent after a nack or an ack moved the oldest number on
+      // charges nothing.
       if (oldest_moves) begin
         retry_count <= 8'd0;
-      end else if (sent_valid && sent_first && retry_count != 8'hFF) begin
+      end else if (sent_oldest && sent_first && retry_count != 8'hFF) begin
         retry_count <= retry_count + 8'd1;
       end
     end

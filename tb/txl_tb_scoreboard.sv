@@ -153,6 +153,7 @@ module txl_tb_scoreboard
   logic [207:0] before_flit;
   bit before_stall = 0;
   bit before_checked = 0;
+  longint unsigned presented_oldest = 0;
   bit unsent_reported = 0;
   int unsigned since_stall = 0;
   int returned[3][RETURN_HISTORY] = '{default: '{default: 0}};
@@ -483,6 +484,25 @@ module txl_tb_scoreboard
       return;
     end
 
+    // A flit presented under phy_stall leaves when the stall ends, ahead of the replay, even when its number was
+    // freed meanwhile. The replay it belonged to may run on from the next number.
+    found = 0;
+    for (longint unsigned n = presented_oldest; n < oldest_abs && n < sent_total && !found; n++)
+      if (stored_abs[n[7:0]] == n && data == stored[n[7:0]]) begin
+        found = 1;
+        start = n;
+      end
+    if (found) begin
+      if (verbose)
+        $display("[%0d] scoreboard: flit %0d, held under phy_stall, left after its number was freed", cycle, start);
+      replayed_flits++;
+      replay_active = 1;
+      replay_next = start + 1;
+      if (replay_next >= sent_total)
+        replay_active = 0;
+      return;
+    end
+
     // New flit with the next number
     if (crc_matches(data, sent_total[7:0])) begin
       int filled;
@@ -720,6 +740,9 @@ module txl_tb_scoreboard
       if (flit_valid && fail_expected && cycle > fail_cycle + FAIL_SLACK)
         fail("phy_flit_valid high on a failed link");
 
+      if (flit_valid && !(before_checked && before_valid && before_stall && flit == before_flit))
+        presented_oldest = oldest_abs;
+
       transfer = flit_valid && !stall;
       if (window_open && !transfer)
         window_idle++;
@@ -742,7 +765,7 @@ module txl_tb_scoreboard
       // Time-out model
       if (!fail_expected && ack_timeout != 0 && outstanding() != 0 && !stall)
         timer++;
-      if (!fail_expected && ack_timeout != 0 && timer == ack_timeout + TIMER_SLACK && !timeout_pending) begin
+      if (!fail_expected && ack_timeout != 0 && timer >= ack_timeout + TIMER_SLACK && !timeout_pending) begin
         if (retry_count >= int'(retry_limit)) begin
           expect_failure();
         end else begin
@@ -753,6 +776,7 @@ module txl_tb_scoreboard
       if (timeout_pending && !fail_expected && cycle > timeout_cycle + TIMEOUT_SLACK) begin
         fail($sformatf("no replay within %0d cycles of the time-out of flit %0d", TIMEOUT_SLACK, oldest_abs));
         timeout_pending = 0;
+        timer = 0;
       end
       if (nack_pending && !fail_expected && cycle > nack_cycle + 4 * TIMEOUT_SLACK && !stall) begin
         fail($sformatf("no replay after the nack of %0d", oldest_abs));

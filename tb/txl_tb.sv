@@ -913,6 +913,36 @@ module txl_tb;
   // ------------------------------------------------------------------
   // credits: link credits, queue depth and data credits
 
+  // Count protocol errors on an idle link, where every snoop and response credit is already held
+  task automatic protocol_edge_case(string label, bit ack, bit nack, int snoop_credits, int response_credits,
+                                    bit next_ack, int next_snoop_credits, int expected);
+    logic [7:0] outside;
+    longint unsigned events;
+    note($sformatf("protocol errors: %s", label));
+    outside = seq_of(scoreboard.sent_total + 100);
+    apb_write(REG_COUNTER_CLEAR, 32'h10, 0, 1);
+    events = scoreboard.protocol_events;
+    partner.send_manual(ack, outside, nack, outside, snoop_credits, response_credits, 0);
+    if (next_ack || next_snoop_credits != 0)
+      partner.send_manual(next_ack, outside, 0, 0, next_snoop_credits, 0, 0);
+    step(8);
+    if (scoreboard.protocol_events - events != longint'(expected))
+      fail($sformatf("%s: bench counted %0d protocol error cycles, expected %0d", label, scoreboard.protocol_events - events,
+                     expected));
+    expect_counter(REG_CNT_PROTOCOL, expected, expected, label);
+  endtask
+
+  task automatic protocol_errors_by_edge();
+    scoreboard.over_return_allowed = 1;
+    protocol_edge_case("ack out of range and an over-return on one edge", 1, 0, 1, 0, 0, 0, 1);
+    protocol_edge_case("nack out of range and an over-return on one edge", 0, 1, 1, 0, 0, 0, 1);
+    protocol_edge_case("ack, nack and over-return on one edge", 1, 1, 1, 0, 0, 0, 1);
+    protocol_edge_case("ack and over-returns of two classes on one edge", 1, 0, 2, 3, 0, 0, 1);
+    protocol_edge_case("over-return, then an ack out of range on the next edge", 0, 0, 1, 0, 1, 0, 2);
+    protocol_edge_case("ack out of range, then an over-return on the next edge", 1, 0, 0, 0, 0, 1, 2);
+    scoreboard.over_return_allowed = 0;
+  endtask
+
   task automatic test_credits();
     longint unsigned sent_before;
     cycle_budget = 7000;
@@ -958,6 +988,7 @@ module txl_tb;
     if (scoreboard.over_returns != 2)
       fail($sformatf("bench counted %0d over-returns, expected 2", scoreboard.over_returns));
     expect_counter(REG_CNT_PROTOCOL, 2, 2, "protocol after over-return");
+    protocol_errors_by_edge();
 
     note("counter saturated at its limit, 12 snoops on held credits");
     partner.credit_hold[SNP] = 1;

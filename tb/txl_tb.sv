@@ -1402,8 +1402,16 @@ module txl_tb;
     longint unsigned base;
     logic [31:0] inject;
     int corrected;
+    int flips;
+    string outcome;
     inject = {17'h0, 7'(position), 5'h0, 1'(half), 2'(kind)};
-    note($sformatf("%s error, half %0d, codeword bit %0d", kind == 1 ? "one-bit" : "two-bit", half, position));
+    flips = position >= 112 ? 0 : kind == 2 ? 2 : 1;
+    case (flips)
+      0: outcome = "nothing flipped";
+      1: outcome = "one-bit error";
+      default: outcome = "two-bit error";
+    endcase
+    note($sformatf("kind %0d, half %0d, codeword bit %0d: %s", kind, half, position, outcome));
     read_counter(REG_CNT_CORRECTED, corrected);
     link_down();
     partner.auto_ack = 0;
@@ -1417,14 +1425,14 @@ module txl_tb;
     step(60);
     if (scoreboard.sent_total < base + 3)
       fail("fewer than three flits sent for the injection case");
-    if (kind == 1) begin
+    if (flips < 2) begin
       manual_nack(base);
       wait_replay_done();
       manual_ack(scoreboard.sent_total - 1);
       step(20);
-      expect_counter(REG_CNT_CORRECTED, corrected + 1, corrected + 1, "corrected");
+      expect_counter(REG_CNT_CORRECTED, corrected + flips, corrected + flips, "corrected");
       expect_counter(REG_CNT_UNCORRECTED, 0, 0, "uncorrected");
-      expect_status(32'h1, 32'h1F, "after a corrected error");
+      expect_status(32'h1, 32'h1F, {"after a replay, ", outcome});
       link_down();
       apb_write(REG_ERR_INJECT, 0);
       partner.auto_ack = 1;
@@ -1454,7 +1462,7 @@ module txl_tb;
   endtask
 
   task automatic test_secded();
-    cycle_budget = 10000;
+    cycle_budget = 17000;
     partner.ack_delay = 20;
     partner.credit_delay = 20;
     link_up(64, 64, 64);
@@ -1465,6 +1473,15 @@ module txl_tb;
     secded_case(1, 1, int'(random_below(104)));
     secded_case(2, 0, 111);
     secded_case(2, 1, int'(random_below(111)));
+
+    // Inject past the codeword, where the second bit of kind 2 must not wrap into it
+    secded_case(2, 0, 127);
+    secded_case(2, 1, 127);
+    secded_case(1, 0, 127);
+    secded_case(3, 1, 127);
+    secded_case(2, 1, 126);
+    secded_case(2, 0, 112);
+    secded_case(3, 0, int'(random_below(104)));
     traffic(100, 100, 100, 200);
     wait_idle("after injection");
     check_idle_ports("secded");

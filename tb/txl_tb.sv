@@ -1204,7 +1204,7 @@ module txl_tb;
   task automatic test_timeout();
     longint unsigned base;
     longint unsigned timeouts;
-    cycle_budget = 13000;
+    cycle_budget = 20000;
     partner.ack_delay = 20;
     partner.credit_delay = 20;
     link_up(64, 64, 64, 4, 100);
@@ -1392,7 +1392,102 @@ module txl_tb;
     link_up(64, 64, 64);
     traffic(100, 100, 100, 200);
     wait_idle("after second recovery");
+    lowered_retry_limit();
+    lowered_ack_timeout();
     check_idle_ports("timeout");
+  endtask
+
+  // Write one link setting with LINK_EN low, and raise LINK_EN so the core copies it
+  task automatic relink(logic [11:0] address, int value, int retries, int timeout);
+    apb_write(REG_CTRL, 0);
+    scoreboard.expect_stop(1);
+    apb_write(address, value);
+    apb_write(REG_CTRL, 1);
+    scoreboard.link_config(retries, timeout);
+    scoreboard.expect_stop(0);
+  endtask
+
+  task automatic lowered_retry_limit();
+    longint unsigned base;
+    longint unsigned replays;
+    longint unsigned timeouts;
+    note("retry limit lowered from 5 to 1 after three time-out replays");
+    link_down();
+    link_up(64, 64, 64, 5, 510);
+    clear_counters();
+    partner.auto_ack = 0;
+    partner.auto_nack = 0;
+    base = scoreboard.sent_total;
+    add_spaced(SNP, 3, 3);
+    wait_sent(base + 3);
+    timeouts = scoreboard.timeouts_seen;
+    while (scoreboard.timeouts_seen < timeouts + 3 && scoreboard.cycle < cycle_budget)
+      step();
+    while (scoreboard.replay_active)
+      step();
+    if (scoreboard.retry_count != 3)
+      fail($sformatf("bench model counts %0d replays of flit %0d, expected 3", scoreboard.retry_count, base));
+
+    relink(REG_RETRY_LIMIT, 1, 1, 510);
+    replays = scoreboard.replays_started;
+    for (int waited = 0; waited < 700 && !scoreboard.fail_expected; waited++)
+      step();
+    if (!scoreboard.fail_expected)
+      fail("bench model did not fail the link after the retry limit was lowered");
+    step(50);
+    if (scoreboard.replays_started != replays)
+      fail($sformatf("flit %0d replayed %0d more times with a retry count of 3 against a limit of 1", base,
+                     scoreboard.replays_started - replays));
+    expect_status(32'h9, 32'h1F, "after a time-out with the retry limit lowered below the count");
+    expect_counter(REG_CNT_TIMEOUT, 3, 4, "time-out");
+
+    core_reset(20);
+    apb_write(REG_STATUS, 32'h2);
+    partner.auto_ack = 1;
+    partner.auto_nack = 1;
+    link_up(64, 64, 64);
+    traffic(100, 100, 100, 200);
+    wait_idle("after the lowered retry limit");
+  endtask
+
+  task automatic lowered_ack_timeout();
+    longint unsigned base;
+    longint unsigned replays;
+    longint unsigned change_cycle;
+    note("time-out lowered from 3000 to 600 cycles 2000 cycles after the oldest flit left");
+    link_down();
+    link_up(64, 64, 64, 4, 3000);
+    clear_counters();
+    partner.auto_ack = 0;
+    partner.auto_nack = 0;
+    base = scoreboard.sent_total;
+    add_spaced(SNP, 3, 3);
+    wait_sent(base + 1);
+    change_cycle = scoreboard.last_transfer_cycle + 2000;
+    wait_sent(base + 3);
+    while (scoreboard.cycle < change_cycle)
+      step();
+    replays = scoreboard.replays_started;
+
+    relink(REG_ACK_TIMEOUT, 600, 4, 600);
+    change_cycle = scoreboard.cycle;
+    for (int waited = 0; waited < 200 && scoreboard.replays_started == replays; waited++)
+      step();
+    if (scoreboard.replays_started == replays)
+      fail("no replay within 200 cycles of LINK_EN rising with the time-out lowered below the count");
+    else
+      note($sformatf("time-out replay %0d cycles after the LINK_EN write", scoreboard.cycle - change_cycle));
+    wait_replay_done();
+    manual_ack(scoreboard.sent_total - 1);
+    step(20);
+    expect_counter(REG_CNT_TIMEOUT, 1, 1, "time-out");
+    expect_status(32'h1, 32'h1F, "after the lowered time-out");
+
+    partner.auto_ack = 1;
+    partner.auto_nack = 1;
+    link_down();
+    link_up(64, 64, 64);
+    wait_idle("after the lowered time-out");
   endtask
 
   // ------------------------------------------------------------------

@@ -837,7 +837,7 @@ module txl_tb;
   task automatic test_stall();
     longint unsigned base;
     longint unsigned replays;
-    cycle_budget = 7000;
+    cycle_budget = 18000;
     partner.ack_delay = 40;
     partner.credit_delay = 40;
     link_up(96, 96, 96);
@@ -908,6 +908,102 @@ module txl_tb;
     expect_no_protocol_errors("stall");
     expect_status(32'h1, 32'h1F, "after long stalls");
     check_idle_ports("stall");
+
+    held_first_flit_case(0, 2);
+    held_first_flit_case(0, 1);
+    held_first_flit_case(1, 1);
+    held_first_flit_case(1, 2);
+    core_reset(20);
+    apb_write(REG_STATUS, 32'h2);
+    partner.auto_ack = 1;
+    partner.auto_nack = 1;
+    link_up(96, 96, 96);
+    traffic(150, 200, 150, 300);
+    wait_idle("after the held first flits");
+    check_idle_ports("held first flits");
+  endtask
+
+  // A time-out replays from flit N, whose copy is presented under phy_stall and held. While it waits, a nack of N+5
+  // restarts the replay, or an ack of N+9 frees every number. Flit N then leaves first and counts against no number,
+  // so the retry limit allows exactly as many further replays of the new oldest number as the count left says.
+  task automatic held_first_flit_case(bit freed_by_ack, int limit);
+    longint unsigned base;
+    longint unsigned first_sent;
+    longint unsigned replays;
+    int expected_replays;
+    bit held;
+    string freeing;
+    freeing = freed_by_ack ? "an ack frees every number" : "a nack restarts the replay";
+    note($sformatf("retry limit %0d, time-out replay held under phy_stall while %s", limit, freeing));
+    core_reset(20);
+    apb_write(REG_STATUS, 32'h2);
+    link_up(255, 255, 255, limit, 510);
+    partner.auto_ack = 0;
+    partner.auto_nack = 0;
+    partner.stall_mode = 2;
+    partner.stall_force = 0;
+    base = scoreboard.sent_total;
+    if (!freed_by_ack)
+      partner.damage_count[seq_of(base + 5)] = 8;
+
+    // Send flits N to N+4, whose acks are lost, and N+5 to N+9 about 470 cycles later
+    add_spaced(SNP, 5, 7);
+    wait_sent(base + 1);
+    first_sent = scoreboard.last_transfer_cycle;
+    wait_sent(base + 5);
+    while (scoreboard.cycle < first_sent + 467)
+      step();
+    add_spaced(SNP, 5, 7);
+    wait_sent(base + 10);
+
+    // Drop phy_stall for one cycle in 32 only, and never while a flit is presented, so that the time-out replay's
+    // first flit is presented under the stall whatever the replay latency
+    while (scoreboard.timer < 500)
+      step();
+    held = 0;
+    for (int waited = 0; waited < 1000 && !held; waited++) begin
+      partner.stall_force = waited % 32 != 31 || phy_flit_valid;
+      step();
+      held = phy_flit_valid && phy_stall && phy_flit == scoreboard.stored[seq_of(base)];
+    end
+    partner.stall_force = 1;
+    if (held)
+      note($sformatf("replay of flit %0d presented under phy_stall, bench time-out count %0d", base, scoreboard.timer));
+    else
+      fail($sformatf("the time-out replay of flit %0d was not presented under phy_stall", base));
+
+    step(30);
+    if (freed_by_ack)
+      partner.send_manual(1, seq_of(base + 9), 0, 0);
+    else
+      partner.send_manual(0, 0, 1, seq_of(base + 5));
+    step(40);
+    partner.stall_force = 0;
+    wait_replay_done();
+    if (freed_by_ack) begin
+      agent.add(SNP, 0, 0, 0);
+      wait_sent(base + 11);
+    end
+    expected_replays = freed_by_ack ? limit : limit - 1;
+    if (scoreboard.retry_count != limit - expected_replays)
+      fail($sformatf("bench model counts %0d replays of flit %0d, expected %0d", scoreboard.retry_count, scoreboard.oldest_abs,
+                     limit - expected_replays));
+
+    // Wait for time-outs to replay the oldest number up to the limit, and for the next one to fail the link
+    replays = scoreboard.replays_started;
+    for (int waited = 0; waited < (limit + 2) * 600 && !scoreboard.fail_expected; waited++)
+      step();
+    step(50);
+    note($sformatf("%0d time-out replays of flit %0d", scoreboard.replays_started - replays, scoreboard.oldest_abs));
+    if (!scoreboard.fail_expected)
+      fail($sformatf("bench model did not reach the retry limit of %0d", limit));
+    if (scoreboard.replays_started - replays != longint'(expected_replays))
+      fail($sformatf("flit %0d replayed %0d times by time-outs before the link failed, expected %0d", scoreboard.oldest_abs,
+                     scoreboard.replays_started - replays, expected_replays));
+    expect_status(32'h9, 32'h1F, "after the retry limit");
+
+    partner.damage_count[seq_of(base + 5)] = 0;
+    partner.stall_mode = 0;
   endtask
 
   // ------------------------------------------------------------------

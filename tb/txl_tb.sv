@@ -761,7 +761,7 @@ module txl_tb;
     int wrong;
     longint unsigned delivered_before;
     longint unsigned starved_before;
-    cycle_budget = 5000;
+    cycle_budget = 6500;
     partner.ack_delay = 120;
     partner.credit_delay = 60;
 
@@ -827,8 +827,61 @@ module txl_tb;
     end
     if (scoreboard.snoops_before_response == starved_before)
       fail("no flit carried starved snoops ahead of a response");
+
+    starved_writebacks();
     check_idle_ports("wb_stream");
     expect_no_protocol_errors("wb_stream");
+  endtask
+
+  // Responses with data offered every cycle and write-backs every second cycle, each line sent ahead of its header,
+  // with phy_stall high two cycles in three so that responses always wait. Each response line fills three flits, and
+  // the next write-back line is staged by the flit after its predecessor's last word. That header counts 16 flits and
+  // then waits for the next flit that owes no line, so write-backs are placed at most 21 flits apart.
+  task automatic starved_writebacks();
+    localparam int WB_GAP_LIMIT = 21;
+    longint unsigned start;
+    longint unsigned responses;
+    int cycles;
+    int longest;
+    note("write-backs behind responses with data, phy_stall high two cycles in three");
+    for (int i = 0; i < 150; i++)
+      agent.add(RSP, 1, i, 0);
+    for (int i = 0; i < 75; i++)
+      agent.add(WB, 1, 2 * i, 0);
+    partner.stall_mode = 2;
+    cycles = 0;
+    start = scoreboard.transfers;
+    while (scoreboard.transfers < start + 60) begin
+      partner.stall_force = cycles % 3 != 0;
+      step();
+      cycles++;
+    end
+
+    scoreboard.wb_gaps.delete();
+    scoreboard.window_open = 1;
+    start = scoreboard.transfers;
+    responses = scoreboard.headers_delivered[RSP];
+    while (scoreboard.transfers < start + 240) begin
+      partner.stall_force = cycles % 3 != 0;
+      step();
+      cycles++;
+    end
+    scoreboard.window_open = 0;
+    partner.stall_mode = 0;
+    longest = 0;
+    foreach (scoreboard.wb_gaps[i])
+      if (scoreboard.wb_gaps[i] > longest)
+        longest = scoreboard.wb_gaps[i];
+    note($sformatf("%0d write-backs and %0d responses placed in 240 flits, write-backs at most %0d flits apart",
+                   scoreboard.wb_gaps.size(), scoreboard.headers_delivered[RSP] - responses, longest));
+    if (agent.headers[RSP].size() == 0)
+      fail("the agent ran out of responses during the measurement");
+    if (scoreboard.wb_gaps.size() < 240 / WB_GAP_LIMIT - 1)
+      fail($sformatf("%0d write-backs placed in 240 flits behind responses, expected at least %0d", scoreboard.wb_gaps.size(),
+                     240 / WB_GAP_LIMIT - 1));
+    if (longest > WB_GAP_LIMIT)
+      fail($sformatf("write-backs placed up to %0d flits apart behind responses, more than %0d", longest, WB_GAP_LIMIT));
+    wait_idle("starved write-backs", 3000);
   endtask
 
   // ------------------------------------------------------------------

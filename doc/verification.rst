@@ -58,7 +58,7 @@ Checks in every cycle
    * - CRC and numbering
      - A flit that is not a replay carries the CRC of the next sequence number. At most 255 numbers are outstanding.
    * - Replays
-     - A replayed flit is bit for bit the flit first sent. A replay starts at the oldest outstanding number, only after a nack in range or a time-out, and runs one flit a cycle while ``phy_stall`` is low until the newest number, before any new flit.
+     - A replayed flit is bit for bit the flit first sent. A replay starts at the oldest outstanding number, only after a nack in range or a time-out, and runs one flit a cycle while ``phy_stall`` is low until the newest number, before any new flit. A flit presented under ``phy_stall`` may leave when the stall ends, ahead of the replay, although its number was freed meanwhile, and it counts as no replay.
    * - Link credits
      - No header leaves beyond the partner's credits of its class. Returns beyond the limit are counted and saturate the bench's own counter.
    * - Data credits
@@ -83,7 +83,7 @@ Where the specification fixes an outcome but not its cycle, the scoreboard allow
    * - Event
      - Margin
    * - Time-out replay
-     - Its first flit leaves when the bench's time-out count lies between ``ACK_TIMEOUT`` minus 4 and ``ACK_TIMEOUT`` plus 4, or within 24 cycles after that
+     - Its first flit leaves when the bench's time-out count lies between ``ACK_TIMEOUT`` minus 4 and ``ACK_TIMEOUT`` plus 4, or within 24 cycles after that. A count already beyond that range, after ``ACK_TIMEOUT`` is lowered, needs the replay within 24 cycles
    * - Replay after a nack
      - Its first flit leaves within 96 cycles. A replay may pause in the 24 cycles after a nack
    * - Link failure
@@ -110,23 +110,23 @@ Runs
      - One header at a time on an idle link: a snoop, a response without data, and responses with data and write-backs whose beats come with the header, up to 12 cycles earlier, or up to 5 cycles later. A nack of the newest number plus one, from one cycle before to two cycles after a snoop is offered, must not delay that snoop. Every latency must be exactly 5 cycles. Prints the worst case as ``header_latency``.
      - R6, latency, header and beat 0 in one cycle, nack of the newest plus one beside a header
    * - ``+test=wb_stream +seed=3``
-     - With the link down, 20 headers of each class are offered and each queue must take exactly 16. Then 260 write-backs queued at once. Over 210 lines in steady state every write-back header follows the previous one by exactly three flits and the link never idles. Then write-backs with lines trailing their headers, mixed with response data. Then eight rounds of responses with and without data, behind which one or two snoops wait until their class starves. The run fails unless some flit carries two snoops ahead of a response (the scoreboard's ``snoops_before_response`` count).
-     - Three flits a line, starved snoops ahead of responses with data
+     - With the link down, 20 headers of each class are offered and each queue must take exactly 16. Then 260 write-backs queued at once. Over 210 lines in steady state every write-back header follows the previous one by exactly three flits and the link never idles. Then write-backs with lines trailing their headers, mixed with response data. Then eight rounds of responses with and without data, behind which one or two snoops wait until their class starves. The run fails unless some flit carries two snoops ahead of a response (the scoreboard's ``snoops_before_response`` count). Then responses with data are offered every cycle and write-backs every second cycle, each line ahead of its header, with ``phy_stall`` high two cycles in three. Over 240 flits every write-back must follow the previous one within 21 flits, the spacing that the packer of the Python reference model gives for this input (TXL models, Packer).
+     - Three flits a line, starved snoops ahead of responses with data, starved write-backs behind response lines
    * - ``+test=stall +seed=4``
-     - Random stall bursts under traffic, and a 200-cycle stall with the queues full. With ``ACK_TIMEOUT`` 40 and ``RETRY_LIMIT`` 2, stalls of 300 cycles before the flits leave, with sent flits waiting for their ack, and in the middle of a replay. No replay other than the nacked one, no time-out, no protocol error and no failed link.
-     - R4, stall during a replay
+     - Random stall bursts under traffic, and a 200-cycle stall with the queues full. With ``ACK_TIMEOUT`` 40 and ``RETRY_LIMIT`` 2, stalls of 300 cycles before the flits leave, with sent flits waiting for their ack, and in the middle of a replay. No replay other than the nacked one, no time-out, no protocol error and no failed link. Then, with ``ACK_TIMEOUT`` 510 and ``RETRY_LIMIT`` 2 and 1, the first flit of a time-out replay is held under ``phy_stall`` while a nack restarts the replay from a later number, or while an ack frees every number and one new flit follows. The held flit leaves first and counts against no number, so exactly the replays that the limit leaves are sent before a time-out fails the link.
+     - R4, stall during a replay, retry count with a held first flit
    * - ``+test=credits +seed=5``
-     - Snoop and write-back credits withheld: exactly 8 headers leave on 8 credits and exactly 16 more are accepted. Over-returns on two classes in one cycle and on a third in another count 2 protocol errors and saturate, so exactly 8 snoops leave afterwards. Lines parked with the link disabled leave 45 credits with the agent. ``agt_dat_credit_en`` raised 300 cycles after a core reset still brings all 64 credits of each class. An APB reset with 5 of 12 credits in use, followed by a limit of 40, lets exactly 7 more snoops leave.
+     - Snoop and write-back credits withheld: exactly 8 headers leave on 8 credits and exactly 16 more are accepted. Over-returns on two classes in one cycle and on a third in another count 2 protocol errors and saturate, so exactly 8 snoops leave afterwards. An out-of-range ack or nack, or both, with an over-return on one edge count 1 in ``CNT_PROTOCOL``, and an over-return and an ack error on consecutive edges, in either order, count 2. Lines parked with the link disabled leave 45 credits with the agent. ``agt_dat_credit_en`` raised 300 cycles after a core reset still brings all 64 credits of each class. An APB reset with 5 of 12 credits in use, followed by a limit of 40, lets exactly 7 more snoops leave.
      - R1 (credits after reset), credit return with placement, review case of the APB reset
    * - ``+test=replay +seed=6``
      - Random damage under traffic, with ``CNT_NACK`` and ``CNT_TIMEOUT`` matching the bench's count. With the time-out off: a nack in range replays 7 flits, a nack during a replay restarts it, an ack with a nack in range after it replays 2 flits, an ack with a nack that falls out of range after it replays nothing, out-of-range acks and nacks count 3 protocol errors, a nack of the newest number plus one frees all, acks of numbers 1 and 3 while 252 to 3 are outstanding count no protocol error, an ack during a replay lets it run on, and 1,200 cycles with flits outstanding bring no time-out. One flit damaged four times with ``RETRY_LIMIT`` 4 does not fail the link (1 nack, 3 time-outs).
      - Ack and nack in one cycle, nack during a replay, nack of the newest plus one, ack across the number wrap, ack during a replay
    * - ``+test=timeout +seed=7``
-     - All acks of a burst lost, six times over, with ``ACK_TIMEOUT`` 100: each burst is replayed once and the partner's nack of the newest number plus one frees it, with no failure. The last acks of a burst lost. Acks 70 cycles apart against a time-out of 100 bring no time-out. With acks lost, a nack replay started from each of eight consecutive numbers is followed by a time-out within 400 cycles. Lost acks with a time-out of 513. With acks withheld and the time-out off, exactly 255 of 270 snoops leave. With ``RETRY_LIMIT`` 1, two lone flits each damaged once are replayed and the link stays up (``CNT_NACK`` reads 2). With ``RETRY_LIMIT`` 1 reached and ``ACK_TIMEOUT`` 60, an ack 58 to 62 cycles after a replay either keeps the link up or fails it, and never starts another replay. A flit damaged three times with ``RETRY_LIMIT`` 2 fails the link (``STATUS.LINK_FAILED``, nothing more sent), and a core reset recovers it. ``RETRY_LIMIT`` 0 fails the link on the first nack.
-     - Retry limit, time-out restart, 255 flits outstanding, ack beside the time-out
+     - All acks of a burst lost, six times over, with ``ACK_TIMEOUT`` 100: each burst is replayed once and the partner's nack of the newest number plus one frees it, with no failure. The last acks of a burst lost. Acks 70 cycles apart against a time-out of 100 bring no time-out. With acks lost, a nack replay started from each of eight consecutive numbers is followed by a time-out within 400 cycles. Lost acks with a time-out of 513. With acks withheld and the time-out off, exactly 255 of 270 snoops leave. With ``RETRY_LIMIT`` 1, two lone flits each damaged once are replayed and the link stays up (``CNT_NACK`` reads 2). With ``RETRY_LIMIT`` 1 reached and ``ACK_TIMEOUT`` 60, an ack 58 to 62 cycles after a replay either keeps the link up or fails it, and never starts another replay. A flit damaged three times with ``RETRY_LIMIT`` 2 fails the link (``STATUS.LINK_FAILED``, nothing more sent), and a core reset recovers it. ``RETRY_LIMIT`` 0 fails the link on the first nack. ``RETRY_LIMIT`` lowered from 5 to 1 after three time-out replays fails the link at the next time-out without a replay, and ``ACK_TIMEOUT`` lowered from 3000 to 600 while the oldest flit has waited 2,000 cycles brings the time-out replay at once after ``LINK_EN`` rises.
+     - Retry limit, time-out restart, 255 flits outstanding, ack beside the time-out, limits lowered below a running count
    * - ``+test=secded +seed=8``
-     - ``ERR_INJECT`` one-bit errors in data bits of the low half, check bits of the high half and data bits of the high half: the replay is bit-exact and ``CNT_CORRECTED`` rises by one. Two-bit errors at bit 111 of the low half (wrapping to bit 0) and at a random bit of the high half: nothing is replayed, ``CNT_UNCORRECTED`` reads 1 and the link fails. A clear of every other counter leaves ``CNT_UNCORRECTED`` at 1.
-     - SEC-DED
+     - ``ERR_INJECT`` one-bit errors in data bits of the low half, check bits of the high half and data bits of the high half: the replay is bit-exact and ``CNT_CORRECTED`` rises by one. Two-bit errors at bit 111 of the low half (wrapping to bit 0) and at a random bit of the high half: nothing is replayed, ``CNT_UNCORRECTED`` reads 1 and the link fails. A clear of every other counter leaves ``CNT_UNCORRECTED`` at 1. Positions 112, 126 and 127 flip nothing, for kind 2 at 127 in both halves as for kinds 1 and 3: the replay counts no corrected error. Kind 3 at a data bit acts as kind 1.
+     - SEC-DED, ``ERR_INJECT`` positions past the codeword
    * - ``+test=apb +seed=9``
      - Reset values of every register, ``apb_paddr[1:0]`` ignored, writable fields and reserved bits, ``apb_pslverr`` on writes to ``ID``, counters and unused offsets and on reads of unused offsets, configuration writes refused while ``LINK_EN`` is high, counters read and cleared one at a time through the crossing, two counter reads back to back (the second starting in the cycle after the first ends), ``CNT_PROTOCOL`` saturating at 0xFFFF, accesses during a core reset, a ``STATUS`` write with bit 1 low that keeps ``CORE_RESET_SEEN``, a counter read cut by a core reset, a ``CTRL`` write as the core enters reset (``CTRL`` reads 0 afterwards), and accesses started in APB reset and in the first ``pclk`` cycle after it.
      - Register map, access while the core is in reset, access in APB reset, write to ``CTRL`` in core reset

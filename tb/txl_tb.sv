@@ -761,7 +761,7 @@ module txl_tb;
     int wrong;
     longint unsigned delivered_before;
     longint unsigned starved_before;
-    cycle_budget = 5000;
+    cycle_budget = 6500;
     partner.ack_delay = 120;
     partner.credit_delay = 60;
 
@@ -827,8 +827,61 @@ module txl_tb;
     end
     if (scoreboard.snoops_before_response == starved_before)
       fail("no flit carried starved snoops ahead of a response");
+
+    starved_writebacks();
     check_idle_ports("wb_stream");
     expect_no_protocol_errors("wb_stream");
+  endtask
+
+  // Responses with data offered every cycle and write-backs every second cycle, each line sent ahead of its header,
+  // with phy_stall high two cycles in three so that responses always wait. Each response line fills three flits, and
+  // the next write-back line is staged by the flit after its predecessor's last word. That header counts 16 flits and
+  // then waits for the next flit that owes no line, so write-backs are placed at most 21 flits apart.
+  task automatic starved_writebacks();
+    localparam int WB_GAP_LIMIT = 21;
+    longint unsigned start;
+    longint unsigned responses;
+    int cycles;
+    int longest;
+    note("write-backs behind responses with data, phy_stall high two cycles in three");
+    for (int i = 0; i < 150; i++)
+      agent.add(RSP, 1, i, 0);
+    for (int i = 0; i < 75; i++)
+      agent.add(WB, 1, 2 * i, 0);
+    partner.stall_mode = 2;
+    cycles = 0;
+    start = scoreboard.transfers;
+    while (scoreboard.transfers < start + 60) begin
+      partner.stall_force = cycles % 3 != 0;
+      step();
+      cycles++;
+    end
+
+    scoreboard.wb_gaps.delete();
+    scoreboard.window_open = 1;
+    start = scoreboard.transfers;
+    responses = scoreboard.headers_delivered[RSP];
+    while (scoreboard.transfers < start + 240) begin
+      partner.stall_force = cycles % 3 != 0;
+      step();
+      cycles++;
+    end
+    scoreboard.window_open = 0;
+    partner.stall_mode = 0;
+    longest = 0;
+    foreach (scoreboard.wb_gaps[i])
+      if (scoreboard.wb_gaps[i] > longest)
+        longest = scoreboard.wb_gaps[i];
+    note($sformatf("%0d write-backs and %0d responses placed in 240 flits, write-backs at most %0d flits apart",
+                   scoreboard.wb_gaps.size(), scoreboard.headers_delivered[RSP] - responses, longest));
+    if (agent.headers[RSP].size() == 0)
+      fail("the agent ran out of responses during the measurement");
+    if (scoreboard.wb_gaps.size() < 240 / WB_GAP_LIMIT - 1)
+      fail($sformatf("%0d write-backs placed in 240 flits behind responses, expected at least %0d", scoreboard.wb_gaps.size(),
+                     240 / WB_GAP_LIMIT - 1));
+    if (longest > WB_GAP_LIMIT)
+      fail($sformatf("write-backs placed up to %0d flits apart behind responses, more than %0d", longest, WB_GAP_LIMIT));
+    wait_idle("starved write-backs", 3000);
   endtask
 
   // ------------------------------------------------------------------
@@ -837,7 +890,7 @@ module txl_tb;
   task automatic test_stall();
     longint unsigned base;
     longint unsigned replays;
-    cycle_budget = 7000;
+    cycle_budget = 18000;
     partner.ack_delay = 40;
     partner.credit_delay = 40;
     link_up(96, 96, 96);
@@ -908,10 +961,136 @@ module txl_tb;
     expect_no_protocol_errors("stall");
     expect_status(32'h1, 32'h1F, "after long stalls");
     check_idle_ports("stall");
+
+    held_first_flit_case(0, 2);
+    held_first_flit_case(0, 1);
+    held_first_flit_case(1, 1);
+    held_first_flit_case(1, 2);
+    core_reset(20);
+    apb_write(REG_STATUS, 32'h2);
+    partner.auto_ack = 1;
+    partner.auto_nack = 1;
+    link_up(96, 96, 96);
+    traffic(150, 200, 150, 300);
+    wait_idle("after the held first flits");
+    check_idle_ports("held first flits");
+  endtask
+
+  // A time-out replays from flit N, whose copy is presented under phy_stall and held. While it waits, a nack of N+5
+  // restarts the replay, or an ack of N+9 frees every number. Flit N then leaves first and counts against no number,
+  // so the retry limit allows exactly as many further replays of the new oldest number as the count left says.
+  task automatic held_first_flit_case(bit freed_by_ack, int limit);
+    longint unsigned base;
+    longint unsigned first_sent;
+    longint unsigned replays;
+    int expected_replays;
+    bit held;
+    string freeing;
+    freeing = freed_by_ack ? "an ack frees every number" : "a nack restarts the replay";
+    note($sformatf("retry limit %0d, time-out replay held under phy_stall while %s", limit, freeing));
+    core_reset(20);
+    apb_write(REG_STATUS, 32'h2);
+    link_up(255, 255, 255, limit, 510);
+    partner.auto_ack = 0;
+    partner.auto_nack = 0;
+    partner.stall_mode = 2;
+    partner.stall_force = 0;
+    base = scoreboard.sent_total;
+    if (!freed_by_ack)
+      partner.damage_count[seq_of(base + 5)] = 8;
+
+    // Send flits N to N+4, whose acks are lost, and N+5 to N+9 about 470 cycles later
+    add_spaced(SNP, 5, 7);
+    wait_sent(base + 1);
+    first_sent = scoreboard.last_transfer_cycle;
+    wait_sent(base + 5);
+    while (scoreboard.cycle < first_sent + 467)
+      step();
+    add_spaced(SNP, 5, 7);
+    wait_sent(base + 10);
+
+    // Drop phy_stall for one cycle in 32 only, and never while a flit is presented, so that the time-out replay's
+    // first flit is presented under the stall whatever the replay latency
+    while (scoreboard.timer < 500)
+      step();
+    held = 0;
+    for (int waited = 0; waited < 1000 && !held; waited++) begin
+      partner.stall_force = waited % 32 != 31 || phy_flit_valid;
+      step();
+      held = phy_flit_valid && phy_stall && phy_flit == scoreboard.stored[seq_of(base)];
+    end
+    partner.stall_force = 1;
+    if (held)
+      note($sformatf("replay of flit %0d presented under phy_stall, bench time-out count %0d", base, scoreboard.timer));
+    else
+      fail($sformatf("the time-out replay of flit %0d was not presented under phy_stall", base));
+
+    step(30);
+    if (freed_by_ack)
+      partner.send_manual(1, seq_of(base + 9), 0, 0);
+    else
+      partner.send_manual(0, 0, 1, seq_of(base + 5));
+    step(40);
+    partner.stall_force = 0;
+    wait_replay_done();
+    if (freed_by_ack) begin
+      agent.add(SNP, 0, 0, 0);
+      wait_sent(base + 11);
+    end
+    expected_replays = freed_by_ack ? limit : limit - 1;
+    if (scoreboard.retry_count != limit - expected_replays)
+      fail($sformatf("bench model counts %0d replays of flit %0d, expected %0d", scoreboard.retry_count, scoreboard.oldest_abs,
+                     limit - expected_replays));
+
+    // Wait for time-outs to replay the oldest number up to the limit, and for the next one to fail the link
+    replays = scoreboard.replays_started;
+    for (int waited = 0; waited < (limit + 2) * 600 && !scoreboard.fail_expected; waited++)
+      step();
+    step(50);
+    note($sformatf("%0d time-out replays of flit %0d", scoreboard.replays_started - replays, scoreboard.oldest_abs));
+    if (!scoreboard.fail_expected)
+      fail($sformatf("bench model did not reach the retry limit of %0d", limit));
+    if (scoreboard.replays_started - replays != longint'(expected_replays))
+      fail($sformatf("flit %0d replayed %0d times by time-outs before the link failed, expected %0d", scoreboard.oldest_abs,
+                     scoreboard.replays_started - replays, expected_replays));
+    expect_status(32'h9, 32'h1F, "after the retry limit");
+
+    partner.damage_count[seq_of(base + 5)] = 0;
+    partner.stall_mode = 0;
   endtask
 
   // ------------------------------------------------------------------
   // credits: link credits, queue depth and data credits
+
+  // Count protocol errors on an idle link, where every snoop and response credit is already held
+  task automatic protocol_edge_case(string label, bit ack, bit nack, int snoop_credits, int response_credits,
+                                    bit next_ack, int next_snoop_credits, int expected);
+    logic [7:0] outside;
+    longint unsigned events;
+    note($sformatf("protocol errors: %s", label));
+    outside = seq_of(scoreboard.sent_total + 100);
+    apb_write(REG_COUNTER_CLEAR, 32'h10, 0, 1);
+    events = scoreboard.protocol_events;
+    partner.send_manual(ack, outside, nack, outside, snoop_credits, response_credits, 0);
+    if (next_ack || next_snoop_credits != 0)
+      partner.send_manual(next_ack, outside, 0, 0, next_snoop_credits, 0, 0);
+    step(8);
+    if (scoreboard.protocol_events - events != longint'(expected))
+      fail($sformatf("%s: bench counted %0d protocol error cycles, expected %0d", label, scoreboard.protocol_events - events,
+                     expected));
+    expect_counter(REG_CNT_PROTOCOL, expected, expected, label);
+  endtask
+
+  task automatic protocol_errors_by_edge();
+    scoreboard.over_return_allowed = 1;
+    protocol_edge_case("ack out of range and an over-return on one edge", 1, 0, 1, 0, 0, 0, 1);
+    protocol_edge_case("nack out of range and an over-return on one edge", 0, 1, 1, 0, 0, 0, 1);
+    protocol_edge_case("ack, nack and over-return on one edge", 1, 1, 1, 0, 0, 0, 1);
+    protocol_edge_case("ack and over-returns of two classes on one edge", 1, 0, 2, 3, 0, 0, 1);
+    protocol_edge_case("over-return, then an ack out of range on the next edge", 0, 0, 1, 0, 1, 0, 2);
+    protocol_edge_case("ack out of range, then an over-return on the next edge", 1, 0, 0, 0, 0, 1, 2);
+    scoreboard.over_return_allowed = 0;
+  endtask
 
   task automatic test_credits();
     longint unsigned sent_before;
@@ -958,6 +1137,7 @@ module txl_tb;
     if (scoreboard.over_returns != 2)
       fail($sformatf("bench counted %0d over-returns, expected 2", scoreboard.over_returns));
     expect_counter(REG_CNT_PROTOCOL, 2, 2, "protocol after over-return");
+    protocol_errors_by_edge();
 
     note("counter saturated at its limit, 12 snoops on held credits");
     partner.credit_hold[SNP] = 1;
@@ -1173,7 +1353,7 @@ module txl_tb;
   task automatic test_timeout();
     longint unsigned base;
     longint unsigned timeouts;
-    cycle_budget = 13000;
+    cycle_budget = 20000;
     partner.ack_delay = 20;
     partner.credit_delay = 20;
     link_up(64, 64, 64, 4, 100);
@@ -1361,7 +1541,102 @@ module txl_tb;
     link_up(64, 64, 64);
     traffic(100, 100, 100, 200);
     wait_idle("after second recovery");
+    lowered_retry_limit();
+    lowered_ack_timeout();
     check_idle_ports("timeout");
+  endtask
+
+  // Write one link setting with LINK_EN low, and raise LINK_EN so the core copies it
+  task automatic relink(logic [11:0] address, int value, int retries, int timeout);
+    apb_write(REG_CTRL, 0);
+    scoreboard.expect_stop(1);
+    apb_write(address, value);
+    apb_write(REG_CTRL, 1);
+    scoreboard.link_config(retries, timeout);
+    scoreboard.expect_stop(0);
+  endtask
+
+  task automatic lowered_retry_limit();
+    longint unsigned base;
+    longint unsigned replays;
+    longint unsigned timeouts;
+    note("retry limit lowered from 5 to 1 after three time-out replays");
+    link_down();
+    link_up(64, 64, 64, 5, 510);
+    clear_counters();
+    partner.auto_ack = 0;
+    partner.auto_nack = 0;
+    base = scoreboard.sent_total;
+    add_spaced(SNP, 3, 3);
+    wait_sent(base + 3);
+    timeouts = scoreboard.timeouts_seen;
+    while (scoreboard.timeouts_seen < timeouts + 3 && scoreboard.cycle < cycle_budget)
+      step();
+    while (scoreboard.replay_active)
+      step();
+    if (scoreboard.retry_count != 3)
+      fail($sformatf("bench model counts %0d replays of flit %0d, expected 3", scoreboard.retry_count, base));
+
+    relink(REG_RETRY_LIMIT, 1, 1, 510);
+    replays = scoreboard.replays_started;
+    for (int waited = 0; waited < 700 && !scoreboard.fail_expected; waited++)
+      step();
+    if (!scoreboard.fail_expected)
+      fail("bench model did not fail the link after the retry limit was lowered");
+    step(50);
+    if (scoreboard.replays_started != replays)
+      fail($sformatf("flit %0d replayed %0d more times with a retry count of 3 against a limit of 1", base,
+                     scoreboard.replays_started - replays));
+    expect_status(32'h9, 32'h1F, "after a time-out with the retry limit lowered below the count");
+    expect_counter(REG_CNT_TIMEOUT, 3, 4, "time-out");
+
+    core_reset(20);
+    apb_write(REG_STATUS, 32'h2);
+    partner.auto_ack = 1;
+    partner.auto_nack = 1;
+    link_up(64, 64, 64);
+    traffic(100, 100, 100, 200);
+    wait_idle("after the lowered retry limit");
+  endtask
+
+  task automatic lowered_ack_timeout();
+    longint unsigned base;
+    longint unsigned replays;
+    longint unsigned change_cycle;
+    note("time-out lowered from 3000 to 600 cycles 2000 cycles after the oldest flit left");
+    link_down();
+    link_up(64, 64, 64, 4, 3000);
+    clear_counters();
+    partner.auto_ack = 0;
+    partner.auto_nack = 0;
+    base = scoreboard.sent_total;
+    add_spaced(SNP, 3, 3);
+    wait_sent(base + 1);
+    change_cycle = scoreboard.last_transfer_cycle + 2000;
+    wait_sent(base + 3);
+    while (scoreboard.cycle < change_cycle)
+      step();
+    replays = scoreboard.replays_started;
+
+    relink(REG_ACK_TIMEOUT, 600, 4, 600);
+    change_cycle = scoreboard.cycle;
+    for (int waited = 0; waited < 200 && scoreboard.replays_started == replays; waited++)
+      step();
+    if (scoreboard.replays_started == replays)
+      fail("no replay within 200 cycles of LINK_EN rising with the time-out lowered below the count");
+    else
+      note($sformatf("time-out replay %0d cycles after the LINK_EN write", scoreboard.cycle - change_cycle));
+    wait_replay_done();
+    manual_ack(scoreboard.sent_total - 1);
+    step(20);
+    expect_counter(REG_CNT_TIMEOUT, 1, 1, "time-out");
+    expect_status(32'h1, 32'h1F, "after the lowered time-out");
+
+    partner.auto_ack = 1;
+    partner.auto_nack = 1;
+    link_down();
+    link_up(64, 64, 64);
+    wait_idle("after the lowered time-out");
   endtask
 
   // ------------------------------------------------------------------
@@ -1371,8 +1646,16 @@ module txl_tb;
     longint unsigned base;
     logic [31:0] inject;
     int corrected;
+    int flips;
+    string outcome;
     inject = {17'h0, 7'(position), 5'h0, 1'(half), 2'(kind)};
-    note($sformatf("%s error, half %0d, codeword bit %0d", kind == 1 ? "one-bit" : "two-bit", half, position));
+    flips = position >= 112 ? 0 : kind == 2 ? 2 : 1;
+    case (flips)
+      0: outcome = "nothing flipped";
+      1: outcome = "one-bit error";
+      default: outcome = "two-bit error";
+    endcase
+    note($sformatf("kind %0d, half %0d, codeword bit %0d: %s", kind, half, position, outcome));
     read_counter(REG_CNT_CORRECTED, corrected);
     link_down();
     partner.auto_ack = 0;
@@ -1386,14 +1669,14 @@ module txl_tb;
     step(60);
     if (scoreboard.sent_total < base + 3)
       fail("fewer than three flits sent for the injection case");
-    if (kind == 1) begin
+    if (flips < 2) begin
       manual_nack(base);
       wait_replay_done();
       manual_ack(scoreboard.sent_total - 1);
       step(20);
-      expect_counter(REG_CNT_CORRECTED, corrected + 1, corrected + 1, "corrected");
+      expect_counter(REG_CNT_CORRECTED, corrected + flips, corrected + flips, "corrected");
       expect_counter(REG_CNT_UNCORRECTED, 0, 0, "uncorrected");
-      expect_status(32'h1, 32'h1F, "after a corrected error");
+      expect_status(32'h1, 32'h1F, {"after a replay, ", outcome});
       link_down();
       apb_write(REG_ERR_INJECT, 0);
       partner.auto_ack = 1;
@@ -1423,7 +1706,7 @@ module txl_tb;
   endtask
 
   task automatic test_secded();
-    cycle_budget = 10000;
+    cycle_budget = 17000;
     partner.ack_delay = 20;
     partner.credit_delay = 20;
     link_up(64, 64, 64);
@@ -1434,6 +1717,15 @@ module txl_tb;
     secded_case(1, 1, int'(random_below(104)));
     secded_case(2, 0, 111);
     secded_case(2, 1, int'(random_below(111)));
+
+    // Inject past the codeword, where the second bit of kind 2 must not wrap into it
+    secded_case(2, 0, 127);
+    secded_case(2, 1, 127);
+    secded_case(1, 0, 127);
+    secded_case(3, 1, 127);
+    secded_case(2, 1, 126);
+    secded_case(2, 0, 112);
+    secded_case(3, 0, int'(random_below(104)));
     traffic(100, 100, 100, 200);
     wait_idle("after injection");
     check_idle_ports("secded");

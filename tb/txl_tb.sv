@@ -678,6 +678,8 @@ module txl_tb;
                    scoreboard.headers_delivered[RSP], scoreboard.headers_delivered[WB]));
     note($sformatf("%0d cycles without a flit, %0d of them with a header without data that could have been placed",
                    scoreboard.window_idle, scoreboard.lost_cycles));
+    note($sformatf("%0d headers without data placed through a window refill just after a pop, %0d flits holding nothing else",
+                   scoreboard.refill_headers, scoreboard.refill_flits));
     $display("FIGURE flit_rate %0.4f", flit_rate);
     $display("FIGURE slot_fill %0.4f", slot_fill);
     if (slot_fill < 2.7)

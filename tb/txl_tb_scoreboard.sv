@@ -66,6 +66,7 @@ module txl_tb_scoreboard
 
   typedef fifo #(expected_header) header_fifo;
   typedef fifo #(expected_line) line_fifo;
+  typedef fifo #(longint unsigned) order_fifo;
   header_fifo expected[4];
   line_fifo lines[2];
 
@@ -107,6 +108,8 @@ module txl_tb_scoreboard
   longint unsigned window_slots = 0;
   longint unsigned window_idle = 0;
   longint unsigned lost_cycles = 0;
+  longint unsigned refill_headers = 0;
+  longint unsigned refill_flits = 0;
   int latency_worst = 0;
   int latency_count = 0;
   int wb_gaps[$];
@@ -137,7 +140,14 @@ module txl_tb_scoreboard
   // Slot framing of first transmissions
   int owed = 0;
   logic [511:0] owed_line;
-  longint unsigned response_order = 0;
+
+  // Waiting headers at the last three new flits
+  order_fifo waiting_now[3];
+  order_fifo waiting_last[3];
+  order_fifo waiting_earlier[3];
+  longint unsigned last_new_cycle = 0;
+  longint unsigned earlier_new_cycle = 0;
+  longint unsigned delivered_order = 0;
 
   // Reset window and per-cycle history
   int unsigned low_run = 0;
@@ -310,6 +320,7 @@ module txl_tb_scoreboard
       return;
     end
     head = expected[q].front();
+    delivered_order = head.order;
     if (head.slot != slot) begin
       int position;
       position = -1;
@@ -322,6 +333,7 @@ module txl_tb_scoreboard
         fail($sformatf("%s header %h sent out of order, %0d older ones still queued (next expected %h)", class_name(kind), slot, position, head.slot));
       if (position > 0) begin
         head = expected[q].at(position);
+        delivered_order = head.order;
         expected[q].remove(position);
       end else if (position == 0) begin
         void'(expected[q].pop());
@@ -379,16 +391,50 @@ module txl_tb_scoreboard
       fail($sformatf("%s header %h took %0d cycles on an idle link, not 5", class_name(code_class(slot[63:62])), slot, latency));
   endfunction
 
+  // Record the age of every header still waiting in each class
+  function automatic void note_waiting();
+    for (int kind = 0; kind < 3; kind++)
+      waiting_now[kind].clear();
+    for (int q = 0; q < 4; q++) begin
+      int kind;
+      kind = q == Q_SNP ? SNP : q == Q_WB ? WB : RSP;
+      for (int i = 0; i < expected[q].size(); i++)
+        waiting_now[kind].push(expected[q].at(i).order);
+    end
+  endfunction
+
+  // Count the headers of a class older than the given one that waited two new flits ago
+  function automatic int waited_ahead(int kind, longint unsigned order);
+    int ahead;
+    ahead = 0;
+    for (int i = 0; i < waiting_earlier[kind].size(); i++)
+      if (waiting_earlier[kind].at(i) < order)
+        ahead++;
+    return ahead;
+  endfunction
+
   // Parse and check a flit sent for the first time
   function automatic int first_transmission(logic [207:0] data);
     bit content;
     bit has_header;
+    bit has_data;
+    bit in_step;
+    bit all_refilled;
     int filled;
     int kinds[3];
     content = 0;
     has_header = 0;
+    has_data = 0;
+    all_refilled = 1;
     filled = 0;
     kinds = '{-1, -1, -1};
+
+    // A header that had LOOKAHEAD or more older ones of its class waiting
+    // two flits earlier, with the three flits selected on consecutive edges,
+    // was placed through a window refill in the edge after a pop.
+    in_step = sent_total >= 2 && cycle == last_new_cycle + 1 && last_new_cycle == earlier_new_cycle + 1
+              && since_stall > HEADER_CYCLES;
+    note_waiting();
     for (int k = 0; k < 3; k++) begin
       logic [63:0] slot;
       slot = data[64*k +: 64];
@@ -399,6 +445,7 @@ module txl_tb_scoreboard
           fail($sformatf("flit %0d slot %0d holds %h, expected line word %0d = %h", sent_total, k, slot, 8 - owed, word));
         owed--;
         content = 1;
+        has_data = 1;
         filled++;
       end else if (slot != '0) begin
         content = 1;
@@ -409,11 +456,30 @@ module txl_tb_scoreboard
           has_header = 1;
           kinds[k] = code_class(slot[63:62]);
           deliver_header(slot);
+          if (in_step && (kinds[k] == SNP || (kinds[k] == RSP && !slot[61]))
+              && waited_ahead(kinds[k], delivered_order) >= LOOKAHEAD) begin
+            refill_headers++;
+            if (verbose)
+              $display("[%0d] scoreboard: %s %h placed through a window refill after a pop", cycle, class_name(kinds[k]), slot);
+          end else begin
+            all_refilled = 0;
+          end
         end
       end
     end
     if (!content)
       fail($sformatf("flit %0d carries no header and no data", sent_total));
+    if (has_header && !has_data && all_refilled)
+      refill_flits++;
+    for (int kind = 0; kind < 3; kind++) begin
+      order_fifo spare;
+      spare = waiting_earlier[kind];
+      waiting_earlier[kind] = waiting_last[kind];
+      waiting_last[kind] = waiting_now[kind];
+      waiting_now[kind] = spare;
+    end
+    earlier_new_cycle = last_new_cycle;
+    last_new_cycle = cycle;
     // Two snoops ahead of a response, which only a starved snoop class places
     if (kinds[0] == SNP && kinds[1] == SNP && kinds[2] == RSP)
       snoops_before_response++;
@@ -610,16 +676,12 @@ module txl_tb_scoreboard
     int q;
     item.slot = expected_slot(kind, hdr);
     item.accept_cycle = cycle;
-    item.order = 0;
+    item.order = headers_accepted[kind];
     case (kind)
       SNP: q = Q_SNP;
       RSP: q = hdr[61] ? Q_RSP_DATA : Q_RSP;
       default: q = Q_WB;
     endcase
-    if (kind == RSP) begin
-      item.order = response_order;
-      response_order++;
-    end
     expected[q].push(item);
     headers_accepted[kind]++;
   endfunction
@@ -629,6 +691,11 @@ module txl_tb_scoreboard
       expected[q] = new();
     foreach (lines[d])
       lines[d] = new();
+    foreach (waiting_now[kind]) begin
+      waiting_now[kind] = new();
+      waiting_last[kind] = new();
+      waiting_earlier[kind] = new();
+    end
     clear_core_state();
   end
 

@@ -27,12 +27,14 @@ name = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.sv"]
 
 # Workload seeds beyond the twelve runs of design.json. In each, a header
-# without data waits for a window refill just after a pop.
+# without data waits for a window refill just after a pop. In seed 921 the
+# snoops are alone, and in seed 1035 a response passes two held responses
+# with data.
 [[extra_bench]]
 top = "txl_tb"
 files = ["tb/txl_tb_pkg.sv", "tb/txl_tb_agent.sv", "tb/txl_tb_partner.sv", "tb/txl_tb_scoreboard.sv", "tb/txl_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=workload +seed=61", "+test=workload +seed=216"]
+plusargs = ["+test=workload +seed=921", "+test=workload +seed=1035"]
 
 # Scan added after synthesis
 [[inserted]]

@@ -19,8 +19,8 @@ runs=(
   "+test=reset_core +seed=10"
   "+test=reset_apb +seed=11"
   "+test=mixed +seed=12"
-  "+test=workload +seed=61"
-  "+test=workload +seed=216"
+  "+test=workload +seed=921"
+  "+test=workload +seed=1035"
 )
 period="+period_ns=0.943"
 

@@ -637,22 +637,27 @@ module txl_tb;
     real flit_rate;
     real slot_fill;
     longint unsigned starved;
-    cycle_budget = 9000;
+    cycle_budget = 12500;
     partner.ack_delay = 250;
     partner.credit_delay = 250;
     link_up(192, 192, 192);
-    agent.line_lag = 16;
 
     // Rates give 3.3 slots a cycle at 4.2 slots a header
     agent.rate[SNP] = 236;
     agent.rate[RSP] = 314;
     agent.rate[WB] = 236;
     agent.data_share = 250;
+    agent.line_lag = 0;
     agent.generate_on = 1;
-    note("traffic on, warming up for 500 cycles");
-    step(500);
-    scoreboard.window_open = 1;
+
+    // Judge lost cycles from the start of traffic, because the queues run
+    // short only while the backlog builds. Warm up as long as the reference
+    // model does, so that random dips in the offered load never empty the
+    // backlog inside the window.
     scoreboard.lost_check = 1;
+    note("traffic on, warming up for 4000 cycles");
+    step(4000);
+    scoreboard.window_open = 1;
     starved = 0;
     for (int i = 0; i < 3500; i++) begin
       step();
@@ -676,12 +681,14 @@ module txl_tb;
                    scoreboard.window_slots));
     note($sformatf("headers delivered: %0d snoop, %0d response, %0d write-back", scoreboard.headers_delivered[SNP],
                    scoreboard.headers_delivered[RSP], scoreboard.headers_delivered[WB]));
-    note($sformatf("%0d cycles without a flit, %0d of them with a header without data that could have been placed",
+    note($sformatf("%0d cycles without a flit in the window, %0d cycles since traffic began with a header without data that could have been placed",
                    scoreboard.window_idle, scoreboard.lost_cycles));
     note($sformatf("%0d headers without data placed through a window refill just after a pop, %0d flits holding nothing else",
                    scoreboard.refill_headers, scoreboard.refill_flits));
     $display("FIGURE flit_rate %0.4f", flit_rate);
     $display("FIGURE slot_fill %0.4f", slot_fill);
+    if (flit_rate < 1.0)
+      fail($sformatf("flit rate %0.4f under load, the specification needs 1.0", flit_rate));
     if (slot_fill < 2.7)
       fail($sformatf("slot fill %0.4f, the specification needs at least 2.7", slot_fill));
 

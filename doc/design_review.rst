@@ -133,10 +133,10 @@ The plan was reviewed from the requirements and the plan alone, by working concr
      - The trunk and the whole tree route at default width. The global-route stage takes any non-default rule off the clock nets before it routes.
      - every routed run since run K routes with incremental repair and no rule
    * - W1
-     - The header queue sized its refill from the window count of the previous cycle, so after a pop the window showed one header fewer for a cycle, and a placeable header waited while no flit left (workload seeds 61 and 216).
+     - The header queue sized its refill from the window count of the previous cycle, so after a pop the window showed one header fewer for a cycle, and a placeable header waited while no flit left (workload seeds 921 and 1035).
      - moderate
      - The refill adds back the registered pops, and each window holds ``LOOKAHEAD`` + 1 headers, of which format selection reads the first ``LOOKAHEAD``.
-     - bench ``workload`` seeds 61 and 216 with the lost-cycle check; scan of seeds 1 to 300 (TXL verification)
+     - bench ``workload`` seeds 921 and 1035 with the lost-cycle check; scan of seeds 1 to 6,000 (TXL verification)
    * - C1
      - Registers allowed up to 330 ps and an SRAM target of 265 ps with 10 ps of tolerance give 75 ps of skew over every sink in the estimate, which leaves nothing of the 80 ps limit for the 7.3 ps of scatter per register. One register leaf two deviations late against a pin at 255 ps reads 89.6 ps.
      - serious

@@ -116,8 +116,8 @@ Runs
      - Random stall bursts under traffic, and a 200-cycle stall with the queues full. With ``ACK_TIMEOUT`` 40 and ``RETRY_LIMIT`` 2, stalls of 300 cycles before the flits leave, with sent flits waiting for their ack, and in the middle of a replay. No replay other than the nacked one, no time-out, no protocol error and no failed link. Then, with ``ACK_TIMEOUT`` 510 and ``RETRY_LIMIT`` 2 and 1, the first flit of a time-out replay is held under ``phy_stall`` while a nack restarts the replay from a later number, or while an ack frees every number and one new flit follows. The held flit leaves first and counts against no number, so exactly the replays that the limit leaves are sent before a time-out fails the link.
      - R4, stall during a replay, retry count with a held first flit
    * - ``+test=credits +seed=5``
-     - Snoop and write-back credits withheld: exactly 8 headers leave on 8 credits and exactly 16 more are accepted. Over-returns on two classes in one cycle and on a third in another count 2 protocol errors and saturate, so exactly 8 snoops leave afterwards. An out-of-range ack or nack, or both, with an over-return on one edge count 1 in ``CNT_PROTOCOL``, and an over-return and an ack error on consecutive edges, in either order, count 2. Lines parked with the link disabled leave 45 credits with the agent. ``agt_dat_credit_en`` raised 300 cycles after a core reset still brings all 64 credits of each class. An APB reset with 5 of 12 credits in use, followed by a limit of 40, lets exactly 7 more snoops leave.
-     - R1 (credits after reset), credit return with placement, review case of the APB reset
+     - Snoop and write-back credits withheld: exactly 8 headers leave on 8 credits and exactly 16 more are accepted. With the response credits used up, a response without data, three responses with data whose lines are held back and a second response without data are queued. When the credits return, the first leaves alone in its flit, and the second, then fourth in its queue, passes the three alone in the flit on the next edge. Eight snoops queued with the link disabled leave in flits on consecutive edges once it is enabled. Over-returns on two classes in one cycle and on a third in another count 2 protocol errors and saturate, so exactly 8 snoops leave afterwards. An out-of-range ack or nack, or both, with an over-return on one edge count 1 in ``CNT_PROTOCOL``, and an over-return and an ack error on consecutive edges, in either order, count 2. Lines parked with the link disabled leave 45 credits with the agent. ``agt_dat_credit_en`` raised 300 cycles after a core reset still brings all 64 credits of each class. An APB reset with 5 of 12 credits in use, followed by a limit of 40, lets exactly 7 more snoops leave.
+     - R1 (credits after reset), credit return with placement, review case of the APB reset, rule 4 with a window refill at the full window depth, snoop window refill after a pop
    * - ``+test=replay +seed=6``
      - Random damage under traffic, with ``CNT_NACK`` and ``CNT_TIMEOUT`` matching the bench's count. With the time-out off: a nack in range replays 7 flits, a nack during a replay restarts it, an ack with a nack in range after it replays 2 flits, an ack with a nack that falls out of range after it replays nothing, out-of-range acks and nacks count 3 protocol errors, a nack of the newest number plus one frees all, acks of numbers 1 and 3 while 252 to 3 are outstanding count no protocol error, an ack during a replay lets it run on, and 1,200 cycles with flits outstanding bring no time-out. One flit damaged four times with ``RETRY_LIMIT`` 4 does not fail the link (1 nack, 3 time-outs).
      - Ack and nack in one cycle, nack during a replay, nack of the newest plus one, ack across the number wrap, ack during a replay
@@ -179,7 +179,7 @@ The workload was run with seeds 1 to 6,000 on the current RTL. Every run passes 
 
 The same seeds were run on the RTL before the window gained its extra place, where the lost-cycle check fails in 159 of them. They lose 165 cycles, 151 on a snoop and 14 on a response without data (9 at the head of its queue, 4 behind one older response and 1 behind two). Of these cycles, 153 fall in the first 500 cycles of traffic, while the queues are still short. On that RTL the bench counts no header placed through a window refill just after a pop (600 seeds checked), and on the current RTL it counts some in every seed (11 in seed 1). In 147 of the 159 seeds, every header that the earlier RTL left waiting is one that the current RTL placed through such a refill. Seeds 921 (two cycles lost, both on snoops) and 1035 (one cycle lost, on the response that passes two responses with data) are runs of the bench.
 
-No seed loses a cycle on a response standing fourth behind three responses with data. With each line sent as soon as the agent holds a credit, a response with data is seldom held for its line, so the workload does not cover a window refill at the full window depth.
+No seed loses a cycle on a response standing fourth behind three responses with data, because with each line sent as soon as the agent holds a credit, a response with data is seldom held for its line. The ``credits`` run covers this full-depth response refill case directly. On the RTL before the window gained its extra place, that response leaves three edges after the one ahead instead of one, and the parked snoops of the same run leave an edge empty between their second and third flits.
 
 Coverage and mutants
 --------------------

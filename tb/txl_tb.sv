@@ -1101,6 +1101,101 @@ module txl_tb;
     scoreboard.over_return_allowed = 0;
   endtask
 
+  // Check that a flit holds one response without data, of the given tag, in slot 0 and nothing else
+  function automatic void expect_lone_response(longint unsigned number, logic [19:0] tag, string label);
+    logic [207:0] data;
+    data = scoreboard.stored[seq_of(number)];
+    if (scoreboard.stored_abs[seq_of(number)] != number || data[63:61] != 3'b100 || data[19:0] != tag || data[191:64] != '0)
+      fail($sformatf("%s: flit %0d holds %h %h %h, expected response tag %h without data alone in slot 0", label, number,
+                     data[191:128], data[127:64], data[63:0], tag));
+  endfunction
+
+  // With the response credits used up, queue a response without data, three responses with data whose lines are held
+  // back and a second response without data. Once the credits return, the first leaves alone, and the second, now
+  // fourth in its queue, must pass the three in the flit on the next edge.
+  task automatic response_after_pop();
+    longint unsigned delivered;
+    longint unsigned accepted;
+    longint unsigned base;
+    longint unsigned first_edge;
+    longint unsigned second_edge;
+    logic [19:0] first_tag;
+    logic [19:0] second_tag;
+    note("response without data fifth behind three held for their lines, response credits withheld");
+    partner.credit_hold[RSP] = 1;
+    delivered = scoreboard.headers_delivered[RSP];
+    accepted = agent.headers_accepted[RSP];
+
+    // Use up the eight response credits
+    for (int i = 0; i < 8; i++)
+      agent.add(RSP, 0, 0, 0);
+    step(60);
+
+    // Queue the five, lines kept back
+    first_tag = agent.next_tag[19:0];
+    agent.add(RSP, 0, 0, 0);
+    for (int i = 0; i < 3; i++)
+      agent.add_header(RSP, 1, 0);
+    second_tag = agent.next_tag[19:0];
+    agent.add(RSP, 0, 0, 0);
+    step(40);
+    if (scoreboard.headers_delivered[RSP] != delivered + 8 || agent.headers_accepted[RSP] != accepted + 13)
+      fail($sformatf("%0d responses sent and %0d accepted on 8 link credits, expected 8 and 13",
+                     scoreboard.headers_delivered[RSP] - delivered, agent.headers_accepted[RSP] - accepted));
+
+    // Return the credits and watch the next two flits
+    base = scoreboard.sent_total;
+    partner.credit_hold[RSP] = 0;
+    wait_sent(base + 2, 100);
+    expect_lone_response(base, first_tag, "first response after the credit return");
+    expect_lone_response(base + 1, second_tag, "response fourth behind three held for their lines");
+    first_edge = scoreboard.stored_cycle[seq_of(base)];
+    second_edge = scoreboard.stored_cycle[seq_of(base + 1)];
+    if (second_edge != first_edge + 1)
+      fail($sformatf("response fourth behind three held for their lines left %0d edges after the one ahead, expected 1",
+                     second_edge - first_edge));
+    else
+      note($sformatf("response fourth behind three held for their lines left on edge %0d, one after the response ahead",
+                     second_edge));
+
+    // Send the held lines
+    for (int i = 0; i < 3; i++)
+      agent.add_line(0, 0, 0);
+    wait_idle("response after a pop");
+  endtask
+
+  // Eight snoops queued with the link disabled fill the snoop window and its queue. Once the link is enabled they
+  // must leave in flits on consecutive edges, with no edge lost while the window refills.
+  task automatic snoops_after_pop();
+    longint unsigned delivered;
+    longint unsigned base;
+    int gaps;
+    note("eight snoops parked with the link disabled");
+    link_down();
+    delivered = scoreboard.headers_delivered[SNP];
+    base = scoreboard.sent_total;
+    for (int i = 0; i < 8; i++)
+      agent.add(SNP, 0, 0, 0);
+    step(40);
+    link_up(8, 8, 8);
+    for (int waited = 0; waited < 200 && scoreboard.headers_delivered[SNP] < delivered + 8; waited++)
+      step();
+    if (scoreboard.headers_delivered[SNP] != delivered + 8)
+      fail($sformatf("%0d of 8 parked snoops sent", scoreboard.headers_delivered[SNP] - delivered));
+
+    // Compare the transfer edges of the flits that carried them
+    gaps = 0;
+    for (longint unsigned number = base + 1; number < scoreboard.sent_total; number++)
+      if (scoreboard.stored_cycle[seq_of(number)] != scoreboard.stored_cycle[seq_of(number - 1)] + 1) begin
+        fail($sformatf("parked snoops: flit %0d left %0d edges after flit %0d, expected 1", number,
+                       scoreboard.stored_cycle[seq_of(number)] - scoreboard.stored_cycle[seq_of(number - 1)], number - 1));
+        gaps++;
+      end
+    if (gaps == 0)
+      note($sformatf("8 parked snoops left in %0d flits on consecutive edges", scoreboard.sent_total - base));
+    wait_idle("snoops after a pop");
+  endtask
+
   task automatic test_credits();
     longint unsigned sent_before;
     cycle_budget = 7000;
@@ -1134,6 +1229,8 @@ module txl_tb;
       fail($sformatf("%0d write-backs sent on 8 link credits", scoreboard.headers_delivered[WB] - sent_before));
     partner.credit_hold[WB] = 0;
     wait_idle("write-back starvation");
+    response_after_pop();
+    snoops_after_pop();
 
     note("credits returned beyond the limit");
     scoreboard.over_return_allowed = 1;

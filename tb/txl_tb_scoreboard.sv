@@ -133,6 +133,7 @@ module txl_tb_scoreboard
   logic [207:0] stored[256] = '{default: '0};
   longint unsigned stored_abs[256] = '{default: '1};
   int stored_fill[256] = '{default: 0};
+  longint unsigned stored_cycle[256] = '{default: 0};
   longint unsigned oldest_history[HISTORY];
   longint unsigned last_wb_flit = 0;
   bit last_wb_valid = 0;
@@ -578,6 +579,7 @@ module txl_tb_scoreboard
       stored[sent_total[7:0]] = data;
       stored_abs[sent_total[7:0]] = sent_total;
       stored_fill[sent_total[7:0]] = filled;
+      stored_cycle[sent_total[7:0]] = cycle;
       if (window_open)
         window_slots += longint'(filled);
       if (replay_next == sent_total || !replay_active)

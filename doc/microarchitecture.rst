@@ -91,7 +91,7 @@ In each cycle the queue offers up to three refill words, the ring entries at the
 
 ``ready`` is registered. It is high when the class holds at most fifteen headers after the current edge, counting the ingress register, the unfetched ring entries, the window estimate and a header accepted on the current edge. A class therefore holds at most sixteen headers.
 
-A window has ``LOOKAHEAD`` + 1 physical slots of 64 bits and an order list of as many positions. Format selection reads only the first ``LOOKAHEAD`` positions, and the last one holds a header that has been refilled ahead. When a header leaves a full window, the header in the last position moves up on the same edge, so the window still shows ``LOOKAHEAD`` headers in the next cycle although the queue has not yet seen the pop. Two or three pops in one cycle leave one or two positions empty for one cycle. Without the extra place, every pop left a hole for a cycle, and a response without data that stood fourth in its queue behind three held data responses could not be seen, although the interface lets it pass them. A header is written into a free slot when it is refilled and stays there until it is placed. The order list holds, for each window position in age order, the slot number, a valid bit and the data flag (bit 61). When headers leave, only the order list is compacted. Refill words go into the slots that are free at the start of the cycle. The window keeps the set of busy slots in its own register, next to the order list, so the wide slots load from registered state only. Every free slot is loaded while its queue has a header waiting (an unfetched entry or a valid ingress register), whether or not a refill word goes there, because the refill count is too late for a clock gate enable. A free slot is never read. Because the response window can lose entries other than the oldest, the window builds the next order list for each possible pop count (0 to 3) early in the cycle, from removal masks that the packer derives from registered flags. The late pop count only selects among the four results.
+A window has ``LOOKAHEAD`` + 1 physical slots of 64 bits and an order list of as many positions. Format selection reads only the first ``LOOKAHEAD`` positions, and the last one holds a header that has been refilled ahead. When a header leaves a full window, the header in the last position moves up on the same edge, so the window still shows ``LOOKAHEAD`` headers in the next cycle although the queue has not yet seen the pop. Two or three pops in one cycle leave one or two positions empty for one cycle. The extra place keeps a response without data that stands fourth behind three held data responses in view, so it can pass them as the interface allows. A header is written into a free slot when it is refilled and stays there until it is placed. The order list holds, for each window position in age order, the slot number, a valid bit and the data flag (bit 61). When headers leave, only the order list is compacted. Refill words go into the slots that are free at the start of the cycle. The window keeps the set of busy slots in its own register, next to the order list, so the wide slots load from registered state only. Every free slot is loaded while its queue has a header waiting (an unfetched entry or a valid ingress register), whether or not a refill word goes there, because the refill count is too late for a clock gate enable. A free slot is never read. Because the response window can lose entries other than the oldest, the window builds the next order list for each possible pop count (0 to 3) early in the cycle, from removal masks that the packer derives from registered flags. The late pop count only selects among the four results.
 
 Format selection
 ----------------

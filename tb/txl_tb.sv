@@ -1705,8 +1705,78 @@ module txl_tb;
     end
   endtask
 
+  // Kind 2 at one codeword position, armed by a LINK_EN rise and read back by a nack of one snoop
+  task automatic neighbour_case(int position);
+    longint unsigned base;
+    longint unsigned replays;
+    longint unsigned replayed;
+    int flipped;
+    string label;
+    flipped = position < 112;
+    label = $sformatf("kind 2 at bit %0d", position);
+    apb_write(REG_CTRL, 0);
+    scoreboard.expect_stop(1);
+    apb_write(REG_ERR_INJECT, {17'h0, 7'(position), 5'h0, 1'(position % 2), 2'd2});
+    apb_write(REG_CTRL, 1);
+    if (!scoreboard.credits_loaded)
+      scoreboard.load_credits(64, 64, 64);
+    scoreboard.send_allowed = 1;
+    scoreboard.expect_stop(0);
+    pstep(2);
+
+    // Send one flit and nack it
+    base = scoreboard.sent_total;
+    agent.add(SNP, 0, 0, 0);
+    wait_sent(base + 1);
+    replays = scoreboard.replays_started;
+    replayed = scoreboard.replayed_flits;
+    if (flipped)
+      scoreboard.expect_failure();
+    manual_nack(base);
+    if (flipped) begin
+      step(30);
+      if (scoreboard.replayed_flits != replayed)
+        fail($sformatf("%s: %0d flits replayed after a two-bit error", label, scoreboard.replayed_flits - replayed));
+    end else begin
+      wait_replay_done();
+      if (scoreboard.replays_started != replays + 1 || scoreboard.replayed_flits != replayed + 1)
+        fail($sformatf("%s: %0d replays of %0d flits, expected one of one", label, scoreboard.replays_started - replays,
+                       scoreboard.replayed_flits - replayed));
+      manual_ack(base);
+    end
+
+    // Check the counters and recover a failed link
+    expect_counter(REG_CNT_CORRECTED, 0, 0, {label, " corrected"});
+    expect_counter(REG_CNT_UNCORRECTED, flipped, flipped, {label, " uncorrected"});
+    expect_status(flipped ? 32'h9 : 32'h1, 32'h1F, label);
+    if (flipped) begin
+      core_reset(16);
+      apb_write(REG_STATUS, 32'h2);
+    end
+  endtask
+
+  // Sweep kind 2 over every position, in the low half for even and the high half for odd positions. Positions 0 to
+  // 111 must fail the link on an uncorrectable replay, and 112 to 127 must replay the flit unchanged.
+  task automatic neighbour_sweep();
+    note("kind 2 at every codeword position from 0 to 127");
+    link_down();
+    configure(64, 64, 64, 4, 0);
+    scoreboard.link_config(4, 0);
+    clear_counters();
+    partner.auto_ack = 0;
+    partner.auto_nack = 0;
+    for (int position = 0; position < 128; position++)
+      neighbour_case(position);
+    link_down();
+    apb_write(REG_ERR_INJECT, 0);
+    partner.auto_ack = 1;
+    partner.auto_nack = 1;
+    link_up(64, 64, 64);
+    wait_idle("after the kind 2 sweep");
+  endtask
+
   task automatic test_secded();
-    cycle_budget = 17000;
+    cycle_budget = 75000;
     partner.ack_delay = 20;
     partner.credit_delay = 20;
     link_up(64, 64, 64);
@@ -1726,6 +1796,7 @@ module txl_tb;
     secded_case(2, 1, 126);
     secded_case(2, 0, 112);
     secded_case(3, 0, int'(random_below(104)));
+    neighbour_sweep();
     traffic(100, 100, 100, 200);
     wait_idle("after injection");
     check_idle_ports("secded");

@@ -122,7 +122,7 @@ Runs
      - Random damage under traffic, with ``CNT_NACK`` and ``CNT_TIMEOUT`` matching the bench's count. With the time-out off: a nack in range replays 7 flits, a nack during a replay restarts it, an ack with a nack in range after it replays 2 flits, an ack with a nack that falls out of range after it replays nothing, out-of-range acks and nacks count 3 protocol errors, a nack of the newest number plus one frees all, acks of numbers 1 and 3 while 252 to 3 are outstanding count no protocol error, an ack during a replay lets it run on, and 1,200 cycles with flits outstanding bring no time-out. One flit damaged four times with ``RETRY_LIMIT`` 4 does not fail the link (1 nack, 3 time-outs).
      - Ack and nack in one cycle, nack during a replay, nack of the newest plus one, ack across the number wrap, ack during a replay
    * - ``+test=timeout +seed=7``
-     - All acks of a burst lost, six times over, with ``ACK_TIMEOUT`` 100: each burst is replayed once and the partner's nack of the newest number plus one frees it, with no failure. The last acks of a burst lost. Acks 70 cycles apart against a time-out of 100 bring no time-out. With acks lost, a nack replay started from each of eight consecutive numbers is followed by a time-out within 400 cycles. Lost acks with a time-out of 513. With acks withheld and the time-out off, exactly 255 of 270 snoops leave. With ``RETRY_LIMIT`` 1, two lone flits each damaged once are replayed and the link stays up (``CNT_NACK`` reads 2). With ``RETRY_LIMIT`` 1 reached and ``ACK_TIMEOUT`` 60, an ack 58 to 62 cycles after a replay either keeps the link up or fails it, and never starts another replay. A flit damaged three times with ``RETRY_LIMIT`` 2 fails the link (``STATUS.LINK_FAILED``, nothing more sent), and a core reset recovers it. ``RETRY_LIMIT`` 0 fails the link on the first nack. ``RETRY_LIMIT`` lowered from 5 to 1 after three time-out replays fails the link at the next time-out without a replay, and ``ACK_TIMEOUT`` lowered from 3000 to 600 while the oldest flit has waited 2,000 cycles brings the time-out replay at once after ``LINK_EN`` rises.
+     - All acks of a burst lost, six times over, with ``ACK_TIMEOUT`` 100: each burst is replayed once and the partner's nack of the newest number plus one frees it, with no failure. The last acks of a burst lost. Acks 70 cycles apart against a time-out of 100 bring no time-out. With acks lost, a nack replay started from each of eight consecutive numbers is followed by a time-out within 400 cycles. Lost acks with a time-out of 513. With acks withheld and the time-out off, exactly 255 of 270 snoops leave. With ``RETRY_LIMIT`` 1, two lone flits each damaged once are replayed and the link stays up (``CNT_NACK`` reads 2). With ``RETRY_LIMIT`` 1 reached and ``ACK_TIMEOUT`` 60, an ack 58 to 62 cycles after a replay either keeps the link up or fails it, and never starts another replay. A flit damaged three times with ``RETRY_LIMIT`` 2 fails the link (``STATUS.LINK_FAILED``, nothing more sent), and a core reset recovers it. ``RETRY_LIMIT`` 0 fails the link on the first nack. ``RETRY_LIMIT`` lowered from 5 to 1 after three time-out replays fails the link at the next time-out without a replay, and ``CNT_TIMEOUT`` then reads 4, and ``ACK_TIMEOUT`` lowered from 3000 to 600 while the oldest flit has waited 2,000 cycles brings the time-out replay at once after ``LINK_EN`` rises.
      - Retry limit, time-out restart, 255 flits outstanding, ack beside the time-out, limits lowered below a running count
    * - ``+test=secded +seed=8``
      - ``ERR_INJECT`` one-bit errors in data bits of the low half, check bits of the high half and data bits of the high half: the replay is bit-exact and ``CNT_CORRECTED`` rises by one. Two-bit errors at bit 111 of the low half (wrapping to bit 0) and at a random bit of the high half: nothing is replayed, ``CNT_UNCORRECTED`` reads 1 and the link fails. A clear of every other counter leaves ``CNT_UNCORRECTED`` at 1. Positions 112, 126 and 127 flip nothing, for kind 2 at 127 in both halves as for kinds 1 and 3: the replay counts no corrected error. Kind 3 at a data bit acts as kind 1. Then kind 2 at every position from 0 to 127, in the low half for even and the high half for odd positions, with one flit nacked each time: positions 0 to 111 replay nothing, fail the link and count 1 in ``CNT_UNCORRECTED``, and positions 112 to 127 replay the flit bit-exact with the link up. ``CNT_CORRECTED`` reads 0 at every position.

@@ -1588,7 +1588,8 @@ module txl_tb;
       fail($sformatf("flit %0d replayed %0d more times with a retry count of 3 against a limit of 1", base,
                      scoreboard.replays_started - replays));
     expect_status(32'h9, 32'h1F, "after a time-out with the retry limit lowered below the count");
-    expect_counter(REG_CNT_TIMEOUT, 3, 4, "time-out");
+    // Three time-outs replayed and the fourth failed the link, which counts too
+    expect_counter(REG_CNT_TIMEOUT, 4, 4, "time-out");
 
     core_reset(20);
     apb_write(REG_STATUS, 32'h2);

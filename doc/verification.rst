@@ -6,7 +6,7 @@ The TXL testbench (top module ``txl_tb``) is a self-checking SystemVerilog bench
 Running the bench
 -----------------
 
-Run ``tb/run.sh`` from the project root. It builds the bench once with Verilator (``--binary --timing``) from the file list in ``build/rtl/READY`` and the bench files, runs every entry of the table below with ``+period_ns=0.943`` added, and prints each run's verdict, time and figures. The fourteen runs take about 2.2 s together. The first twelve are the runs of ``design.json``, which holds twelve at most, and the two further workload seeds are listed as an extra bench in the sign-off configuration, so the coverage and mutants checks run them too. A run passes when its last line before the simulator's own report is ``BENCH PASS`` and it printed no ``BENCH FAIL``. The kit has no Verilog model of ``ICGx1_ASAP7_75t_L``, so the script writes a behavioural one into ``build/tb/``.
+Run ``tb/run.sh`` from the project root. It builds the bench once with Verilator (``--binary --timing``) from the file list in ``build/rtl/READY`` and the bench files, runs every entry of the table below with ``+period_ns=0.943`` added, and prints each run's verdict, time and figures. The fourteen runs take about 1.7 s together. The first twelve are the runs of ``design.json``, which holds twelve at most, and the two further workload seeds are listed as an extra bench in the sign-off configuration, so the coverage and mutants checks run them too. A run passes when its last line before the simulator's own report is ``BENCH PASS`` and it printed no ``BENCH FAIL``. The kit has no Verilog model of ``ICGx1_ASAP7_75t_L``, so the script writes a behavioural one into ``build/tb/``.
 
 The bench files, in compile order, are ``tb/txl_tb_pkg.sv``, ``tb/txl_tb_agent.sv``, ``tb/txl_tb_partner.sv``, ``tb/txl_tb_scoreboard.sv`` and ``tb/txl_tb.sv``.
 
@@ -164,7 +164,7 @@ Figures
    * - ``slot_fill``
      - ``workload``
      - Filled slots over flits transferred in the same window
-     - 2.9931
+     - 2.9943
    * - ``header_latency``
      - ``latency``
      - Worst case, in cycles, from the acceptance edge (for a data-carrying header the later of its acceptance and its beat 0's) to the transfer edge
@@ -180,7 +180,7 @@ The workload was also run with seeds 1 to 300, each with the lost-cycle check. O
 Coverage and mutants
 --------------------
 
-The sign-off coverage check builds the RTL and the bench with Verilator's line coverage (``--coverage-line``) and runs all fourteen runs. The mutants check draws 30 mutants over every module and 20 more in control logic, and counts a mutant as caught when some run fails or hangs. No line or branch is excluded.
+The sign-off coverage check builds the RTL and the bench with Verilator's line coverage (``--coverage-line``) and runs all fourteen runs. The mutants check draws 30 mutants over every module and 20 more in control logic, and counts a mutant as caught when some run fails or hangs. No line or branch is excluded. The figures below come from ``signoff run signoff/txl.toml --only bench,coverage,mutants`` on the current bench and RTL.
 
 .. list-table::
    :header-rows: 1
@@ -190,10 +190,10 @@ The sign-off coverage check builds the RTL and the bench with Verilator's line c
      - Result
      - Bar
    * - Lines
-     - 100% (852 of 852)
+     - 100% (857 of 857)
      - 90%
    * - Branches
-     - 100% (329 of 329)
+     - 100% (327 of 327)
      - 90%
    * - Mutants over every module
      - 28 of 30 caught
@@ -202,7 +202,7 @@ The sign-off coverage check builds the RTL and the bench with Verilator's line c
      - 19 of 20 caught
      - 14 of 20
 
-Three mutants survive, for the reasons below, and stay listed.
+Mutant 20 (bit 4 of ``candidate_busy`` in the snoop window, ``txl_window`` line 160) was proved equivalent, and the check drew another in its place. Three mutants survive. None of them changes an output that the TXL interface defines, for the reasons below.
 
 .. list-table:: Surviving mutants
    :header-rows: 1
@@ -212,16 +212,14 @@ Three mutants survive, for the reasons below, and stay listed.
      - Change
      - Why no run fails
    * - 2
-     - ``txl_window`` line 143, response window: a bit of the ``prefix`` compare stuck at 1
-     - With four places in the window, every one of the 40 placements of this change that altered the window's output was caught, and the others changed only the data flag of a place that was empty at that moment. A refill never fills more than ``LOOKAHEAD`` + 1 (5) places, as the RTL's own assertion ``fill <= DEPTH`` states. The placements have not been counted again for the fifth place.
+     - ``txl_window`` line 143, response window: bit 1 of ``prefix`` stuck at 1 where place 4 is compared with place 3 for a pop of three
+     - When three responses leave a window whose five places are full, the change also copies the slot number and data flag of place 4 into place 3. A full window gets no refill in that cycle, because the queue refills only the places that are free at the start of the cycle. Two headers remain, so place 3 is empty, and nothing reads the slot number or data flag of an empty place. The case occurs in the ``workload``, ``wb_stream`` and ``mixed`` runs. A copy of the RTL with this change in all three windows gave the same outputs in every cycle as the unchanged RTL, in the fourteen runs and in the ``workload``, ``mixed``, ``wb_stream`` and ``stall`` runs at seeds 100 to 119.
    * - 5
-     - ``txl_packer`` line 287: bit 1 of ``~room[position]`` stuck at 0, one copy for each position
-     - Position 0 is caught by ``stall``, ``replay``, ``reset_core`` and ``reset_apb``, and position 1 by ``wb_stream`` (starved snoops ahead of responses with data). Position 2 cannot change anything. Responses come third only when snoops and write-backs are both starved, and a starved write-back cannot become ineligible without being placed, so responses get no room there.
+     - ``txl_packer`` line 302, third place: bit 1 of ``~room[position]`` stuck at 0 in the check that a run ending in data fits
+     - With one slot left, the change lets a run of two headers whose second carries data count as placed in full. Only responses form such a run, and they come third only when snoops and write-backs are both starved. A starved write-back keeps its header, its link credit and its staged line until it is placed, and a data fault, which holds it back, also holds back response data. The run of a starved write-back is empty only when more than three data words are owed, and then no header fits. A starved write-back is therefore placed whenever the flit has room at its place, and its line words fill the rest of the flit, so the third place never has room. A copy of the RTL with this change gave the same outputs in every cycle as the unchanged RTL, in the same runs as for mutant 2.
    * - 108
      - ``txl_crc`` line 29: ``~replay_busy`` stuck at 1 in ``crc_push`` (control logic)
-     - In the first cycle of a replay, a flit waiting in the CRC stage is offered to the empty egress, which is cleared in that cycle anyway, so nothing is counted or lost. The only visible effect is that ``phy_flit`` changes while ``phy_flit_valid`` is low, where the TXL interface (Flits) leaves its value undefined. The unchanged RTL also changes ``phy_flit`` then when the link fails (in three cycles of the ``secded`` and ``timeout`` runs), so a check that it holds would fail without the mutant. The RTL's own assertion that the CRC stage never pushes during a replay (``txl_retry``) stops the bench on this mutant, but the mutants check builds its mutants without assertions.
-
-Mutant 20 now falls on bit 4 of ``candidate_busy`` in the snoop window (``txl_window`` line 160). The mutants check proved it equivalent and drew another in its place.
+     - In the first cycle of a replay, a flit waiting in the CRC stage is offered to the empty egress, which is cleared in that cycle anyway, so nothing is counted or lost. The only visible effect is that ``phy_flit`` changes while ``phy_flit_valid`` is low, where the TXL interface (Flits) leaves its value undefined. The unchanged RTL also changes ``phy_flit`` then when the link fails (in 107 cycles of the ``secded`` run and one of the ``timeout`` run), so a check that it holds would fail without the mutant. A copy of the RTL with this change, run without assertions, gave the same outputs in every cycle as the unchanged RTL in the same runs as for mutant 2, apart from ``phy_flit`` while ``phy_flit_valid`` was low. The RTL's own assertion that the CRC stage never pushes during a replay (``txl_retry``) stops the bench on this mutant, but the mutants check builds its mutants without assertions.
 
 Gate-level simulations
 ----------------------

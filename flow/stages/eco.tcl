@@ -17,6 +17,7 @@ set log [open $reports/${stage}_changes.rpt w]
 # no margin beyond rounding. Buffers and resizes change wires, and keep a margin for the extraction.
 set swap_hold_margin 0.5
 set swap_setup_guard 30.0
+set swap_setup_margin 2.0
 set hold_margin 3.0
 
 # Swap a cell between the LVT and SLVT flavours of its master
@@ -59,11 +60,11 @@ proc driver_of {name} {
     error "no driver for $name"
 }
 
-# Pins of the data path of each hold miss at the fast corner, from the endpoint back to the launch
+# Pins of the data path of each miss, from the endpoint back to the launch
 # The paths are read out before any pin is queried, because a query can free them.
-proc hold_misses {margin} {
+proc timing_misses {delay corner margin} {
     set paths {}
-    foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $margin \
+    foreach path_end [find_timing_paths -path_delay $delay -corner $corner -slack_max $margin \
                           -group_path_count 10000 -endpoint_path_count 1] {
         set names {}
         foreach pin [[$path_end path] pins] { lappend names [get_full_name $pin] }
@@ -112,7 +113,7 @@ foreach pin [slew_violators] {
 }
 
 # Swap SLVT cells on hold misses to LVT where setup allows
-foreach miss [hold_misses $swap_hold_margin] {
+foreach miss [timing_misses min fast $swap_hold_margin] {
     lassign $miss endpoint pins
     foreach name $pins {
         set pin [get_pins $name]
@@ -130,8 +131,44 @@ foreach miss [hold_misses $swap_hold_margin] {
 # replace_cell drops the parasitics of the nets that it touches, and without them the swapped
 # drivers' nets read as wire-load estimates, still over the limit, and got buffers that the swap
 # had made needless (run N6). A swap keeps every wire, so the extraction still holds.
-foreach corner {slow fast} {
-    read_spef -corner $corner $results/route/5_2_route.spef
+proc read_extraction {} {
+    global results
+    foreach corner {slow fast} {
+        read_spef -corner $corner $results/route/5_2_route.spef
+    }
+}
+read_extraction
+
+# Swap LVT cells on setup misses to SLVT where hold allows
+# The swapped nets read without parasitics until the extraction is read again, which flatters
+# setup, so each round ends with a fresh read and the misses are found again.
+for {set round 1} {$round <= 4} {incr round} {
+    set swapped 0
+    set tried 0
+    foreach miss [timing_misses max slow $swap_setup_margin] {
+        lassign $miss endpoint pins
+        foreach name $pins {
+            set pin [get_pins $name]
+            if {[get_property $pin direction] ne "output"} continue
+            if {[get_property $pin slack_max] >= $swap_setup_margin} break
+            set cell [get_cells -of_objects $pin]
+            if {![string match *_ASAP7_75t_L [get_property $cell ref_name]]} continue
+            if {[drives_clock $cell]} continue
+            set old [swap_vt [get_full_name $cell] SL]
+            incr tried
+            set hold [get_property $pin slack_min]
+            if {$hold < $swap_hold_margin} {
+                swap_vt [get_full_name $cell] L
+                puts $log [format "kept  %-60s %-24s hold would be %.1f ps" [get_full_name $cell] $old $hold]
+                continue
+            }
+            puts $log [format "SLVT  %-60s %-24s for setup at %s" [get_full_name $cell] $old $endpoint]
+            incr swapped
+        }
+    }
+    puts "setup swap round $round: $swapped cells"
+    if {$tried} { read_extraction }
+    if {!$swapped} break
 }
 report_stage ${stage}_swapped
 

@@ -4,6 +4,14 @@ source flow/stages/setup.tcl
 set stage 5_3_eco
 open_stage $results/route/5_2_route.odb 0
 set block [ord::get_db_block]
+
+# Rename each net that shares its name with an instance, as the extraction did
+# insert_buffer counts buffer and net names apart, so a buffer and a net can get the same name
+# (split_wide10855 in run N7). The SPEF reader then takes the net's nodes for pins of the buffer,
+# and a Verilog reader refuses the netlist.
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} { $net rename [$net getName]_net }
+}
 foreach corner {slow fast} {
     read_spef -corner $corner $results/route/5_2_route.spef
 }
@@ -183,7 +191,16 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.20
 set_macro_extension 2
 global_route -start_incremental
-repair_design
+
+# Repair slew, capacitance and fanout only where the extraction shows a miss
+# repair_design judges the nets here by wire-load models (EST-0027), and in run Q1 it buffered two
+# nets that the extraction put under the limit, whose routing then stopped on DRT-1231.
+utl::teeStringBegin
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+set electrical [utl::teeStringEnd]
+if {[string match *VIOLATED* $electrical]} {
+    repair_design
+}
 
 # Split each long net that is still over the slew limit
 # repair_design leaves the far end of a long two-pin net over the limit while its driver's own slew

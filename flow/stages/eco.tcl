@@ -193,7 +193,7 @@ set_macro_extension 2
 global_route -start_incremental
 
 # Repair slew, capacitance and fanout only where the extraction shows a miss
-# repair_design judges the nets here by wire-load models (EST-0027), and in run Q1 it buffered two
+# repair_design judges the nets here by wire-load models (EST-0027), and in run D1 it buffered two
 # nets that the extraction put under the limit, whose routing then stopped on DRT-1231.
 utl::teeStringBegin
 report_check_types -max_slew -max_capacitance -max_fanout -violators

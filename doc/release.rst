@@ -1,9 +1,19 @@
-TXL 1.3 release note
+TXL 1.4 release note
 ====================
 
 TXL is the transmit link layer of one coherent-link port, hardened as one flat ASAP7 block with the metal stack trimmed to M1 to M7, at 1.06 GHz with six SRAM macros. The socket places it four times.
 
-The figures are those of run N7, the release run, as ``signoff run signoff/txl.toml`` and ``make checks`` report them. Release 1.2 met the clock limits only while its check left out the six SRAM clock pins: counted with them, its tree read 354.3 ps latest and 86.2 ps skew over every ``clk`` sink at SS, against 350 ps and 80 ps. Release 1.3 counts every sink, schedules the SRAM clock pins ahead of the registers that write them, and orders the scan chains by clock leaf. Its hold buffers fell from 5,213 to 1,341. Sign-off passes and every own check passes.
+Release 1.4 mends five faults of the 1.3 RTL, each with a test in the bench that fails on the old RTL:
+
+- A replay is charged to the oldest outstanding number only when its first flit carries that number, so a flit held under ``phy_stall`` from a flushed replay, or a replay whose numbers were all freed, charges nothing.
+- A class counts towards starvation while its next header is eligible (a link credit and, for a data header, its line staged) and it places nothing, so write-backs behind responses with data are placed first within 21 flits.
+- ``CNT_PROTOCOL`` counts the errors of one input edge in one cycle.
+- ``ERR_INJECT`` kind 2 at position 127 flips nothing.
+- A retry count at or above ``RETRY_LIMIT`` fails the link at the next request, and a time-out count at or above ``ACK_TIMEOUT`` fires, so lowering either below a running count takes effect.
+
+The workload runs now send each line as soon as the agent holds a credit, and each of them must measure one flit a cycle.
+
+**The layout of this release is not signed off.** Run D1, the release run on the new RTL, passes every sign-off check but ``clocks``, and ``make check-clock`` fails: the latest ``clk`` sink arrives at 363.9 ps at SS against 350 ps, the skew over every sink is 110 to 124 ps against 80 ps, one port register lies 51.3 ps from the mean against 47 ps, and four clock pins see 61.7 ps of slew at TT against 60 ps. ``signoff/pending`` lists both items. Release 1.3 (commit ``754605a``) is the last signed-off layout, of the RTL before these repairs.
 
 Release
 -------
@@ -14,18 +24,18 @@ Release
 
    * - Item
      - Value
-   * - Release commit
-     - ``754605a``. Run N7 is ``make signoff NUM_CORES=8 ROUTE_CORES=8 SIGNOFF_ARGS=--record`` in a fresh clone built from an empty folder, whose stages ran the scripts of the release commit, followed by ``signoff run signoff/txl.toml --release`` on the same build (``runs/release.rst`` gives the commits that the clone passed through). This note and the run records follow in the next commits.
+   * - Views commit
+     - The commit that follows run D1's records holds its LEF and Liberty files. Run D1 is ``make signoff NUM_CORES=8 ROUTE_CORES=8 SIGNOFF_ARGS=--record`` in a fresh clone built from an empty folder (``runs/release.rst`` gives the commits that the clone passed through).
    * - RTL commit
-     - ``1a1ddd3``
+     - ``cb95888``
    * - Sign-off verdict (``signoff run signoff/txl.toml``)
-     - ``SIGNOFF PASS`` with ``--record`` (29 passed), and ``SIGNOFF PASS`` with ``--release`` on the same build (30 passed) (``runs/signoff.rst``).
+     - ``SIGNOFF FAIL`` on ``clocks`` (30 checks, 25 passed, 4 not applicable), which ``signoff/pending`` lists, so ``SIGNOFF OPEN`` with the list (``runs/signoff.rst``). No ``--release`` run was made, since an open item fails it.
    * - Own checks (``make checks``)
-     - 8 of 8 passed in run N7: clock insertion and skew over every ``clk`` sink at every corner, SLVT share, strap shares, utilization, GDS layers, LEF pins, scan shift through all eight chains and the four-state run.
+     - 7 of 8 passed: ``check-clock`` fails, and SLVT share, strap shares, utilization, GDS layers, LEF pins, scan shift through all eight chains and the four-state run pass.
    * - Die and core
      - 226.368 x 141.48 um (32,026.5 um2), core 222.048 x 137.7 um (30,576.0 um2)
    * - Cells, placed and routed
-     - 53,276, with 7,498.9 um2 of cell area
+     - 53,517, with 7,502.7 um2 of cell area
 
 Results
 -------
@@ -36,52 +46,52 @@ Results
 
    * - Figure
      - Limit or target
-     - Run Z4 (1.2)
      - Run N7 (1.3)
+     - Run D1 (1.4)
    * - Latest ``clk`` sink, SRAM pins included
-     - at most 350 ps, 5 ps to spare
-     - 354.3 ps at SS
+     - at most 350 ps
      - 316.4 ps at SS
+     - 363.9 ps at SS
    * - Skew over every ``clk`` sink
-     - at most 80 ps, 5 ps to spare
-     - 86.2 ps at SS, 79.1 ps at TT
+     - at most 80 ps
      - 68.0 ps at SS, 64.1 ps at TT, 63.3 ps at FF
-   * - Registers alone, latest and skew at SS
-     - budgets 330 ps and 55 ps
-     - 331.4 and 63.3 ps
-     - 316.4 and 45.9 ps
-   * - Hold buffers
-     - at most 2,600
-     - 5,213
-     - 1,341
-   * - Routed cells, cell area
-     - below run Z4's
-     - 57,084, 7,863.9 um2
-     - 53,276, 7,498.9 um2
-   * - Power at TT, workload
-     - below run Z4's
-     - 52.19 mW
-     - 52.12 mW (36.15 mW in the SRAMs)
-   * - Hold slack at FF, extracted
-     - at least run Z4's
-     - +3.3 ps
-     - +5.0 ps (+10.6 ps at TT, +13.0 ps at SS)
+     - 123.5 ps at SS, 113.3 ps at TT, 110.5 ps at FF
+   * - Port registers from the mean arrival at SS
+     - at most 47 ps
+     - 25.1 ps
+     - 51.3 ps
+   * - Clock-pin slew at TT
+     - at most 60 ps
+     - 48.7 ps
+     - 61.7 ps
    * - Setup slack at SS, extracted
      - at least 0
-     - +18.9 ps
      - +2.9 ps
-   * - Clock-pin slew at TT
-     - at most 60 ps (budget 55 ps)
-     - 56.5 ps
-     - 48.7 ps
+     - +0.02 ps
+   * - Hold slack at FF, extracted
+     - at least 0
+     - +5.0 ps
+     - +7.9 ps (+13.1 ps at TT, +23.9 ps at SS)
+   * - Hold buffers
+     - at most 2,600
+     - 1,341
+     - 1,614
+   * - Routed cells, cell area
+     - none
+     - 53,276, 7,498.9 um2
+     - 53,517, 7,502.7 um2
+   * - Power at TT, workload
+     - none
+     - 52.12 mW
+     - 53.48 mW (36.17 mW in the SRAMs)
    * - Static IR drop, VDD and VSS
      - at most 2.5% each
-     - 2.03% and 2.06%
      - 2.06% and 2.10%
+     - 2.09% and 2.20%
    * - Signal wire length
      - none
-     - 603,498 um
      - 619,706 um
+     - 618,633 um
    * - DRC and LVS
      - clean
      - 0 and clean
@@ -90,16 +100,22 @@ Results
      - 1.0, at least 2.7, at most 7 cycles
      - 1.0, 2.99, 5 cycles
      - 1.0, 2.99, 5 cycles
+   * - Mutants caught, all and control
+     - at least 85% and 70%
+     - 28 of 30 and 19 of 20
+     - 28 of 30 and 19 of 20
+
+The power rises because the workload run that gives the activity is longer and busier with its new stimulus.
 
 Views
 -----
 
-You build the views from the release commit with::
+You build the views from this commit with::
 
     make gds
     make views
 
-``make views`` writes them into ``build/txl/views`` in about three minutes after the final database and GDS exist. The LEF and the Liberty files are also committed in ``views/``, and the ``rebuilt`` check of ``signoff/txl.toml`` holds them equal to the ones just built. TXL integration notes say how to use them. The Liberty clock insertion now counts the SRAM clock pins, as the block's own clock check does.
+``make views`` writes them into ``build/txl/views`` in about three minutes after the final database and GDS exist. The LEF and the Liberty files are also committed in ``views/``, and the ``rebuilt`` check of ``signoff/txl.toml`` holds them equal to the ones just built. TXL integration notes say how to use them.
 
 .. list-table::
    :header-rows: 1
@@ -130,27 +146,22 @@ You build the views from the release commit with::
 Open items
 ----------
 
-Sign-off has no open item and ``signoff/pending`` is absent, and every own check passes. The items below are design budgets that the block misses while it meets its limits, and its smallest margins.
-
 .. list-table::
    :header-rows: 1
    :widths: 30 22 48
 
    * - Item
-     - Run N7
-     - Effect on the socket
-   * - SRAM clock pins within 5 ps of their targets at global route
-     - 1.1 to 14.0 ps early (``u_retry_lo`` and ``u_rsp_beat1`` farthest); the SRAM taps are on the smallest buffer
-     - None. Early is the safe side for hold into the macros. Four attempts are recorded in ``runs/release.rst``.
-   * - Skew over every sink at global route (budget 65 ps at SS)
-     - 74.0 ps at global route, 68.0 ps extracted
-     - None beyond the insertion that the Liberty views state. The limit of 80 ps holds with 12 ps to spare.
-   * - Latest register at global route (budget 330 ps at SS)
-     - 333.4 ps (337.0 ps in run Z4), 316.4 ps extracted
-     - None.
+     - Run D1
+     - Cause and effect
+   * - Clock tree: latest sink, skew over every sink, port registers from the mean, clock-pin slew
+     - 363.9 ps, 123.5 ps, 51.3 ps at SS; 61.7 ps at TT
+     - The quadrant net ``clkquad_2`` reaches eight taps over 72 by 60 um, and its farthest tap, which feeds the response-window clock gates, sees 185 ps of slew at SS. The leaves below it arrive last on the largest cells of the tuning ladders. A relay buffer on that tap, added by the repair on the routed block (test D2), could not be routed. Until it is fixed, the socket sees the latest insertion that the Liberty views state (362.6 ps at SS), and the port budget of ``phy_stall`` is 4.2 ps short at SS.
    * - Setup margin at SS
-     - +2.9 ps (``u_packer.response_pops[1]`` to ``u_response_queue.refill_flag[1]``)
-     - None at the socket, since the path lies inside the block.
-   * - Hold margin at FF
-     - +5.0 ps on a scan path (``u_response_queue.g_entry[8].header[40]`` to the ``SI`` of ``g_entry[6].header[40]``)
-     - None at the socket. It is the smallest hold margin of the block, after the 8 ps hold uncertainty.
+     - +0.02 ps (``phy_stall`` to the enable of a clock gate of ``u_egress``)
+     - The path starts at a port, so the socket's ``phy_stall`` must meet its input budget exactly.
+   * - Repair on the routed block with new cells
+     - DRT-1231 at the same ``SE`` pins in every attempt (runs N6, D1 first attempt, test D2)
+     - The flow avoids new cells there. Likely cause (not shown): the router checks the access of every pin against the wires already routed.
+   * - Unchanged weaknesses
+     - 
+     - The IR estimate is calibrated on VDD only, the Liberty views have no OCV derate, mutants 2, 5 and 108 survive (TXL verification gives the reasons), and the RTL comparison rests on random cycles for 687 of 25,359 compare points.

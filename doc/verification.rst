@@ -260,4 +260,8 @@ Open items
 
 No run fails on the current RTL. The ``stall`` and ``mixed`` runs failed on an earlier reading of the interface, which held ``phy_flit_valid`` low through a stall. The interface now lets a new flit be presented under stall and holds it until it is transferred, so the bench checks the hold and only counts new flits presented under stall.
 
+The bench builds the RTL at its default ``LOOKAHEAD`` of 4 only, since sign-off does not let a bench override parameters. The directed checks of the retry count, the write-back starvation, ``CNT_PROTOCOL``, ``ERR_INJECT`` and the lowered limits were not run at ``LOOKAHEAD`` 2 and 6 in this bench.
+
+When a nack of the oldest number restarts a replay while the first flit of that number's previous replay still waits under ``phy_stall``, both first flits carry the oldest number, so by a reading of the RTL the count rises by 2, as TXL interface, Retry limit reads. No run of the bench makes this case, so it is not shown.
+
 ``scan_out`` is not checked. It is 0 in the RTL, but once the chains are stitched it carries the last flop of each chain, and the gate-level runs use the same bench. The chains themselves are checked by the scan shift simulation.

@@ -1,17 +1,17 @@
 name,figure,value
 txl,bench_flit_rate,1
 txl,bench_header_latency,5
-txl,bench_slot_fill,2.9931
-txl,cell_area_um2,7498.86
+txl,bench_slot_fill,2.9929
+txl,cell_area_um2,7502.74
 txl,core_area_um2,30576
 txl,die_area_um2,32026.5
 txl,excepted_endpoints,717
 txl,exceptions,18
-txl,hold_slack_ns,0.00498
+txl,hold_slack_ns,0.007913
 txl,max_delays_ns,0.943
 txl,period_ns,0.943
-txl,power_mw,52.1217
-txl,setup_slack_ns,0.002946
-txl,synth_cells,51510
-txl,timed_endpoints,34962
-txl,wire_length_um,619706
+txl,power_mw,53.4849
+txl,setup_slack_ns,2.4e-05
+txl,synth_cells,51328
+txl,timed_endpoints,34954
+txl,wire_length_um,618633

@@ -1,3 +1,49 @@
+Sign-off of release 1.4 (run D1)
+================================
+
+Run D1 (``runs/release.rst``) is ``make signoff NUM_CORES=8 ROUTE_CORES=8 SIGNOFF_ARGS=--record`` in a fresh clone built from an empty folder on the repaired RTL. Its first sign-off stopped in ``rebuilt``, since the committed views were release 1.3's. With run D1's LEF and Liberty files in the clone, ``make signoff`` ran again with every stage up to date: SIGNOFF FAIL on ``clocks``, and ``make check-clock`` failed. With ``signoff/pending`` listing both items, ``signoff run signoff/txl.toml --record`` on the same build gave::
+
+    SIGNOFF OPEN txl (not signed off): 28 passed; open: clocks; not applicable: frozen, antenna, levels, faults, record
+
+No ``--release`` run was made, because an open item fails it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Check
+     - Result
+     - Figure
+   * - rebuilt
+     - pass
+     - the LEF equals release 1.3's, and the three Liberty files equal the views that run D1 built, byte for byte
+   * - rtl, equiv, gatesim
+     - pass
+     - every output, register and macro input of the final netlist proved equal to the synthesized netlist; ``rtl`` rests on 20,000 random cycles for 687 of 25,359 compare points (write-data inputs of ``u_retry_lo`` first), as its note says; every bench run passes on both netlists from four starts
+   * - slack
+     - pass
+     - setup +0.02 ps at SS (``phy_stall`` to ``u_egress.g_entry[1].u_gate.u_icg_r7`` ENA); hold +23.9 ps at SS, +13.1 ps at TT, +7.9 ps at FF, both modes
+   * - electrical
+     - pass
+     - no slew or capacitance miss at any corner; worst slew 0.317 ns at SS (``place6084`` A)
+   * - clocks
+     - open (listed)
+     - port registers 51.3 ps from the mean at SS (``u_egress.stall``, limit 47.15 ps); clock-pin slew 61.7 ps at TT on 4 response-window registers (limit 60 ps)
+   * - ir
+     - pass
+     - 2.09% on VDD, 2.20% on VSS
+   * - drc, lvs, routing
+     - pass
+     - 0 violations, clean, 0 open nets
+   * - bench, coverage, mutants
+     - pass
+     - flit rate 1.0, slot fill 2.9929, header latency 5; 100% of lines and branches; 28 of 30 and 19 of 20 mutants caught
+   * - power
+     - pass
+     - 53.48 mW at TT on the workload
+
+The own checks of ``make signoff``: ``check-clock`` failed (latest sink 363.9 ps at SS against 350 ps, skew over every sink 123.5, 113.3 and 110.5 ps at SS, TT and FF against 80 ps, port registers 51.3 ps from the mean at SS), and the SLVT share (6.4%), the strap shares (24.2% and 28.1%), utilization (54.4%), GDS layers, LEF pins, scan shift (eight chains of 988 to 989 flops) and the four-state run passed.
+
 Sign-off of release 1.3 (run N7)
 ================================
 

@@ -155,7 +155,7 @@ Open items
      - Cause and effect
    * - Clock tree: latest sink, skew over every sink, port registers from the mean, clock-pin slew
      - 363.9 ps, 123.5 ps, 51.3 ps at SS; 61.7 ps at TT
-     - The quadrant net ``clkquad_2`` reaches eight taps over 72 by 60 um, and its farthest tap, which feeds the response-window clock gates, sees 185 ps of slew at SS. The leaves below it arrive last on the largest cells of the tuning ladders. A relay buffer on that tap, added by the repair on the routed block (test D2), could not be routed. Until it is fixed, the socket sees the latest insertion that the Liberty views state (362.6 ps at SS), and the port budget of ``phy_stall`` is 4.2 ps short at SS.
+     - The quadrant net ``clkquad_2`` reaches eight taps over 72 by 60 um, and its farthest tap, which feeds the response-window clock gates, sees 185 ps of slew at SS. The leaves below it arrive last on the largest cells of the tuning ladders. A relay buffer on that tap, added by the repair on the routed block (test D2), could not be routed. Relays before every tap over 45 um from its quadrant buffer, built with the tree (test D3), brought the routed block to 328.5 ps latest and 80.7 ps skew at SS, with hold at FF at -1.6 ps before repair, and did not reach sign-off. Until it is fixed, the socket sees the latest insertion that the Liberty views state (362.6 ps at SS), and the port budget of ``phy_stall`` is 4.2 ps short at SS.
    * - Setup margin at SS
      - +0.02 ps (``phy_stall`` to the enable of a clock gate of ``u_egress``)
      - The path starts at a port, so the socket's ``phy_stall`` must meet its input budget exactly.

@@ -485,14 +485,14 @@ ASAP7 has no antenna rules and no diode cell, so only ``check_antennas`` runs, a
 Timing repair on the routed block
 ---------------------------------
 
-``route_extract.tcl`` extracts the routed database with the platform's OpenRCX rules into ``route/5_2_route.spef``. Extraction drops the router's patches from the block, so that stage saves no database.
+``route_extract.tcl`` extracts the routed database with the platform's OpenRCX rules into ``route/5_2_route.spef``. It first renames each net that shares its name with an instance (the nets split at global route share their buffers' names), because the SPEF reader takes such a net's nodes for pins of the instance. ``eco.tcl`` renames them in the same way before it reads the extraction. Extraction drops the router's patches from the block, so that stage saves no database.
 
 The repairs before detailed routing (``grt_repair.tcl``) judge the nets by the global-route estimate, which put hold at FF about 15 ps too high on the paths into the SRAMs' write data (run S: +10.0 ps in the estimate, -5.4 ps extracted). ``eco.tcl`` removes that error with the extracted parasitics, and changes as little as it can, because every changed wire is judged without parasitics that fit it until the next extraction.
 
 The stage reads the routed database with ``route/5_2_route.spef`` at both corners and works in three steps:
 
 1. Vt swaps. The driver of each pin over the slew limit at SS becomes SLVT, unless its hold slack at FF would fall below 0.5 ps. Each SLVT cell on the data path of a hold miss at FF becomes LVT, if the setup slack through it is at least 30 ps. The two flavours of a cell share the footprint and every pin shape, so the wires stay and the extracted parasitics still hold after the swap. Cells that drive a clock net are left alone, so that the tree keeps its tuned arrivals. After the extraction is read again, each LVT cell on the data path of a setup miss at SS, within a margin of 2 ps, becomes SLVT unless its hold slack would fall below 0.5 ps, walking back from the endpoint until the path is met. A swapped cell's nets read without parasitics until the next read, which flatters setup, so this runs in up to four rounds that each end with a fresh read of the extraction.
-2. Repair of the rest. ``repair_design`` runs without margins. It leaves the far end of a long two-pin net over the limit while the driver's own slew is well under it (run S: 375 ps at ``_77277_`` pin B, 166 ps at its ``BUFx2`` driver 91 um away), so a ``BUFx4f`` then goes halfway between the driver and each pin still over the limit. ``repair_timing -hold`` then repairs hold with a margin of 3 ps, with the ``HB`` delay cells freed. Freed before ``repair_design`` in run K, they were taken as wire buffers (an ``HB1xp67`` on a 31 fF net gave 606 ps of slew). Setup is repaired only by the swaps.
+2. Repair of the rest. ``repair_design`` runs without margins, and only when the extraction shows a slew, capacitance or fanout miss, because here it judges nets by wire-load models (EST-0027) and buffered nets that the extraction put under the limit in run D1. It leaves the far end of a long two-pin net over the limit while the driver's own slew is well under it (run S: 375 ps at ``_77277_`` pin B, 166 ps at its ``BUFx2`` driver 91 um away), so a ``BUFx4f`` then goes halfway between the driver and each pin still over the limit. ``repair_timing -hold`` then repairs hold with a margin of 3 ps, with the ``HB`` delay cells freed. Freed before ``repair_design`` in run K, they were taken as wire buffers (an ``HB1xp67`` on a 31 fF net gave 606 ps of slew). Setup is repaired only by the swaps.
 3. Routing of the changed nets. Every unchanged cell is locked while the new and resized cells are legalized. The wires of every net that touches them are destroyed, and the incremental global routing gives those nets guides. The database still holds every other net's guides from the global routing stage, and the detailed router routes every net that has guides, so every net that keeps its wires loses its guides first. The detailed router then routes only the changed nets, in at most 20 passes.
 
 Every change goes to ``reports/5_3_eco_changes.rpt``. The stage saves ``route/5_3_eco.odb``, extracts it into ``route/5_3_eco.spef``, and reports slack and the slew, capacitance and fanout misses of that extraction in ``reports/5_3_eco.rpt`` and ``5_3_eco_electrical.rpt``.

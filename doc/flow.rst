@@ -413,7 +413,7 @@ Clock tree
 #. The leaves of the ungated registers of each region hang on a branch buffer. Each gate clone and each branch buffer is sized by the number of leaves that it drives, from the ICG and BUF tables in the script.
 #. A tap buffer (``BUFx12f``) drives at most 10 branch drivers and is placed at the centre of its group. A region with more branch drivers gets several taps, so every branch keeps the same number of stages.
 #. Each SRAM leaf gets a tap of its own (``clktap_sram_*``) beside it, so the SRAM pin has one stage fewer than the registers and no share of a loaded tap, and the tuning has two cells to size for it. This lets the tuning schedule the pin ahead of the registers that write the macro (TXL specification, Clock schedule for hold). A tap beside the region's first tap (test N2) left long wires, and one halfway to the quadrant buffer (test N3) gave the tuning no stable estimate.
-#. Quadrant buffers (``BUFx16f``) are placed at the centres of the four quadrants, half buffers (``BUFx24``) at the centres of the west and east halves, and the root (``BUFx24``) at the centre of the core.
+#. Quadrant buffers (``BUFx16f``) are placed at the centres of the four quadrants, half buffers (``BUFx24``) at the centres of the west and east halves, and the root (``BUFx24``) at the centre of the core. A tap farther than 45 um from its quadrant buffer (Manhattan distance) is driven through a ``BUFx12f`` relay (``clkrelay_*``) placed halfway between them. Run D3 has 15 relays.
 #. The trunk runs from the pin south through the west band and then east to the root, with a ``BUFx24`` beside the pin and further ones at equal steps of at most 90 um.
 #. ``clock_tree_synthesis -clk_nets`` builds the ``pclk`` tree on the port net of ``pclk`` and the output nets of its clock gates, with ``-dont_use_dummy_load``. The builder otherwise adds dummy loads to even out its early branches. On the 103 pclk registers its tree reads 3.6 ps of skew at SS in the placement estimate without them, against 2.2 ps with six of them, so they buy nothing that the 80 ps limit needs.
 

@@ -429,13 +429,13 @@ The macros block M1 to M4, so over them only M6 runs east-west. In the line stag
 Clock tree
 ----------
 
-The clock enters at the northwest corner, and the farthest sinks, in the retry and egress bands, lie up to 222 um east and 138 um south of it. The ``clk`` tree is built by the flow's own script in three parts, so every ``clk`` register and SRAM sees the same number of stages:
+The clock enters at the northwest corner, and the farthest sinks, in the retry and egress bands, lie up to 222 um east and 138 um south of it. The ``clk`` tree is built by the flow's own script in three parts, so every ``clk`` register and SRAM sees the same number of stages, apart from the relays described below:
 
 - a trunk of buffers from the pin to the root at the centre of the core,
 - an H from the root to the centres of the two halves and then of the four quadrants,
 - in each of 4 x 4 regions, taps, branch drivers and leaves.
 
-A branch driver is either a clone of a clock gate or a buffer for the ungated registers of its region. Each clock gate is cloned once for every region that holds enough of its registers, so a gated branch does not spread across the core. A group of more than 128 registers (eight full leaves) is cut in two with a clone each. A gate with sixteen leaves over 46 um arrived 55 ps later on routed wires than in the placement estimate, and as the largest ICG it had no step left for the tuning. Each SRAM clock pin has a leaf buffer of its own beside the pin and a tap of its own beside the leaf, driven from the quadrant buffer, so the pin has one stage fewer than the registers and no share of a loaded tap, and can be scheduled early for hold (see Clock schedule for hold). Port registers have leaves of their own, so their arrival can be held near the mean. No net of the H is longer than about 60 um. With routed wires, a root net with four 90 um arms put 200 ps of slew on the quadrant buffers. The small ``pclk`` domain gets the tree builder's own tree.
+A branch driver is either a clone of a clock gate or a buffer for the ungated registers of its region. Each clock gate is cloned once for every region that holds enough of its registers, so a gated branch does not spread across the core. A group of more than 128 registers (eight full leaves) is cut in two with a clone each. A gate with sixteen leaves over 46 um arrived 55 ps later on routed wires than in the placement estimate, and as the largest ICG it had no step left for the tuning. Each SRAM clock pin has a leaf buffer of its own beside the pin and a tap of its own beside the leaf, driven from the quadrant buffer, so the pin has one stage fewer than the registers and no share of a loaded tap, and can be scheduled early for hold (see Clock schedule for hold). Port registers have leaves of their own, so their arrival can be held near the mean. No net of the H is longer than about 60 um. With routed wires, a root net with four 90 um arms put 200 ps of slew on the quadrant buffers. A tap more than 45 um from its quadrant buffer is reached through a relay buffer (``BUFx12f``) halfway, and the registers below it see one stage more. A quadrant net that reached eight taps over 72 by 60 um put 185 ps of slew on its farthest tap, and the leaves below it arrived about 50 ps after the rest (run D1). The small ``pclk`` domain gets the tree builder's own tree.
 
 The tree is tuned by resizing only. Taps, branch drivers and leaves move one size step toward the mean arrival of the registers, first with the placement estimate and again with global-route parasitics. After them each SRAM pin's leaf and tap step toward the pin's own target. The global-route stage tunes twice, the second time on routes built after the first tuning. The budgets are set for global-route parasitics, because on run K those came within 0.5 ps of the extracted arrivals on average, while the placement estimate read 16.7 ps early.
 

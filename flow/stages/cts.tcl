@@ -351,13 +351,32 @@ dict for {tap point} $taps {
     set quadrant [expr {($region / $columns) / $half_rows * 2 + ($region % $columns) / $half_columns}]
     dict lappend quadrants $quadrant $tap
 }
+# A tap farther than quadrant_reach from its quadrant buffer gets a relay buffer halfway. A
+# quadrant net that reached eight taps over 72 by 60 um put 185 ps of slew on its farthest tap at
+# SS extracted, and the leaves below that tap arrived 50 ps after the rest (run D1).
+set quadrant_reach 45.0
 set halves {}
+set relays 0
 dict for {quadrant list} $quadrants {
     set x [expr {$core_x0 + (($quadrant % 2) + 0.5) * ($core_x1 - $core_x0) / 2}]
     set y [expr {$core_y0 + (($quadrant / 2) + 0.5) * ($core_y1 - $core_y0) / 2}]
-    dict lappend halves [expr {$quadrant % 2}] [drive $quadrant_cell $clock_name [lmap tap $list {input_pin $tap}] \
-                                                    [placeable [list $x $y]] clkquad_$quadrant]
+    set point [placeable [list $x $y]]
+    lassign $point x y
+    set loads {}
+    foreach tap $list {
+        lassign [dict get $taps $tap] tap_x tap_y
+        if {abs($tap_x - $x) + abs($tap_y - $y) <= $quadrant_reach} {
+            lappend loads [input_pin $tap]
+            continue
+        }
+        set relay [drive $tap_cell $clock_name [input_pin $tap] [placeable [list [expr {($x + $tap_x) / 2}] [expr {($y + $tap_y) / 2}]]] \
+                       clkrelay_$quadrant]
+        lappend loads [input_pin $relay]
+        incr relays
+    }
+    dict lappend halves [expr {$quadrant % 2}] [drive $quadrant_cell $clock_name $loads $point clkquad_$quadrant]
 }
+puts "$relays relay buffers"
 set half_buffers {}
 set centre_y [expr {($core_y0 + $core_y1) / 2}]
 dict for {half list} $halves {

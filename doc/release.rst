@@ -13,7 +13,7 @@ Release 1.4 mends five faults of the 1.3 RTL, each with a test in the bench that
 
 The workload runs now send each line as soon as the agent holds a credit, and each of them must measure one flit a cycle.
 
-**The layout of this release is not signed off.** Run D1, the release run on the new RTL, passes every sign-off check but ``clocks``, and ``make check-clock`` fails: the latest ``clk`` sink arrives at 363.9 ps at SS against 350 ps, the skew over every sink is 110 to 124 ps against 80 ps, one port register lies 51.3 ps from the mean against 47 ps, and four clock pins see 61.7 ps of slew at TT against 60 ps. ``signoff/pending`` lists both items. Release 1.3 (commit ``754605a``) is the last signed-off layout, of the RTL before these repairs.
+**The layout of this release is not signed off.** Run D3 passes every sign-off check (SIGNOFF PASS, 29 passed), and every own check but one: ``make check-clock`` reads 80.7 ps of skew over every ``clk`` sink at SS against 80 ps. ``signoff/pending`` lists it. The first run on the new RTL (run D1) missed the clock limits by far more, because one quadrant net of the tree reached its farthest tap with 185 ps of slew, and the tree builder now puts a relay buffer before each tap farther than 45 um from its quadrant buffer. Release 1.3 (commit ``754605a``) is the last signed-off layout, of the RTL before these repairs.
 
 Release
 -------
@@ -25,17 +25,17 @@ Release
    * - Item
      - Value
    * - Views commit
-     - The commit that follows run D1's records holds its LEF and Liberty files. Run D1 is ``make signoff NUM_CORES=8 ROUTE_CORES=8 SIGNOFF_ARGS=--record`` in a fresh clone built from an empty folder (``runs/release.rst`` gives the commits that the clone passed through).
+     - ``39e5f77`` holds run D3's LEF and Liberty files. Run D3 ran ``make signoff NUM_CORES=8 ROUTE_CORES=8 SIGNOFF_ARGS=--record`` from the tree stage on, in a clone whose earlier databases were copied from run D1's build, which was built from an empty folder (``runs/release.rst``).
    * - RTL commit
      - ``cb95888``
    * - Sign-off verdict (``signoff run signoff/txl.toml``)
-     - ``SIGNOFF FAIL`` on ``clocks`` (30 checks, 25 passed, 4 not applicable), which ``signoff/pending`` lists, so ``SIGNOFF OPEN`` with the list (``runs/signoff.rst``). No ``--release`` run was made, since an open item fails it.
+     - ``SIGNOFF PASS`` with ``--record`` (29 passed) (``runs/signoff.rst``). No ``--release`` run was made, since the own clock check fails.
    * - Own checks (``make checks``)
-     - 7 of 8 passed: ``check-clock`` fails, and SLVT share, strap shares, utilization, GDS layers, LEF pins, scan shift through all eight chains and the four-state run pass.
+     - 7 of 8 passed: ``check-clock`` fails on the skew over every sink at SS (80.7 ps), and SLVT share, strap shares, utilization, GDS layers, LEF pins, scan shift through all eight chains and the four-state run pass.
    * - Die and core
      - 226.368 x 141.48 um (32,026.5 um2), core 222.048 x 137.7 um (30,576.0 um2)
    * - Cells, placed and routed
-     - 53,517, with 7,502.7 um2 of cell area
+     - 53,592, with 7,507.7 um2 of cell area
 
 Results
 -------
@@ -47,51 +47,51 @@ Results
    * - Figure
      - Limit or target
      - Run N7 (1.3)
-     - Run D1 (1.4)
+     - Run D3 (1.4)
    * - Latest ``clk`` sink, SRAM pins included
      - at most 350 ps
      - 316.4 ps at SS
-     - 363.9 ps at SS
+     - 328.5 ps at SS (run D1: 363.9 ps)
    * - Skew over every ``clk`` sink
      - at most 80 ps
      - 68.0 ps at SS, 64.1 ps at TT, 63.3 ps at FF
-     - 123.5 ps at SS, 113.3 ps at TT, 110.5 ps at FF
+     - 80.7 ps at SS, 68.6 ps at TT, 64.0 ps at FF (run D1: 123.5 ps at SS)
    * - Port registers from the mean arrival at SS
      - at most 47 ps
      - 25.1 ps
-     - 51.3 ps
+     - 32.6 ps
    * - Clock-pin slew at TT
      - at most 60 ps
      - 48.7 ps
-     - 61.7 ps
+     - 52.9 ps
    * - Setup slack at SS, extracted
      - at least 0
      - +2.9 ps
-     - +0.02 ps
+     - +23.3 ps
    * - Hold slack at FF, extracted
      - at least 0
      - +5.0 ps
-     - +7.9 ps (+13.1 ps at TT, +23.9 ps at SS)
+     - +4.7 ps (+14.9 ps at TT, +24.7 ps at SS)
    * - Hold buffers
      - at most 2,600
      - 1,341
-     - 1,614
+     - 1,657
    * - Routed cells, cell area
      - none
      - 53,276, 7,498.9 um2
-     - 53,517, 7,502.7 um2
+     - 53,592, 7,507.7 um2
    * - Power at TT, workload
      - none
      - 52.12 mW
-     - 53.48 mW (36.17 mW in the SRAMs)
+     - 53.45 mW (36.17 mW in the SRAMs)
    * - Static IR drop, VDD and VSS
      - at most 2.5% each
      - 2.06% and 2.10%
-     - 2.09% and 2.20%
+     - 2.13% and 2.24%
    * - Signal wire length
      - none
      - 619,706 um
-     - 618,633 um
+     - 615,999 um
    * - DRC and LVS
      - clean
      - 0 and clean
@@ -151,17 +151,20 @@ Open items
    :widths: 30 22 48
 
    * - Item
-     - Run D1
+     - Run D3
      - Cause and effect
-   * - Clock tree: latest sink, skew over every sink, port registers from the mean, clock-pin slew
-     - 363.9 ps, 123.5 ps, 51.3 ps at SS; 61.7 ps at TT
-     - The quadrant net ``clkquad_2`` reaches eight taps over 72 by 60 um, and its farthest tap, which feeds the response-window clock gates, sees 185 ps of slew at SS. The leaves below it arrive last on the largest cells of the tuning ladders. A relay buffer on that tap, added by the repair on the routed block (test D2), could not be routed. Relays before every tap over 45 um from its quadrant buffer, built with the tree (test D3), brought the routed block to 328.5 ps latest and 80.7 ps skew at SS, with hold at FF at -1.6 ps before repair, and did not reach sign-off. Until it is fixed, the socket sees the latest insertion that the Liberty views state (362.6 ps at SS), and the port budget of ``phy_stall`` is 4.2 ps short at SS.
-   * - Setup margin at SS
-     - +0.02 ps (``phy_stall`` to the enable of a clock gate of ``u_egress``)
-     - The path starts at a port, so the socket's ``phy_stall`` must meet its input budget exactly.
+   * - Skew over every ``clk`` sink at SS
+     - 80.7 ps against 80 ps
+     - The earliest sink is ``u_retry_lo``'s SRAM clock pin (247.8 ps) and the latest a register (328.5 ps). The SRAM pins are tuned to 60 ps before the latest register at global route, and a slightly narrower window would likely close it, but no run has tried it. The socket sees the insertion that the Liberty views state (233.6 to 325.6 ps at SS).
+   * - Hold margin at FF
+     - +4.7 ps (``agt_wb_hdr[11]`` to ``u_ingress.writeback_header[11]``)
+     - The path starts at a port, so the agent's write-back header must meet its hold budget exactly.
    * - Repair on the routed block with new cells
-     - DRT-1231 at the same ``SE`` pins in every attempt (runs N6, D1 first attempt, test D2)
-     - The flow avoids new cells there. Likely cause (not shown): the router checks the access of every pin against the wires already routed.
+     - DRT-1231 in runs N6 and D1 and test D2; run D3's one hold buffer routed cleanly
+     - Likely cause (not shown): the router checks the access of every pin against the wires already routed.
+   * - How run D3 was built
+     - stages before the tree copied from run D1
+     - No brand-new clone was built with the relay flow. The stages before the tree have the same inputs as run D1's, so the copy stands for them, but this is not shown by a second build.
    * - Unchanged weaknesses
      - 
-     - The IR estimate is calibrated on VDD only, the Liberty views have no OCV derate, mutants 2, 5 and 108 survive (TXL verification gives the reasons), and the RTL comparison rests on random cycles for 687 of 25,359 compare points.
+     - The IR estimate is calibrated on VDD only, the Liberty views have no OCV derate, mutants 2, 5 and 108 survive (TXL verification gives the reasons), and the RTL comparison rests on random cycles for 687 of 25,362 compare points.

@@ -308,15 +308,15 @@ Each row is a flow run that decided something. Figures are at SS (0.63 V, 100 C)
      - not reached
      - not reached
    * - D3
-     - copy of D1's build from the tree on, a relay before each tap over 45 um from its quadrant buffer
-     - repair on the routed block, stopped at the session's end
-     - +23.3 routed and extracted (-3.5 at global route)
+     - 84fb469 (relays before the far taps) on cb95888, D1's build copied up to placement
+     - filled GDS, views, whole sign-off (SIGNOFF PASS; make check-clock fails on 80.7 ps skew at SS)
+     - +23.3 extracted (-3.5 at global route)
      - 0
-     - -1.6 (FF) before the repair
+     - +4.7 (FF)
      - 0
-     - 0 router markers after detailed routing
-     - not reached
-     - not reached
+     - 0 router markers, 0 DRC
+     - 53,592
+     - 7,507.7
    * - LA2, LA3
      - 442e7d3 at ``LOOKAHEAD`` 2 and 3
      - placement
@@ -337,4 +337,4 @@ Records:
 - ``runs/routing.rst``: the first routed block, the clock tree on extracted wires, routing and the repairs after it (runs J and K)
 - ``runs/signoff.rst``: the whole signoff run on run K, its clean rebuild, and ``runs/signoff.csv``, its recorded figures
 - ``runs/closure.rst``: the array mapping, the trial power grid and the clock tree changes tried after run K (runs L, M and P)
-- ``runs/release.rst``: the repairs moved before detailed routing, the repair round on the routed block, six loads a tap, a wider hold margin, the release run S, the repair rounds on the routed block taken up again, the release run X, the split clock gates and the scan order, the SRAM clock schedule and the scan order by leaf, the RTL repairs of release 1.4 (tests E, G, T, F, F2, H, run S, tests V1 to V6, run U, test W, runs X and Y, tests Z1 and Z2, runs Z3 and Z4, tests N1 to N5, runs N6 and N7, run D1 and tests D2 and D3)
+- ``runs/release.rst``: the repairs moved before detailed routing, the repair round on the routed block, six loads a tap, a wider hold margin, the release run S, the repair rounds on the routed block taken up again, the release run X, the split clock gates and the scan order, the SRAM clock schedule and the scan order by leaf, the RTL repairs of release 1.4 (tests E, G, T, F, F2, H, run S, tests V1 to V6, run U, test W, runs X and Y, tests Z1 and Z2, runs Z3 and Z4, tests N1 to N5, runs N6 and N7, runs D1 and D3 and test D2)

@@ -1,5 +1,51 @@
-Sign-off of release 1.4 (run D1)
+Sign-off of release 1.4 (run D3)
 ================================
+
+Run D3 (``runs/release.rst``) rebuilt the tree and every later stage with the relay buffers, on a copy of run D1's build. After its views were set in the clone, ``signoff run signoff/txl.toml --record`` ran on its build (renews ``runs/signoff.csv``)::
+
+    SIGNOFF PASS txl: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+No ``--release`` run was made, because the own clock check fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Check
+     - Result
+     - Figure
+   * - rebuilt
+     - pass
+     - the committed LEF (unchanged since release 1.3) and Liberty equal the views that run D3 built, byte for byte
+   * - rtl, equiv, gatesim
+     - pass
+     - every output, register and macro input of the final netlist proved equal to the synthesized netlist; ``rtl`` rests on 20,000 random cycles for 687 of 25,362 compare points (write-data inputs of ``u_retry_lo`` first), as its note says; every bench run passes on both netlists from four starts
+   * - slack
+     - pass
+     - setup +23.3 ps at SS; hold +24.7 ps at SS, +14.9 ps at TT, +4.7 ps at FF (``agt_wb_hdr[11]`` to ``u_ingress.writeback_header[11]``), both modes
+   * - electrical
+     - pass
+     - no slew or capacitance miss at any corner; worst slew 0.317 ns at SS (``place6031`` A)
+   * - clocks
+     - pass
+     - clock-pin slew 52.9 ps at TT, port registers within 32.6 ps of the mean
+   * - ir
+     - pass
+     - 2.13% on VDD, 2.24% on VSS
+   * - drc, lvs, routing
+     - pass
+     - 0 violations, clean, 0 open nets
+   * - bench, coverage, mutants
+     - pass
+     - flit rate 1.0, slot fill 2.9929, header latency 5; 100% of lines and branches; 28 of 30 and 19 of 20 mutants caught
+   * - power
+     - pass
+     - 53.45 mW at TT on the workload
+
+The own checks (``make checks``): ``check-clock`` failed on the skew over every sink at SS (80.7 ps against 80 ps; 68.6 and 64.0 ps at TT and FF), with the latest sink at 328.5 ps and the port registers within 32.6 ps passing. The SLVT share (6.5%), the strap shares (24.2% and 28.1%), utilization (54.4%), GDS layers, LEF pins, scan shift (eight chains of 988 to 989 flops) and the four-state run passed.
+
+Sign-off of run D1
+==================
 
 Run D1 (``runs/release.rst``) is ``make signoff NUM_CORES=8 ROUTE_CORES=8 SIGNOFF_ARGS=--record`` in a fresh clone built from an empty folder on the repaired RTL. Its first sign-off stopped in ``rebuilt``, since the committed views were release 1.3's. With run D1's LEF and Liberty files in the clone, ``make signoff`` ran again with every stage up to date: SIGNOFF FAIL on ``clocks``, and ``make check-clock`` failed. With ``signoff/pending`` listing both items, ``signoff run signoff/txl.toml --record`` on the same build gave::
 

@@ -103,6 +103,65 @@ proc drives_clock {cell} {
     return 0
 }
 
+# Read the extraction again after swaps
+# replace_cell drops the parasitics of the nets that it touches, and without them the swapped
+# drivers' nets read as wire-load estimates, still over the limit, and got buffers that the swap
+# had made needless (run N6). A swap keeps every wire, so the extraction still holds.
+proc read_extraction {} {
+    global results
+    foreach corner {slow fast} {
+        read_spef -corner $corner $results/route/5_2_route.spef
+    }
+}
+
+# Arrival of the latest register's clock pin and of each SRAM clock pin at SS, in ps
+proc sram_clock_arrivals {} {
+    set registers {}
+    set srams {}
+    dict for {pin arrivals} [dict get [::clock_arrival::latencies {}] clk] {
+        set time [expr {[dict get $arrivals slow] * 1e12}]
+        if {[[[$pin instance] cell] name] in [::clock_arrival::macros]} {
+            dict set srams [get_full_name $pin] $time
+        } else {
+            lappend registers $time
+        }
+    }
+    return [list [tcl::mathfunc::max {*}$registers] $srams]
+}
+
+# Delay each SRAM clock pin that leads the latest register by more than sram_lead at SS
+# The tree's tuning steps an SRAM pin's leaf and then its tap toward the pin's target, 60 ps before
+# the latest register (TXL specification, Clock schedule for hold), but it stops where the tap is
+# already the smallest cell of its ladder and a smaller leaf would break the clock-pin slew. Such a
+# pin can then lead by more than the skew limit over every sink allows (run D3: u_retry_lo 80.7 ps
+# before the latest register at SS, against 80 ps). Its leaf goes from SLVT to LVT, which keeps
+# every wire; on run D3's routed block that took the pin 6.1 ps later at SS and 1.9 ps at FF. The
+# hold repair below meets whatever this costs on the macro's inputs.
+set sram_lead 72.0
+lassign [sram_clock_arrivals] latest srams
+set swapped 0
+dict for {pin time} $srams {
+    set lead [expr {$latest - $time}]
+    if {$lead <= $sram_lead} continue
+    set leaf [driver_of $pin]
+    set old [swap_vt [get_full_name $leaf] L]
+    if {$old eq ""} {
+        puts $log [format "kept  %-60s %-24s already LVT, %s leads by %.1f ps" \
+                       [get_full_name $leaf] [get_property $leaf ref_name] $pin $lead]
+        continue
+    }
+    puts $log [format "LVT   %-60s %-24s for %s, %.1f ps before the latest register" \
+                   [get_full_name $leaf] $old $pin $lead]
+    incr swapped
+}
+if {$swapped} {
+    read_extraction
+    lassign [sram_clock_arrivals] latest srams
+    dict for {pin time} $srams {
+        puts $log [format "clock %-60s %.1f ps at SS, %.1f ps before the latest register" $pin $time [expr {$latest - $time}]]
+    }
+}
+
 # Swap slew violators' drivers to SLVT where hold allows
 foreach pin [slew_violators] {
     set cell [driver_of $pin]
@@ -136,15 +195,6 @@ foreach miss [timing_misses min fast $swap_hold_margin] {
     }
 }
 # Read the extraction again
-# replace_cell drops the parasitics of the nets that it touches, and without them the swapped
-# drivers' nets read as wire-load estimates, still over the limit, and got buffers that the swap
-# had made needless (run N6). A swap keeps every wire, so the extraction still holds.
-proc read_extraction {} {
-    global results
-    foreach corner {slow fast} {
-        read_spef -corner $corner $results/route/5_2_route.spef
-    }
-}
 read_extraction
 
 # Swap LVT cells on setup misses to SLVT where hold allows

@@ -596,7 +596,7 @@ The skew over every sink sets the other bound. Every target lies at least 60 ps 
 
     target = latest register arrival at SS - 60 ps
 
-The tree stage and the global-route stage compute it from the registers' arrivals in their own estimate and step each SRAM leaf, and then its own tap, along the buffer ladder toward it, keeping the pin's slew within 55 ps. The padding that the schedule leaves is the worst unpadded slack at FF less 0.85 of the move. On run Z4's window it is:
+The tree stage and the global-route stage compute it from the registers' arrivals in their own estimate and step each SRAM leaf, and then its own tap, along the buffer ladder toward it, keeping the pin's slew within 55 ps. A pin whose tap is already the smallest cell of the ladder, and whose leaf cannot shrink within that slew, stays earlier than its target. The repair on the routed block therefore swaps the leaf of each SRAM pin that arrives more than 72 ps before the latest register at SS in the extraction from SLVT to LVT, which keeps every wire and moves the pin about 6 ps later at SS and 2 ps at FF, so the skew over every sink keeps about 8 ps of its limit. The padding that the schedule leaves is the worst unpadded slack at FF less 0.85 of the move. On run Z4's window it is:
 
 .. list-table:: Hold padding left on the SRAM inputs at the worst pin, estimated at FF
    :header-rows: 1

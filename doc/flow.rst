@@ -491,13 +491,13 @@ The repairs before detailed routing (``grt_repair.tcl``) judge the nets by the g
 
 The stage reads the routed database with ``route/5_2_route.spef`` at both corners and works in three steps:
 
-1. Vt swaps. First, each SRAM clock pin that arrives more than 72 ps before the latest register at SS gets its leaf swapped from SLVT to LVT. The tree's tuning steps an SRAM leaf and then its tap toward the pin's target, 60 ps before the latest register (TXL specification, Clock schedule for hold), but stops where the tap is already the smallest cell of its ladder and a smaller leaf would break the clock-pin slew, and such a pin can lead by more than the 80 ps limit of the skew over every sink (run D3: ``u_retry_lo`` 80.7 ps before the latest register). On run D3's routed block (test G1) the swap moved ``u_retry_lo``, ``u_wb_beat0`` and ``u_rsp_beat0`` 6.1 ps later at SS and 1.9 ps at FF, and left every wire, the worst setup slack and the other sinks as they were. These are the only clock cells that the stage changes. Then The driver of each pin over the slew limit at SS becomes SLVT, unless its hold slack at FF would fall below 0.5 ps. Each SLVT cell on the data path of a hold miss at FF becomes LVT, if the setup slack through it is at least 30 ps. The two flavours of a cell share the footprint and every pin shape, so the wires stay and the extracted parasitics still hold after the swap. These swaps leave cells that drive a clock net alone, so that the tree keeps its tuned arrivals. After the extraction is read again, each LVT cell on the data path of a setup miss at SS, within a margin of 2 ps, becomes SLVT unless its hold slack would fall below 0.5 ps, walking back from the endpoint until the path is met. A swapped cell's nets read without parasitics until the next read, which flatters setup, so this runs in up to four rounds that each end with a fresh read of the extraction.
+1. Vt swaps. First, each SRAM clock pin that arrives more than 72 ps before the latest register at SS gets its leaf swapped from SLVT to LVT. The tree's tuning steps an SRAM leaf and then its tap toward the pin's target, 60 ps before the latest register (TXL specification, Clock schedule for hold), but stops where the tap is already the smallest cell of its ladder and a smaller leaf would break the clock-pin slew, and such a pin can lead by more than the 80 ps limit of the skew over every sink (run D3: ``u_retry_lo`` 80.7 ps before the latest register). On run D3's routed block (run G1) the swap moved ``u_retry_lo``, ``u_wb_beat0`` and ``u_rsp_beat0`` 6.1 ps later at SS and 1.9 ps at FF, and left every wire, the worst setup slack and the other sinks as they were. These are the only clock cells that the stage changes. Then The driver of each pin over the slew limit at SS becomes SLVT, unless its hold slack at FF would fall below 0.5 ps. Each SLVT cell on the data path of a hold miss at FF becomes LVT, if the setup slack through it is at least 30 ps. The two flavours of a cell share the footprint and every pin shape, so the wires stay and the extracted parasitics still hold after the swap. These swaps leave cells that drive a clock net alone, so that the tree keeps its tuned arrivals. After the extraction is read again, each LVT cell on the data path of a setup miss at SS, within a margin of 2 ps, becomes SLVT unless its hold slack would fall below 0.5 ps, walking back from the endpoint until the path is met. A swapped cell's nets read without parasitics until the next read, which flatters setup, so this runs in up to four rounds that each end with a fresh read of the extraction.
 2. Repair of the rest. ``repair_design`` runs without margins, and only when the extraction shows a slew, capacitance or fanout miss, because here it judges nets by wire-load models (EST-0027) and buffered nets that the extraction put under the limit in run D1. It leaves the far end of a long two-pin net over the limit while the driver's own slew is well under it (run S: 375 ps at ``_77277_`` pin B, 166 ps at its ``BUFx2`` driver 91 um away), so a ``BUFx4f`` then goes halfway between the driver and each pin still over the limit. ``repair_timing -hold`` then repairs hold with a margin of 3 ps, with the ``HB`` delay cells freed. Freed before ``repair_design`` in run K, they were taken as wire buffers (an ``HB1xp67`` on a 31 fF net gave 606 ps of slew). Setup is repaired only by the swaps.
 3. Routing of the changed nets. Every unchanged cell is locked while the new and resized cells are legalized. The wires of every net that touches them are destroyed, and the incremental global routing gives those nets guides. The database still holds every other net's guides from the global routing stage, and the detailed router routes every net that has guides, so every net that keeps its wires loses its guides first. The detailed router then routes only the changed nets, in at most 20 passes.
 
 Every change goes to ``reports/5_3_eco_changes.rpt``. The stage saves ``route/5_3_eco.odb``, extracts it into ``route/5_3_eco.spef``, and reports slack and the slew, capacitance and fanout misses of that extraction in ``reports/5_3_eco.rpt`` and ``5_3_eco_electrical.rpt``.
 
-The stage stops with an error if the router leaves any marker (seen failing on a copy run with ``-droute_end_iter 1``, at 33 markers), and if it cannot read a line of the slew report. A new cell can take the only access point of a pin on a net that the stage did not touch, and the router then stops with DRT-1231 (run R: ``u_response_queue.g_entry[6].header[8]`` pin SE). The error carries only the message number, so the stage keeps the router's messages in a string while it runs (``utl::teeStringBegin``), destroys the wires of every net of each named pin's cell, routes globally again so that those nets get guides, and routes again, at most ten times. The router names the pin by its database name, with a register's brackets escaped, and the stage looks the cell up by that name. ``make test-eco-procs`` (``tests/eco_procs.tcl``) feeds the slew parser a good line and one without its figures, and the DRT-1231 handler a register pin of the routed block and a pin of no cell. Each bad line must stop the stage. The test found that the handler stripped the escapes and so could not find a register, which commit ``00f7e69`` fixed. The retry ran in run N6, run D1 and test D2: each time the router met another such pin on each of three attempts and then ended its passes with markers (99 in run N6, 78 in run D1, 126 in test D2), so the retry has not yet been seen to get a routing through. The final stage stops if a signal net with two pins or more has no wires, because the router gives no marker for a net that it did not route (seen failing on a copy of test V2's database with the wires of one net removed).
+The stage stops with an error if the router leaves any marker (seen failing on a copy run with ``-droute_end_iter 1``, at 33 markers), and if it cannot read a line of the slew report. A new cell can take the only access point of a pin on a net that the stage did not touch, and the router then stops with DRT-1231 (run R: ``u_response_queue.g_entry[6].header[8]`` pin SE). The error carries only the message number, so the stage keeps the router's messages in a string while it runs (``utl::teeStringBegin``), destroys the wires of every net of each named pin's cell, routes globally again so that those nets get guides, and routes again, at most ten times. The router names the pin by its database name, with a register's brackets escaped, and the stage looks the cell up by that name. ``make test-eco-procs`` (``tests/eco_procs.tcl``) feeds the slew parser a good line and one without its figures, and the DRT-1231 handler a register pin of the routed block and a pin of no cell. Each bad line must stop the stage. The test found that the handler stripped the escapes and so could not find a register, which commit ``00f7e69`` fixed. The retry ran in runs N6, D1 and G2 and in test D2: each time the router met another such pin on two or three attempts and then ended its passes with markers (99 in run N6, 78 in run D1, 126 in test D2, 169 in run G2), so the retry has not yet been seen to get a routing through. The final stage stops if a signal net with two pins or more has no wires, because the router gives no marker for a net that it did not route (seen failing on a copy of test V2's database with the wires of one net removed).
 
 Earlier rounds repaired setup with a margin of 15 ps and slew with 20% margins, and changed 378 cells. Those rounds never ended on a clean routed block (tests E and V1 to V6 and run U in ``runs/release.rst``):
 

@@ -13,7 +13,9 @@ Release 1.4 mends five faults of the 1.3 RTL, each with a test in the bench that
 
 The workload runs now send each line as soon as the agent holds a credit, and each of them must measure one flit a cycle.
 
-**The layout of this release is not signed off.** Run D3 passes every sign-off check (SIGNOFF PASS, 29 passed), and every own check but one: ``make check-clock`` reads 80.7 ps of skew over every ``clk`` sink at SS against 80 ps. ``signoff/pending`` lists it. The first run on the new RTL (run D1) missed the clock limits by far more, because one quadrant net of the tree reached its farthest tap with 185 ps of slew, and the tree builder now puts a relay buffer before each tap farther than 45 um from its quadrant buffer. Release 1.3 (commit ``754605a``) is the last signed-off layout, of the RTL before these repairs.
+The layout of this release is signed off on run G1: ``signoff run signoff/txl.toml --release`` ends in SIGNOFF PASS (30 passed), and every own check of ``make checks`` passes. The first run on the new RTL (run D1) missed the clock limits, because one quadrant net of the tree reached its farthest tap with 185 ps of slew, and the tree builder now puts a relay buffer before each tap farther than 45 um from its quadrant buffer (run D3). Run D3 still read 80.7 ps of skew over every ``clk`` sink at SS, against 80 ps, because its three earliest SRAM clock pins sat on taps already at the smallest step of the tuning ladder. The repair on the routed block now swaps the leaf of each SRAM clock pin that leads the latest register by more than 72 ps at SS to LVT, and run G1 is run D3's routed block taken through that repair: 74.6 ps.
+
+**Open: the flow is not repeatable from an empty folder.** Run G2, ``make views`` at 8 threads in a fresh clone of the release flow (``da8de75``), built a different tree: the repair after the tree (``cts_repair.tcl``) wrote a different database from the same input at the same thread count (15,358 cells mirrored in run G2 and in two repeats of the stage on its input, 15,359 in run D3; the cause was not found), and the difference grew through the tuning and routing stages. Its repair on the routed block added one wire buffer, whose routing stopped twice on DRT-1231 and then ended with 169 markers, so run G2 has no final database. ``runs/release.rst`` gives both runs.
 
 Release
 -------
@@ -25,13 +27,13 @@ Release
    * - Item
      - Value
    * - Views commit
-     - ``39e5f77`` holds run D3's LEF and Liberty files. Run D3 ran ``make signoff NUM_CORES=8 ROUTE_CORES=8 SIGNOFF_ARGS=--record`` from the tree stage on, in a clone whose earlier databases were copied from run D1's build, which was built from an empty folder (``runs/release.rst``).
+     - ``14e3cce`` holds run G1's LEF and Liberty files. Run G1 ran ``make eco``, ``make views`` and ``make signoff`` on a copy of run D3's build, in a clone of ``14e3cce`` (flow of ``da8de75``). Run D3 had run the stages from the tree on at 8 threads, in a clone whose earlier databases were copied from run D1's build, which was built from an empty folder (``runs/release.rst``).
    * - RTL commit
      - ``cb95888``
    * - Sign-off verdict (``signoff run signoff/txl.toml``)
-     - ``SIGNOFF PASS`` with ``--record`` (29 passed) (``runs/signoff.rst``). No ``--release`` run was made, since the own clock check fails.
+     - ``SIGNOFF PASS`` with ``--record`` (29 passed) and with ``--release`` (30 passed) (``runs/signoff.rst``)
    * - Own checks (``make checks``)
-     - 7 of 8 passed: ``check-clock`` fails on the skew over every sink at SS (80.7 ps), and SLVT share, strap shares, utilization, GDS layers, LEF pins, scan shift through all eight chains and the four-state run pass.
+     - 8 of 8 passed: clock tree, SLVT share, strap shares, utilization, GDS layers, LEF pins, scan shift through all eight chains and the four-state run
    * - Die and core
      - 226.368 x 141.48 um (32,026.5 um2), core 222.048 x 137.7 um (30,576.0 um2)
    * - Cells, placed and routed
@@ -47,7 +49,7 @@ Results
    * - Figure
      - Limit or target
      - Run N7 (1.3)
-     - Run D3 (1.4)
+     - Run G1 (1.4)
    * - Latest ``clk`` sink, SRAM pins included
      - at most 350 ps
      - 316.4 ps at SS
@@ -55,7 +57,7 @@ Results
    * - Skew over every ``clk`` sink
      - at most 80 ps
      - 68.0 ps at SS, 64.1 ps at TT, 63.3 ps at FF
-     - 80.7 ps at SS, 68.6 ps at TT, 64.0 ps at FF (run D1: 123.5 ps at SS)
+     - 74.6 ps at SS, 65.2 ps at TT, 62.1 ps at FF (run D3: 80.7 ps at SS; run D1: 123.5 ps)
    * - Port registers from the mean arrival at SS
      - at most 47 ps
      - 25.1 ps
@@ -151,20 +153,20 @@ Open items
    :widths: 30 22 48
 
    * - Item
-     - Run D3
+     - Run
      - Cause and effect
-   * - Skew over every ``clk`` sink at SS
-     - 80.7 ps against 80 ps
-     - The earliest sink is ``u_retry_lo``'s SRAM clock pin (247.8 ps) and the latest a register (328.5 ps). The SRAM pins are tuned to 60 ps before the latest register at global route, and a slightly narrower window would likely close it, but no run has tried it. The socket sees the insertion that the Liberty views state (233.6 to 325.6 ps at SS).
-   * - Hold margin at FF
-     - +4.7 ps (``agt_wb_hdr[11]`` to ``u_ingress.writeback_header[11]``)
-     - The path starts at a port, so the agent's write-back header must meet its hold budget exactly.
+   * - Repeatability from an empty folder
+     - run G2
+     - ``cts_repair.tcl`` wrote a different database from the same input at the same thread count than in run D3, so a fresh ``make`` builds another tree. Three runs of the stage in one session agreed; the cause was not found. Run G2's routed block read 330.7 ps latest and 81.1 ps of skew over every sink at SS before the repair on the routed block, whose leaf swaps brought the skew to 75.0 ps in the flow's extraction. The committed views are run G1's, so a fresh build does not reproduce them and sign-off's ``rebuilt`` check would fail on it.
    * - Repair on the routed block with new cells
-     - DRT-1231 in runs N6 and D1 and test D2; run D3's one hold buffer routed cleanly
-     - Likely cause (not shown): the router checks the access of every pin against the wires already routed.
-   * - How run D3 was built
-     - stages before the tree copied from run D1
-     - No brand-new clone was built with the relay flow. The stages before the tree have the same inputs as run D1's, so the copy stands for them, but this is not shown by a second build.
+     - DRT-1231 in runs N6, D1 and G2 and test D2; one hold buffer routed cleanly in runs D3 and G1
+     - The stage's retry unroutes the nets of the named pin's cell and routes again, but the re-routed nets then end with markers (169 in run G2), so the run stops. Likely cause (not shown): the router checks the access of every pin against the wires already routed, and the nets re-routed around the untouched wires find no legal path within their guides.
+   * - Hold margin at FF
+     - +4.7 ps in run G1 (``agt_wb_hdr[11]`` to ``u_ingress.writeback_header[11]``)
+     - The path starts at a port, so the agent's write-back header must meet its hold budget exactly.
+   * - How run G1 was built
+     - stages before the tree copied from run D1, the tree to detailed routing from run D3
+     - Each stage ran the committed scripts (the tree stage's differs in one comment), but no single clone built run G1 from an empty folder.
    * - Unchanged weaknesses
      - 
      - The IR estimate is calibrated on VDD only, the Liberty views have no OCV derate, mutants 2, 5 and 108 survive (TXL verification gives the reasons), and the RTL comparison rests on random cycles for 687 of 25,362 compare points.

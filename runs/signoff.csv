@@ -10,7 +10,7 @@ txl,exceptions,18
 txl,hold_slack_ns,0.004666
 txl,max_delays_ns,0.943
 txl,period_ns,0.943
-txl,power_mw,53.4491
+txl,power_mw,53.4481
 txl,setup_slack_ns,0.023319
 txl,synth_cells,51328
 txl,timed_endpoints,34954

@@ -1,5 +1,52 @@
-Sign-off of release 1.4 (run D3)
+Sign-off of release 1.4 (run G1)
 ================================
+
+Run G1 (``runs/release.rst``) took run D3's routed block through the repair stage of commit ``da8de75``, which swapped the leaves of the SRAM clock pins of ``u_retry_lo``, ``u_rsp_beat0`` and ``u_wb_beat0`` to LVT, and rebuilt the final database, the GDS and the views. With its LEF and Liberty files committed (``14e3cce``), ``make signoff NUM_CORES=6 SIGNOFF_ARGS="--record -j 6"`` ran on its build (renews ``runs/signoff.csv``) and then ``signoff run signoff/txl.toml --release`` on the same build::
+
+    SIGNOFF PASS txl: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS txl: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The first line is the ``--record`` run, the second the ``--release`` run, which also judged ``record``: the figures equal the recorded ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Check
+     - Result
+     - Figure
+   * - rebuilt
+     - pass
+     - the committed LEF (unchanged since release 1.3) and Liberty equal the views that run G1 built, byte for byte
+   * - rtl, equiv, gatesim
+     - pass
+     - as run D3: every output, register and macro input of the final netlist proved equal to the synthesized netlist; ``rtl`` rests on 20,000 random cycles for 687 of 25,362 compare points, as its note says; every bench run passes on both netlists from four starts
+   * - slack
+     - pass
+     - setup +23.3 ps at SS; hold +24.7 ps at SS, +14.9 ps at TT, +4.7 ps at FF (``agt_wb_hdr[11]`` to ``u_ingress.writeback_header[11]``), both modes
+   * - electrical
+     - pass
+     - no slew or capacitance miss at any corner; worst slew 0.317 ns at SS (``place6031`` A)
+   * - clocks
+     - pass
+     - clock-pin slew 52.9 ps at TT, port registers within 32.6 ps of the mean
+   * - ir
+     - pass
+     - 2.13% on VDD, 2.24% on VSS
+   * - drc, lvs, routing
+     - pass
+     - 0 violations, clean, 0 open nets
+   * - bench, coverage, mutants
+     - pass
+     - flit rate 1.0, slot fill 2.9929, header latency 5; 100% of lines and branches; 28 of 30 and 19 of 20 mutants caught
+   * - power
+     - pass
+     - 53.45 mW at TT on the workload (53.4481 mW; run D3 53.4491 mW)
+
+Every figure of ``runs/signoff.csv`` but the power equals run D3's. The own checks (``make checks``) all passed: ``check-clock`` read 328.5, 266.2 and 234.4 ps for the latest sink and 74.6, 65.2 and 62.1 ps of skew over every sink at SS, TT and FF, with the port registers within 32.6 ps of the mean; the SLVT share (6.5%), the strap shares (24.2% and 28.1%), utilization (54.4%), GDS layers, LEF pins, scan shift (eight chains of 988 to 989 flops) and the four-state run passed.
+
+Sign-off of run D3
+==================
 
 Run D3 (``runs/release.rst``) rebuilt the tree and every later stage with the relay buffers, on a copy of run D1's build. After its views were set in the clone, ``signoff run signoff/txl.toml --record`` ran on its build (renews ``runs/signoff.csv``)::
 

@@ -160,7 +160,7 @@ Open items
      - ``cts_repair.tcl`` wrote a different database from the same input at the same thread count than in run D3, so a fresh ``make`` builds another tree. Three runs of the stage in one session agreed; the cause was not found. Run G2's routed block read 330.7 ps latest and 81.1 ps of skew over every sink at SS before the repair on the routed block, whose leaf swaps brought the skew to 75.0 ps in the flow's extraction. The committed views are run G1's, so a fresh build does not reproduce them and sign-off's ``rebuilt`` check would fail on it.
    * - Repair on the routed block with new cells
      - DRT-1231 in runs N6, D1 and G2 and test D2; one hold buffer routed cleanly in runs D3 and G1
-     - The stage's retry unroutes the nets of the named pin's cell and routes again, but the re-routed nets then end with markers (169 in run G2), so the run stops. Likely cause (not shown): the router checks the access of every pin against the wires already routed, and the nets re-routed around the untouched wires find no legal path within their guides.
+     - The stage's retry unroutes the nets of the named pin's cell and routes again, but the re-routed nets then end with markers (169 in run G2), so the run stops. Test G3 routed every data net again on its first guides after the retry and met the same 169 markers, so they likely come from what stayed in both (the clock wires, among them leaf clock nets that the retry had routed again, the new buffer or the swapped cells); not traced.
    * - Hold margin at FF
      - +4.7 ps in run G1 (``agt_wb_hdr[11]`` to ``u_ingress.writeback_header[11]``)
      - The path starts at a port, so the agent's write-back header must meet its hold budget exactly.

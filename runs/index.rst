@@ -337,6 +337,16 @@ Each row is a flow run that decided something. Figures are at SS (0.63 V, 100 C)
      - 169 router markers in the repair
      - 53,593 at global route
      - 7,507.7 at global route
+   * - G3
+     - da8de75 with an uncommitted last resort in the repair on the routed block, run G2's build
+     - repair on the routed block, stopped (169 router markers after routing every data net again)
+     - as run G2
+     - 0
+     - as run G2
+     - 0
+     - 169 router markers in the repair
+     - as run G2
+     - as run G2
    * - LA2, LA3
      - 442e7d3 at ``LOOKAHEAD`` 2 and 3
      - placement
@@ -357,4 +367,4 @@ Records:
 - ``runs/routing.rst``: the first routed block, the clock tree on extracted wires, routing and the repairs after it (runs J and K)
 - ``runs/signoff.rst``: the whole signoff run on run K, its clean rebuild, and ``runs/signoff.csv``, its recorded figures
 - ``runs/closure.rst``: the array mapping, the trial power grid and the clock tree changes tried after run K (runs L, M and P)
-- ``runs/release.rst``: the repairs moved before detailed routing, the repair round on the routed block, six loads a tap, a wider hold margin, the release run S, the repair rounds on the routed block taken up again, the release run X, the split clock gates and the scan order, the SRAM clock schedule and the scan order by leaf, the RTL repairs of release 1.4 (tests E, G, T, F, F2, H, run S, tests V1 to V6, run U, test W, runs X and Y, tests Z1 and Z2, runs Z3 and Z4, tests N1 to N5, runs N6 and N7, runs D1 and D3 and test D2, runs G1 and G2)
+- ``runs/release.rst``: the repairs moved before detailed routing, the repair round on the routed block, six loads a tap, a wider hold margin, the release run S, the repair rounds on the routed block taken up again, the release run X, the split clock gates and the scan order, the SRAM clock schedule and the scan order by leaf, the RTL repairs of release 1.4 (tests E, G, T, F, F2, H, run S, tests V1 to V6, run U, test W, runs X and Y, tests Z1 and Z2, runs Z3 and Z4, tests N1 to N5, runs N6 and N7, runs D1 and D3 and test D2, runs G1 and G2 and test G3)

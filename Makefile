@@ -131,10 +131,12 @@ $(eval $(call stage,floorplan,$(BUILD)/floorplan/2_2_floorplan.odb,$(BUILD)/floo
 $(eval $(call stage,pdn,$(BUILD)/floorplan/2_3_pdn.odb,$(BUILD)/floorplan/2_2_floorplan.odb))
 $(eval $(call stage,global_place,$(BUILD)/place/3_1_global_place.odb,$(BUILD)/floorplan/2_3_pdn.odb))
 $(eval $(call stage,scan_stitch,$(BUILD)/place/3_2_scan_stitch.odb,$(BUILD)/place/3_1_global_place.odb))
-$(eval $(call stage,resize,$(BUILD)/place/3_3_place.odb,$(BUILD)/place/3_2_scan_stitch.odb))
+$(eval $(call stage,resize,$(BUILD)/place/3_3_resize.odb,$(BUILD)/place/3_2_scan_stitch.odb))
+$(eval $(call stage,place_mirror,$(BUILD)/place/3_3_place.odb,$(BUILD)/place/3_3_resize.odb))
 $(eval $(call stage,cts,$(BUILD)/cts/4_cts.odb,$(BUILD)/place/3_3_place.odb))
 $(eval $(call stage,scan_order,$(BUILD)/cts/4_1_scan_order.odb,$(BUILD)/cts/4_cts.odb))
-$(eval $(call stage,cts_repair,$(BUILD)/cts/4_2_cts_repair.odb,$(BUILD)/cts/4_1_scan_order.odb))
+$(eval $(call stage,cts_repair,$(BUILD)/cts/4_2_repair.odb,$(BUILD)/cts/4_1_scan_order.odb))
+$(eval $(call stage,cts_mirror,$(BUILD)/cts/4_2_cts_repair.odb,$(BUILD)/cts/4_2_repair.odb))
 $(eval $(call stage,global_route,$(BUILD)/route/5_1_tuned.odb,$(BUILD)/cts/4_2_cts_repair.odb))
 $(eval $(call stage,grt_repair,$(BUILD)/route/5_1_global_route.odb,$(BUILD)/route/5_1_tuned.odb))
 # Detailed routing may take more threads than the other stages (make route ROUTE_CORES=8).
@@ -294,8 +296,8 @@ test-sim-checks:
 
 # Parsers of the repair stage on the routed block, fed bad lines
 .PHONY: test-eco-procs
-test-eco-procs: $(BUILD)/route/5_3_eco.odb
-	ECO_DB=$< $(OPENROAD) -no_init -exit tests/eco_procs.tcl
+test-eco-procs:
+	$(OPENROAD) -no_init -exit tests/eco_procs.tcl
 
 # Layout checks on good and broken copies: make test-layout-checks LAYOUT_DB=... LAYOUT_GDS=...
 # An empty LAYOUT_GDS has the test draw a small GDS of its own.

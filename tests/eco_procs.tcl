@@ -2,7 +2,7 @@
 
 # Load two procs of the stage without running it
 set text [read [open flow/stages/eco.tcl]]
-foreach name {slew_violators unroute_pins} {
+foreach name {slew_violators route_block} {
     set start [string first "proc $name " $text]
     set end [string first "\n\}\n" $text $start]
     eval [string range $text $start [expr {$end + 2}]]
@@ -24,16 +24,17 @@ expect "slew line read" {[slew_violators] eq "place6391/A"}
 proc report_check_types {args} { puts "place6391/A   0.3300 (VIOLATED)" }
 expect "slew line without figures stops the stage" {[catch slew_violators message] && [string match "cannot read*" $message]}
 
-# Feed the DRT-1231 handler a pin of the routed block and one of no cell
-read_db $::env(ECO_DB)
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm ne ""} break
-}
-set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-expect "DRT-1231 pin $pin unroutes its cell's nets" {[unroute_pins "\[ERROR DRT-1231\] Pin $pin does not have access point."] > 0}
-expect "DRT-1231 pin of no cell stops the stage" {[catch {unroute_pins {[ERROR DRT-1231] Pin nosuchcell/A does not have access point.}} message]}
+# Give the routing check a router that stops, one that leaves markers and one that routes clean
+set drc [file join [pwd] build eco_procs_drc.rpt]
+file mkdir [file dirname $drc]
+proc detailed_route {args} { error "DRT-1231" }
+file delete $drc
+expect "a router that stops is a failure" {[string match "the router stopped: DRT-1231*" [route_block $drc]]}
+proc detailed_route {args} { set f [open [lindex $args [expr {[lsearch $args -output_drc] + 1}]] w]; puts $f "violation type: Short"; close $f }
+expect "markers left are a failure" {[string match "the router left markers*" [route_block $drc]]}
+proc detailed_route {args} { close [open [lindex $args [expr {[lsearch $args -output_drc] + 1}]] w] }
+expect "an empty marker report passes" {[route_block $drc] eq ""}
+file delete $drc
 
 if {$failures} {
     puts "eco_procs: $failures failed"

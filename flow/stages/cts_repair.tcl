@@ -32,11 +32,7 @@ repair_timing -setup -repair_tns 100 -max_passes 5 -max_iterations 200 -skip_las
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 detailed_placement
-optimize_mirroring
 check_placement -verbose
-estimate_parasitics -placement
 
-report_stage 4_2_cts_repair
-report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1 > $reports/4_2_worst_setup.rpt
-report_checks -path_delay min -corner fast -fields {slew cap fanout} -digits 1 > $reports/4_2_worst_hold.rpt
-save_stage $results/cts/4_2_cts_repair.odb
+# The cells are mirrored in a stage of its own (cts_mirror.tcl)
+save_stage $results/cts/4_2_repair.odb

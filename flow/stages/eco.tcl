@@ -311,12 +311,19 @@ foreach net [dict values $nets] {
 puts "nets to route again: [dict size $nets]"
 global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
 
+# Keep every net's guides in a file
+# The first routing below needs the guides off every net that keeps its wires, and the second one
+# needs them all back.
+set guides $results/route/${stage}.guide
+write_guides $guides
+
 # Keep guides only on the nets to route
 # The database keeps every net's guides from the global routing stage, and the detailed router
 # routes every net that has guides. With all of them in place, the first routing's wires were
 # routed again around the changes and left 6,517 markers (test E), and with every wire taken out
-# the clock took new routes that moved its tuned arrivals (test V1). A net that has wires therefore
-# loses its guides, and the router routes only the nets without wires.
+# and the block routed globally again the clock took new routes that moved its tuned arrivals
+# (test V1). A net that has wires therefore loses its guides, and the router routes only the nets
+# without wires.
 set kept 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
@@ -325,50 +332,47 @@ foreach net [$block getNets] {
 }
 puts "nets that keep their wires: $kept"
 
-# Route the changed nets
-# A new cell can take the only access point of a pin on a net that was not touched, and the router
-# then stops with DRT-1231. That pin's cell loses the wires of all its nets, and the routing starts
-# again. The router's messages are kept in a string, because the error carries only its number. The
-# router stops on the first such pin, and in run N6 three attempts each met another one, so the
-# stage allows ten.
-proc unroute_pins {text} {
-    set block [ord::get_db_block]
-    set count 0
-    foreach line [split $text \n] {
-        if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} continue
-        # The router prints the database name, with the brackets of a register escaped.
-        set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-        if {$inst eq "NULL"} { error "no instance for pin $pin" }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-            odb::dbWire_destroy [$net getWire]
-            incr count
-        }
-    }
-    return $count
-}
-
+# Route the changed nets, and else the whole block again on its guides
+# Around kept wires the router can find no access point for a pin of a cell that the stage did not
+# touch (DRT-1231) and stop, or end its passes with markers that the fixed wires leave it no room to
+# mend. Taking the wires off the named pins' nets and routing again never got through (runs N6, D1
+# and G2, test D2), and neither did routing every data net again on its first guides with the clock
+# wires kept (test G3). So on any failure every signal and clock net loses its wires, gets back the
+# guides that it had above, and the whole block is routed as the detailed routing stage routes it;
+# nets away from the changes meet the same guides and pins as there. The failed routing's database
+# is kept for tracing.
 set drc_report $reports/${stage}_drc.rpt
 file delete $drc_report
-if {[dict size $nets]} {
-    for {set attempt 1} {1} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {detailed_route -droute_end_iter 20 -output_drc $drc_report -verbose 1} message]
-        set output [utl::teeStringEnd]
-        if {!$failed} break
-        if {$attempt == 10 || ![string match *DRT-1231* $message]} { error "detailed routing failed: $message" }
-        set count [unroute_pins $output]
-        if {!$count} { error "detailed routing stopped on DRT-1231 and no net was unrouted" }
-        puts "DRT-1231: $count nets unrouted, routing again"
-        # Only nets without wires get guides in a new global route, and the others keep none.
-        global_route -congestion_iterations 30 -allow_congestion
-        foreach net [$block getNets] {
-            if {![$net isSpecial] && [$net getWire] ne "NULL"} { $net clearGuides }
-        }
-    }
+proc route_block {drc_report} {
+    set failed [catch {detailed_route -droute_end_iter 20 -output_drc $drc_report -verbose 1} message]
+    if {$failed} { return "the router stopped: [string range $message 0 200]" }
     if {[file exists $drc_report] && [file size $drc_report]} {
-        error "detailed routing left markers, see $drc_report"
+        return "the router left markers, see $drc_report"
+    }
+    return ""
+}
+if {[dict size $nets]} {
+    set failure [route_block $drc_report]
+    if {$failure ne ""} {
+        puts "first routing failed: $failure"
+        save_stage $results/route/${stage}_failed.odb
+        if {[file exists $drc_report]} { file rename -force $drc_report $reports/${stage}_failed_drc.rpt }
+        set count 0
+        foreach net [$block getNets] {
+            if {[$net isSpecial]} continue
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr count
+            }
+            $net clearGuides
+        }
+        read_guides $guides
+        puts "wires taken off $count nets, whole block routed again on its guides"
+        set failure [route_block $drc_report]
+        if {$failure ne ""} {
+            save_stage $results/route/${stage}_failed.odb
+            error "detailed routing failed again: $failure"
+        }
     }
 }
 save_stage $results/route/$stage.odb

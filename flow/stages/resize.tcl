@@ -41,11 +41,7 @@ estimate_parasitics -placement
 # Repair setup at the slow corner
 repair_timing -setup -repair_tns 100 -max_passes 10
 detailed_placement
-optimize_mirroring
 check_placement -verbose
-estimate_parasitics -placement
 
-report_stage 3_3_place
-report_checks -path_delay max -group_path_count 20 -corner slow -format end > $reports/3_3_place_endpoints.rpt
-report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1 > $reports/3_3_place_worst.rpt
-save_stage $results/place/3_3_place.odb
+# The cells are mirrored in a stage of its own (place_mirror.tcl)
+save_stage $results/place/3_3_resize.odb

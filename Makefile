@@ -143,7 +143,8 @@ $(eval $(call stage,grt_repair,$(BUILD)/route/5_1_global_route.odb,$(BUILD)/rout
 ROUTE_CORES ?= $(NUM_CORES)
 $(eval $(call stage,detail_route,$(BUILD)/route/5_2_route.odb,$(BUILD)/route/5_1_global_route.odb,$$(ROUTE_CORES)))
 $(eval $(call stage,route_extract,$(BUILD)/route/5_2_route.spef,$(BUILD)/route/5_2_route.odb))
-$(eval $(call stage,eco,$(BUILD)/route/5_3_eco.odb,$(BUILD)/route/5_2_route.spef,$$(ROUTE_CORES)))
+# The repair's last steps and its fallback lie in scripts of their own, which its stamp counts.
+$(eval $(call stage,eco,$(BUILD)/route/5_3_eco.odb,$(BUILD)/route/5_2_route.spef flow/stages/eco_finish.tcl flow/stages/eco_revert.tcl,$$(ROUTE_CORES)))
 $(eval $(call stage,final,$(BUILD)/final/6_final.odb,$(BUILD)/route/5_3_eco.odb))
 
 .PHONY: floorplan place cts cts-repair route eco final
@@ -414,6 +415,7 @@ SIGNOFF_CONFIG := signoff/txl.toml
 test:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 	$(PYTHON) -m pytest -v tests/test_model.py tests/test_lef_pins.py tests/test_trim_stack.py
+	$(MAKE) --no-print-directory test-eco-procs
 
 .PHONY: bench
 bench:

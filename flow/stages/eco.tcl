@@ -229,6 +229,8 @@ for {set round 1} {$round <= 4} {incr round} {
     if {!$swapped} break
 }
 report_stage ${stage}_swapped
+# The swaps keep every wire, so this database is a routed block that the stage can fall back on
+save_stage $results/route/${stage}_swapped.odb
 
 # Record every cell's master and place
 set before {}
@@ -237,8 +239,12 @@ foreach inst [$block getInsts] {
 }
 
 # Repair what the swaps left, then route the changed nets
+# The changed nets are routed with half of each layer's tracks counted as taken. At the flow's 0.20
+# (test A5) the new net of a wire buffer got a guide along one M6 gcell row for 54 um beside two
+# long nets, and the detailed router held 46 markers between them to its last pass, likely because
+# that row had fewer free tracks than the global router counted.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.20
+set_global_routing_layer_adjustment M2-M7 0.50
 set_macro_extension 2
 global_route -start_incremental
 
@@ -309,7 +315,7 @@ foreach net [dict values $nets] {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 puts "nets to route again: [dict size $nets]"
-global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/${stage}_congestion.rpt
 
 # Keep every net's guides in a file
 # The first routing below needs the guides off every net that keeps its wires, and the second one
@@ -332,17 +338,20 @@ foreach net [$block getNets] {
 }
 puts "nets that keep their wires: $kept"
 
-# Route the changed nets, and else the whole block again on its guides
+# Route the changed nets, else the whole block again on its guides, else drop the changes
 # Around kept wires the router can find no access point for a pin of a cell that the stage did not
 # touch (DRT-1231) and stop, or end its passes with markers that the fixed wires leave it no room to
 # mend. Taking the wires off the named pins' nets and routing again never got through (runs N6, D1
 # and G2, test D2), and neither did routing every data net again on its first guides with the clock
-# wires kept (test G3). So on any failure every signal and clock net loses its wires, gets back the
+# wires kept (test G3). So on a failure every signal and clock net loses its wires, gets back the
 # guides that it had above, and the whole block is routed as the detailed routing stage routes it;
-# nets away from the changes meet the same guides and pins as there. The failed routing's database
-# is kept for tracing.
+# nets away from the changes meet the same guides and pins as there. If that fails too, the stage
+# goes on from the database saved after the Vt swaps, which keeps every wire of the routed block:
+# the repairs that need routing are dropped, and the misses that they were to mend stay in the
+# stage's reports for sign-off to judge. Each failed routing's database and markers are kept for
+# tracing.
 set drc_report $reports/${stage}_drc.rpt
-file delete $drc_report
+file delete $drc_report $reports/${stage}_failed_drc.rpt $reports/${stage}_failed2_drc.rpt
 proc route_block {drc_report} {
     set failed [catch {detailed_route -droute_end_iter 20 -output_drc $drc_report -verbose 1} message]
     if {$failed} { return "the router stopped: [string range $message 0 200]" }
@@ -351,12 +360,17 @@ proc route_block {drc_report} {
     }
     return ""
 }
+proc keep_failure {name drc_report} {
+    global results reports stage
+    save_stage $results/route/${stage}_$name.odb
+    if {[file exists $drc_report]} { file rename -force $drc_report $reports/${stage}_${name}_drc.rpt }
+}
+set routed 1
 if {[dict size $nets]} {
     set failure [route_block $drc_report]
     if {$failure ne ""} {
         puts "first routing failed: $failure"
-        save_stage $results/route/${stage}_failed.odb
-        if {[file exists $drc_report]} { file rename -force $drc_report $reports/${stage}_failed_drc.rpt }
+        keep_failure failed $drc_report
         set count 0
         foreach net [$block getNets] {
             if {[$net isSpecial]} continue
@@ -370,21 +384,18 @@ if {[dict size $nets]} {
         puts "wires taken off $count nets, whole block routed again on its guides"
         set failure [route_block $drc_report]
         if {$failure ne ""} {
-            save_stage $results/route/${stage}_failed.odb
-            error "detailed routing failed again: $failure"
+            puts "second routing failed: $failure"
+            keep_failure failed2 $drc_report
+            set routed 0
         }
     }
 }
-save_stage $results/route/$stage.odb
-
-# Extract the repaired block and time it
-# Extraction drops the router's patches from the block, so the database is written first.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/route/$stage.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $results/route/$stage.spef
+if {!$routed} {
+    set log [open $reports/${stage}_changes.rpt a]
+    puts $log "routing failed twice: the changes above that need routing are dropped, and the stage goes on from ${stage}_swapped.odb"
+    close $log
+    puts "routing failed twice: going on from ${stage}_swapped.odb"
+    exec openroad -no_init -exit -threads [ord::thread_count] flow/stages/eco_revert.tcl >@ stdout 2>@ stderr
+    exit
 }
-report_stage $stage
-report_checks -path_delay min -corner fast -fields {slew cap fanout} -digits 1 > $reports/${stage}_worst_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.rpt
+source flow/stages/eco_finish.tcl

@@ -239,12 +239,29 @@ foreach inst [$block getInsts] {
 }
 
 # Repair what the swaps left, then route the changed nets
-# The changed nets are routed with half of each layer's tracks counted as taken. At the flow's 0.20
-# (test A5) the new net of a wire buffer got a guide along one M6 gcell row for 54 um beside two
-# long nets, and the detailed router held 46 markers between them to its last pass, likely because
-# that row had fewer free tracks than the global router counted.
+# The changed nets are routed with half of each layer's tracks counted as taken, and none free in a
+# gcell that holds an M6 or M7 strap of the grid. At the flow's 0.20 (test A5) the new nets of a wire
+# buffer got guides along single M6 gcell rows beside long nets, and the detailed router held 46
+# markers between them to its last pass. At 0.50 (test A7) one of them still ran 16 um along the
+# gcell row of an M6 VDD strap beside a long net, and 28 markers stayed. A strap and its wide-metal
+# spacing leave such a row fewer free tracks than the global router counts.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.50
+set strap_rows 0
+set um [expr {double([$block getDbUnitsPerMicron])}]
+foreach supply {VDD VSS} {
+    foreach swire [[$block findNet $supply] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} continue
+            set layer [[$box getTechLayer] getName]
+            if {$layer ni {M6 M7}} continue
+            set_global_routing_region_adjustment [list [expr {[$box xMin] / $um}] [expr {[$box yMin] / $um}] \
+                [expr {[$box xMax] / $um}] [expr {[$box yMax] / $um}]] -layer $layer -adjustment 0.95
+            incr strap_rows
+        }
+    }
+}
+puts "strap regions closed to the changed nets: $strap_rows"
 set_macro_extension 2
 global_route -start_incremental
 

@@ -238,6 +238,61 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
+# Upsize the inverter or buffer that drives each pin still over the slew limit
+# A larger driver keeps its net, and the net keeps the guides from the global routing stage, on
+# which the detailed routing stage routed it clean. A new buffer needs new guides for two nets: in
+# run G2 and tests A5 and A7 the wire buffer that repair_design put on the net of _74760_ (390 ps
+# at SS at place6084/A) got guides through gcells that the detailed router could not share with the
+# nets already there, and 169, 46 and 28 markers stayed. Each larger size of the same kind and Vt is
+# tried, smallest first, against the extraction, and the first that brings every load of the net
+# under the limit with hold at the driver's output of at least the hold repair's margin stays, so
+# that no hold buffer follows.
+foreach name [slew_violators] {
+    set pin [get_pins $name]
+    if {[get_property $pin direction] ne "input"} continue
+    # An earlier upsize of the same driver may have met this pin too
+    if {[lsearch -exact [slew_violators] $name] < 0} continue
+    set cell [driver_of $name]
+    set cell_name [get_full_name $cell]
+    if {[drives_clock $cell]} continue
+    set old [get_property $cell ref_name]
+    if {![regexp {^(INV|BUF)x[0-9]+f?_ASAP7_75t_(S?L)$} $old -> kind vt]} continue
+    set area [get_property [lindex [get_lib_cells */$old] 0] area]
+    set sizes {}
+    foreach lib_cell [get_lib_cells */${kind}x*_ASAP7_75t_$vt] {
+        set size [get_name $lib_cell]
+        if {![regexp "^${kind}x\[0-9\]+f?_ASAP7_75t_$vt\$" $size]} continue
+        if {[get_property $lib_cell area] > $area} { lappend sizes [list [get_property $lib_cell area] $size] }
+    }
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    set loads {}
+    foreach other [get_pins -of_objects [get_nets -of_objects $output]] {
+        if {[get_property $other direction] eq "input"} { lappend loads [get_full_name $other] }
+    }
+    set fixed ""
+    foreach size [lsort -real -index 0 $sizes] {
+        set size [lindex $size 1]
+        replace_cell [get_cells $cell_name] [lindex [get_lib_cells */$size] 0]
+        read_extraction
+        set output [get_pins -of_objects [get_cells $cell_name] -filter "direction == output"]
+        set left 0
+        foreach load [slew_violators] {
+            if {$load in $loads} { incr left }
+        }
+        if {!$left && [get_property [lindex $output 0] slack_min] >= $hold_margin} {
+            set fixed $size
+            break
+        }
+    }
+    if {$fixed eq ""} {
+        replace_cell [get_cells $cell_name] [lindex [get_lib_cells */$old] 0]
+        read_extraction
+        puts $log [format "kept  %-60s %-24s no larger size meets the slew of its loads" $cell_name $old]
+    } else {
+        puts $log [format "up    %-60s %-24s -> %s for slew at %s and the other loads" $cell_name $old $fixed $name]
+    }
+}
+
 # Repair what the swaps left, then route the changed nets
 # The changed nets are routed with half of each layer's tracks counted as taken, and none free in a
 # gcell that holds an M6 or M7 strap of the grid. At the flow's 0.20 (test A5) the new nets of a wire
@@ -263,6 +318,8 @@ foreach supply {VDD VSS} {
 }
 puts "strap regions closed to the changed nets: $strap_rows"
 set_macro_extension 2
+# Every net's guides from the global routing stage, for the routing of the whole block below
+write_guides $results/route/${stage}_first.guide
 global_route -start_incremental
 
 # Repair slew, capacitance and fanout only where the extraction shows a miss
@@ -332,13 +389,25 @@ foreach net [dict values $nets] {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 puts "nets to route again: [dict size $nets]"
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/${stage}_congestion.rpt
 
-# Keep every net's guides in a file
-# The first routing below needs the guides off every net that keeps its wires, and the second one
-# needs them all back.
-set guides $results/route/${stage}.guide
-write_guides $guides
+# Give the changed nets guides
+# Only a new cell brings new nets. Without one, every changed net keeps the guides that it has from
+# the global routing stage, and the incremental global routing is left unfinished, so that it writes
+# none. With one, it routes the changed nets and writes every net's guides to a file. The first
+# routing below needs the guides off every net that keeps its wires, and the second one needs them
+# all back.
+set new_cells 0
+foreach inst $changed {
+    if {![dict exists $before [$inst getName]]} { incr new_cells }
+}
+if {$new_cells} {
+    global_route -end_incremental -allow_congestion -congestion_report_file $reports/${stage}_congestion.rpt
+    set guides $results/route/${stage}.guide
+    write_guides $guides
+} else {
+    puts "no new cell: the changed nets keep their guides"
+    set guides $results/route/${stage}_first.guide
+}
 
 # Keep guides only on the nets to route
 # The database keeps every net's guides from the global routing stage, and the detailed router

@@ -90,6 +90,9 @@ Each stage writes ``build/txl/logs/STAGE.log`` and a one-line summary of cells, 
      - ``place/3_2_scan_stitch.odb``, ``place/scan_chains.txt``
    * - Repair and detailed placement
      - ``flow/stages/resize.tcl``
+     - ``place/3_3_resize.odb``
+   * - Cell mirroring
+     - ``flow/stages/place_mirror.tcl``
      - ``place/3_3_place.odb``
    * - Clock tree
      - ``flow/stages/cts.tcl``
@@ -99,6 +102,9 @@ Each stage writes ``build/txl/logs/STAGE.log`` and a one-line summary of cells, 
      - ``cts/4_1_scan_order.odb``, ``cts/scan_chains.txt``
    * - Repair after the tree
      - ``flow/stages/cts_repair.tcl``
+     - ``cts/4_2_repair.odb``
+   * - Cell mirroring after the tree
+     - ``flow/stages/cts_mirror.tcl``
      - ``cts/4_2_cts_repair.odb``
    * - Global routing and clock tuning
      - ``flow/stages/global_route.tcl``
@@ -401,6 +407,8 @@ Repair at placement
 
 ``resize.tcl`` buffers the ports, repairs slew, capacitance and fanout, and then repairs setup at SS, legalizing after each repair. Before the repair it puts each payload register of the packer (``u_packer.payload``) on the spot of the slot-mux gate that drives it and legalizes. The placer had set the payload registers among the CRC trees that they feed, 36 um east of their mux gates on average and 58 um at most, and the slot-mux paths into them are the slowest of the block. Paths out of the payload registers had 344 ps of slack at placement, so the wire moves to that side.
 
+The stage writes the legalized database (``place/3_3_resize.odb``), and ``place_mirror.tcl`` then mirrors cells where that shortens their nets (``optimize_mirroring``) in an OpenROAD session that only reads that database, checks the placement and reports the stage (``reports/3_3_place.rpt``). The repair after the tree is split in the same way (``cts_mirror.tcl``). Run in the session of the repairs, the mirroring did not repeat: from a byte-equal input at 8 threads the repair after the tree mirrored 15,359 cells in run D3 and tests A1 and A2 and 15,358 in run G2 and test A3, while the legalized database that it mirrors came out byte-equal in four more runs (test A4). In a session of its own it mirrored the same 15,358 cells in each of 18 runs, at 1 and 8 threads, beside other runs and with the heap disturbed before it, and the two mirroring stages wrote databases byte-equal to run G2's (Release runs, section Release 1.5).
+
 Clock tree
 ----------
 
@@ -455,7 +463,7 @@ It writes the table to ``reports/clock_table.rpt`` as well. It only prints the f
 Timing repair after the tree
 ----------------------------
 
-``cts_repair.tcl`` sets ``::clock_tree_built`` to 1 and reads the SDC again, so port delays refer to the mean arrival of the built tree. It then repairs slew and capacitance, setup at both corners, and hold at both corners with a margin of 10 ps, and legalizes. The setup repair is bounded (5 passes, 200 iterations) because an endpoint that buffering cannot reach held the first pass for over ten minutes. Every SRAM input needs about 50 ps of hold. With plain buffers the hold repair stopped at the 20% buffer limit after 10,702 buffers (RSZ-0060), so the stage frees the ``HB1xp67`` to ``HB4xp67`` delay cells, which the platform bars only through its ``*xp*`` pattern, and allows 40% buffers.
+``cts_repair.tcl`` sets ``::clock_tree_built`` to 1 and reads the SDC again, so port delays refer to the mean arrival of the built tree. It then repairs slew and capacitance, setup at both corners, and hold at both corners with a margin of 10 ps, and legalizes. The setup repair is bounded (5 passes, 200 iterations) because an endpoint that buffering cannot reach held the first pass for over ten minutes. Every SRAM input needs about 50 ps of hold. With plain buffers the hold repair stopped at the 20% buffer limit after 10,702 buffers (RSZ-0060), so the stage frees the ``HB1xp67`` to ``HB4xp67`` delay cells, which the platform bars only through its ``*xp*`` pattern, and allows 40% buffers. It writes the legalized database (``cts/4_2_repair.odb``), and ``cts_mirror.tcl`` mirrors cells in a session of its own, checks the placement and reports the stage (``reports/4_2_cts_repair.rpt``, ``4_2_worst_setup.rpt``, ``4_2_worst_hold.rpt``), for the reason given under Repair at placement.
 
 Routing
 -------
@@ -489,15 +497,17 @@ Timing repair on the routed block
 
 The repairs before detailed routing (``grt_repair.tcl``) judge the nets by the global-route estimate, which put hold at FF about 15 ps too high on the paths into the SRAMs' write data (run S: +10.0 ps in the estimate, -5.4 ps extracted). ``eco.tcl`` removes that error with the extracted parasitics, and changes as little as it can, because every changed wire is judged without parasitics that fit it until the next extraction.
 
-The stage reads the routed database with ``route/5_2_route.spef`` at both corners and works in three steps:
+The stage reads the routed database with ``route/5_2_route.spef`` at both corners and works in up to five steps:
 
-1. Vt swaps. First, each SRAM clock pin that arrives more than 72 ps before the latest register at SS gets its leaf swapped from SLVT to LVT. The tree's tuning steps an SRAM leaf and then its tap toward the pin's target, 60 ps before the latest register (TXL specification, Clock schedule for hold), but stops where the tap is already the smallest cell of its ladder and a smaller leaf would break the clock-pin slew, and such a pin can lead by more than the 80 ps limit of the skew over every sink (run D3: ``u_retry_lo`` 80.7 ps before the latest register). On run D3's routed block (run G1) the swap moved ``u_retry_lo``, ``u_wb_beat0`` and ``u_rsp_beat0`` 6.1 ps later at SS and 1.9 ps at FF, and left every wire, the worst setup slack and the other sinks as they were. These are the only clock cells that the stage changes. Then The driver of each pin over the slew limit at SS becomes SLVT, unless its hold slack at FF would fall below 0.5 ps. Each SLVT cell on the data path of a hold miss at FF becomes LVT, if the setup slack through it is at least 30 ps. The two flavours of a cell share the footprint and every pin shape, so the wires stay and the extracted parasitics still hold after the swap. These swaps leave cells that drive a clock net alone, so that the tree keeps its tuned arrivals. After the extraction is read again, each LVT cell on the data path of a setup miss at SS, within a margin of 2 ps, becomes SLVT unless its hold slack would fall below 0.5 ps, walking back from the endpoint until the path is met. A swapped cell's nets read without parasitics until the next read, which flatters setup, so this runs in up to four rounds that each end with a fresh read of the extraction.
-2. Repair of the rest. ``repair_design`` runs without margins, and only when the extraction shows a slew, capacitance or fanout miss, because here it judges nets by wire-load models (EST-0027) and buffered nets that the extraction put under the limit in run D1. It leaves the far end of a long two-pin net over the limit while the driver's own slew is well under it (run S: 375 ps at ``_77277_`` pin B, 166 ps at its ``BUFx2`` driver 91 um away), so a ``BUFx4f`` then goes halfway between the driver and each pin still over the limit. ``repair_timing -hold`` then repairs hold with a margin of 3 ps, with the ``HB`` delay cells freed. Freed before ``repair_design`` in run K, they were taken as wire buffers (an ``HB1xp67`` on a 31 fF net gave 606 ps of slew). Setup is repaired only by the swaps.
-3. Routing of the changed nets. Every unchanged cell is locked while the new and resized cells are legalized. The wires of every net that touches them are destroyed, and the incremental global routing gives those nets guides. The database still holds every other net's guides from the global routing stage, and the detailed router routes every net that has guides, so every net that keeps its wires loses its guides first. The detailed router then routes only the changed nets, in at most 20 passes.
+1. Vt swaps. First, each SRAM clock pin that arrives more than 72 ps before the latest register at SS gets its leaf swapped from SLVT to LVT. The tree's tuning steps an SRAM leaf and then its tap toward the pin's target, 60 ps before the latest register (TXL specification, Clock schedule for hold), but stops where the tap is already the smallest cell of its ladder and a smaller leaf would break the clock-pin slew, and such a pin can lead by more than the 80 ps limit of the skew over every sink (run D3: ``u_retry_lo`` 80.7 ps before the latest register). On run D3's routed block (run G1) the swap moved ``u_retry_lo``, ``u_wb_beat0`` and ``u_rsp_beat0`` 6.1 ps later at SS and 1.9 ps at FF, and left every wire, the worst setup slack and the other sinks as they were. These are the only clock cells that the stage changes. Then the driver of each pin over the slew limit at SS becomes SLVT, unless its hold slack at FF would fall below 0.5 ps. Each SLVT cell on the data path of a hold miss at FF becomes LVT, if the setup slack through it is at least 30 ps. The two flavours of a cell share the footprint and every pin shape, so the wires stay and the extracted parasitics still hold after the swap. These swaps leave cells that drive a clock net alone, so that the tree keeps its tuned arrivals. After the extraction is read again, each LVT cell on the data path of a setup miss at SS, within a margin of 2 ps, becomes SLVT unless its hold slack would fall below 0.5 ps, walking back from the endpoint until the path is met. A swapped cell's nets read without parasitics until the next read, which flatters setup, so this runs in up to four rounds that each end with a fresh read of the extraction.
+2. Repair of the rest. First the inverter or buffer that drives a pin still over the slew limit is tried at each larger size of its kind and Vt, smallest first, against the extraction, and the first size that brings every load of its net under the limit, with hold at its output of at least 3 ps, stays (test A9 and run A6: ``_74760_`` from ``INVx2`` to ``INVx6``, 390 to under 320 ps at ``place6084`` A). A larger driver keeps its net, and with it the net's guides from the global routing stage, where a new buffer needs new guides for two nets. Then ``repair_design`` runs without margins, and only when the extraction shows a slew, capacitance or fanout miss, because here it judges nets by wire-load models (EST-0027) and buffered nets that the extraction put under the limit in run D1. It leaves the far end of a long two-pin net over the limit while the driver's own slew is well under it (run S: 375 ps at ``_77277_`` pin B, 166 ps at its ``BUFx2`` driver 91 um away), so a ``BUFx4f`` then goes halfway between the driver and each pin still over the limit. ``repair_timing -hold`` then repairs hold with a margin of 3 ps, with the ``HB`` delay cells freed. Freed before ``repair_design`` in run K, they were taken as wire buffers (an ``HB1xp67`` on a 31 fF net gave 606 ps of slew). Setup is repaired only by the swaps.
+3. Routing of the changed nets. Every unchanged cell is locked while the new and resized cells are legalized. The wires of every net that touches them are destroyed. Without a new cell those nets keep the guides that they have from the global routing stage, and the incremental global routing is left unfinished, so that it writes none. With a new cell, the incremental global routing gives the changed nets guides, with half of each layer's tracks counted as taken (0.50, against 0.20 in the routing stages) and the gcells of the M6 and M7 straps closed to them. At 0.20 (test A5) the net of a new wire buffer got a guide along one M6 gcell row for 54 um beside two long nets, and the detailed router held 46 markers between them to its last pass; at 0.50 (test A7) 28 stayed, and closing the strap gcells (test A8) left the router's first five passes as they were, so neither setting has been seen to help. The stage writes every net's guides to ``route/5_3_eco_first.guide`` before the global routing and, with a new cell, to ``route/5_3_eco.guide`` after it. The database still holds every other net's guides from the global routing stage, and the detailed router routes every net that has guides, so every net that keeps its wires loses its guides first. The detailed router then routes only the changed nets, in at most 20 passes.
+4. Routing of the whole block, only if step 3 fails. Around wires that stay in place the router can stop because a pin of an untouched cell has no access point (DRT-1231; runs R, N6, D1 and G2 and test D2, each time a scan-enable pin), or end its passes with markers that the fixed wires leave it no room to mend. The stage then saves the failed database as ``route/5_3_eco_failed.odb`` and its markers as ``reports/5_3_eco_failed_drc.rpt``, takes the wires off every signal and clock net, gives each net back the guides that it had in step 3 (``read_guides``), and routes the whole block in at most 20 passes, as the detailed routing stage does. Every net away from the changes meets the guides, pins and neighbours that it met there, and the clock keeps the global routes that its tuning was judged on. Its failure is kept as ``route/5_3_eco_failed2.odb`` and ``reports/5_3_eco_failed2_drc.rpt``.
+5. Fallback, only if step 4 fails (test A7, run A6). Right after the Vt swaps the stage saved ``route/5_3_eco_swapped.odb``, a routed block whose wires are all in place. ``eco_revert.tcl`` finishes the stage from it in an OpenROAD session of its own, so the repairs that need routing are dropped, and the misses that they were to mend stay in ``reports/5_3_eco.rpt`` and ``5_3_eco_electrical.rpt`` for sign-off to judge. ``reports/5_3_eco_changes.rpt`` then ends with a line that says so.
 
 Every change goes to ``reports/5_3_eco_changes.rpt``. The stage saves ``route/5_3_eco.odb``, extracts it into ``route/5_3_eco.spef``, and reports slack and the slew, capacitance and fanout misses of that extraction in ``reports/5_3_eco.rpt`` and ``5_3_eco_electrical.rpt``.
 
-The stage stops with an error if the router leaves any marker (seen failing on a copy run with ``-droute_end_iter 1``, at 33 markers), and if it cannot read a line of the slew report. A new cell can take the only access point of a pin on a net that the stage did not touch, and the router then stops with DRT-1231 (run R: ``u_response_queue.g_entry[6].header[8]`` pin SE). The error carries only the message number, so the stage keeps the router's messages in a string while it runs (``utl::teeStringBegin``), destroys the wires of every net of each named pin's cell, routes globally again so that those nets get guides, and routes again, at most ten times. The router names the pin by its database name, with a register's brackets escaped, and the stage looks the cell up by that name. ``make test-eco-procs`` (``tests/eco_procs.tcl``) feeds the slew parser a good line and one without its figures, and the DRT-1231 handler a register pin of the routed block and a pin of no cell. Each bad line must stop the stage. The test found that the handler stripped the escapes and so could not find a register, which commit ``00f7e69`` fixed. The retry ran in runs N6, D1 and G2 and in test D2: each time the router met another such pin on two or three attempts and then ended its passes with markers (99 in run N6, 78 in run D1, 126 in test D2, 169 in run G2), so the retry has not yet been seen to get a routing through. The final stage stops if a signal net with two pins or more has no wires, because the router gives no marker for a net that it did not route (seen failing on a copy of test V2's database with the wires of one net removed).
+So the stage does not stop on routing. It stops with an error if it cannot read a line of the slew report, or if the fallback session fails. Its last steps (save, extraction and reports) lie in ``eco_finish.tcl``, which the stage and the fallback share. ``make test-eco-procs`` (``tests/eco_procs.tcl``, part of ``make test``) feeds the slew parser a good line and one without its figures, and gives the routing check a router that stops on DRT-1231, one that leaves a marker and one that routes clean. The first two must count as failures. With the check's marker test taken out, the test fails. The fallback session was run on its own on a copy of run G2's routed block, through a parent session as the stage runs it, and wrote the database, the extraction and the three reports; it then ran in the stage in test A7 and run A6. In every run on run G2's block (tests A5 and A7 to A9, run A6) the first routing stopped on DRT-1231 at the scan-enable pins of ``u_response_queue.g_entry[9].header[49]`` and ``u_writeback_line.staging_low[134]``, whatever had changed. The whole-block routing then held 46 markers with the wire buffer (test A5), 28 with it at 0.50 (test A7), and 42 with the ``INVx6`` driver on its first guides (run A6), each time on and around the changed nets, so in run A6 the stage went on from its database after the swaps and the slew miss stays open. Earlier flows retried step 3 after DRT-1231 with the wires of the named pins' cells taken off and a new global route for them; in runs N6, D1 and G2 and test D2 the router met another such pin on two or three attempts and then ended its passes with markers (99, 78, 169 and 126). Routing every data net again on its first guides with the clock wires kept (test G3) met the same 169 markers as run G2. The final stage stops if a signal net with two pins or more has no wires, because the router gives no marker for a net that it did not route (seen failing on a copy of test V2's database with the wires of one net removed).
 
 Earlier rounds repaired setup with a margin of 15 ps and slew with 20% margins, and changed 378 cells. Those rounds never ended on a clean routed block (tests E and V1 to V6 and run U in ``runs/release.rst``):
 

@@ -1,21 +1,15 @@
-TXL 1.4 release note
+TXL 1.5 release note
 ====================
 
 TXL is the transmit link layer of one coherent-link port, hardened as one flat ASAP7 block with the metal stack trimmed to M1 to M7, at 1.06 GHz with six SRAM macros. The socket places it four times.
 
-Release 1.4 mends five faults of the 1.3 RTL, each with a test in the bench that fails on the old RTL:
+Release 1.5 keeps the RTL of release 1.4 (``cb95888``) and changes the flow so that a fresh clone builds the block from an empty folder the same way each time. Release 1.4 mended five faults of the 1.3 RTL, each with a test in the bench that fails on the old RTL: a replay charged to the wrong number when its first flit waited under ``phy_stall``, write-backs starved behind responses with data, ``CNT_PROTOCOL`` counting one edge's errors twice, ``ERR_INJECT`` kind 2 at position 127 flipping bit 0, and ``RETRY_LIMIT`` and ``ACK_TIMEOUT`` lowered below a running count never acting.
 
-- A replay is charged to the oldest outstanding number only when its first flit carries that number, so a flit held under ``phy_stall`` from a flushed replay, or a replay whose numbers were all freed, charges nothing.
-- A class counts towards starvation while its next header is eligible (a link credit and, for a data header, its line staged) and it places nothing, so write-backs behind responses with data are placed first within 21 flits.
-- ``CNT_PROTOCOL`` counts the errors of one input edge in one cycle.
-- ``ERR_INJECT`` kind 2 at position 127 flips nothing.
-- A retry count at or above ``RETRY_LIMIT`` fails the link at the next request, and a time-out count at or above ``ACK_TIMEOUT`` fires, so lowering either below a running count takes effect.
+**The block of this release is not signed off.** Release 1.4 was signed off on run G1, but run G1's stages came from three builds, and a fresh clone did not rebuild it: the repair after the tree mirrored one cell more or less from run to run (run G2, tests A1 to A3), so the tree differed, and the repair on the routed block of the fresh build stopped on router markers. In this release:
 
-The workload runs now send each line as soon as the agent holds a credit, and each of them must measure one flit a cycle.
-
-The layout of this release is signed off on run G1: ``signoff run signoff/txl.toml --release`` ends in SIGNOFF PASS (30 passed), and every own check of ``make checks`` passes. The first run on the new RTL (run D1) missed the clock limits, because one quadrant net of the tree reached its farthest tap with 185 ps of slew, and the tree builder now puts a relay buffer before each tap farther than 45 um from its quadrant buffer (run D3). Run D3 still read 80.7 ps of skew over every ``clk`` sink at SS, against 80 ps, because its three earliest SRAM clock pins sat on taps already at the smallest step of the tuning ladder. The repair on the routed block now swaps the leaf of each SRAM clock pin that leads the latest register by more than 72 ps at SS to LVT, and run G1 is run D3's routed block taken through that repair: 74.6 ps.
-
-**Open: the flow is not repeatable from an empty folder.** Run G2, ``make views`` at 8 threads in a fresh clone of the release flow (``da8de75``), built a different tree: the repair after the tree (``cts_repair.tcl``) wrote a different database from the same input at the same thread count (15,358 cells mirrored in run G2 and in two repeats of the stage on its input, 15,359 in run D3; the cause was not found), and the difference grew through the tuning and routing stages. Its repair on the routed block added one wire buffer, whose routing stopped twice on DRT-1231 and then ended with 169 markers, so run G2 has no final database. ``runs/release.rst`` gives both runs.
+- The mirroring that follows each repair stage runs in a session of its own (``place_mirror.tcl``, ``cts_mirror.tcl``), where it repeated in 18 runs. Run A6, built from an empty folder, equals run G2 byte for byte up to detailed routing.
+- The repair on the routed block cannot stop on routing any more: it tries a larger driver before a new buffer, routes the changed nets, then the whole block on its guides, and if both leave markers it goes on from its database after the Vt swaps.
+- On run A6's block both routings of the one slew repair (``_74760_`` to ``INVx6``) left markers, so the stage went on without it, and the net ``beat_data[208]`` reads 0.390 ns of slew at SS against 0.32 ns. ``make signoff`` ends in ``SIGNOFF OPEN`` (28 passed; open: electrical), with that item in ``signoff/pending``, and every own check passes. The views are run A6's and are rebuilt equal from an empty folder.
 
 Release
 -------
@@ -27,85 +21,118 @@ Release
    * - Item
      - Value
    * - Views commit
-     - ``14e3cce`` holds run G1's LEF and Liberty files. Run G1 ran ``make eco``, ``make views`` and ``make signoff`` on a copy of run D3's build, in a clone of ``14e3cce`` (flow of ``da8de75``). Run D3 had run the stages from the tree on at 8 threads, in a clone whose earlier databases were copied from run D1's build, which was built from an empty folder (``runs/release.rst``).
+     - ``fa87f5c`` holds run A6's LEF and Liberty files (the LEF is unchanged since release 1.3). Run A6 ran ``make views`` at 8 threads in a fresh clone with an empty build folder, started on ``7ea1cd7`` and moved, before its repair on the routed block, to ``a64eeb9`` (the flow of this release), then ``make signoff`` on the same build after the views were committed (Release runs, section Release 1.5).
    * - RTL commit
      - ``cb95888``
    * - Sign-off verdict (``signoff run signoff/txl.toml``)
-     - ``SIGNOFF PASS`` with ``--record`` (29 passed) and with ``--release`` (30 passed) (``runs/signoff.rst``)
+     - ``SIGNOFF OPEN`` with ``--record`` (28 passed; open: electrical, listed in ``signoff/pending``); ``--release`` not run, since an open item fails it
    * - Own checks (``make checks``)
      - 8 of 8 passed: clock tree, SLVT share, strap shares, utilization, GDS layers, LEF pins, scan shift through all eight chains and the four-state run
    * - Die and core
      - 226.368 x 141.48 um (32,026.5 um2), core 222.048 x 137.7 um (30,576.0 um2)
    * - Cells, placed and routed
-     - 53,592, with 7,507.7 um2 of cell area
+     - 53,593, with 7,507.7 um2 of cell area
 
 Results
 -------
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 28 18 18 18 18
 
    * - Figure
      - Limit or target
      - Run N7 (1.3)
      - Run G1 (1.4)
+     - Run A6 (1.5)
    * - Latest ``clk`` sink, SRAM pins included
      - at most 350 ps
      - 316.4 ps at SS
      - 328.5 ps at SS (run D1: 363.9 ps)
+     - 330.7 ps at SS
+
    * - Skew over every ``clk`` sink
      - at most 80 ps
      - 68.0 ps at SS, 64.1 ps at TT, 63.3 ps at FF
      - 74.6 ps at SS, 65.2 ps at TT, 62.1 ps at FF (run D3: 80.7 ps at SS; run D1: 123.5 ps)
+     - 75.0 ps at SS, 65.6 ps at TT, 63.2 ps at FF
+
    * - Port registers from the mean arrival at SS
      - at most 47 ps
      - 25.1 ps
      - 32.6 ps
+     - 35.2 ps
+
    * - Clock-pin slew at TT
      - at most 60 ps
      - 48.7 ps
      - 52.9 ps
+     - 41.3 ps
+
    * - Setup slack at SS, extracted
      - at least 0
      - +2.9 ps
      - +23.3 ps
+     - +2.2 ps
+
    * - Hold slack at FF, extracted
      - at least 0
      - +5.0 ps
      - +4.7 ps (+14.9 ps at TT, +24.7 ps at SS)
+     - +3.6 ps (+14.7 ps at TT, +26.3 ps at SS)
+
    * - Hold buffers
      - at most 2,600
      - 1,341
      - 1,657
+     - 1,670
+
    * - Routed cells, cell area
      - none
      - 53,276, 7,498.9 um2
      - 53,592, 7,507.7 um2
+     - 53,593, 7,507.7 um2
+
    * - Power at TT, workload
      - none
      - 52.12 mW
      - 53.45 mW (36.17 mW in the SRAMs)
+     - 53.44 mW (36.17 mW in the SRAMs)
+
    * - Static IR drop, VDD and VSS
      - at most 2.5% each
      - 2.06% and 2.10%
      - 2.13% and 2.24%
+     - 2.11% and 2.22%
+
    * - Signal wire length
      - none
      - 619,706 um
      - 615,999 um
+     - 615,411 um
+
    * - DRC and LVS
      - clean
      - 0 and clean
      - 0 and clean
+     - 0 and clean
+
    * - Flit rate, slot fill and header latency
      - 1.0, at least 2.7, at most 7 cycles
      - 1.0, 2.99, 5 cycles
      - 1.0, 2.99, 5 cycles
+     - 1.0, 2.99, 5 cycles
+
    * - Mutants caught, all and control
      - at least 85% and 70%
      - 28 of 30 and 19 of 20
      - 28 of 30 and 19 of 20
+     - 28 of 30 and 19 of 20
+   * - Slew at SS and TT
+     - at most 0.32 ns
+     - no pin over
+     - no pin over (0.317 ns at SS)
+     - 0.390 ns at SS and 0.343 ns at TT on ``place6084`` A (open)
 
 The power rises because the workload run that gives the activity is longer and busier with its new stimulus.
 
@@ -155,18 +182,18 @@ Open items
    * - Item
      - Run
      - Cause and effect
-   * - Repeatability from an empty folder
-     - run G2
-     - ``cts_repair.tcl`` wrote a different database from the same input at the same thread count than in run D3, so a fresh ``make`` builds another tree. Three runs of the stage in one session agreed; the cause was not found. Run G2's routed block read 330.7 ps latest and 81.1 ps of skew over every sink at SS before the repair on the routed block, whose leaf swaps brought the skew to 75.0 ps in the flow's extraction. The committed views are run G1's, so a fresh build does not reproduce them and sign-off's ``rebuilt`` check would fail on it.
-   * - Repair on the routed block with new cells
-     - DRT-1231 in runs N6, D1 and G2 and test D2; one hold buffer routed cleanly in runs D3 and G1
-     - The stage's retry unroutes the nets of the named pin's cell and routes again, but the re-routed nets then end with markers (169 in run G2), so the run stops. Test G3 routed every data net again on its first guides after the retry and met the same 169 markers, so they likely come from what stayed in both (the clock wires, among them leaf clock nets that the retry had routed again, the new buffer or the swapped cells); not traced.
-   * - Hold margin at FF
-     - +4.7 ps in run G1 (``agt_wb_hdr[11]`` to ``u_ingress.writeback_header[11]``)
-     - The path starts at a port, so the agent's write-back header must meet its hold budget exactly.
-   * - How run G1 was built
-     - stages before the tree copied from run D1, the tree to detailed routing from run D3
-     - Each stage ran the committed scripts (the tree stage's differs in one comment), but no single clone built run G1 from an empty folder.
+   * - Slew on ``beat_data[208]`` (``signoff/pending``)
+     - run A6: 0.390 ns at SS at ``place6084`` A, 0.377 ns at ``place6083`` A (limit 0.32 ns)
+     - The net runs about 100 um from the ``INVx2`` ``_74760_`` to two placement buffers, and the global-route estimate put it under the repair's margin. The repair on the routed block mends it in the extraction (a wire buffer, or ``INVx6``), but routing the changed nets again left 28 to 169 router markers in tests A5 and A7, run G2 and run A6, whether only those nets or the whole block were routed again, so the stage goes on without the repair.
+   * - The repair stage's first routing
+     - DRT-1231 in every run on run G2's block
+     - Around kept wires the router finds no access point for the scan-enable pins of ``u_response_queue.g_entry[9].header[49]`` and ``u_writeback_line.staging_low[134]``, whatever changed; the stage then routes the whole block (about 45 minutes at 8 threads).
+   * - Thin margins
+     - run A6
+     - Setup +2.2 ps at SS on the port path ``agt_wb_valid`` to ``u_ingress.writeback_ready``, hold +3.6 ps at FF on ``u_retry.read_data[25]`` to ``u_egress.g_entry[2].entry_flit[25]``.
+   * - How run A6 was built
+     - one clone from an empty folder
+     - The clone started on ``7ea1cd7`` and was moved to ``234da52``, ``c65eb29`` and ``a64eeb9`` before or during its repair on the routed block, and to the views commit before ``make signoff``; no other stage input changed, and no stage after synthesis ran twice except the extraction of the routed block and the repair stage.
    * - Unchanged weaknesses
      - 
      - The IR estimate is calibrated on VDD only, the Liberty views have no OCV derate, mutants 2, 5 and 108 survive (TXL verification gives the reasons), and the RTL comparison rests on random cycles for 687 of 25,362 compare points.

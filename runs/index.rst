@@ -347,6 +347,16 @@ Each row is a flow run that decided something. Figures are at SS (0.63 V, 100 C)
      - 169 router markers in the repair
      - as run G2
      - as run G2
+   * - A6
+     - cb95888, a64eeb9 (from an empty folder; views fa87f5c)
+     - sign-off (SIGNOFF OPEN)
+     - +2.2
+     - 0
+     - +3.6 (FF)
+     - 0
+     - 0
+     - 53,593
+     - 7,507.7
    * - LA2, LA3
      - 442e7d3 at ``LOOKAHEAD`` 2 and 3
      - placement
@@ -367,4 +377,4 @@ Records:
 - ``runs/routing.rst``: the first routed block, the clock tree on extracted wires, routing and the repairs after it (runs J and K)
 - ``runs/signoff.rst``: the whole signoff run on run K, its clean rebuild, and ``runs/signoff.csv``, its recorded figures
 - ``runs/closure.rst``: the array mapping, the trial power grid and the clock tree changes tried after run K (runs L, M and P)
-- ``runs/release.rst``: the repairs moved before detailed routing, the repair round on the routed block, six loads a tap, a wider hold margin, the release run S, the repair rounds on the routed block taken up again, the release run X, the split clock gates and the scan order, the SRAM clock schedule and the scan order by leaf, the RTL repairs of release 1.4 (tests E, G, T, F, F2, H, run S, tests V1 to V6, run U, test W, runs X and Y, tests Z1 and Z2, runs Z3 and Z4, tests N1 to N5, runs N6 and N7, runs D1 and D3 and test D2, runs G1 and G2 and test G3)
+- ``runs/release.rst``: the repairs moved before detailed routing, the repair round on the routed block, six loads a tap, a wider hold margin, the release run S, the repair rounds on the routed block taken up again, the release run X, the split clock gates and the scan order, the SRAM clock schedule and the scan order by leaf, the RTL repairs of release 1.4 (tests E, G, T, F, F2, H, run S, tests V1 to V6, run U, test W, runs X and Y, tests Z1 and Z2, runs Z3 and Z4, tests N1 to N5, runs N6 and N7, runs D1 and D3 and test D2, runs G1 and G2 and test G3), and the repeatable flow of release 1.5 (tests A1 to A5 and A7 to A9, run A6)

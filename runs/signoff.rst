@@ -1,5 +1,52 @@
-Sign-off of release 1.4 (run G1)
-================================
+Sign-off
+========
+
+Release 1.5 (run A6)
+--------------------
+
+Run A6 (Release runs, section Release 1.5) built the block with ``make views NUM_CORES=8 ROUTE_CORES=8`` in a fresh clone with an empty build folder. With its LEF and Liberty files committed (``fa87f5c``) and the clone moved to that commit, ``make signoff NUM_CORES=8 ROUTE_CORES=8 SIGNOFF_ARGS=--record`` found every stage up to date and ran sign-off (renews ``runs/signoff.csv``) and ``make checks`` on the same build::
+
+    SIGNOFF OPEN txl (not signed off): 28 passed; open: electrical; not applicable: frozen, antenna, levels, faults, record
+
+Every own check passed. ``signoff run --release`` was not run, since an open item fails it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Check
+     - Result
+     - Figure
+   * - rebuilt
+     - pass
+     - the committed LEF and Liberty equal the views that run A6 built from an empty folder, byte for byte
+   * - electrical
+     - open (9 of 13)
+     - slew at ``place6084`` A 0.390 ns at SS and 0.343 ns at TT, ``place6083`` A 0.377 and 0.329 ns (limit 0.32 ns), in both modes; listed in ``signoff/pending``; no capacitance miss (worst 17.6 fF against 23.04 fF)
+   * - slack
+     - pass
+     - setup +2.2 ps at SS (``agt_wb_valid`` to ``u_ingress.writeback_ready``); hold +26.3 ps at SS, +14.7 ps at TT, +3.6 ps at FF (``u_retry.read_data[25]`` to ``u_egress.g_entry[2].entry_flit[25]``), both modes
+   * - clocks
+     - pass
+     - clock-pin slew 41.3 ps at TT, port registers within 35.2 ps of the mean at SS (limit 47.15 ps)
+   * - ir
+     - pass
+     - 2.11% on VDD, 2.22% on VSS
+   * - rtl, equiv, gatesim
+     - pass
+     - every output, register and macro input of the final netlist proved equal to the synthesized netlist; ``rtl`` rests on 20,000 random cycles for 687 of 25,362 compare points, as its note says; every bench run passes on both netlists
+   * - drc, lvs, routing
+     - pass
+     - 0 violations, clean, 0 open nets
+   * - bench, coverage, mutants
+     - pass
+     - 1.0 flit a cycle, 100% lines and branches, 28 of 30 and 19 of 20 mutants caught
+   * - every other check
+     - pass
+     - lock, design, size, structure, crossings, placement, macros, grid, power, corners, parasitics, sdc, constrained, exceptions, goals
+
+Release 1.4 (run G1)
+--------------------
 
 Run G1 (``runs/release.rst``) took run D3's routed block through the repair stage of commit ``da8de75``, which swapped the leaves of the SRAM clock pins of ``u_retry_lo``, ``u_rsp_beat0`` and ``u_wb_beat0`` to LVT, and rebuilt the final database, the GDS and the views. With its LEF and Liberty files committed (``14e3cce``), ``make signoff NUM_CORES=6 SIGNOFF_ARGS="--record -j 6"`` ran on its build (renews ``runs/signoff.csv``) and then ``signoff run signoff/txl.toml --release`` on the same build::
 

@@ -95,6 +95,35 @@ repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 global_route -start_incremental
 legalize
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_final.rpt
+
+# Repair what the incremental routing left over the limit
+# The incremental routing after the repairs can route a net longer than before. In run A6 the
+# 4-load net beat_data[208] ended this stage with 34.5 fF of wire and 407 ps at SS at place6084/A
+# against the 320 ps limit, while a fresh global routing of the same database gave it 26.8 fF
+# (test K1). The miss then stood to the end of the flow, since the repair on the routed block could
+# not route a mend. So the stage checks the limit once more, with this stage's own routes, and
+# repeats the slew and hold repairs while a pin is over it, at most three times. A miss that
+# remains is left to the repair on the routed block, and shows in 5_1_electrical.rpt.
+proc electrical_misses {} {
+    utl::teeStringBegin
+    report_check_types -max_slew -max_capacitance -violators
+    return [regexp -all {VIOLATED} [utl::teeStringEnd]]
+}
+for {set pass 1} {$pass <= 3} {incr pass} {
+    estimate_parasitics -global_routing
+    set misses [electrical_misses]
+    puts "electrical check $pass: $misses pins over the limit"
+    if {!$misses} break
+    repair_design -slew_margin 20 -cap_margin 20
+    global_route -start_incremental
+    legalize
+    global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_check$pass.rpt
+    estimate_parasitics -global_routing
+    repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+    global_route -start_incremental
+    legalize
+    global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_check${pass}_hold.rpt
+}
 check_placement -verbose
 
 # Keep the routed estimate for the clock tree report

@@ -272,7 +272,7 @@ The block has eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, balan
 Sign-off state
 --------------
 
-The table gives the state of run A6 as ``signoff run signoff/txl.toml`` judged it, with the clock tree figures and the gate-level runs of ``make checks``. Sign-off ends in ``SIGNOFF OPEN`` (28 passed; open: electrical) and every own check passes, so **the block is not signed off**. The open item is the slew of the net ``beat_data[208]`` from ``_74760_`` to ``place6083`` and ``place6084``, about 100 um long inside the block; it reaches no port, so it costs the socket nothing at the boundary, but a block with it is not signed off. Release 1.4's block (run G1) passed every check, but the flow does not rebuild it.
+The table gives the state of run A6 as ``signoff run signoff/txl.toml`` judged it, with the clock tree figures and the gate-level runs of ``make checks``. Sign-off ends in ``SIGNOFF OPEN`` (28 passed; open: electrical) and every own check passes, so **the block is not signed off**. The open item is the slew of the net ``beat_data[208]`` from ``_74760_`` to ``place6083`` and ``place6084``, about 100 um long inside the block; it reaches no port, so it costs the socket nothing at the boundary, but a block with it is not signed off.
 
 .. list-table::
    :header-rows: 1

@@ -5,7 +5,7 @@ TXL is the transmit link layer of one coherent-link port, hardened as one flat A
 
 Release 1.5 keeps the RTL of release 1.4 (``cb95888``) and changes the flow so that a fresh clone builds the block from an empty folder the same way each time. Release 1.4 mended five faults of the 1.3 RTL, each with a test in the bench that fails on the old RTL: a replay charged to the wrong number when its first flit waited under ``phy_stall``, write-backs starved behind responses with data, ``CNT_PROTOCOL`` counting one edge's errors twice, ``ERR_INJECT`` kind 2 at position 127 flipping bit 0, and ``RETRY_LIMIT`` and ``ACK_TIMEOUT`` lowered below a running count never acting.
 
-**The block of this release is not signed off.** Release 1.4 was signed off on run G1, but run G1's stages came from three builds, and a fresh clone did not rebuild it: the repair after the tree mirrored one cell more or less from run to run (run G2, tests A1 to A3), so the tree differed, and the repair on the routed block of the fresh build stopped on router markers. In this release:
+**The block of this release is not signed off.** Release 1.4 was called signed off on run G1, but run G1's stages came from three builds, and a fresh clone did not rebuild it: the repair after the tree mirrored one cell more or less from run to run (run G2, tests A1 to A3), so the tree differed, and the repair on the routed block of the fresh build stopped on router markers. In this release:
 
 - The mirroring that follows each repair stage runs in a session of its own (``place_mirror.tcl``, ``cts_mirror.tcl``), where it repeated in 18 runs. Run A6, built from an empty folder, equals run G2 byte for byte up to detailed routing.
 - The repair on the routed block cannot stop on routing any more: it tries a larger driver before a new buffer, routes the changed nets, then the whole block on its guides, and if both leave markers it goes on from its database after the Vt swaps.

@@ -478,7 +478,9 @@ Routed wires are slower than the placement estimate, so the stage tunes the cloc
 2. setup at both corners, bounded as after the tree;
 3. hold at both corners with a margin of 10 ps, with the ``HB`` delay cells freed from here on;
 4. setup again, with buffer removal off so that no hold buffer is taken out (in test G, which stopped after step 3, the setup repair had ended at +0.1 ps and the stage read -38.8 ps at SS after the hold repair, legalization and incremental routing);
-5. hold again, because the setup repair does not guard hold (in test T, which stopped after step 4, four resizes took hold at FF from +10.0 to -24.5 ps on a write-back SRAM data input), while the hold repair guards setup.
+5. slew and capacitance again, with the same margins, after every signal net of more than 64 loads is split: the half of its loads farther from the driver gets a ``BUFx8`` at their centre (a 95-load select net read 223 ps here and 324 ps at FF extracted in run N6; a global fanout limit of 48 left setup at -583 ps);
+6. hold again, because the setup repair does not guard hold (in test T, which stopped after step 4, four resizes took hold at FF from +10.0 to -24.5 ps on a write-back SRAM data input), while the hold repair guards setup.
+7. a last check of the slew and capacitance limits on the stage's own routes: while a pin is over a limit, the slew repair, an incremental routing, the hold repair and another incremental routing run again, at most three times. The incremental routings after step 6 can route a net longer than before: in run A6 the net ``beat_data[208]`` ended the stage with 34.5 fF of wire and 407 ps at SS at ``place6084`` A, where a full routing of the same database gives it 26.8 fF (test K1), and that miss stood to sign-off. In runs K2 and K3 the first check found those two pins, the slew repair put two wire buffers on the net (and one on a 40-load net), and the second check found none.
 
 The first setup repair keeps a margin of 10 ps for the routing of the changed nets. After each repair it legalizes and routes the changed nets again incrementally. The clock cells are held in place (``FIRM``) while the legalizer runs, so the tuned tree keeps its wires. If the legalizer finds no site for a cell within its default reach, it is run again with twice the reach and the clock cells free. The procedure is in ``flow/stages/legalize.tcl``, which both stages source.
 
@@ -507,7 +509,7 @@ The stage reads the routed database with ``route/5_2_route.spef`` at both corner
 
 Every change goes to ``reports/5_3_eco_changes.rpt``. The stage saves ``route/5_3_eco.odb``, extracts it into ``route/5_3_eco.spef``, and reports slack and the slew, capacitance and fanout misses of that extraction in ``reports/5_3_eco.rpt`` and ``5_3_eco_electrical.rpt``.
 
-So the stage does not stop on routing. It stops with an error if it cannot read a line of the slew report, or if the fallback session fails. Its last steps (save, extraction and reports) lie in ``eco_finish.tcl``, which the stage and the fallback share. ``make test-eco-procs`` (``tests/eco_procs.tcl``, part of ``make test``) feeds the slew parser a good line and one without its figures, and gives the routing check a router that stops on DRT-1231, one that leaves a marker and one that routes clean. The first two must count as failures. With the check's marker test taken out, the test fails. The fallback session was run on its own on a copy of run G2's routed block, through a parent session as the stage runs it, and wrote the database, the extraction and the three reports; it then ran in the stage in test A7 and run A6. In every run on run G2's block (tests A5 and A7 to A9, run A6) the first routing stopped on DRT-1231 at the scan-enable pins of ``u_response_queue.g_entry[9].header[49]`` and ``u_writeback_line.staging_low[134]``, whatever had changed. The whole-block routing then held 46 markers with the wire buffer (test A5), 28 with it at 0.50 (test A7), and 42 with the ``INVx6`` driver on its first guides (run A6), each time on and around the changed nets, so in run A6 the stage went on from its database after the swaps and the slew miss stays open. Earlier flows retried step 3 after DRT-1231 with the wires of the named pins' cells taken off and a new global route for them; in runs N6, D1 and G2 and test D2 the router met another such pin on two or three attempts and then ended its passes with markers (99, 78, 169 and 126). Routing every data net again on its first guides with the clock wires kept (test G3) met the same 169 markers as run G2. The final stage stops if a signal net with two pins or more has no wires, because the router gives no marker for a net that it did not route (seen failing on a copy of test V2's database with the wires of one net removed).
+So the stage does not stop on routing. It stops with an error if it cannot read a line of the slew report, or if the fallback session fails. Its last steps (save, extraction and reports) lie in ``eco_finish.tcl``, which the stage and the fallback share. ``make test-eco-procs`` (``tests/eco_procs.tcl``, part of ``make test``) feeds the slew parser a good line and one without its figures, and gives the routing check a router that stops on DRT-1231, one that leaves a marker and one that routes clean. The first two must count as failures. With the check's marker test taken out, the test fails. The fallback session was run on its own on a copy of run G2's routed block, through a parent session as the stage runs it, and wrote the database, the extraction and the three reports; it then ran in the stage in test A7 and run A6. In every run on run G2's block (tests A5 and A7 to A9, run A6) the first routing stopped on DRT-1231 at the scan-enable pins of ``u_response_queue.g_entry[9].header[49]`` and ``u_writeback_line.staging_low[134]``, whatever had changed. The whole-block routing then held 46 markers with the wire buffer (test A5), 28 with it at 0.50 (test A7), and 42 with the ``INVx6`` driver on its first guides (run A6), each time on and around the changed nets, so in run A6 the stage went on from its database after the swaps and the slew miss stayed open; since the check at the end of the global-route repair (runs K2 and K3) this block needs no routing in this stage. Earlier flows retried step 3 after DRT-1231 with the wires of the named pins' cells taken off and a new global route for them; in runs N6, D1 and G2 and test D2 the router met another such pin on two or three attempts and then ended its passes with markers (99, 78, 169 and 126). Routing every data net again on its first guides with the clock wires kept (test G3) met the same 169 markers as run G2. The final stage stops if a signal net with two pins or more has no wires, because the router gives no marker for a net that it did not route (seen failing on a copy of test V2's database with the wires of one net removed).
 
 Earlier rounds repaired setup with a margin of 15 ps and slew with 20% margins, and changed 378 cells. Those rounds never ended on a clean routed block (tests E and V1 to V6 and run U in ``runs/release.rst``):
 

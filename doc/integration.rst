@@ -3,7 +3,7 @@ TXL integration notes
 
 TXL is hardened once and placed four times in the socket, once for each coherent-link port. Each copy faces its caching agent on the west edge, and the PHY adapter and the receive side of its port on the east edge. APB and test enter on the south edge, and the clock and core reset at the northwest corner. The block uses M1 to M7 only, and its power pins are its M7 straps. The ports and registers are defined in TXL interface, and the figures behind the budgets in TXL specification.
 
-Figures marked run A6 come from the release run of this release, on its RTL, from its routed and extracted database and the views built from it, in a clone built from an empty folder (Sign-off state below). **The block is not signed off:** one net misses the slew limit (Sign-off state).
+Figures marked run K3 come from the release run of this release, on its RTL, from its routed and extracted database and the views built from it, in a fresh clone built from an empty folder by one ``make signoff`` (Sign-off state below). **The block is signed off** (Sign-off state).
 
 Views
 -----
@@ -34,7 +34,7 @@ The Liberty models were written without port drivers and carry no on-chip derate
 Placement
 ---------
 
-The outline is 226.368 x 141.48 um and the core 222.048 x 137.7 um (run A6). Place each copy in R0, MX, MY or R180, which keep the rows horizontal and the M4 pins on a horizontal layer. MX moves the clock pin to the southwest corner. MY puts the agent pins on the east edge and the clock pin at the northeast corner, and R180 does both, with the clock pin at the southeast corner. Choose the orientation by where the agent and the PHY adapter of that port stand.
+The outline is 226.368 x 141.48 um and the core 222.048 x 137.7 um (run K3). Place each copy in R0, MX, MY or R180, which keep the rows horizontal and the M4 pins on a horizontal layer. MX moves the clock pin to the southwest corner. MY puts the agent pins on the east edge and the clock pin at the northeast corner, and R180 does both, with the clock pin at the southeast corner. Choose the orientation by where the agent and the PHY adapter of that port stand.
 
 The signal pins lie on the kit's routing tracks (M4 at a 48 nm pitch from 12 nm, M5 likewise in x) when the copy's origin is placed as below. The tracks start 12 nm above a multiple of 48 nm. The width is a whole number of tracks, so MY and R180, which reverse x, need an offset of 24 nm. The height is 24 nm above a multiple of 48 nm, so the top track lies 12 nm below the outline as the bottom track lies 12 nm above it, and MX needs no offset.
 
@@ -63,7 +63,7 @@ Keep standard cells at least 2.16 um (eight rows) from the outline, the halo tha
 Pins and channels
 ~~~~~~~~~~~~~~~~~
 
-Every signal pin is a 24 nm wide shape at the outline, at least two tracks from the next pin. Positions are pin centres of run A6 (its LEF equals run G1's).
+Every signal pin is a 24 nm wide shape at the outline, at least two tracks from the next pin. Positions are pin centres of run K3 (its LEF equals run G1's).
 
 .. list-table::
    :header-rows: 1
@@ -110,7 +110,7 @@ The abstract obstructs M1 to M7 over the whole outline, apart from the pins, so 
 Power
 -----
 
-``VDD`` and ``VSS`` are pins on the M7 straps, which run north-south over the core from y 2.151 to 139.869 um. Each strap is 0.544 um wide, and the VDD and VSS pairs repeat every 4.8 um. The figures below are from the grid of run A6, with x at the strap centres.
+``VDD`` and ``VSS`` are pins on the M7 straps, which run north-south over the core from y 2.151 to 139.869 um. Each strap is 0.544 um wide, and the VDD and VSS pairs repeat every 4.8 um. The figures below are from the grid of run K3, with x at the strap centres.
 
 .. list-table::
    :header-rows: 1
@@ -134,9 +134,9 @@ Power
 
 The block's static IR figure is computed with each rail fed only at points on its M7 straps on a 50 um grid, which stands for the bump pitch. Each rail has 15 points, at y 25, 75 and 125 um on five of its straps (``VDD`` at x 23.0, 75.8, 123.8, 176.6 and 219.8 um, ``VSS`` at x 27.16, 75.16, 123.16, 175.96 and 223.96 um). Land the socket's feed points on the M7 straps at least that densely. If the socket feeds the block more sparsely, the block's figure does not hold.
 
-The block's own static drop is limited to 2.5% of the supply on each rail, 17.5 mV at the 0.7 V typical supply, measured from those feed points. The socket's own drop from its bumps to the feed points adds to it. The socket grid may therefore drop at most the socket's static budget less the block's share. Run A6 measured 2.11% on VDD and 2.22% on VSS (14.8 and 15.6 mV).
+The block's own static drop is limited to 2.5% of the supply on each rail, 17.5 mV at the 0.7 V typical supply, measured from those feed points. The socket's own drop from its bumps to the feed points adds to it. The socket grid may therefore drop at most the socket's static budget less the block's share. Run K3 measured 2.11% on VDD and 2.22% on VSS (14.8 and 15.6 mV).
 
-The figure is an estimate, because the SRAMs have no real power view. Each of the six SRAMs is counted at its Liberty power plus 3 mW. The block drew 53.4 mW at TT on the workload in run A6, 36.2 mW of it in the SRAMs.
+The figure is an estimate, because the SRAMs have no real power view. Each of the six SRAMs is counted at its Liberty power plus 3 mW. The block drew 53.4 mW at TT on the workload in run K3, 36.2 mW of it in the SRAMs.
 
 Clock
 -----
@@ -153,24 +153,24 @@ Clock
      - ``pclk`` earliest (ps)
      - ``pclk`` latest (ps)
    * - SS
-     - 241.1
-     - 328.2
-     - 39.5
-     - 47.4
+     - 240.7
+     - 332.2
+     - 39.7
+     - 47.1
    * - TT
-     - 192.0
-     - 267.2
-     - 31.4
-     - 37.9
+     - 191.7
+     - 271.6
+     - 31.5
+     - 37.4
    * - FF
-     - 165.9
-     - 237.0
-     - 26.8
-     - 33.2
+     - 165.6
+     - 242.0
+     - 27.0
+     - 32.6
 
-These are rising-edge figures of run A6, without on-chip derates. The block's limit is 350 ps for the latest sink at every corner, registers and SRAM clock pins alike, and run A6's latest sink arrives at 330.7 ps at SS in the block's own check on the extracted block (``make check-clock``). Both the Liberty figures and that check count the SRAM clock pins. The pins are scheduled ahead of the registers (255.6 to 268.0 ps at SS against a register mean of 302.8 ps), so the earliest arrival of the views is likely an SRAM pin's.
+These are rising-edge figures of run K3, without on-chip derates. The block's limit is 350 ps for the latest sink at every corner, registers and SRAM clock pins alike, and run K3's latest sink arrives at 334.5 ps at SS in the block's own check on the extracted block (``make check-clock``). Both the Liberty figures and that check count the SRAM clock pins. The pins are scheduled ahead of the registers (255.3 to 267.7 ps at SS against a register mean of 304.1 ps), so the earliest arrival of the views is likely an SRAM pin's.
 
-The port budgets count from the mean clock arrival at the block's registers (302.8 ps at SS in run A6), not from the ``clk`` pin. Your clock spine must therefore deliver ``clk`` to each copy's pin earlier than to that port's caching agent and PHY adapter by about the block's mean insertion at each corner, so that the registers on both sides of every port path see the same edge. The four copies share no ``clk`` path with each other, so they need not be balanced against one another. ``pclk`` is asynchronous to ``clk`` and its APB budget is loose, so it only needs the usual slew limits.
+The port budgets count from the mean clock arrival at the block's registers (304.1 ps at SS in run K3), not from the ``clk`` pin. Your clock spine must therefore deliver ``clk`` to each copy's pin earlier than to that port's caching agent and PHY adapter by about the block's mean insertion at each corner, so that the registers on both sides of every port path see the same edge. The four copies share no ``clk`` path with each other, so they need not be balanced against one another. ``pclk`` is asynchronous to ``clk`` and its APB budget is loose, so it only needs the usual slew limits.
 
 Timing at the ports
 -------------------
@@ -210,7 +210,7 @@ The block is closed against the budgets below in mode ``func``. Each budget is t
      - 943 ps from the pin to the synchronizer, without clock latency
      - 
 
-The block's port registers lie within 47 ps of the mean arrival at every corner (35.2 ps at SS and 27.5 ps at FF in run A6). Each port was timed with a ``BUFx2_ASAP7_75t_L`` driving it and a load of 4 fF, with 8 ps of hold uncertainty and 5% on-chip derates. In ``shift`` the functional ports keep their ``func`` budgets.
+The block's port registers lie within 47 ps of the mean arrival at every corner (36.9 ps at SS and 29.2 ps at FF in run K3). Each port was timed with a ``BUFx2_ASAP7_75t_L`` driving it and a load of 4 fF, with 8 ps of hold uncertainty and 5% on-chip derates. In ``shift`` the functional ports keep their ``func`` budgets.
 
 PHY adapter
 ~~~~~~~~~~~
@@ -267,12 +267,12 @@ A reset of one domain alone has these effects:
 Scan
 ----
 
-The block has eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, balanced to within 10% of each other (988 to 989 flops in run A6). Hold ``scan_mode`` and ``scan_en`` low in functional operation. In test, hold ``scan_mode`` high and raise ``scan_en`` to shift. ``scan_en`` is also the test enable of every clock gate. During shift, drive ``clk`` and ``pclk`` from one tester clock at 100 MHz, because the chains cross between the two domains through lockup latches that are timed only with both clocks on one waveform.
+The block has eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, balanced to within 10% of each other (988 to 989 flops in run K3). Hold ``scan_mode`` and ``scan_en`` low in functional operation. In test, hold ``scan_mode`` high and raise ``scan_en`` to shift. ``scan_en`` is also the test enable of every clock gate. During shift, drive ``clk`` and ``pclk`` from one tester clock at 100 MHz, because the chains cross between the two domains through lockup latches that are timed only with both clocks on one waveform.
 
 Sign-off state
 --------------
 
-The table gives the state of run A6 as ``signoff run signoff/txl.toml`` judged it, with the clock tree figures and the gate-level runs of ``make checks``. Sign-off ends in ``SIGNOFF OPEN`` (28 passed; open: electrical) and every own check passes, so **the block is not signed off**. The open item is the slew of the net ``beat_data[208]`` from ``_74760_`` to ``place6083`` and ``place6084``, about 100 um long inside the block; it reaches no port, so it costs the socket nothing at the boundary, but a block with it is not signed off.
+The table gives the state of run K3 as ``signoff run signoff/txl.toml`` judged it, with the clock tree figures and the gate-level runs of ``make checks``. Sign-off ends in ``SIGNOFF PASS`` (29 passed with ``--record``; not applicable: frozen, antenna, levels, faults, record) and every own check passes, so **the block is signed off**. Several margins are thin (setup, skew over every sink, slew); the table gives them.
 
 .. list-table::
    :header-rows: 1
@@ -280,35 +280,35 @@ The table gives the state of run A6 as ``signoff run signoff/txl.toml`` judged i
 
    * - Item
      - Limit
-     - Run A6
+     - Run K3
      - State
    * - Setup slack at SS
      - at least 0
-     - +2.2 ps
+     - +1.3 ps (``agt_wb_valid`` to ``u_ingress.writeback_ready``)
      - met
    * - Hold slack at SS, TT and FF
      - at least 0
-     - +26.3, +14.7 and +3.6 ps
+     - +26.0, +15.4 and +6.0 ps
      - met
    * - Clock insertion at SS, latest ``clk`` sink (SRAM pins included)
      - at most 350 ps
-     - 330.7 ps
+     - 334.5 ps
      - met
    * - Clock skew at SS over every ``clk`` sink
      - at most 80 ps
-     - 75.0 ps (65.6 ps at TT, 63.2 ps at FF)
+     - 79.2 ps (70.0 ps at TT, 67.5 ps at FF)
      - met
    * - Port registers from the mean arrival at SS
      - at most 47 ps
-     - 35.2 ps
+     - 36.9 ps
      - met
    * - Slew at SS, TT and FF
      - Liberty and SDC limits
-     - two pins over 0.32 ns: ``place6084`` A 0.390 ns and ``place6083`` A 0.377 ns at SS (0.343 and 0.329 ns at TT)
-     - **open** (``signoff/pending``)
+     - worst 0.313 ns at SS (``place5988`` A) against 0.32 ns
+     - met
    * - Clock-pin slew at TT
      - at most 60 ps
-     - 41.3 ps
+     - 42.1 ps
      - met
    * - Static IR drop, VDD and VSS
      - at most 2.5% each
@@ -324,5 +324,5 @@ The table gives the state of run A6 as ``signoff run signoff/txl.toml`` judged i
      - met
    * - Views rebuilt from the final database
      - committed views equal
-     - the LEF and the three Liberty files in ``views/`` equal those that run A6 built from an empty folder, byte for byte
+     - the LEF and the three Liberty files in ``views/`` equal those that run K3 built from an empty folder, byte for byte
      - met

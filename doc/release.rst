@@ -1,15 +1,11 @@
-TXL 1.5 release note
+TXL 1.6 release note
 ====================
 
 TXL is the transmit link layer of one coherent-link port, hardened as one flat ASAP7 block with the metal stack trimmed to M1 to M7, at 1.06 GHz with six SRAM macros. The socket places it four times.
 
-Release 1.5 keeps the RTL of release 1.4 (``cb95888``) and changes the flow so that a fresh clone builds the block from an empty folder the same way each time. Release 1.4 mended five faults of the 1.3 RTL, each with a test in the bench that fails on the old RTL: a replay charged to the wrong number when its first flit waited under ``phy_stall``, write-backs starved behind responses with data, ``CNT_PROTOCOL`` counting one edge's errors twice, ``ERR_INJECT`` kind 2 at position 127 flipping bit 0, and ``RETRY_LIMIT`` and ``ACK_TIMEOUT`` lowered below a running count never acting.
+Release 1.6 keeps the RTL of release 1.4 (``cb95888``) and the flow of release 1.5, which builds the block the same way from an empty folder, and adds one step at the end of the global-route repair: a check of the slew and capacitance limits on the stage's own routes, which repeats the slew and hold repairs while a pin is over a limit. Release 1.4 mended five faults of the 1.3 RTL, each with a test in the bench that fails on the old RTL: a replay charged to the wrong number when its first flit waited under ``phy_stall``, write-backs starved behind responses with data, ``CNT_PROTOCOL`` counting one edge's errors twice, ``ERR_INJECT`` kind 2 at position 127 flipping bit 0, and ``RETRY_LIMIT`` and ``ACK_TIMEOUT`` lowered below a running count never acting.
 
-**The block of this release is not signed off.** Release 1.4 was called signed off on run G1, but run G1's stages came from three builds, and a fresh clone did not rebuild it: the repair after the tree mirrored one cell more or less from run to run (run G2, tests A1 to A3), so the tree differed, and the repair on the routed block of the fresh build stopped on router markers. In this release:
-
-- The mirroring that follows each repair stage runs in a session of its own (``place_mirror.tcl``, ``cts_mirror.tcl``), where it repeated in 18 runs. Run A6, built from an empty folder, equals run G2 byte for byte up to detailed routing.
-- The repair on the routed block cannot stop on routing any more: it tries a larger driver before a new buffer, routes the changed nets, then the whole block on its guides, and if both leave markers it goes on from its database after the Vt swaps.
-- On run A6's block both routings of the one slew repair (``_74760_`` to ``INVx6``) left markers, so the stage went on without it, and the net ``beat_data[208]`` reads 0.390 ns of slew at SS against 0.32 ns. ``make signoff`` ends in ``SIGNOFF OPEN`` (28 passed; open: electrical), with that item in ``signoff/pending``, and every own check passes. The views are run A6's and are rebuilt equal from an empty folder.
+**The block of this release is signed off.** Run K3, ``make signoff`` in a fresh clone of ``81d24b0`` with an empty build folder, ended in ``SIGNOFF PASS`` (29 passed; not applicable: frozen, antenna, levels, faults, and record, which a recording run does not judge), and every own check passed. Release 1.4 was called signed off on run G1, but run G1's stages came from three builds, and a fresh clone did not rebuild it. Release 1.5 built the block from an empty folder, but one net, ``beat_data[208]``, read 0.390 ns of slew at SS against 0.32 ns: the last incremental global routing had routed it longer than before (34.5 fF of wire, against 26.8 fF in a full routing, test K1), no repair came after it, and the repair on the routed block could not route a mend. In this release the check at the end of the global-route repair put two wire buffers on that net before detailed routing, the router ended with no marker, and the repair on the routed block needed only Vt swaps.
 
 Release
 -------
@@ -21,17 +17,17 @@ Release
    * - Item
      - Value
    * - Views commit
-     - ``fa87f5c`` holds run A6's LEF and Liberty files (the LEF is unchanged since release 1.3). Run A6 ran ``make views`` at 8 threads in a fresh clone with an empty build folder, started on ``7ea1cd7`` and moved, before its repair on the routed block, to ``a64eeb9`` (the flow of this release), then ``make signoff`` on the same build after the views were committed (Release runs, section Release 1.5).
+     - ``81d24b0`` holds the LEF and Liberty files of run K2 (run A6's tree through this release's global-route repair; the LEF is unchanged since release 1.3). Run K3 ran ``make signoff NUM_CORES=8 ROUTE_CORES=8 SIGNOFF_ARGS=--record`` in a fresh clone of that commit with an empty build folder, and its views equal the committed ones (Release runs, section Release 1.6).
    * - RTL commit
      - ``cb95888``
    * - Sign-off verdict (``signoff run signoff/txl.toml``)
-     - ``SIGNOFF OPEN`` with ``--record`` (28 passed; open: electrical, listed in ``signoff/pending``); ``--release`` not run, since an open item fails it
+     - ``SIGNOFF PASS`` with ``--record`` (29 passed; not applicable: frozen, antenna, levels, faults, record); ``SIGNOFF PASS`` with ``--release`` on the same build, with an output folder of its own (30 passed; not applicable: frozen, antenna, levels, faults)
    * - Own checks (``make checks``)
      - 8 of 8 passed: clock tree, SLVT share, strap shares, utilization, GDS layers, LEF pins, scan shift through all eight chains and the four-state run
    * - Die and core
      - 226.368 x 141.48 um (32,026.5 um2), core 222.048 x 137.7 um (30,576.0 um2)
    * - Cells, placed and routed
-     - 53,593, with 7,507.7 um2 of cell area
+     - 53,596, with 7,508.1 um2 of cell area
 
 Results
 -------
@@ -42,74 +38,74 @@ Results
 
    * - Figure
      - Limit or target
-     - Run N7 (1.3)
      - Run G1 (1.4)
      - Run A6 (1.5)
+     - Run K3 (1.6)
    * - Latest ``clk`` sink, SRAM pins included
      - at most 350 ps
-     - 316.4 ps at SS
      - 328.5 ps at SS (run D1: 363.9 ps)
      - 330.7 ps at SS
+     - 334.5 ps at SS
 
    * - Skew over every ``clk`` sink
      - at most 80 ps
-     - 68.0 ps at SS, 64.1 ps at TT, 63.3 ps at FF
      - 74.6 ps at SS, 65.2 ps at TT, 62.1 ps at FF (run D3: 80.7 ps at SS; run D1: 123.5 ps)
      - 75.0 ps at SS, 65.6 ps at TT, 63.2 ps at FF
+     - 79.2 ps at SS, 70.0 ps at TT, 67.5 ps at FF
 
    * - Port registers from the mean arrival at SS
      - at most 47 ps
-     - 25.1 ps
      - 32.6 ps
      - 35.2 ps
+     - 36.9 ps
 
    * - Clock-pin slew at TT
      - at most 60 ps
-     - 48.7 ps
      - 52.9 ps
      - 41.3 ps
+     - 42.1 ps
 
    * - Setup slack at SS, extracted
      - at least 0
-     - +2.9 ps
      - +23.3 ps
      - +2.2 ps
+     - +1.3 ps
 
    * - Hold slack at FF, extracted
      - at least 0
-     - +5.0 ps
      - +4.7 ps (+14.9 ps at TT, +24.7 ps at SS)
      - +3.6 ps (+14.7 ps at TT, +26.3 ps at SS)
+     - +6.0 ps (+15.4 ps at TT, +26.0 ps at SS)
 
    * - Hold buffers
      - at most 2,600
-     - 1,341
      - 1,657
+     - 1,670
      - 1,670
 
    * - Routed cells, cell area
      - none
-     - 53,276, 7,498.9 um2
      - 53,592, 7,507.7 um2
      - 53,593, 7,507.7 um2
+     - 53,596, 7,508.1 um2
 
    * - Power at TT, workload
      - none
-     - 52.12 mW
      - 53.45 mW (36.17 mW in the SRAMs)
+     - 53.44 mW (36.17 mW in the SRAMs)
      - 53.44 mW (36.17 mW in the SRAMs)
 
    * - Static IR drop, VDD and VSS
      - at most 2.5% each
-     - 2.06% and 2.10%
      - 2.13% and 2.24%
+     - 2.11% and 2.22%
      - 2.11% and 2.22%
 
    * - Signal wire length
      - none
-     - 619,706 um
      - 615,999 um
      - 615,411 um
+     - 615,389 um
 
    * - DRC and LVS
      - clean
@@ -130,11 +126,10 @@ Results
      - 28 of 30 and 19 of 20
    * - Slew at SS and TT
      - at most 0.32 ns
-     - no pin over
      - no pin over (0.317 ns at SS)
      - 0.390 ns at SS and 0.343 ns at TT on ``place6084`` A (open)
+     - no pin over (0.313 ns at SS)
 
-The power rises because the workload run that gives the activity is longer and busier with its new stimulus.
 
 Views
 -----
@@ -175,6 +170,8 @@ You build the views from this commit with::
 Open items
 ----------
 
+No sign-off item is open. What stays weak:
+
 .. list-table::
    :header-rows: 1
    :widths: 30 22 48
@@ -182,18 +179,15 @@ Open items
    * - Item
      - Run
      - Cause and effect
-   * - Slew on ``beat_data[208]`` (``signoff/pending``)
-     - run A6: 0.390 ns at SS at ``place6084`` A, 0.377 ns at ``place6083`` A (limit 0.32 ns)
-     - The net runs about 100 um from the ``INVx2`` ``_74760_`` to two placement buffers, and the global-route estimate put it under the repair's margin. The repair on the routed block mends it in the extraction (a wire buffer, or ``INVx6``), but routing the changed nets again left 28 to 169 router markers in tests A5 and A7, run G2 and run A6, whether only those nets or the whole block were routed again, so the stage goes on without the repair.
-   * - The repair stage's first routing
-     - DRT-1231 in every run on run G2's block
-     - Around kept wires the router finds no access point for the scan-enable pins of ``u_response_queue.g_entry[9].header[49]`` and ``u_writeback_line.staging_low[134]``, whatever changed; the stage then routes the whole block (about 45 minutes at 8 threads).
    * - Thin margins
-     - run A6
-     - Setup +2.2 ps at SS on the port path ``agt_wb_valid`` to ``u_ingress.writeback_ready``, hold +3.6 ps at FF on ``u_retry.read_data[25]`` to ``u_egress.g_entry[2].entry_flit[25]``.
-   * - How run A6 was built
-     - one clone from an empty folder
-     - The clone started on ``7ea1cd7`` and was moved to ``234da52``, ``c65eb29`` and ``a64eeb9`` before or during its repair on the routed block, and to the views commit before ``make signoff``; no other stage input changed, and no stage after synthesis ran twice except the extraction of the routed block and the repair stage.
+     - run K3
+     - Setup +1.3 ps at SS on the port path ``agt_wb_valid`` to ``u_ingress.writeback_ready``, hold +6.0 ps at FF on ``u_retry.read_data[25]`` to ``u_egress.g_entry[2].entry_flit[25]``, skew over every sink 79.2 ps at SS against 80 ps (``u_retry_lo`` clock pin 79.2 ps before the latest register), worst slew 0.313 ns against 0.32 ns. The design budgets of the registers (latest 330 ps and skew 55 ps at SS) are missed: 334.5 ps and 67.3 ps.
+   * - The repair stage's first routing
+     - DRT-1231 in every run on run G2's block that needed a routing
+     - Around kept wires the router finds no access point for the scan-enable pins of ``u_response_queue.g_entry[9].header[49]`` and ``u_writeback_line.staging_low[134]``, whatever changed; the stage then routes the whole block (about 45 minutes at 8 threads) and, if that leaves markers, drops the changes that need routing. Run K3 needed no routing there.
+   * - The incremental global routing
+     - test K1
+     - It routed ``beat_data[208]`` longer than a full routing does; why was not traced. The check at the end of the stage catches what it leaves over a limit, but not a net that stays under the limit and grows in detailed routing.
    * - Unchanged weaknesses
      - 
      - The IR estimate is calibrated on VDD only, the Liberty views have no OCV derate, mutants 2, 5 and 108 survive (TXL verification gives the reasons), and the RTL comparison rests on random cycles for 687 of 25,362 compare points.

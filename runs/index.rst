@@ -357,6 +357,26 @@ Each row is a flow run that decided something. Figures are at SS (0.63 V, 100 C)
      - 0
      - 53,593
      - 7,507.7
+   * - K2
+     - cb95888, 7f91010 on run A6's tuned tree (views 81d24b0)
+     - sign-off (SIGNOFF PASS, not recorded)
+     - +1.3
+     - 0
+     - +6.0 (FF)
+     - 0
+     - 0
+     - 53,596
+     - 7,508.1
+   * - K3
+     - cb95888, 81d24b0 (fresh clone, empty build folder)
+     - sign-off (SIGNOFF PASS), release run
+     - +1.3
+     - 0
+     - +6.0 (FF)
+     - 0
+     - 0
+     - 53,596
+     - 7,508.1
    * - LA2, LA3
      - 442e7d3 at ``LOOKAHEAD`` 2 and 3
      - placement
@@ -375,6 +395,6 @@ Records:
 - ``runs/lookahead.rst``: the cell counts that set ``LOOKAHEAD``
 - ``runs/clock_gates.rst``: registered clock-gate enables (run G)
 - ``runs/routing.rst``: the first routed block, the clock tree on extracted wires, routing and the repairs after it (runs J and K)
-- ``runs/signoff.rst``: the whole signoff run on run K, its clean rebuild, and ``runs/signoff.csv``, its recorded figures
+- ``runs/signoff.rst``: the sign-off runs of releases 1.4 to 1.6 (runs G1, A6 and K3), the first whole signoff run on run K and its clean rebuild, and ``runs/signoff.csv``, the recorded figures of the last
 - ``runs/closure.rst``: the array mapping, the trial power grid and the clock tree changes tried after run K (runs L, M and P)
-- ``runs/release.rst``: the repairs moved before detailed routing, the repair round on the routed block, six loads a tap, a wider hold margin, the release run S, the repair rounds on the routed block taken up again, the release run X, the split clock gates and the scan order, the SRAM clock schedule and the scan order by leaf, the RTL repairs of release 1.4 (tests E, G, T, F, F2, H, run S, tests V1 to V6, run U, test W, runs X and Y, tests Z1 and Z2, runs Z3 and Z4, tests N1 to N5, runs N6 and N7, runs D1 and D3 and test D2, runs G1 and G2 and test G3), and the repeatable flow of release 1.5 (tests A1 to A5 and A7 to A9, run A6)
+- ``runs/release.rst``: the repairs moved before detailed routing, the repair round on the routed block, six loads a tap, a wider hold margin, the release run S, the repair rounds on the routed block taken up again, the release run X, the split clock gates and the scan order, the SRAM clock schedule and the scan order by leaf, the RTL repairs of release 1.4 (tests E, G, T, F, F2, H, run S, tests V1 to V6, run U, test W, runs X and Y, tests Z1 and Z2, runs Z3 and Z4, tests N1 to N5, runs N6 and N7, runs D1 and D3 and test D2, runs G1 and G2 and test G3), the repeatable flow of release 1.5 (tests A1 to A5 and A7 to A9, run A6), and the last electrical check at global routing of release 1.6 (test K1, runs K2 and K3)

@@ -1,6 +1,50 @@
 Sign-off
 ========
 
+Release 1.6 (run K3)
+--------------------
+
+Run K3 (Release runs, section Release 1.6) is ``make signoff NUM_CORES=8 ROUTE_CORES=8 SIGNOFF_ARGS=--record`` in a fresh clone of ``81d24b0`` with an empty build folder: one run that built every stage from synthesis to the GDS and the views, then ran sign-off (renews ``runs/signoff.csv``) and ``make checks`` on that build::
+
+    SIGNOFF PASS txl: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Every own check passed. ``signoff run signoff/txl.toml --release --out DIR`` on run K3's build, run from its clone after the recording run, ended in ``SIGNOFF PASS`` (30 passed; not applicable: frozen, antenna, levels, faults), so the release bars hold, ``record`` among them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Check
+     - Result
+     - Figure
+   * - rebuilt
+     - pass
+     - the committed LEF and Liberty (``81d24b0``, run K2's) equal the views that run K3 built from an empty folder, byte for byte
+   * - electrical
+     - pass
+     - worst slew 0.313 ns at SS (``place5988`` A) and 0.273 ns at TT against 0.32 ns (FF: 0.274 ns); no capacitance miss (worst 18.4 fF against 23.04 fF)
+   * - slack
+     - pass
+     - setup +1.3 ps at SS (``agt_wb_valid`` to ``u_ingress.writeback_ready``); hold +26.0 ps at SS, +15.4 ps at TT, +6.0 ps at FF (``u_retry.read_data[25]`` to ``u_egress.g_entry[2].entry_flit[25]``), both modes
+   * - clocks
+     - pass
+     - clock-pin slew 42.1 ps at TT, port registers within 36.9 ps of the mean at SS (limit 47.15 ps)
+   * - ir
+     - pass
+     - 2.11% on VDD, 2.22% on VSS
+   * - rtl, equiv, gatesim
+     - pass
+     - every output, register and macro input of the final netlist proved equal to the synthesized netlist; ``rtl`` rests on 20,000 random cycles for 687 of 25,362 compare points, as its note says; every bench run passes on both netlists
+   * - drc, lvs, routing
+     - pass
+     - 0 violations (49,452 markers in 15 rules that stock blocks break too, on 69 of 345 windows), clean, 0 open nets
+   * - bench, coverage, mutants
+     - pass
+     - 1.0 flit a cycle, 100% lines and branches, 28 of 30 and 19 of 20 mutants caught
+   * - every other check
+     - pass
+     - lock, design, size, structure, crossings, placement, macros, grid, power, corners, parasitics, sdc, constrained, exceptions, goals, record
+
 Release 1.5 (run A6)
 --------------------
 
